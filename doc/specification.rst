@@ -1,0 +1,403 @@
+.. ==========================================================================
+.. specification.rst
+.. Alunite-RC reflection canceler specification
+.. ==========================================================================
+
+===================================
+Alunite-RC specification
+===================================
+
+1 Design
+========
+
+Alunite-RC is the receive front block of a 25G single-fiber coherent-lite
+transceiver DSP. It removes the reflection of the block's own transmit signal
+from the received samples. Eight lanes of ADC samples arrive on their own
+recovered clocks. Each lane is moved into core_clk by an elastic buffer,
+aligned to the others by markers, and reduced by an estimate of the
+reflection. The estimate is a sparse FIR over the transmitted PAM4 symbols,
+read from a 4,096-symbol transmit history at WINDOWS programmable delays.
+Each lane adapts its own taps by sign-error LMS. One more history copy, the
+probe, sweeps the delays, and the reflection magnitude at each symbol delay
+is kept in a delay-profile store that software reads to place the windows.
+
+The block is built in ASAP7 at 1.0 GHz and signed off at SS (0.63 V, 100 C)
+and FF. It is hierarchical: one lane partition, ``rc_lane``, placed eight
+times, and the top, ``alunite_rc``, which holds the SRAMs, the shared logic
+and the partitions. Ports and registers are given in the Alunite-RC
+interface document. This document gives the function, the arithmetic and the
+timing that the reference model and the testbench follow.
+
+2 Parameters and figures
+========================
+
+The figures below are used throughout. WINDOWS is a parameter of both levels
+with the same default.
+
+============================ ========== ==================================================
+Figure                       Value      Note
+============================ ========== ==================================================
+WINDOWS                      4          accepted 3 to 6
+samples per lane and cycle   4          7 bits each
+symbols per cycle            4          per tributary, 4 tributaries
+history span                 4,096      symbols, 512 words of 64 bits per copy
+history copies               WINDOWS+1  the windows and the probe
+window delay range           0 to 3999  symbols; larger values make the window invalid
+reference offset D0          128        symbols between the sample and delay 0
+marker period P              128        samples
+deskew range                 0 to 71    samples
+alignment margin             16         samples
+LMS loop                     10         cycles from error to updated estimate
+tap accumulator              28         bits, signed
+coefficient                  12         bits, accumulator bits [27:16]
+output sample                9          bits, signed, saturated
+gap record                   4          runs
+============================ ========== ==================================================
+
+3 Arithmetic
+============
+
+3.1 Sample and symbol time
+--------------------------
+
+Core edges are numbered from the edge at which the core reset is released
+(edge r of the Alunite-RC interface, section 3), which is edge 0. Output
+word t is the word that ``out_data`` launches at core edge t. Its sample j
+has sample index n = 4t + j. The transmit word taken from
+``tx_data`` at edge c holds the symbols with index 4c + s, s = 0 to 3.
+
+For a window with delay d, output word t uses the five symbols
+
+    m_i = 4t - 128 - d - 1 + i,   i = 0 to 4.
+
+Sample j uses symbol m_(j+1) for tap 0 and m_j for tap 1, that is the
+symbols with index n - 128 - d - k for taps k = 0 and 1. The physical
+reflection delay covered by the window is therefore 128 + d and 129 + d
+symbols.
+
+3.2 Estimate and cancelation
+----------------------------
+
+Let L(b) be the level of a 2-bit code (Alunite-RC interface, section 2.2),
+and sym_q(m) the code of tributary q in symbol m. Each lane has
+WINDOWS x 2 x 4 taps. The tap of window w, tap k and tributary q has index
+8w + 4k + q and a 28-bit accumulator a; its coefficient is c = a >> 16
+(arithmetic shift, 12 bits signed).
+
+For sample j of output word t:
+
+    est_j = sum over valid windows w, k = 0..1, q = 0..3 of
+            c(w, k, q) * L(sym_q(n - 128 - d_w - k))
+
+    e_j   = sat9( floor((64 * x_j - est_j + 8) / 16) )
+
+where x_j is the received 7-bit sample, sat9 clamps to -256 to 255, and the
+coefficients are those in force for word t (3.3). 64 x_j is the sample
+scaled to the 9-bit output and given 4 fractional bits. ``out_data`` carries
+e_j when the lane is aligned, else zero.
+
+3.3 LMS update
+--------------
+
+For an output word t in which the lane is aligned and LMS_EN is in force,
+each tap of every window that is valid for word t gets
+
+    g(w, k, q) = sum over j = 0..3 of sgn(e_j) * L(sym_q(n - 128 - d_w - k))
+
+    a <- sat28(a + g * 2^MU)
+
+with sgn(0) = 0 and sat28 clamping to -2^27 to 2^27 - 1. The clamp is
+detected from the carries into and out of bit 27. The update from word t is
+in force for the estimate of word t + 10 and later, and not for word t + 9.
+So the coefficient of word t' reflects exactly the updates of words up to
+t' - 10, applied in order. Taps of a window that is invalid for word t, and
+every tap of a lane that is not aligned, hold. TAP_CLEAR and a core reset set
+every accumulator to zero.
+
+3.4 Window validity
+-------------------
+
+Window w is valid for output word t when all of these hold:
+
+- its delay d_w is 3999 or less;
+- word t is not in the outage that follows a write to WIN_DELAY w (interface,
+  section 4.2);
+- each of its five symbols m_0 to m_4 was taken at an edge c with
+  ``tx_valid`` high, at or after the history start c_h, and not inside a
+  recorded gap run.
+
+The history start c_h is the first edge at which ``tx_data`` is taken after a
+core reset. A gap run is a maximal run of taking edges with ``tx_valid``
+low. The gap record holds four runs. When a run starts at edge c, it takes an
+entry that is free or whose run ended before edge c - 1040. If no entry is
+available, the record overflows: it is cleared and c_h moves to the first
+edge after this run with ``tx_valid`` high. No window can reach a run that
+ended 1040 edges earlier, since the deepest symbol of a word lies 1032
+cycles before it.
+
+A window that is invalid contributes zero to the estimate and its taps hold.
+
+3.5 Probe and delay profile
+---------------------------
+
+During a sweep the probe window is set to delay p. For each output word t
+in the accumulating part of a dwell, in which the lane is aligned and the
+probe window is valid, each lane adds
+
+    corr_q <- corr_q + x_0 * L(sym_q(4t - 128 - p))
+
+for q = 0 to 3. x_0 is the received sample 0 before cancelation, so the
+profile shows the reflection whether or not a window cancels it. At the end
+of the dwell the lane reports
+
+    mag = |corr_0| + |corr_1| + |corr_2| + |corr_3|
+
+(23 bits) and clears its sums. The top adds the eight lanes' values and
+stores min(65535, sum >> SHIFT) as the profile entry for delay p.
+
+A sweep covers 8 x (PROBE_COUNT + 1) delays from PROBE_START, modulo 4096.
+With GO completing at edge w and D = 2^DWELL_LOG2, step i probes delay
+PROBE_START + i. Its first 32 output words, from w + 16 + i x (32 + D), are
+settling and not accumulated; the next D words are. Entries are written a
+profile word (8 delays) at a time, after the last dwell of that word. BUSY is
+set from the GO until the last word is written, within 64 cycles after the
+last accumulated word.
+
+4 Lane partition
+================
+
+4.1 Units
+---------
+
+The units below are listed in data-flow order.
+
+================== ============= ===============================================
+Unit               Clock         Function
+================== ============= ===============================================
+lane capture       lane_clk      registers data and marker at the pins
+elastic buffer     lane_clk to   8 words of 32 bits, Gray write pointer through a
+                   core_clk      two-stage synchronizer
+deskew             core_clk      marker search, position, delay 0 to 71 samples
+FIR                core_clk      WINDOWS x 2 x 4 taps for 4 samples, adder tree
+cancel             core_clk      scaled sample minus estimate, saturated
+LMS                core_clk      sign-error update, 28-bit saturating accumulate
+probe correlator   core_clk      decimated correlation of sample 0
+status             core_clk      buffer and marker flags, tap readback
+================== ============= ===============================================
+
+4.2 Elastic buffer
+------------------
+
+The capture registers write one 32-bit word (28 data and 4 marker bits) each
+lane cycle into an 8-word buffer. The 4-bit Gray write pointer crosses into
+core_clk through a two-stage synchronizer. Reading starts once the
+synchronized fill reaches 2, which is a true fill of 4 to 5 and leaves three
+words of margin each way. The reader then takes one word every core cycle and
+never stalls or recenters, since the lane latency must stay fixed. The
+synchronized fill is only monitored: an overflow or underflow flag is raised
+when it leaves 0 to 5. After a core reset alone the read pointer restarts
+from the synchronized write pointer. The lane clock is frequency-locked to
+core_clk, so the fill drifts only with phase wander.
+
+4.3 Deskew and alignment
+------------------------
+
+A lane reports a position once it has seen two markers 128 samples apart.
+The position is the sample index, modulo 128, at which the marker would
+leave ``out_data`` with a deskew delay of zero. A missing or misplaced marker
+after that raises the marker error flag and leaves the position as it was.
+
+The top's alignment unit takes the positions p_k and computes
+
+    diff_k  = ((p_k - p_r + 63) mod 128) - 63      in (-64, 64]
+    target  = (p_r + max_k diff_k + 16) mod 128
+    delay_k = (target - p_k) mod 128
+
+with r the reference lane (lane 0, or at REALIGN the lowest active lane with
+a position). Lanes with a delay above 71 get an alignment error and stay
+invalid. The first target after a core reset is computed when all eight lanes
+report a position. A lane that reports later, after its own reset, gets its
+delay against the retained target and does not move the others.
+
+The margin of 16 samples covers three words of buffer drift and one word of
+synchronizer phase. A lane whose clock phase drifts by up to three words and
+that is then reset alone comes back at most 16 samples away from its old
+position, so its delay stays within 0 to 71. The deskew range is 32 samples
+of skew, 4 of buffer phase, the 16-sample margin and 16 of drift and rejoin,
+rounded up to whole words: 0 to 71.
+
+The deskew delay is a word delay of 0 to 17 words and a rotation of 0 to 3
+samples. After deskew, every lane's marker leaves at the target position, so
+the lanes leave aligned.
+
+4.4 FIR, cancel and LMS pipeline
+--------------------------------
+
+The window bus reaches the partition nine cycles before its output word
+leaves ``out_data`` (interface, section 6.1). Each term selects c or 3c and
+negates it by the code of its symbol, and the 8 x WINDOWS terms of a sample
+are summed in a pipelined adder tree. The 3c values are kept beside the tap
+registers, so that the select is the only logic ahead of the tree. The
+scaled sample meets the estimate in the cancel stage, one register before the
+partition's output register.
+
+The update loop takes exactly 10 cycles from the error of word t to the
+estimate of word t + 10. The symbols of each window are delayed to meet the
+error of their word. The sum of the four sgn(e) x level products and the
+shift by MU are done in one stage, the 28-bit saturating add in the next,
+beside the tap register. The remaining cycles are padding that makes the
+loop exactly 10.
+
+4.5 Probe correlator
+--------------------
+
+The correlator adds x_0 x L(symbol) for the four tributaries into four
+21-bit sums over a dwell of up to 4,096 words, and reports their magnitude
+at ``probe_dump``. It uses one sample of four, so it costs four select
+stages and four adders per lane.
+
+5 Top
+=====
+
+5.1 Units
+---------
+
+================== ============== ===============================================
+Unit               Clock          Function
+================== ============== ===============================================
+clocks and resets  all            clock muxes under ``test_mode``, cfg_clk gate,
+                                  reset synchronizers
+history write      core_clk       two transmit words to a 64-bit word, written to
+                                  every copy; history start and gap record
+window readout     core_clk       one per copy, slot schedule, 3-word aligner,
+                                  5 symbols and a valid bit per window
+broadcast          core_clk       window bus register in the spine, then one per
+                                  half of the spine, into the partitions
+alignment          core_clk       target and delays from the lanes' positions
+probe sweep        core_clk       delay steps, dwell control, lane sum, profile
+                                  word assembly and write
+profile store      core_clk       two 256x128 SRAMs, probe writes and AXI reads
+AXI registers      cfg_clk        register map, lane status, tap readback
+output stage       core_clk       288 data and 8 valid bits, east edge
+================== ============== ===============================================
+
+5.2 History and window readout
+------------------------------
+
+Each copy is two 256x64 SRAMs: bank 0 holds the even history words and bank
+1 the odd ones. A word holds 8 symbols of 8 bits, symbol s of the word at
+bits [8s+7:8s]. The transmit words taken at edges 2u and 2u + 1 form history
+word u, which is written to bank u mod 2 at address (u div 2) mod 256, in
+every copy.
+
+Core time runs in four-cycle slots. In each slot a bank has one write cycle
+and one read cycle, and the read cycle of a bank is a write cycle of the
+other bank, so reads and writes never meet. A window advances 4 symbols a
+cycle and so needs one word of each bank every four cycles. The word that a
+window needs is read at the first slot cycle of its bank that is early
+enough for the worst symbol offset, and held in a three-word aligner from
+which the five symbols are selected. The latency through the readout is
+padded to the worst offset, so it does not depend on the delay. The aligner
+loads exactly one cycle after each read.
+
+With the reference offset D0 = 128, a symbol is read at least one cycle
+after its word is written for delay 0, and for delay 3999 the deepest word
+is read before the history overwrites it. Delays 4000 to 4095 give an
+invalid window.
+
+The SRAM model used in simulation overwrites the addressed word on a write,
+returns the old word when a write and read meet (they never do here), and
+holds its last output while the enable is low.
+
+5.3 Broadcast
+-------------
+
+The window bus of WINDOWS x 41 bits and the probe's 42 bits (206 bits at
+WINDOWS = 4) is registered in the spine's centre strip, once more in each
+half of the spine, and then captured by each partition at its pins. The
+control values sent with it (``lms_*``, ``tap_clear``, ``probe_*``) go
+through the same stages so that they stay with their word.
+
+5.4 Output stage
+----------------
+
+One register stage holds all 288 data and 8 valid bits beside the east edge.
+It is clocked at the mean of core_clk, so the output budget counts from the
+mean clock arrival.
+
+6 Latency
+=========
+
+The latency is measured from the edge of ``laneK_clk`` that samples a word
+at the latest lane's pins to the core edge that launches its samples on
+``out_data``. The planned figures are:
+
+=========================== ========= ================================================
+Stage                       Cycles    Note
+=========================== ========= ================================================
+lane capture                1         lane clock
+buffer write and crossing   5 to 6    true fill 4 to 5, synchronizer phase
+deskew entry                1
+deskew delay, latest lane   4         the 16-sample margin
+cancel and partition output 2
+top output stage            1
+total                       14 to 15  the requirement is 22 or less
+=========================== ========= ================================================
+
+The latency varies by at most one cycle across resets, through the buffer's
+synchronizer phase. The LMS loop is 10 cycles.
+
+7 Clocks and resets
+===================
+
+7.1 Clocks
+----------
+
+============== ========== ================================ ===============================
+Clock          Period     Source                           Relation
+============== ========== ================================ ===============================
+core_clk       1.0 ns     top pin, through the test mux    reference
+lane_clk k     1.0 ns     ``laneK_clk``, through a test    asynchronous to core and to
+                          mux beside the west pins         each other
+cfg_clk        2.0 ns     core_clk through a clock gate    synchronous 2:1
+axi_aclk       2.0 ns     cfg_clk forwarded to the port    as cfg_clk
+scan_clk       10 ns      top pin                          shift only
+============== ========== ================================ ===============================
+
+Every clock root has a clock mux that selects ``scan_clk`` while
+``test_mode`` is high. cfg_clk is core_clk after its mux, passed by a clock
+gate whose enable toggles every core cycle. The toggle register keeps
+running through reset and is cleared only in the first core cycle of a
+reset, so the cfg_clk phase is fixed against the start of a reset and cfg_clk
+runs while its registers are reset. The gate's test enable holds it open in
+shift mode.
+
+7.2 Resets
+----------
+
+``core_rst_n`` asserts asynchronously and is released through a two-stage
+synchronizer in the top. The synchronized reset reaches every partition
+through two more registers, so all partitions leave reset in the same cycle.
+The cfg_clk domain has its own two-stage synchronizer on cfg_clk, which
+releases no earlier than the core one. Each partition synchronizes its own
+``lane_rst_n`` on lane_clk, and passes the lane's state into core_clk through
+a two-stage synchronizer.
+
+The minimum lengths in the interface document (16 cycles of the reset's own
+clock) cover the synchronizers (2 cycles), the distribution registers (2),
+the cfg_clk synchronizer counted in cfg cycles (2 cfg cycles, 4 core
+cycles) and one active cycle at every synchronously reset register, with
+margin for the toggle register's first-cycle clear.
+
+Only the synchronizer wrappers have asynchronous reset flops, because the
+kit's scan flops have none. Every other register is reset synchronously or
+not at all. ``test_mode`` holds every synchronized reset inactive.
+
+7.3 Crossings
+-------------
+
+Every crossing is a Gray pointer or a synchronized level. The only multi-bit
+crossing is each elastic buffer's 4-bit write pointer. Its bit-to-bit arrival
+spread must stay within 200 ps and its launch-to-capture delay within 800 ps
+at both corners, which the constraints bound by set_max_delay and the
+layout meets by placing pointer and synchronizer together.
