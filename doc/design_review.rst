@@ -1,0 +1,105 @@
+.. ==========================================================================
+.. design_review.rst
+.. Faults found in the plan and their fixes
+.. ==========================================================================
+
+=========================
+Alunite-RC design review
+=========================
+
+1 Method
+========
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it: area and pin counts against the
+floorplan, timing budgets across boundaries and corners, the clock and power
+plans, and the design's own hazards. A second pass read the plan and the
+requirements again after the specification was written. Each finding below
+has its failing case, its severity, the fix now in the specification, and the
+test or run that shows the fix holds.
+
+2 Findings of the first pass
+============================
+
+The table lists each finding with the test or run that covers it.
+
+==== ======================== ========================================= ======== ============================================= ============================
+#    Finding                  Failing case                              Severity Fix                                           Test or run
+==== ======================== ========================================= ======== ============================================= ============================
+R1   cfg_clk stops in reset   a divider cleared by reset gives no       high     clock gate with a toggling enable that runs   bench run reset_alone (AXI
+                              cfg_clk edge, so AXI outputs are unknown           through reset, own cfg synchronizer that      access in the first cycle);
+                              through reset                                      releases no earlier than the core one         four-state reset simulation
+R2   latest lane across the   positions 118, 122, 125, 127, 2, 6, 10,   high     positions modulo 128, signed differences to   bench run random_phase with
+     marker wrap              20 make a plain maximum ask for 115                the reference lane in (-64, 64], target from  the directed wrap case
+                              samples of delay                                   the largest difference plus the margin
+R3   no zero symbol in the    a ``tx_valid`` gap adds terms never sent,  high     history start and gap record, a valid bit     bench runs tx_gaps and
+     history                  and unwritten SRAM words make taps                 per window, invalid windows add zero and      delays
+                              unknown for good                                   hold their taps
+R4   kit SRAM model           the model ORs writes and reads unknown    high     the project's own overwriting model under     bench run workload (more
+                              with the enable low, so runs past 1,024            the macro's name                              than two history wraps)
+                              cycles diverge
+R5   bank read meets a write  a read a fixed lead ahead lands on the    medium   fixed four-cycle slot schedule, three-word    bench run delays (16
+                              write cycle for 4 offsets in 16                    aligner, latency padded to the worst offset   consecutive offsets, both
+                                                                                                                               ends); readout unit test
+R6   elastic buffer nearly    start at a synchronized fill of 4 leaves  medium   start at a synchronized fill of 2, read       bench runs random_phase
+     full                     one lane cycle of margin                           pointer from the synchronized write pointer   (phases across the capture
+                                                                                 after a core reset alone                      edge) and reset_alone
+R7   saturation from the      tap -1 plus 1 gives a carry-out with no   medium   overflow when the carries into and out of     lane accumulator unit test
+     carry-out                overflow, so the tap clamps at every zero          bit 27 differ                                 (limits and zero crossings)
+                              crossing
+R8   ratios read two ways     the partition ratio read as width to      high     both ratios read as height to width of the    floorplan check script on
+                              height left the spine three quarters               requirements' floorplan section, partition    the placed design
+                              empty                                              1.5 times as wide as tall
+R9   skew split               80 ps in a partition and 100 ps flat      medium   50 ps planned in a partition and 40 ps for    flat skew script at SS and
+                              leave 20 ps for the spread of eight                the trunk, H-tree to the eight mirrored pins  FF (clock tree phase)
+                              partition pins at both corners
+R10  divided clock skew       a divider register's tree sits about 250  medium   cfg_clk from a clock gate on the core tree,   flat timing of cfg to core
+                              ps behind core_clk sinks                           balanced with it                              paths at SS and FF
+R11  one lane in reset        one valid bit for all lanes reports a     medium   ``out_valid`` per lane, zero samples, taps    bench run reset_alone
+                              lane in reset as valid, and its LMS learns         and probe hold
+                              from bad samples
+R12  ends of the delay range  delays near 4,095 reach overwritten       low      usable range 0 to 3999 stated, larger delays  bench run delays
+                              words, short delays meet the write                 give an invalid window
+==== ======================== ========================================= ======== ============================================= ============================
+
+3 Findings of the second pass
+=============================
+
+The second pass found the cases below. Each held for the plan as it stood.
+
+==== ======================== ========================================= ======== ============================================= ============================
+#    Finding                  Failing case                              Severity Fix                                           Test or run
+==== ======================== ========================================= ======== ============================================= ============================
+S1   lane input hold hidden   budgets count from the mean clock         high     time lane data and markers also from the      flat lane-pin timing script
+     by the budget            arrival, so with 200 ps of lane clock              ``laneK_clk`` pin (0 to 450 ps) with          at SS and FF (clock tree
+                              insertion and 120 ps of data path the              propagated clocks, and match the data path    phase)
+                              real hold miss of 80 ps shows as slack             to the clock path
+S2   profile blind to what    the probe correlated the error, so a      high     the probe correlates the aligned sample       bench run probe (second
+     is canceled              canceled reflection vanishes from the              before cancelation                            sweep after convergence)
+                              profile and software moves the window
+S3   one idle cycle stops     restarting the history age on a gap       high     a record of four gap runs; only words whose   bench run tx_gaps
+     cancelation              invalidates a window at delay 4,000 for            symbols touch a gap lose the window, and the
+                              about 1,000 cycles                                 age restarts only when the record overflows
+S4   drifted lane cannot      a margin of 4 samples leaves one word,    high     margin 16 samples and deskew range 0 to 71    bench run drift_rejoin
+     rejoin                   so a lane that drifted two words and is            (three words of drift and one of phase)
+                              then reset alone needs delay 124
+S5   transmit code not        Gray against binary decoding leaves 36%   medium   the interface fixes the Gray code, the bit    model self-test of the code
+     defined                  of the reflection power uncanceled                 position of each tributary and symbol, and    table; integration notes
+                                                                                 the order in time
+==== ======================== ========================================= ======== ============================================= ============================
+
+4 Checked and found sound
+=========================
+
+The widths and counts agree: 8 bits per symbol period, 512 words of 8
+symbols for 4,096 symbols, 5 symbols a window for 4 samples at 2 taps, 288
+output bits. One word per bank every four cycles matches the 4 symbols a
+cycle that a window uses. The LMS loop fits 10 cycles with about 7 needed.
+With the margin of 16, initial delays lie within 16 to 52 samples (32 of
+skew and 4 of buffer phase), and a lane that rejoins within 16 samples of its
+old position stays within 0 to 71.
+
+The output budget was questioned with the clock's full insertion counted
+against 550 ps. Port budgets count from the mean clock arrival at the port
+registers, so insertion cancels, and the output stage is placed at the mean
+of core_clk.
