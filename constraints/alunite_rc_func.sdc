@@ -1,0 +1,120 @@
+# ==========================================================================
+# alunite_rc_func.sdc
+# Functional mode constraints of the top
+# ==========================================================================
+
+# Times in ps, capacitances in fF
+source /opt/signoff/sdc.tcl
+
+# --------------------------------------------------------------------------
+# Clocks
+# --------------------------------------------------------------------------
+create_clock -name core_clk -period 1000 [get_ports core_clk]
+foreach lane {0 1 2 3 4 5 6 7} {
+  create_clock -name lane${lane}_clk -period 1000 [get_ports lane${lane}_clk]
+}
+
+# The cfg_clk gate passes every second core_clk pulse, so cfg_clk is high
+# for 500 ps of every 2000 ps and rises with core_clk.
+set cfg_gate u_clock_reset.u_cfg_gate.u_gate
+create_generated_clock -name cfg_clk -source [get_pins $cfg_gate/CLK] -master_clock core_clk \
+  -edges {1 2 5} [get_pins $cfg_gate/GCLK]
+
+# axi_aclk forwards cfg_clk to the AXI master, and the AXI ports count
+# from its pin.
+create_generated_clock -name axi_aclk -source [get_pins $cfg_gate/GCLK] -master_clock cfg_clk \
+  -divide_by 1 [get_ports axi_aclk]
+
+set_clock_uncertainty -setup 30 [get_clocks {core_clk cfg_clk axi_aclk}]
+set_clock_uncertainty -setup 40 [get_clocks lane*_clk]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAMs have typical views only, so their delays take 10% either way in
+# place of 5%.
+set srams [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
+set_timing_derate -early 0.90 -cell_delay $srams
+set_timing_derate -late 1.10 -cell_delay $srams
+
+# --------------------------------------------------------------------------
+# Mode
+# --------------------------------------------------------------------------
+# test_mode is low in functional use: the clock muxes pass the functional
+# clocks and the synchronized resets follow their pins.
+set_case_analysis 0 [get_ports test_mode]
+
+# --------------------------------------------------------------------------
+# Boundary
+# --------------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# --------------------------------------------------------------------------
+# Lane inputs
+# --------------------------------------------------------------------------
+# The scan ports of each lane_clk chain are timed as slow test pins, since
+# they only shift in test.
+foreach lane {0 1 2 3 4 5 6 7} {
+  set ports [get_ports [list lane${lane}_data[*] lane${lane}_mark[*]]]
+  set scan_in [get_ports scan_in[[expr {2 * $lane}]]]
+  set scan_out [get_ports scan_out[[expr {2 * $lane}]]]
+  set outside [at_mean_arrival lane${lane}_clk]
+  set_input_delay {*}$outside -max 450 $ports
+  set_input_delay {*}$outside -min 0 $ports
+  set_input_delay {*}$outside -max 300 $scan_in
+  set_input_delay {*}$outside -min 0 $scan_in
+  set_output_delay {*}$outside -max 300 $scan_out
+  set_output_delay {*}$outside -min 0 $scan_out
+  set_input_delay {*}$outside -max 300 -add_delay [get_ports scan_en]
+  set_input_delay {*}$outside -min 0 -add_delay [get_ports scan_en]
+}
+
+# --------------------------------------------------------------------------
+# Transmit symbols and canceled output
+# --------------------------------------------------------------------------
+set outside [at_mean_arrival core_clk]
+set_input_delay {*}$outside -max 500 [get_ports {tx_valid tx_data[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {tx_valid tx_data[*]}]
+set_output_delay {*}$outside -max 550 [get_ports {out_valid[*] out_data[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {out_valid[*] out_data[*]}]
+
+# Scan ports of the core_clk chains are timed as slow test pins in
+# functional mode, since they only shift in test.
+set core_scan_in [get_ports {scan_in[1] scan_in[3] scan_in[5] scan_in[7] scan_in[9] scan_in[11]
+  scan_in[13] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19]}]
+set core_scan_out [get_ports {scan_out[1] scan_out[3] scan_out[5] scan_out[7] scan_out[9]
+  scan_out[11] scan_out[13] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19]}]
+set_input_delay {*}$outside -max 300 $core_scan_in
+set_input_delay {*}$outside -min 0 $core_scan_in
+set_output_delay {*}$outside -max 300 $core_scan_out
+set_output_delay {*}$outside -min 0 $core_scan_out
+set_input_delay {*}$outside -max 300 -add_delay [get_ports scan_en]
+set_input_delay {*}$outside -min 0 -add_delay [get_ports scan_en]
+
+# --------------------------------------------------------------------------
+# AXI4-Lite
+# --------------------------------------------------------------------------
+set axi_inputs [get_ports {axi_awvalid axi_awaddr[*] axi_awprot[*] axi_wvalid axi_wdata[*]
+  axi_wstrb[*] axi_bready axi_arvalid axi_araddr[*] axi_arprot[*] axi_rready}]
+set axi_outputs [get_ports {axi_awready axi_wready axi_bvalid axi_bresp[*] axi_arready
+  axi_rvalid axi_rdata[*] axi_rresp[*]}]
+
+set outside [at_mean_arrival axi_aclk]
+set_input_delay {*}$outside -max 900 $axi_inputs
+set_input_delay {*}$outside -min 0 $axi_inputs
+set_output_delay {*}$outside -max 900 $axi_outputs
+set_output_delay {*}$outside -min 0 $axi_outputs
+
+# --------------------------------------------------------------------------
+# Asynchronous resets
+# --------------------------------------------------------------------------
+set resets [get_ports {core_rst_n lane*_rst_n}]
+set_input_delay -clock core_clk 0 $resets
+
+# Each reset asserts asynchronously and is released through a two-stage
+# synchronizer of its own clock, so only its delay is bounded.
+set_max_delay 800 -ignore_clock_latency -from $resets
+# No hold relation exists to an asynchronous assertion.
+set_false_path -hold -from $resets

@@ -1,0 +1,68 @@
+# ==========================================================================
+# alunite_rc_shift.sdc
+# Scan shift constraints of the top
+# ==========================================================================
+
+# Times in ps, capacitances in fF
+source /opt/signoff/sdc.tcl
+
+# --------------------------------------------------------------------------
+# Clock
+# --------------------------------------------------------------------------
+# The clock muxes at every root select scan_clk, and the cfg_clk gate is
+# held open, so scan_clk is the only clock.
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+
+set_clock_uncertainty -setup 30 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAMs have typical views only, so their delays take 10% either way in
+# place of 5%.
+set srams [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
+set_timing_derate -early 0.90 -cell_delay $srams
+set_timing_derate -late 1.10 -cell_delay $srams
+
+# --------------------------------------------------------------------------
+# Mode
+# --------------------------------------------------------------------------
+# Test mode is high throughout shift. It selects scan_clk at every clock
+# root and holds the synchronized resets off.
+set_case_analysis 1 [get_ports test_mode]
+# The scan enable is high throughout shift.
+set_case_analysis 1 [get_ports scan_en]
+
+# --------------------------------------------------------------------------
+# Boundary
+# --------------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# --------------------------------------------------------------------------
+# Ports, 30% of the scan period
+# --------------------------------------------------------------------------
+set inputs [get_ports {lane*_data[*] lane*_mark[*] tx_valid tx_data[*] axi_awvalid axi_awaddr[*]
+  axi_awprot[*] axi_wvalid axi_wdata[*] axi_wstrb[*] axi_bready axi_arvalid axi_araddr[*]
+  axi_arprot[*] axi_rready scan_in[*]}]
+set outputs [get_ports {out_valid[*] out_data[*] axi_aclk axi_awready axi_wready axi_bvalid
+  axi_bresp[*] axi_arready axi_rvalid axi_rdata[*] axi_rresp[*] scan_out[*]}]
+set resets [get_ports {core_rst_n lane*_rst_n}]
+
+set outside [at_mean_arrival scan_clk]
+set_input_delay {*}$outside -max 3000 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 3000 $outputs
+set_output_delay {*}$outside -min 0 $outputs
+
+# --------------------------------------------------------------------------
+# Asynchronous resets
+# --------------------------------------------------------------------------
+set_input_delay {*}$outside -max 0 $resets
+
+# The reset pins still clear the synchronizer stages asynchronously, so
+# only their delay is bounded.
+set_max_delay 800 -ignore_clock_latency -from $resets
+# No hold relation exists to an asynchronous assertion.
+set_false_path -hold -from $resets

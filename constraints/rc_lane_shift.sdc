@@ -1,0 +1,58 @@
+# ==========================================================================
+# rc_lane_shift.sdc
+# Scan shift constraints of the lane partition
+# ==========================================================================
+
+# Times in ps, capacitances in fF
+source /opt/signoff/sdc.tcl
+
+# --------------------------------------------------------------------------
+# Clock
+# --------------------------------------------------------------------------
+# In test mode the top's clock muxes drive scan_clk into both clock pins, so
+# the two pins carry one clock.
+create_clock -name scan_clk -period 10000 [get_ports {core_clk lane_clk}]
+
+set_clock_uncertainty -setup 30 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# --------------------------------------------------------------------------
+# Mode
+# --------------------------------------------------------------------------
+# Test mode is high throughout shift and holds the lane reset off.
+set_case_analysis 1 [get_ports test_mode]
+# The scan enable is high throughout shift.
+set_case_analysis 1 [get_ports scan_en]
+
+# --------------------------------------------------------------------------
+# Boundary
+# --------------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# --------------------------------------------------------------------------
+# Ports, 30% of the scan period
+# --------------------------------------------------------------------------
+set inputs [get_ports {core_rst_n win_data[*] win_valid[*] probe_data[*] probe_valid
+  probe_dump lms_enable lms_mu[*] tap_clear tap_select[*] deskew_delay[*] deskew_load
+  deskew_drop lane_data[*] lane_mark[*] scan_in[*]}]
+
+set outside [at_mean_arrival scan_clk]
+set_input_delay {*}$outside -max 3000 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 3000 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]
+
+# --------------------------------------------------------------------------
+# Asynchronous lane reset
+# --------------------------------------------------------------------------
+set_input_delay {*}$outside -max 0 [get_ports lane_rst_n]
+
+# lane_rst_n still clears the lane reset synchronizer asynchronously, so
+# only its delay is bounded.
+set_max_delay 800 -ignore_clock_latency -from [get_ports lane_rst_n]
+# No hold relation exists to an asynchronous assertion.
+set_false_path -hold -from [get_ports lane_rst_n]

@@ -1,0 +1,66 @@
+# ==========================================================================
+# common.mk
+# Flow settings shared by both levels
+# ==========================================================================
+
+# --------------------------------------------------------------------------
+# Kit
+# --------------------------------------------------------------------------
+FLOW_HOME        ?= /opt/orfs/flow
+PLATFORM_DIR     := $(FLOW_HOME)/platforms/asap7
+LIB_DIR          := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR          := $(PLATFORM_DIR)/lef
+TECH_LEF         := $(LEF_DIR)/asap7_tech_1x_201209.lef
+SET_RC_TCL       := $(PLATFORM_DIR)/setRC.tcl
+MAKE_TRACKS_TCL  := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# LVT carries the design, and SLVT is allowed up to 28% of the cells.
+VT_FLAVORS       ?= L
+
+vt_name           = $(if $(filter SL,$(1)),SLVT,$(if $(filter L,$(1)),LVT,RVT))
+corner_libs       = $(foreach vt,$(VT_FLAVORS),\
+                      $(LIB_DIR)/asap7sc7p5t_AO_$(call vt_name,$(vt))_$(1)_nldm_211120.lib.gz \
+                      $(LIB_DIR)/asap7sc7p5t_INVBUF_$(call vt_name,$(vt))_$(1)_nldm_220122.lib.gz \
+                      $(LIB_DIR)/asap7sc7p5t_OA_$(call vt_name,$(vt))_$(1)_nldm_211120.lib.gz \
+                      $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(call vt_name,$(vt))_$(1)_nldm_211120.lib.gz \
+                      $(LIB_DIR)/asap7sc7p5t_SEQ_$(call vt_name,$(vt))_$(1)_nldm_220123.lib)
+
+SLOW_LIBS         = $(call corner_libs,SS)
+FAST_LIBS         = $(call corner_libs,FF)
+CELL_LEFS         = $(foreach vt,$(VT_FLAVORS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# --------------------------------------------------------------------------
+# Synthesis
+# --------------------------------------------------------------------------
+# Small drive strengths are barred to ease routing. DFFHQx4 and DFFLQx4 have
+# no scan twin, and scan flops and clock gates come in only by the flow.
+DONT_USE_CELLS   := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+SYNTH_THREADS    ?= 8
+SYNTH_MARGIN     ?= 0.05
+
+# --------------------------------------------------------------------------
+# Floorplan
+# --------------------------------------------------------------------------
+SITE             := asap7sc7p5t
+ROW_HEIGHT       := 0.270
+SITE_WIDTH       := 0.054
+TAP_CELL         := TAPCELL_ASAP7_75t_L
+TAP_DISTANCE     := 25
+TIE_HIGH         := TIEHIx1_ASAP7_75t_L H
+TIE_LOW          := TIELOx1_ASAP7_75t_L L
+
+# --------------------------------------------------------------------------
+# Placement
+# --------------------------------------------------------------------------
+PNR_THREADS      ?= 8
+PLACE_SEED       ?= 1
+PORT_BUFFER      := BUFx4_ASAP7_75t_L
+SCAN_BUFFER      := BUFx4_ASAP7_75t_L
+MAX_FANOUT       := 24
+
+# --------------------------------------------------------------------------
+# Open tools
+# --------------------------------------------------------------------------
+OPENROAD         ?= openroad
+PYTHON           ?= python3
+SIGNOFF          ?= signoff

@@ -1,0 +1,119 @@
+# ==========================================================================
+# rc_lane.toml
+# Sign-off configuration of the lane partition
+# ==========================================================================
+
+include = "signoff/rc_lane.limits.toml"
+design  = "designs/rc_lane.json"
+
+# The placed database stands in until the partition is routed.
+[files]
+synth = "build/rc_lane/1_synth.v"
+def   = "build/rc_lane/3_place.def"
+
+# ---------------------------------------------------------------- modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/rc_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rc_lane_shift.sdc"]
+
+# ---------------------------------------------------------------- ports
+# Every core_clk port is registered at its pin in the partition and at the
+# far end in the top. Of the 970 ps that uncertainty leaves, the top takes
+# 600 ps to an input pin (its register, up to 130 um of spine and channel
+# wire with repeaters, and 50 ps of skew between the two trees), leaving
+# 370 ps for the port buffer, the capture register's setup and margin.
+[[timing.port]]
+name     = ["core_rst_n", "win_data", "win_valid", "probe_data", "probe_valid", "probe_dump",
+            "lms_enable", "lms_mu", "tap_clear", "tap_select", "deskew_delay", "deskew_load",
+            "deskew_drop"]
+modes    = ["func"]
+input_ns = [0.0, 0.6]
+
+# An output leaves 270 ps to the partition (launch register, port buffer and
+# wire to the pin) and 700 ps to the top, whose longest route runs from a
+# west partition across the spine to the output stage at the east edge.
+[[timing.port]]
+name      = ["tap_value", "marker_position", "marker_valid", "aligned", "lane_active",
+             "buffer_overflow", "buffer_underflow", "marker_error", "probe_magnitude",
+             "probe_ready", "out_data", "out_valid"]
+modes     = ["func"]
+output_ns = [0.0, 0.7]
+
+# Lane data reach the top's pins 450 ps after the lane clock, and the top's
+# channels add up to 350 ps on the way to an east partition. The lane clock
+# travels beside the data, so its insertion cancels. The partition keeps
+# 160 ps from its pin to the capture register.
+[[timing.port]]
+name     = ["lane_data", "lane_mark"]
+modes    = ["func"]
+input_ns = [0.0, 0.8]
+
+# Scan ports in functional mode are timed like the other ports of their
+# chain's clock; scan_en reaches the flops of both clocks.
+[[timing.port]]
+name     = ["scan_en", "scan_in"]
+modes    = ["func"]
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name      = ["scan_out"]
+modes     = ["func"]
+output_ns = [0.0, 0.7]
+
+# Shift moves every port to 30% of the scan period, as at the top.
+[[timing.port]]
+name       = ["*"]
+modes      = ["shift"]
+input_pct  = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+# The top drives the partition's pins with the same buffer as its own.
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+# ---------------------------------------------------------------- crossings
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_buffer.write_gray*"]
+reason = "Gray write pointer of the elastic buffer into core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_capture.u_reset_sync.stage*"]
+reason = "lane state, the synchronized lane reset, seen in core_clk as a level"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_buffer.storage*"]
+reason = "buffer words, read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "reset"
+from   = ["lane_rst_n"]
+reason = "asynchronous lane reset, released through its own synchronizer on lane_clk"
+
+# ---------------------------------------------------------------- structure
+[[allow]]
+what   = "unread_input"
+names  = [
+  "probe_data[0]", "probe_data[1]", "probe_data[2]", "probe_data[3]", "probe_data[4]", "probe_data[5]",
+  "probe_data[6]", "probe_data[7]", "probe_data[16]", "probe_data[17]", "probe_data[18]", "probe_data[19]",
+  "probe_data[20]", "probe_data[21]", "probe_data[22]", "probe_data[23]", "probe_data[24]", "probe_data[25]",
+  "probe_data[26]", "probe_data[27]", "probe_data[28]", "probe_data[29]", "probe_data[30]", "probe_data[31]",
+  "probe_data[32]", "probe_data[33]", "probe_data[34]", "probe_data[35]", "probe_data[36]", "probe_data[37]",
+  "probe_data[38]", "probe_data[39]",
+]
+reason = "the probe correlator uses symbol 1 of the probe window alone"
+
+# ---------------------------------------------------------------- scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
