@@ -1,0 +1,14 @@
+`verilator_config
+// ==========================================================================
+// lint.vlt
+// Lint waivers of the lane partition
+// ==========================================================================
+
+// Shared sizes that only the top uses
+lint_off -rule UNUSEDPARAM -file "*rtl/alunite_pkg.sv"
+
+// Scan inputs are connected when the flow stitches the chains
+lint_off -rule UNUSEDSIGNAL -file "*rtl/rc_lane.sv" -match "*'scan_*"
+
+// Only symbol 1 of the probe window is correlated
+lint_off -rule UNUSEDSIGNAL -file "*rtl/rc_lane.sv" -match "*'probe_data'*"

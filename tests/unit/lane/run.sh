@@ -1,0 +1,164 @@
+#!/usr/bin/env bash
+# ==========================================================================
+# run.sh
+# Lint and unit tests of the lane partition
+# ==========================================================================
+
+set -u
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+here=$root/tests/unit/lane
+build=$root/build/rtl_lane
+threads=2
+export TMPDIR=/tmp
+
+sources=(
+  rtl/alunite_pkg.sv
+  rtl/cell_sync.sv
+  rtl/cell_reset_sync.sv
+  rtl/lane_adder_tree.sv
+  rtl/lane_bus_capture.sv
+  rtl/lane_cancel.sv
+  rtl/lane_capture.sv
+  rtl/lane_deskew.sv
+  rtl/lane_elastic_buffer.sv
+  rtl/lane_fir.sv
+  rtl/lane_lms.sv
+  rtl/lane_marker.sv
+  rtl/lane_probe.sv
+  rtl/lane_status.sv
+  rtl/lane_tap.sv
+  rtl/rc_lane.sv
+)
+
+passed=0
+failed=0
+mkdir -p "$build"
+cd "$root" || exit 1
+
+# --------------------------------------------------------------------------
+# Result bookkeeping
+# --------------------------------------------------------------------------
+
+record() {
+  local name=$1
+  local status=$2
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "pass  $name"
+  else
+    failed=$((failed + 1))
+    echo "FAIL  $name (log in ${build#$root/}/$name.log)"
+  fi
+}
+
+# A run passes with a TEST PASS line, no error and a zero exit code.
+simulate() {
+  local name=$1
+  shift
+  "$@" > "$build/$name.log" 2>&1
+  local status=$?
+  if [ $status -eq 0 ] && grep -q "^TEST PASS" "$build/$name.log" && ! grep -q "%Error" "$build/$name.log"; then
+    return 0
+  fi
+  return 1
+}
+
+# Builds a testbench against a list of sources into a folder of its own.
+verilate() {
+  local folder=$1
+  local top=$2
+  shift 2
+  rm -rf "$folder"
+  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    -j "$threads" --top-module "$top" -Mdir "$folder" "$@" > "$folder.build.log" 2>&1
+}
+
+# --------------------------------------------------------------------------
+# Lint
+# --------------------------------------------------------------------------
+
+for windows in 3 4 5 6; do
+  verilator --lint-only -Wall --top-module rc_lane -GWINDOWS=$windows \
+    "$here/lint.vlt" "${sources[@]}" > "$build/lint_verilator_w$windows.log" 2>&1
+  record "lint_verilator_w$windows" $?
+done
+
+yosys -q -p "read_slang ${sources[*]} --top rc_lane; hierarchy -check -top rc_lane; proc; check -assert" \
+  > "$build/lint_yosys.log" 2>&1
+record lint_yosys $?
+
+# --------------------------------------------------------------------------
+# Unit tests
+# --------------------------------------------------------------------------
+
+verilate "$build/tap" lane_tap_tb rtl/alunite_pkg.sv rtl/lane_tap.sv "$here/lane_tap_tb.sv"
+simulate tap "$build/tap/Vlane_tap_tb" +verilator+error+limit+20
+record tap $?
+
+verilate "$build/lane" rc_lane_tb "${sources[@]}" "$here/rc_lane_tb.sv"
+for test in buffer marker loop; do
+  simulate "$test" "$build/lane/Vrc_lane_tb" +test=$test +seed=1 +verilator+error+limit+20
+  record "$test" $?
+done
+for seed in 1 2 3; do
+  simulate "model_seed$seed" "$build/lane/Vrc_lane_tb" +test=model +seed=$seed +verilator+error+limit+20
+  record "model_seed$seed" $?
+done
+
+for windows in 3 6; do
+  verilate "$build/lane_w$windows" rc_lane_tb -GWINDOWS=$windows "${sources[@]}" "$here/rc_lane_tb.sv"
+  simulate "model_w$windows" "$build/lane_w$windows/Vrc_lane_tb" +test=model +seed=4 +verilator+error+limit+20
+  record "model_w$windows" $?
+done
+
+# --------------------------------------------------------------------------
+# Faulty copies that the tests must reject
+# --------------------------------------------------------------------------
+
+# Each line: test, file, sed expression, what the fault is.
+faults=(
+  "tap@rtl/lane_tap.sv@s/assign overflow  = carry_in ^ carry_out;/assign overflow  = carry_out;/@saturation from the carry-out alone"
+  "loop@rtl/lane_lms.sv@s/WORD_DELAY = 7;/WORD_DELAY = 6;/@LMS loop of 9 cycles"
+  "loop@rtl/lane_lms.sv@s/(|clear_delay);/(|clear_delay[5:0]);/@tap clear gate one word short"
+  "buffer@rtl/lane_elastic_buffer.sv@s/START_FILL = 4'd2;/START_FILL = 4'd3;/@read start at a fill of 3"
+  "marker@rtl/lane_marker.sv@s/EXIT_OFFSET = 5'd4;/EXIT_OFFSET = 5'd5;/@marker position one word late"
+  "model@rtl/lane_cancel.sv@s/5'b00100/5'b00000/@cancel without rounding"
+)
+
+number=0
+for fault in "${faults[@]}"; do
+  IFS='@' read -r test file expression description <<< "$fault"
+  number=$((number + 1))
+  name=fault${number}_$test
+  folder=$build/$name
+  rm -rf "$folder.src"
+  mkdir -p "$folder.src/rtl"
+  cp "${sources[@]}" "$folder.src/rtl/"
+  sed -i "$expression" "$folder.src/$file"
+  if cmp -s "$file" "$folder.src/$file"; then
+    record "$name" 1
+    continue
+  fi
+  faulty=()
+  for source in "${sources[@]}"; do
+    faulty+=("$folder.src/$source")
+  done
+  if [ "$test" = tap ]; then
+    verilate "$folder" lane_tap_tb "$folder.src/rtl/alunite_pkg.sv" "$folder.src/rtl/lane_tap.sv" "$here/lane_tap_tb.sv"
+    simulate "$name" "$folder/Vlane_tap_tb" +verilator+error+limit+20
+  else
+    verilate "$folder" rc_lane_tb "${faulty[@]}" "$here/rc_lane_tb.sv"
+    simulate "$name" "$folder/Vrc_lane_tb" +test=$test +seed=1 +verilator+error+limit+20
+  fi
+  if [ $? -ne 0 ]; then
+    echo "      rejected: $description"
+    record "$name" 0
+  else
+    echo "      not rejected: $description"
+    record "$name" 1
+  fi
+done
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
