@@ -102,6 +102,12 @@ set axi_outputs [get_ports {axi_awready axi_wready axi_bvalid axi_bresp[*] axi_a
   axi_rvalid axi_rdata[*] axi_rresp[*]}]
 
 set outside [at_mean_arrival axi_aclk]
+# The forwarded clock pin is the reference of these budgets. It is timed as
+# an end of cfg_clk with no delay so that no output is left unconstrained,
+# and its hold check is cut because the clock itself is the data there.
+set_output_delay 0 -clock cfg_clk [get_ports axi_aclk]
+set_false_path -hold -to [get_ports axi_aclk]
+
 set_input_delay {*}$outside -max 900 $axi_inputs
 set_input_delay {*}$outside -min 0 $axi_inputs
 set_output_delay {*}$outside -max 900 $axi_outputs
@@ -118,3 +124,10 @@ set_input_delay -clock core_clk 0 $resets
 set_max_delay 800 -ignore_clock_latency -from $resets
 # No hold relation exists to an asynchronous assertion.
 set_false_path -hold -from $resets
+
+# --------------------------------------------------------------------------
+# Scan clock
+# --------------------------------------------------------------------------
+# scan_clk only reaches the clock muxes, which case analysis holds on the
+# functional clocks. A nominal delay keeps the port from being unconstrained.
+set_input_delay 0 -clock core_clk [get_ports scan_clk]

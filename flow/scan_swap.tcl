@@ -19,7 +19,7 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   set name [$inst getName]
   set plain [string map {\\ ""} $name]
-  if {![[$inst getMaster] isSequential] || [string match ICG* $master]} {
+  if {[[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential] || [string match ICG* $master]} {
     continue
   }
   set stay 0

@@ -1,0 +1,190 @@
+.. ==========================================================================
+.. floorplan.rst
+.. Floorplan, pins and power grid of Alunite-RC
+.. ==========================================================================
+
+=====================
+Alunite-RC floorplan
+=====================
+
+1 Top
+=====
+
+The top, ``alunite_rc``, is two columns of four lane partitions either side
+of a vertical SRAM spine. The west column holds u_lane0 to u_lane3 from
+north to south, and the east column u_lane4 to u_lane7 in the same order,
+mirrored (MY) so that every partition turns its window bus edge to the
+spine. Lane data enter on the west edge and run east through the channels
+between the partition rows, and the canceled output leaves on the east edge
+through the same channels. The transmit words and core_clk enter on the
+north edge, and the AXI port and the test ports sit on the south edge. Both
+ratios are read as height to width (Alunite-RC design review, finding R8),
+so the die is 1.5 times as tall as it is wide.
+
+The sizes below are derived by flow/top_floorplan.tcl from the outline of
+the partition's own layout, and by flow/top_macros.tcl from the SRAM
+outlines. Figures of a placed top name the run that made them, whose record
+stands in runs/.
+
+1.1 Outline and die
+-------------------
+
+The die is two partitions and the spine wide, and its height follows from
+the ratio. Widths step by 0.432 um (8 sites, 9 M5 tracks) and heights by two
+rows (0.54 um), as in the partition.
+
+=============================== ================== ==================================
+Figure                          Value              Derivation
+=============================== ================== ==================================
+partition outline               109.296 x 72.900   rc_lane LEF, 7,967.7 um2
+spine width                     60.480             2 outer strips, 2 SRAM columns and
+                                                   the centre strip
+die width                       279.072            2 x 109.296 + 60.480
+die height                      419.040            1.5 x 279.072, rounded up to 0.54
+die area                        116,943 um2        height over width 1.502
+core                            278.208 x 418.500  die less 0.432 west and east and
+                                                   one row north and south
+=============================== ================== ==================================
+
+The core stops short of the die edge so that no rail or strap of the power
+grid reaches it, since the supply enters only at the bumps. The partitions
+reach the die edge west and east, outside the core.
+
+The plan's figures (about 241 x 361 um) rested on a partition of about
+90 x 60 um. The synthesized partition needs 109.296 x 72.900 um at 62%
+utilization, which sets the die above.
+
+1.2 Spine
+---------
+
+The spine holds, from west to east, an outer strip, the bank 0 SRAM column,
+the centre strip, the bank 1 SRAM column and a second outer strip. The table
+gives the widths in um.
+
+=============================== ========== ================================================
+Strip                           Width      Content
+=============================== ========== ================================================
+outer strip, each               5.400      lane status capture and broadcast repeaters next
+                                           to the partition pins, 3.24 um of rows
+SRAM column, each               16.720     fakeram_256x64 and fakeram_256x128 outline
+centre strip                    16.240     window readout, aligners, broadcast registers,
+                                           alignment, clock and reset roots, 11.92 um of
+                                           rows
+=============================== ========== ================================================
+
+The fakeram pins all lie on the west edge of the macro, on M4, so the west
+column is mirrored (MY) and both columns face the centre strip. Row r of the
+columns holds the two banks of history copy r, the window copies from the
+north end and then the probe copy, and the profile banks close the columns
+at the south end, next to the AXI and profile logic. The columns are stacked
+without gaps and centred on the die, on the M4 pitch. The table gives each
+row's span.
+
+=========================== ================== =================== =================
+Row                         Banks              Height (um)         y span (um)
+=========================== ================== =================== =================
+window copy 0               256x64, 256x64     42.0                314.496 - 356.496
+window copy 1               256x64, 256x64     42.0                272.496 - 314.496
+window copy 2               256x64, 256x64     42.0                230.496 - 272.496
+window copy 3               256x64, 256x64     42.0                188.496 - 230.496
+probe copy                  256x64, 256x64     42.0                146.496 - 188.496
+profile store               256x128, 256x128   84.0                62.496 - 146.496
+=========================== ================== =================== =================
+
+The columns are 294 um tall at WINDOWS = 4 and lie within the 320.76 um of
+the partition column, so they do not reach into the margins. Each further
+window adds a row of 42 um.
+
+1.3 Partition rows, channels and margins
+----------------------------------------
+
+Partition rows are parted by plain channels of 9.72 um (36 rows), the
+largest even number of rows under the 10 um limit. The rows step by 84.24
+um, a multiple of 2.16 um (8 rows, 45 M4 tracks), so that the partitions'
+M4 pins lie on the top's tracks. The mirrored copies are moved by 0.018 um
+so that their M3 pins do too. The table gives the lower edge of each row.
+
+=========== =============== =============== ==============================
+Row         West            East            y (um)
+=========== =============== =============== ==============================
+0           u_lane0, R0     u_lane4, MY     295.380
+1           u_lane1, R0     u_lane5, MY     212.760
+2           u_lane2, R0     u_lane6, MY     130.140
+3           u_lane3, R0     u_lane7, MY     47.520
+=========== =============== =============== ==============================
+
+The partition column is 320.76 um tall. The margins are 50.76 um north and
+47.52 um south, the south one rounded down to 2.16 um. The north margin
+takes the transmit write logic and gap record, and core_clk's entry. The
+south margin takes the AXI registers and the profile store logic. The
+registers of those units are held in a region of their margin that spans
+the spine and half a partition either side, and stops short of the lane
+and output bands beside the partition rows.
+
+Rows are kept 1.08 um from the partitions on every side and 2.16 um from
+the SRAMs on their pin side and at the column ends, and 1.08 um on their
+outer side.
+
+1.4 Pins
+--------
+
+Every port group has its own edge and span. The table gives them, with x
+counted from the west edge and the die centre at x = 139.536 um.
+
+=================== ====== ======= ===================================================
+Group               Edge   Layer   Span
+=================== ====== ======= ===================================================
+lane k inputs       west   M4      the channel north of partition row r = k mod 4,
+                                   lane r then lane r+4, clock and reset first
+lane k outputs      east   M4      the channel south of partition row r = k mod 4,
+                                   ``out_valid[k]`` then the 36 bits of lane k
+core_clk            north  M3      the spine axis
+core_rst_n          north  M3      1 to 2 um west of the spine axis
+tx_valid, tx_data   north  M3      1 to 13 um east of the spine axis
+axi_*               south  M3      20 um either side of the spine axis
+test ports          south  M3      22 to 50 um west of the spine axis, scan_en and
+                                   test_mode nearest the spine
+=================== ====== ======= ===================================================
+
+The lane clock mux of lane k is placed beside ``laneK_clk`` at the west end
+of its channel, so that the lane clock leaves with its data. The core clock
+mux is placed below ``core_clk``.
+
+1.5 Power grid
+--------------
+
+The grid runs from M1 to M9. Signals route on M2 to M7, and M8 and M9 carry
+only power. The partitions' own grid ends in M6 straps, which are their
+supply pins, and the top reaches them from its M7 straps. The SRAMs' supply
+pins are M4 bars, which the top reaches from its M5 straps. The table gives
+the straps; widths, pitches and offsets are in um, pitches are those of a
+VDD and VSS pair, and offsets count from the core's lower left corner.
+
+======= ========== ========== ========== ========================================
+Layer   Width      Pitch      Offset     Role
+======= ========== ========== ========== ========================================
+M1, M2  0.018      0.540      rails      cell rails of the top's rows
+M5      0.120      5.400      0.300      top rows, and over the SRAMs to their
+                                         M4 pins
+M6      0.288      5.400      1.500      top rows and over the SRAMs; cut at the
+                                         partitions
+M7      0.544      10.800     2.700      everywhere; takes the partitions' M6
+                                         pins
+M8      1.600      8.000      1.200      mesh
+M9      1.600      8.000      1.200      mesh, bumps
+======= ========== ========== ========== ========================================
+
+The vias from M6 to M7 have a cut pitch of 0.34 by 0.08 um and those from
+M8 to M9 one of 0.114 um, since the default via arrays break the cut
+spacing rules of the kit.
+
+The supply enters at bumps on a 40 um grid from the die centre, VDD and
+VSS alternating like a chessboard, so that each net has a bump every 40 um
+along both diagonals (56.6 um apart). Each bump has a 16 um pad, under which
+lie two M9 straps of its net. Those strap pieces are the top's supply pins,
+and their centres are the feed points of the sign-off configuration, which
+flow/top_bumps.tcl writes. The grid has 39 VDD and 38 VSS bumps.
+
+The static drop limit of the top is 2% (14 mV at the typical 0.70 V), the
+partition holding the other 1% inside itself. An estimate of the drop on
+the placed top is recorded in runs/ with its assumptions.

@@ -1,0 +1,117 @@
+# ==========================================================================
+# top_pdn.tcl
+# Power grid of the top, M1 to M9
+# ==========================================================================
+
+# --------------------------------------------------------------------------
+# Supply nets
+# --------------------------------------------------------------------------
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# --------------------------------------------------------------------------
+# Bumps
+# --------------------------------------------------------------------------
+# The supply enters at bumps on a square grid of BUMP_PITCH from the die
+# centre, VDD and VSS alternating like a chessboard, so that each net has a
+# bump every BUMP_PITCH along both diagonals. The supply pins of the top are
+# the pieces of M9 strap of each net under a bump's pad. M9 straps of one
+# net repeat every 8 um, so a 16 um pad covers two of them.
+set m9_width  1.600
+set m9_pitch  8.000
+set m9_offset 1.200
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set m9 [[[ord::get_db] getTech] findLayer M9]
+set pitch [expr {round($::env(BUMP_PITCH) * $units)}]
+set pad [expr {round($::env(BUMP_PAD) * $units)}]
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set columns [expr {([$die dx] - $pad) / $pitch / 2}]
+set rows [expr {([$die dy] - $pad) / $pitch / 2}]
+
+foreach net {VDD VSS} first [list $m9_offset [expr {$m9_offset + $m9_pitch / 2}]] {
+  set bterm [$block findBTerm $net]
+  if {$bterm eq "NULL"} {
+    set bterm [odb::dbBTerm_create [$block findNet $net] $net]
+  }
+  $bterm setSigType [expr {$net eq "VDD" ? "POWER" : "GROUND"}]
+  $bterm setIoType INOUT
+  set strap_west [expr {[$core xMin] + round($first * $units)}]
+  set strap_pitch [expr {round($m9_pitch * $units)}]
+  set strap_width [expr {round($m9_width * $units)}]
+  set bumps 0
+  for {set column [expr {-$columns}]} {$column <= $columns} {incr column} {
+    for {set row [expr {-$rows}]} {$row <= $rows} {incr row} {
+      if {(($column + $row) % 2 == 0) != ($net eq "VDD")} {
+        continue
+      }
+      set x [expr {$centre_x + $column * $pitch}]
+      set y [expr {$centre_y + $row * $pitch}]
+      set bpin [odb::dbBPin_create $bterm]
+      set straps 0
+      for {set left $strap_west} {$left + $strap_width <= [$core xMax]} {incr left $strap_pitch} {
+        if {abs($left + $strap_width / 2 - $x) <= $pad / 2} {
+          odb::dbBox_create $bpin $m9 $left [expr {$y - $pad / 2}] [expr {$left + $strap_width}] \
+            [expr {$y + $pad / 2}]
+          incr straps
+        }
+      }
+      if {!$straps} {
+        error "top pdn: the $net bump at [expr {$x / double($units)}]\
+          [expr {$y / double($units)}] has no $net strap under it"
+      }
+      $bpin setPlacementStatus FIRM
+      incr bumps
+    }
+  }
+  puts "top pdn: $bumps $net bumps"
+}
+
+# --------------------------------------------------------------------------
+# Core grid
+# --------------------------------------------------------------------------
+# Rails and the M5 and M6 straps serve the top's own rows and the SRAMs, and
+# stop at the partitions, which use M1 to M6. M7 crosses everything and takes
+# the partitions' M6 pins. M8 and M9 carry only power.
+define_pdn_grid -name top -voltage_domains CORE
+
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.120 -spacing 0.072 -pitch  5.400 -offset 0.300
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch  5.400 -offset 1.500
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.320 -pitch 10.800 -offset 2.700
+add_pdn_stripe -grid top -layer M8 -width 1.600 -spacing 2.400 -pitch  8.000 -offset 1.200
+add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] \
+  -pitch $m9_pitch -offset $m9_offset
+
+# The default via arrays on V6 and V8 break the cut spacing rules of the
+# kit, so their cut pitch is set.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.340 0.080}
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# --------------------------------------------------------------------------
+# Partitions
+# --------------------------------------------------------------------------
+define_pdn_grid -name partition -macro -cells rc_lane -voltage_domains CORE \
+  -halo {0 0 0 0}
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.340 0.080}
+
+# --------------------------------------------------------------------------
+# SRAMs
+# --------------------------------------------------------------------------
+# The fakeram supply pins are M4 bars across the macro, reached from the M5
+# straps of the core grid, which run over it.
+define_pdn_grid -name sram -macro -cells {fakeram_256x64 fakeram_256x128} \
+  -voltage_domains CORE -halo {0 0 0 0}
+add_pdn_connect -grid sram -layers {M4 M5}
