@@ -358,6 +358,8 @@ scan_in            in    2               chain 0 (lane_clk), chain 1 (core_clk)
 scan_out           out   2               chain outputs
 ================== ===== =============== ================================================
 
+``tap_value`` reads zero for a ``tap_select`` of 8 x WINDOWS or more.
+
 A window symbol is 8 bits, tributary q at bits [2q+1:2q] in the code of 2.2.
 Symbol i of a window (0 to 4) is at bits [8i+7:8i], and symbol i is the
 oldest (i = 0) to newest (i = 4) of the five that the output word needs.

@@ -194,8 +194,9 @@ core_clk through a two-stage synchronizer. Reading starts once the
 synchronized fill reaches 2, which is a true fill of 4 to 5 and leaves three
 words of margin each way. The reader then takes one word every core cycle and
 never stalls or recenters, since the lane latency must stay fixed. The
-synchronized fill is only monitored: an overflow or underflow flag is raised
-when it leaves 0 to 5. After a core reset alone the read pointer restarts
+synchronized fill is only monitored. It is taken as a signed 4-bit number,
+and one flag pulse is raised, while the lane is active and reading, when it
+leaves 0 to 5: overflow at 6 or 7, underflow below 0. After a core reset alone the read pointer restarts
 from the synchronized write pointer. The lane clock is frequency-locked to
 core_clk, so the fill drifts only with phase wander.
 
@@ -203,9 +204,13 @@ core_clk, so the fill drifts only with phase wander.
 ------------------------
 
 A lane reports a position once it has seen two markers 128 samples apart.
-The position is the sample index, modulo 128, at which the marker would
-leave ``out_data`` with a deskew delay of zero. A missing or misplaced marker
-after that raises the marker error flag and leaves the position as it was.
+A marker elsewhere while the second one is awaited restarts the search from
+it. The position is the sample index, modulo 128, at which the marker would
+leave ``out_data`` with a deskew delay of zero. Once the position is valid,
+each word that disagrees with it (a marker missing where one is due, or a
+marker elsewhere) raises the marker error flag, and the position is kept.
+The first word after a lane reset is the cleared capture register, with no
+marker.
 
 The top's alignment unit takes the positions p_k and computes
 
@@ -227,7 +232,8 @@ of skew, 4 of buffer phase, the 16-sample margin and 16 of drift and rejoin,
 rounded up to whole words: 0 to 71.
 
 The deskew delay is a word delay of 0 to 17 words and a rotation of 0 to 3
-samples. After deskew, every lane's marker leaves at the target position, so
+samples. When a load and a drop arrive with the same word, the drop wins. A
+load is ignored while the lane is not active. After deskew, every lane's marker leaves at the target position, so
 the lanes leave aligned.
 
 4.4 FIR, cancel and LMS pipeline
@@ -253,7 +259,9 @@ loop exactly 10.
 
 The correlator adds x_0 x L(symbol) for the four tributaries into four
 21-bit sums over a dwell of up to 4,096 words, and reports their magnitude
-at ``probe_dump``. It uses one sample of four, so it costs four select
+at ``probe_dump``, launching ``probe_ready`` 11 cycles after the top
+launches ``probe_dump``. A dump reports and clears the sums whether or not
+the lane is aligned; words of a lane that is not aligned add nothing. It uses one sample of four, so it costs four select
 stages and four adders per lane.
 
 5 Top
