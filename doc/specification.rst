@@ -135,6 +135,11 @@ edge after this run with ``tx_valid`` high. No window can reach a run that
 ended 1040 edges earlier, since the deepest symbol of a word lies 1032
 cycles before it.
 
+A run has ended before edge c - 1040 when its last idle edge is at or before
+edge c - 1041. Output word t is judged against the history start and the
+gap record as they stand after edge t - 32, at which the newest symbol of a
+window at delay 0 is taken.
+
 A window that is invalid contributes zero to the estimate and its taps hold.
 
 3.5 Probe and delay profile
@@ -222,7 +227,10 @@ with r the reference lane (lane 0, or at REALIGN the lowest active lane with
 a position). Lanes with a delay above 71 get an alignment error and stay
 invalid. The first target after a core reset is computed when all eight lanes
 report a position. A lane that reports later, after its own reset, gets its
-delay against the retained target and does not move the others.
+delay against the retained target and does not move the others. A lane
+reset clears the lane's alignment error, so its next position is judged
+against the target again. A REALIGN while no lane is active waits until a
+lane reports.
 
 The margin of 16 samples covers three words of buffer drift and one word of
 synchronizer phase. A lane whose clock phase drifts by up to three words and
