@@ -332,7 +332,7 @@ core_clk           in    1               core clock, from the top's tree
 core_rst_n         in    1               synchronous core reset, active low
 win_data           in    40*WINDOWS      window w symbols at bits [40w+39:40w]
 win_valid          in    WINDOWS         window w valid
-probe_data         in    40              probe window symbols
+probe_data         in    8               probe symbol m_1
 probe_valid        in    1               probe window valid and accumulating
 probe_dump         in    1               last word of a dwell
 lms_enable         in    1               LMS update enable
@@ -350,7 +350,7 @@ lane_active        out   1               lane out of reset, in core_clk
 buffer_overflow    out   1               one-cycle pulse
 buffer_underflow   out   1               one-cycle pulse
 marker_error       out   1               one-cycle pulse
-probe_magnitude    out   23              sum over tributaries of the dwell's magnitude
+probe_magnitude    out   22              half the dwell's magnitude, summed over tributaries
 probe_ready        out   1               one-cycle pulse with probe_magnitude
 out_data           out   36              sample j at bits [9j+8:9j]
 out_valid          out   1               lane aligned and samples valid

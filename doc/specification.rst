@@ -157,8 +157,10 @@ of the dwell the lane reports
 
     mag = |corr_0| + |corr_1| + |corr_2| + |corr_3|
 
-(23 bits) and clears its sums. The top adds the eight lanes' values and
-stores min(65535, sum >> SHIFT) as the profile entry for delay p.
+and clears its sums. Every L is odd, so the four sums share the parity of
+the sum of the samples and mag is always even. The lane therefore reports
+mag / 2 on 22 bits. The top adds the eight lanes' values, doubles the sum
+and stores min(65535, sum >> SHIFT) as the profile entry for delay p.
 
 A sweep covers 8 x (PROBE_COUNT + 1) delays from PROBE_START, modulo 4096.
 With GO completing at edge w and D = 2^DWELL_LOG2, step i probes delay
@@ -265,7 +267,8 @@ loop exactly 10.
 4.5 Probe correlator
 --------------------
 
-The correlator adds x_0 x L(symbol) for the four tributaries into four
+The correlator uses one symbol of the probe window (m_1), which is all that
+the top sends of it. It adds x_0 x L(symbol) for the four tributaries into four
 21-bit sums over a dwell of up to 4,096 words, and reports their magnitude
 at ``probe_dump``, launching ``probe_ready`` 11 cycles after the top
 launches ``probe_dump``. A dump reports and clears the sums whether or not
@@ -328,7 +331,7 @@ holds its last output while the enable is low.
 5.3 Broadcast
 -------------
 
-The window bus of WINDOWS x 41 bits and the probe's 42 bits (206 bits at
+The window bus of WINDOWS x 41 bits and the probe's 10 bits (174 bits at
 WINDOWS = 4) is registered in the spine's centre strip, once more in each
 half of the spine, and then captured by each partition at its pins. The
 control values sent with it (``lms_*``, ``tap_clear``, ``probe_*``) go
