@@ -22,6 +22,7 @@ package alunite_pkg;
   parameter int WINDOW_BITS    = WINDOW_SYMBOLS * SYMBOL_BITS;
   parameter int TAP_BITS       = 28;
   parameter int COEF_BITS      = 12;
+  parameter int PROBE_BITS     = 22;
   parameter int MARKER_PERIOD  = 128;
   parameter int DESKEW_MAX     = 71;
   parameter int ALIGN_MARGIN   = 16;

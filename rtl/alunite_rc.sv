@@ -124,7 +124,7 @@ module alunite_rc #(
   logic [7:0]               lane_aligned;
   logic [7:0]               lane_running;
   logic [7:0][27:0]         lane_tap_value;
-  logic [7:0][22:0]         lane_probe_magnitude;
+  logic [7:0][21:0]         lane_probe_magnitude;
   logic [7:0]               lane_probe_ready;
   logic [7:0][2:0]          lane_flags;
   logic [7:0][6:0]          deskew_delay;
@@ -266,7 +266,7 @@ module alunite_rc #(
   // Copies 0 to WINDOWS-1 serve the windows, the last one the probe
   logic [WINDOWS-1:0][39:0] window_data;
   logic [WINDOWS-1:0]       window_valid;
-  logic [39:0]              probe_data;
+  logic [7:0]               probe_symbol;
   logic                     probe_window_valid;
   logic                     probe_accumulating;
   logic                     probe_dump;
@@ -289,7 +289,12 @@ module alunite_rc #(
     );
   end
 
-  top_window_readout u_probe_readout (
+  // The probe correlator uses symbol m_1 alone, so only that symbol is read
+  // out and sent.
+  top_window_readout #(
+    .FIRST_SYMBOL    (1),
+    .SYMBOLS         (1)
+  ) u_probe_readout (
     .clk             (core_clk_root),
     .delay           (probe_delay),
     .outage          (1'b0),
@@ -300,7 +305,7 @@ module alunite_rc #(
     .run_start_age   (run_start_age),
     .run_end_age     (run_end_age),
     .history_end_age (history_end_age),
-    .window_data     (probe_data),
+    .window_data     (probe_symbol),
     .window_valid    (probe_window_valid)
   );
 
@@ -370,7 +375,7 @@ module alunite_rc #(
   // ------------------------------------------------------------------------
   logic [7:0][WINDOWS-1:0][39:0] bus_window_data;
   logic [7:0][WINDOWS-1:0]       bus_window_valid;
-  logic [7:0][39:0]              bus_probe_data;
+  logic [7:0][7:0]               bus_probe_data;
   logic [7:0]                    bus_probe_valid;
   logic [7:0]                    bus_probe_dump;
   logic [7:0]                    bus_lms_enable;
@@ -387,7 +392,7 @@ module alunite_rc #(
     .clk               (core_clk_root),
     .window_data       (window_data),
     .window_valid      (window_valid),
-    .probe_data        (probe_data),
+    .probe_data        (probe_symbol),
     .probe_valid       (probe_valid),
     .probe_dump        (probe_dump),
     .lms_enable        (lms_enable),
@@ -422,7 +427,7 @@ module alunite_rc #(
   logic [7:0]       partition_buffer_overflow;
   logic [7:0]       partition_buffer_underflow;
   logic [7:0]       partition_marker_error;
-  logic [7:0][22:0] partition_probe_magnitude;
+  logic [7:0][21:0] partition_probe_magnitude;
   logic [7:0]       partition_probe_ready;
   logic [7:0][35:0] partition_out_data;
   logic [7:0]       partition_out_valid;

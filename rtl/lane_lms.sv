@@ -13,7 +13,7 @@ module lane_lms #(
 ) (
   input  logic                        clk,
   input  logic                        reset_n,
-  input  logic [BUS_BITS-1:0]         window_data,
+  input  logic [BUS_BITS-1:0]         window_symbols,
   input  logic [WINDOWS-1:0]          window_valid,
   input  logic                        lms_enable,
   input  logic [3:0]                  lms_mu,
@@ -32,25 +32,32 @@ module lane_lms #(
   localparam int STEP_BITS     = GRADIENT_BITS + 15;
 
   // With word t leaving the top at edge t, its window is captured at edge
-  // t-8 and its error is in the cancel register at t-2 and in the sign
-  // register at t-1, so the symbols and controls wait 7 cycles. The step
-  // register follows at t, the accumulator at t+1 and the coefficient
-  // registers at t+2, which the term select of word t+10 reads.
-  localparam int WORD_DELAY = 7;
+  // t-8 and held in the FIR's window stage from t-7. Its error is in the
+  // cancel register at t-2 and in the two sign registers at t-1 and t, so
+  // the symbols wait 7 more cycles and the controls 8. The step register
+  // follows at t+1, the accumulator at t+2 and the coefficient registers at
+  // t+3, which the term select of word t+10 reads. The second sign register
+  // is the loop's padding.
+  localparam int WORD_DELAY    = 7;
+  localparam int CONTROL_DELAY = WORD_DELAY + 1;
 
-  // Tap clear of word t zeroes the accumulators at edge t, which drops the
-  // updates of earlier words. The coefficients read by words t to t+8 were
-  // loaded before that edge, so their terms are gated instead, by the
-  // captured clear and by a hold register that covers the next 8 words.
+  // Tap clear of word t zeroes the accumulators at edge t+1, which drops
+  // the updates of earlier words. The coefficients read by words t to t+8
+  // were loaded before that edge, so their terms are gated instead, through
+  // the FIR's live flags, by the captured clear and by a hold register that
+  // covers the next 8 words.
   localparam int CLEAR_SPAN = 8;
 
   logic [BUS_BITS-1:0]         symbol_delay [WORD_DELAY];
-  logic [WINDOWS-1:0]          valid_delay  [WORD_DELAY];
-  logic [WORD_DELAY-1:0]       enable_delay;
-  logic [3:0]                  mu_delay     [WORD_DELAY];
-  logic [CLEAR_SPAN-2:0]       clear_delay;
+  logic [WINDOWS-1:0]          valid_delay  [CONTROL_DELAY];
+  logic [CONTROL_DELAY-1:0]    enable_delay;
+  logic [3:0]                  mu_delay     [CONTROL_DELAY];
+  logic [CONTROL_DELAY-1:0]    clear_delay;
   logic                        clear_hold;
 
+  logic [3:0]                  error_nonzero;
+  logic [3:0]                  error_negative;
+  logic                        error_seen;
   logic [3:0]                  sign_nonzero;
   logic [3:0]                  sign_negative;
   logic                        sign_valid;
@@ -66,17 +73,22 @@ module lane_lms #(
   // ------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    symbol_delay[0] <= window_data;
-    mu_delay[0]     <= lms_mu;
+    symbol_delay[0] <= window_symbols;
     for (int stage = 1; stage < WORD_DELAY; stage++) begin
       symbol_delay[stage] <= symbol_delay[stage-1];
-      mu_delay[stage]     <= mu_delay[stage-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mu_delay[0] <= lms_mu;
+    for (int stage = 1; stage < CONTROL_DELAY; stage++) begin
+      mu_delay[stage] <= mu_delay[stage-1];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      for (int stage = 0; stage < WORD_DELAY; stage++) begin
+      for (int stage = 0; stage < CONTROL_DELAY; stage++) begin
         valid_delay[stage] <= '0;
       end
       enable_delay <= '0;
@@ -84,17 +96,17 @@ module lane_lms #(
       clear_hold   <= 1'b0;
     end else begin
       valid_delay[0] <= window_valid;
-      for (int stage = 1; stage < WORD_DELAY; stage++) begin
+      for (int stage = 1; stage < CONTROL_DELAY; stage++) begin
         valid_delay[stage] <= valid_delay[stage-1];
       end
-      enable_delay <= {enable_delay[WORD_DELAY-2:0], lms_enable};
-      clear_delay  <= {clear_delay[CLEAR_SPAN-3:0], tap_clear};
-      clear_hold   <= tap_clear | (|clear_delay);
+      enable_delay <= {enable_delay[CONTROL_DELAY-2:0], lms_enable};
+      clear_delay  <= {clear_delay[CONTROL_DELAY-2:0], tap_clear};
+      clear_hold   <= tap_clear | (|clear_delay[CLEAR_SPAN-2:0]);
     end
   end
 
   assign clear_gate  = tap_clear | clear_hold;
-  assign clear_late  = clear_delay[WORD_DELAY-1];
+  assign clear_late  = clear_delay[CONTROL_DELAY-1];
   assign symbol_late = symbol_delay[WORD_DELAY-1];
 
   // ------------------------------------------------------------------------
@@ -103,16 +115,20 @@ module lane_lms #(
 
   always_ff @(posedge clk) begin
     for (int sample = 0; sample < 4; sample++) begin
-      sign_nonzero[sample]  <= error[sample] != '0;
-      sign_negative[sample] <= error[sample][OUT_BITS-1];
+      error_nonzero[sample]  <= error[sample] != '0;
+      error_negative[sample] <= error[sample][OUT_BITS-1];
     end
+    sign_nonzero  <= error_nonzero;
+    sign_negative <= error_negative;
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      error_seen <= 1'b0;
       sign_valid <= 1'b0;
     end else begin
-      sign_valid <= error_valid;
+      error_seen <= error_valid;
+      sign_valid <= error_seen;
     end
   end
 
@@ -122,7 +138,7 @@ module lane_lms #(
 
   always_comb begin
     for (int window = 0; window < WINDOWS; window++) begin
-      update_window[window] = sign_valid & enable_delay[WORD_DELAY-1] & valid_delay[WORD_DELAY-1][window];
+      update_window[window] = sign_valid & enable_delay[CONTROL_DELAY-1] & valid_delay[CONTROL_DELAY-1][window];
     end
 
     for (int tap = 0; tap < TAPS; tap++) begin
@@ -148,7 +164,7 @@ module lane_lms #(
       end
 
       if (update_window[window]) begin
-        step_next[tap] = STEP_BITS'(gradient) <<< mu_delay[WORD_DELAY-1];
+        step_next[tap] = STEP_BITS'(gradient) <<< mu_delay[CONTROL_DELAY-1];
       end else begin
         step_next[tap] = '0;
       end

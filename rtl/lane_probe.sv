@@ -7,7 +7,7 @@ module lane_probe #(
   localparam int SAMPLE_BITS    = alunite_pkg::SAMPLE_BITS,
   localparam int PRODUCT_BITS   = SAMPLE_BITS + 2,
   localparam int SUM_BITS       = 21,
-  localparam int MAGNITUDE_BITS = SUM_BITS + 2
+  localparam int MAGNITUDE_BITS = alunite_pkg::PROBE_BITS
 ) (
   input  logic                          clk,
   input  logic                          reset_n,
@@ -36,7 +36,7 @@ module lane_probe #(
   logic                           correlation_dump;
   logic [SUM_BITS-1:0]            absolute [4];
   logic                           absolute_ready;
-  logic [SUM_BITS:0]              pair [2];
+  logic [SUM_BITS-1:0]            pair [2];
   logic                           pair_ready;
 
   // ------------------------------------------------------------------------
@@ -117,6 +117,9 @@ module lane_probe #(
   // Magnitude
   // ------------------------------------------------------------------------
 
+  // Every level is odd, so the four sums have the parity of the sum of the
+  // samples, and each pair of absolute values adds up to an even number. The
+  // lane reports half the magnitude, so each pair is halved as it is summed.
   always_ff @(posedge clk) begin
     for (int tributary = 0; tributary < 4; tributary++) begin
       if (correlation[tributary][SUM_BITS-1]) begin
@@ -125,8 +128,8 @@ module lane_probe #(
         absolute[tributary] <= correlation[tributary];
       end
     end
-    pair[0] <= (SUM_BITS+1)'(absolute[0]) + (SUM_BITS+1)'(absolute[1]);
-    pair[1] <= (SUM_BITS+1)'(absolute[2]) + (SUM_BITS+1)'(absolute[3]);
+    pair[0] <= SUM_BITS'(((SUM_BITS+1)'(absolute[0]) + (SUM_BITS+1)'(absolute[1])) >> 1);
+    pair[1] <= SUM_BITS'(((SUM_BITS+1)'(absolute[2]) + (SUM_BITS+1)'(absolute[3])) >> 1);
   end
 
   always_ff @(posedge clk) begin

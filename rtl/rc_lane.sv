@@ -14,7 +14,7 @@ module rc_lane #(
   input  logic                    core_rst_n,
   input  logic [40*WINDOWS-1:0]   win_data,
   input  logic [WINDOWS-1:0]      win_valid,
-  input  logic [39:0]             probe_data,
+  input  logic [7:0]              probe_data,
   input  logic                    probe_valid,
   input  logic                    probe_dump,
   input  logic                    lms_enable,
@@ -32,7 +32,7 @@ module rc_lane #(
   output logic                    buffer_overflow,
   output logic                    buffer_underflow,
   output logic                    marker_error,
-  output logic [22:0]             probe_magnitude,
+  output logic [21:0]             probe_magnitude,
   output logic                    probe_ready,
   output logic [35:0]             out_data,
   output logic                    out_valid,
@@ -91,7 +91,6 @@ module rc_lane #(
   logic                deskew_load_q;
   logic                deskew_drop_q;
 
-  // Only symbol 1 of the probe window is correlated.
   lane_bus_capture #(
     .WINDOWS        (WINDOWS)
   ) u_bus_capture (
@@ -99,7 +98,7 @@ module rc_lane #(
     .core_rst_n     (core_rst_n),
     .win_data       (win_data),
     .win_valid      (win_valid),
-    .probe_symbol   (probe_data[15:8]),
+    .probe_symbol   (probe_data),
     .probe_valid    (probe_valid),
     .probe_dump     (probe_dump),
     .lms_enable     (lms_enable),
@@ -206,6 +205,7 @@ module rc_lane #(
   // ------------------------------------------------------------------------
 
   logic                        clear_gate;
+  logic [BUS_BITS-1:0]         window_symbols;
   logic signed [COEF_BITS-1:0] coefficient        [TAPS];
   logic signed [COEF_BITS+1:0] coefficient_triple [TAPS];
   logic signed [SUM_BITS-1:0]  estimate           [4];
@@ -221,6 +221,7 @@ module rc_lane #(
     .clear_gate         (clear_gate),
     .coefficient        (coefficient),
     .coefficient_triple (coefficient_triple),
+    .window_symbols     (window_symbols),
     .estimate           (estimate),
     .estimate_owed      (estimate_owed)
   );
@@ -262,7 +263,7 @@ module rc_lane #(
   ) u_lms (
     .clk                (core_clk),
     .reset_n            (reset_n),
-    .window_data        (window_data),
+    .window_symbols     (window_symbols),
     .window_valid       (window_valid),
     .lms_enable         (lms_enable_q),
     .lms_mu             (lms_mu_q),

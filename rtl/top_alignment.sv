@@ -18,9 +18,9 @@ module top_alignment (
   output logic [7:0]      alignment_error
 );
 
-  localparam logic [6:0] DIFF_BIAS   = 7'd63;
-  localparam logic [6:0] TARGET_BIAS = 7'd81;
-  localparam logic [6:0] DESKEW_MAX  = 7'd71;
+  localparam logic [6:0] DIFF_BIAS   = 7'(alunite_pkg::MARKER_PERIOD / 2 - 1);
+  localparam logic [6:0] TARGET_BIAS = 7'(alunite_pkg::ALIGN_MARGIN) - DIFF_BIAS;
+  localparam logic [6:0] DESKEW_MAX  = 7'(alunite_pkg::DESKEW_MAX);
 
   // ------------------------------------------------------------------------
   // Target start condition

@@ -9,7 +9,7 @@ module top_broadcast #(
   input  logic                            clk,
   input  logic [WINDOWS-1:0][39:0]        window_data,
   input  logic [WINDOWS-1:0]              window_valid,
-  input  logic [39:0]                     probe_data,
+  input  logic [7:0]                      probe_data,
   input  logic                            probe_valid,
   input  logic                            probe_dump,
   input  logic                            lms_enable,
@@ -21,7 +21,7 @@ module top_broadcast #(
   input  logic                            deskew_drop,
   output logic [7:0][WINDOWS-1:0][39:0]   lane_window_data,
   output logic [7:0][WINDOWS-1:0]         lane_window_valid,
-  output logic [7:0][39:0]                lane_probe_data,
+  output logic [7:0][7:0]                 lane_probe_data,
   output logic [7:0]                      lane_probe_valid,
   output logic [7:0]                      lane_probe_dump,
   output logic [7:0]                      lane_lms_enable,
@@ -38,7 +38,7 @@ module top_broadcast #(
   // ------------------------------------------------------------------------
   logic [WINDOWS-1:0][39:0] centre_window_data;
   logic [WINDOWS-1:0]       centre_window_valid;
-  logic [39:0]              centre_probe_data;
+  logic [7:0]               centre_probe_data;
   logic                     centre_probe_valid;
   logic                     centre_probe_dump;
   logic                     centre_lms_enable;
@@ -72,7 +72,7 @@ module top_broadcast #(
   // equal by design and must both be kept.
   logic [1:0][WINDOWS-1:0][39:0] half_window_data;
   logic [1:0][WINDOWS-1:0]       half_window_valid;
-  logic [1:0][39:0]              half_probe_data;
+  logic [1:0][7:0]               half_probe_data;
   logic [1:0]                    half_probe_valid;
   logic [1:0]                    half_probe_dump;
   logic [1:0]                    half_lms_enable;

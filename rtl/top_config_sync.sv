@@ -20,8 +20,10 @@ module top_config_sync (
 
   // A write completing at cfg edge w reaches these outputs at core edge
   // w+5, one register ahead of the spine centre, so that the partitions
-  // receive it at w+7 with output word w+16.
-  localparam int STAGES = 5;
+  // receive it at w+7 with output word w+16. The two broadcast registers
+  // and the nine edges from the partition pins to out_data set the depth.
+  localparam int BROADCAST_STAGES = 2;
+  localparam int STAGES           = alunite_pkg::CONFIG_TO_OUT - alunite_pkg::BUS_TO_OUT - BROADCAST_STAGES;
 
   // ------------------------------------------------------------------------
   // Settings

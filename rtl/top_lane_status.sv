@@ -14,7 +14,7 @@ module top_lane_status (
   input  logic [7:0]       buffer_underflow,
   input  logic [7:0]       marker_error,
   input  logic [7:0][27:0] tap_value,
-  input  logic [7:0][22:0] probe_magnitude,
+  input  logic [7:0][21:0] probe_magnitude,
   input  logic [7:0]       probe_ready,
   input  logic [7:0][2:0]  flag_clear,
   output logic [7:0][6:0]  position,
@@ -22,7 +22,7 @@ module top_lane_status (
   output logic [7:0]       lane_aligned,
   output logic [7:0]       lane_running,
   output logic [7:0][27:0] lane_tap_value,
-  output logic [7:0][22:0] lane_probe_magnitude,
+  output logic [7:0][21:0] lane_probe_magnitude,
   output logic [7:0]       lane_probe_ready,
   output logic [7:0][2:0]  lane_flags
 );

@@ -12,7 +12,7 @@ module top_probe_sweep (
   input  logic [3:0]       sweep_dwell_log2,
   input  logic [3:0]       sweep_shift,
   input  logic [7:0]       probe_ready,
-  input  logic [7:0][22:0] probe_magnitude,
+  input  logic [7:0][21:0] probe_magnitude,
   output logic [11:0]      probe_delay,
   output logic             probe_accumulating,
   output logic             probe_dump,
@@ -106,29 +106,60 @@ module top_probe_sweep (
   // ------------------------------------------------------------------------
   // Lane sum
   // ------------------------------------------------------------------------
-  logic [3:0][23:0] pair_sum;
-  logic             pair_ready;
-  logic [25:0]      lane_sum;
-  logic             lane_sum_ready;
-  logic [25:0]      step_sum;
+  // The eight halves are added in a tree with a register at each level. Each
+  // half is split into a low and a high field of 11 bits, summed apart and
+  // joined at the last level, so that no carry chain in a cycle is longer
+  // than 14 bits. Synthesis builds plain ripple adders where it sees time,
+  // which a 23-bit sum in one cycle left at the limit. step_sum takes the
+  // sum 20 edges after probe_dump, well before the window closes.
+  localparam int FIELD = 11;
+
+  logic [7:0][21:0]      report;
+  logic [3:0][FIELD:0]   pair_low;
+  logic [3:0][FIELD:0]   pair_high;
+  logic [1:0][FIELD+1:0] quad_low;
+  logic [1:0][FIELD+1:0] quad_high;
+  logic [FIELD+2:0]      eight_low;
+  logic [FIELD+2:0]      eight_high;
+  logic [24:0]           lane_sum;
+  logic [4:0]            level_ready;
+  logic                  lane_sum_ready;
+  logic [24:0]           step_sum;
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 8; lane++) begin
+      report[lane] <= probe_ready[lane] ? probe_magnitude[lane] : 22'd0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int pair = 0; pair < 4; pair++) begin
-      pair_sum[pair] <= (probe_ready[2*pair]   ? {1'b0, probe_magnitude[2*pair]}   : 24'd0)
-                      + (probe_ready[2*pair+1] ? {1'b0, probe_magnitude[2*pair+1]} : 24'd0);
+      pair_low[pair]  <= {1'b0, report[2*pair][FIELD-1:0]} + {1'b0, report[2*pair+1][FIELD-1:0]};
+      pair_high[pair] <= {1'b0, report[2*pair][2*FIELD-1:FIELD]} + {1'b0, report[2*pair+1][2*FIELD-1:FIELD]};
     end
-    lane_sum <= {2'b00, pair_sum[0]} + {2'b00, pair_sum[1]} + {2'b00, pair_sum[2]} + {2'b00, pair_sum[3]};
+    for (int quad = 0; quad < 2; quad++) begin
+      quad_low[quad]  <= {1'b0, pair_low[2*quad]} + {1'b0, pair_low[2*quad+1]};
+      quad_high[quad] <= {1'b0, pair_high[2*quad]} + {1'b0, pair_high[2*quad+1]};
+    end
+    eight_low  <= {1'b0, quad_low[0]} + {1'b0, quad_low[1]};
+    eight_high <= {1'b0, quad_high[0]} + {1'b0, quad_high[1]};
+  end
+
+  // The high sum is at most 8 x 2047, so adding the low sum's carries of at
+  // most 7 cannot carry out of its 14 bits.
+  always_ff @(posedge clk) begin
+    lane_sum <= {eight_high + (FIELD+3)'(eight_low[FIELD+2:FIELD]), eight_low[FIELD-1:0]};
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      pair_ready     <= 1'b0;
-      lane_sum_ready <= 1'b0;
+      level_ready <= '0;
     end else begin
-      pair_ready     <= |probe_ready;
-      lane_sum_ready <= pair_ready;
+      level_ready <= {level_ready[3:0], |probe_ready};
     end
   end
+
+  assign lane_sum_ready = level_ready[4];
 
   always_ff @(posedge clk) begin
     if (probe_dump) begin
@@ -141,13 +172,14 @@ module top_probe_sweep (
   // ------------------------------------------------------------------------
   // Profile entry and word
   // ------------------------------------------------------------------------
-  // entry = min(65535, sum >> SHIFT), placed at bits [16e+15:16e] of the
-  // profile word, with e = delay mod 8. The word is written after its
-  // eighth entry.
+  // The lanes report half magnitudes, so the sum is doubled before the
+  // shift: entry = min(65535, 2 sum >> SHIFT), placed at bits [16e+15:16e]
+  // of the profile word, with e = delay mod 8. The word is written after
+  // its eighth entry.
   logic [25:0] shifted_sum;
   logic [15:0] entry;
 
-  assign shifted_sum = step_sum >> sweep_shift;
+  assign shifted_sum = {step_sum, 1'b0} >> sweep_shift;
   assign entry       = (shifted_sum > 26'd65535) ? 16'hFFFF : shifted_sum[15:0];
 
   always_ff @(posedge clk) begin

@@ -3,15 +3,19 @@
 // Three-word aligner and five-symbol select
 // ==========================================================================
 
-module top_window_aligner (
-  input  logic        clk,
-  input  logic        load,
-  input  logic        load_bank0,
-  input  logic [63:0] bank0_data,
-  input  logic [63:0] bank1_data,
-  input  logic [3:0]  offset,
-  input  logic        odd_cycle,
-  output logic [39:0] window_data
+module top_window_aligner #(
+  parameter  int FIRST_SYMBOL = 0,
+  parameter  int SYMBOLS      = alunite_pkg::WINDOW_SYMBOLS,
+  localparam int SYMBOL_BITS  = alunite_pkg::SYMBOL_BITS
+) (
+  input  logic                           clk,
+  input  logic                           load,
+  input  logic                           load_bank0,
+  input  logic [63:0]                    bank0_data,
+  input  logic [63:0]                    bank1_data,
+  input  logic [3:0]                     offset,
+  input  logic                           odd_cycle,
+  output logic [SYMBOLS*SYMBOL_BITS-1:0] window_data
 );
 
   // ------------------------------------------------------------------------
@@ -41,7 +45,8 @@ module top_window_aligner (
   // Symbol select
   // ------------------------------------------------------------------------
   // The window starts at symbol 15 - (d mod 16) in the cycle that follows a
-  // load and four symbols later in the next one.
+  // load and four symbols later in the next one. Only the symbols from
+  // FIRST_SYMBOL on are kept (the probe keeps m_1 alone).
   logic [4:0]   first_symbol;
   logic [191:0] shifted;
 
@@ -49,7 +54,7 @@ module top_window_aligner (
   assign shifted      = symbols >> {first_symbol, 3'b000};
 
   always_ff @(posedge clk) begin
-    window_data <= shifted[39:0];
+    window_data <= shifted[FIRST_SYMBOL*SYMBOL_BITS +: SYMBOLS*SYMBOL_BITS];
   end
 
 endmodule

@@ -12,10 +12,15 @@ module top_window_delay (
   output logic        outage
 );
 
+  // The window valid register launches word t at edge t-11, two edges
+  // ahead of the partition pins. The outage register loads one edge before
+  // it, from a count compared one edge earlier still.
+  localparam int         VALID_LEAD   = alunite_pkg::BUS_TO_OUT + 2;
+  localparam int         OUTAGE_WORDS = 32;
   localparam logic [5:0] COUNT_IDLE   = 6'd63;
-  localparam logic [5:0] OUTAGE_START = 6'd3;
+  localparam logic [5:0] OUTAGE_START = 6'(alunite_pkg::CONFIG_TO_OUT - VALID_LEAD - 2);
   localparam logic [5:0] DELAY_SWITCH = 6'd15;
-  localparam logic [5:0] OUTAGE_END   = 6'd35;
+  localparam logic [5:0] OUTAGE_END   = OUTAGE_START + 6'(OUTAGE_WORDS);
 
   // ------------------------------------------------------------------------
   // Write detection

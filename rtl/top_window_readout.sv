@@ -3,22 +3,26 @@
 // One history copy with its slot schedule and window
 // ==========================================================================
 
-module top_window_readout (
-  input  logic             clk,
-  input  logic [11:0]      delay,
-  input  logic             outage,
-  input  logic [1:0]       slot_phase,
-  input  logic [7:0]       write_address,
-  input  logic [7:0]       read_base,
-  input  logic [63:0]      write_data,
-  input  logic [3:0][10:0] run_start_age,
-  input  logic [3:0][10:0] run_end_age,
-  input  logic [10:0]      history_end_age,
-  output logic [39:0]      window_data,
-  output logic             window_valid
+module top_window_readout #(
+  parameter  int FIRST_SYMBOL = 0,
+  parameter  int SYMBOLS      = alunite_pkg::WINDOW_SYMBOLS,
+  localparam int SYMBOL_BITS  = alunite_pkg::SYMBOL_BITS
+) (
+  input  logic                           clk,
+  input  logic [11:0]                    delay,
+  input  logic                           outage,
+  input  logic [1:0]                     slot_phase,
+  input  logic [7:0]                     write_address,
+  input  logic [7:0]                     read_base,
+  input  logic [63:0]                    write_data,
+  input  logic [3:0][10:0]               run_start_age,
+  input  logic [3:0][10:0]               run_end_age,
+  input  logic [10:0]                    history_end_age,
+  output logic [SYMBOLS*SYMBOL_BITS-1:0] window_data,
+  output logic                           window_valid
 );
 
-  localparam logic [11:0] DELAY_MAX = 12'd3999;
+  localparam logic [11:0] DELAY_MAX = 12'(alunite_pkg::DELAY_MAX);
 
   // ------------------------------------------------------------------------
   // Slot schedule
@@ -78,7 +82,10 @@ module top_window_readout (
   // ------------------------------------------------------------------------
   // A bank read at edge e is loaded at e+1: bank 0 when the current cycle
   // is 3 mod 4, bank 1 when it is 1 mod 4.
-  top_window_aligner u_aligner (
+  top_window_aligner #(
+    .FIRST_SYMBOL (FIRST_SYMBOL),
+    .SYMBOLS      (SYMBOLS)
+  ) u_aligner (
     .clk         (clk),
     .load        (slot_phase[0]),
     .load_bank0  (slot_phase[1]),

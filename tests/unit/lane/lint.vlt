@@ -9,6 +9,3 @@ lint_off -rule UNUSEDPARAM -file "*rtl/alunite_pkg.sv"
 
 // Scan inputs are connected when the flow stitches the chains
 lint_off -rule UNUSEDSIGNAL -file "*rtl/rc_lane.sv" -match "*'scan_*"
-
-// Only symbol 1 of the probe window is correlated
-lint_off -rule UNUSEDSIGNAL -file "*rtl/rc_lane.sv" -match "*'probe_data'*"

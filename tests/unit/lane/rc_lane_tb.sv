@@ -27,7 +27,7 @@ module rc_lane_tb #(
   logic                  core_rst_n;
   logic [40*WINDOWS-1:0] win_data;
   logic [WINDOWS-1:0]    win_valid;
-  logic [39:0]           probe_data;
+  logic [7:0]            probe_data;
   logic                  probe_valid;
   logic                  probe_dump;
   logic                  lms_enable;
@@ -45,7 +45,7 @@ module rc_lane_tb #(
   logic                  buffer_overflow;
   logic                  buffer_underflow;
   logic                  marker_error;
-  logic [22:0]           probe_magnitude;
+  logic [21:0]           probe_magnitude;
   logic                  probe_ready;
   logic [35:0]           out_data;
   logic                  out_valid;
@@ -208,7 +208,7 @@ module rc_lane_tb #(
       automatic int word = edge_number + 9;
       win_data     <= word_window[word];
       win_valid    <= word_window_valid[word];
-      probe_data   <= {24'(0), word_probe_symbol[word], 8'(0)};
+      probe_data   <= word_probe_symbol[word];
       probe_valid  <= word_probe_valid[word];
       probe_dump   <= word_probe_dump[word];
       lms_enable   <= word_lms_enable[word];
@@ -630,7 +630,7 @@ module rc_lane_tb #(
   longint pending_step  [WORDS][TAPS];
   bit     pending_valid [WORDS];
   longint correlation   [4];
-    longint expected_magnitude [int];
+  longint expected_magnitude [int];
   longint observed_magnitude [int];
   int     model_words;
   int     model_valid_words;
@@ -720,7 +720,8 @@ module rc_lane_tb #(
         magnitude += (correlation[tributary] < 0) ? -correlation[tributary] : correlation[tributary];
         correlation[tributary] = 0;
       end
-      expected_magnitude[word + 2] = magnitude;
+      check(magnitude % 2 == 0, $sformatf("dwell magnitude %0d at word %0d is odd", magnitude, word));
+      expected_magnitude[word + 2] = magnitude / 2;
       dumps_expected++;
     end
   endtask

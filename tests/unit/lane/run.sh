@@ -8,7 +8,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 here=$root/tests/unit/lane
-build=$root/build/rtl_lane
+build=${UNIT_BUILD:-$root/build/rtl_lane}
 threads=2
 export TMPDIR=/tmp
 
@@ -119,11 +119,13 @@ done
 # Each line: test, file, sed expression, what the fault is.
 faults=(
   "tap@rtl/lane_tap.sv@s/assign overflow  = carry_in ^ carry_out;/assign overflow  = carry_out;/@saturation from the carry-out alone"
-  "loop@rtl/lane_lms.sv@s/WORD_DELAY = 7;/WORD_DELAY = 6;/@LMS loop of 9 cycles"
-  "loop@rtl/lane_lms.sv@s/(|clear_delay);/(|clear_delay[5:0]);/@tap clear gate one word short"
+  "loop@rtl/lane_lms.sv@s/WORD_DELAY    = 7;/WORD_DELAY    = 6;/@LMS symbols and controls one word early"
+  "loop@rtl/lane_lms.sv@s/(|clear_delay\[CLEAR_SPAN-2:0\]);/(|clear_delay[CLEAR_SPAN-3:0]);/@tap clear gate one word short"
+  "loop@rtl/lane_fir.sv@s/window_valid \& ~{WINDOWS{clear_gate}};/window_valid;/@terms not gated by the tap clear"
   "buffer@rtl/lane_elastic_buffer.sv@s/START_FILL = 4'd2;/START_FILL = 4'd3;/@read start at a fill of 3"
   "marker@rtl/lane_marker.sv@s/EXIT_OFFSET = 5'd4;/EXIT_OFFSET = 5'd5;/@marker position one word late"
   "model@rtl/lane_cancel.sv@s/5'b00100/5'b00000/@cancel without rounding"
+  "model@rtl/lane_probe.sv@s/ >> 1);/);/@probe magnitude not halved"
 )
 
 number=0

@@ -91,7 +91,7 @@ module register_tb;
   logic [7:0]               lane_aligned;
   logic [7:0]               lane_running;
   logic [7:0][27:0]         lane_tap_value;
-  logic [7:0][22:0]         lane_probe_magnitude;
+  logic [7:0][21:0]         lane_probe_magnitude;
   logic [7:0]               lane_probe_ready;
   logic [7:0][2:0]          lane_flags;
   logic [7:0][6:0]          deskew_delay;
@@ -225,7 +225,7 @@ module register_tb;
 
   logic [WINDOWS-1:0][39:0] window_data;
   logic [WINDOWS-1:0]       window_valid;
-  logic [39:0]              probe_data;
+  logic [7:0]               probe_symbol;
   logic                     probe_window_valid;
   logic                     probe_accumulating;
   logic                     probe_dump;
@@ -247,7 +247,10 @@ module register_tb;
     );
   end
 
-  top_window_readout u_probe_readout (
+  top_window_readout #(
+    .FIRST_SYMBOL    (1),
+    .SYMBOLS         (1)
+  ) u_probe_readout (
     .clk             (core_clk_root),
     .delay           (probe_delay),
     .outage          (1'b0),
@@ -258,7 +261,7 @@ module register_tb;
     .run_start_age   (run_start_age),
     .run_end_age     (run_end_age),
     .history_end_age (history_end_age),
-    .window_data     (probe_data),
+    .window_data     (probe_symbol),
     .window_valid    (probe_window_valid)
   );
 
@@ -317,7 +320,7 @@ module register_tb;
 
   logic [7:0][WINDOWS-1:0][39:0] bus_window_data;
   logic [7:0][WINDOWS-1:0]       bus_window_valid;
-  logic [7:0][39:0]              bus_probe_data;
+  logic [7:0][7:0]               bus_probe_data;
   logic [7:0]                    bus_probe_valid;
   logic [7:0]                    bus_probe_dump;
   logic [7:0]                    bus_lms_enable;
@@ -334,7 +337,7 @@ module register_tb;
     .clk               (core_clk_root),
     .window_data       (window_data),
     .window_valid      (window_valid),
-    .probe_data        (probe_data),
+    .probe_data        (probe_symbol),
     .probe_valid       (probe_window_valid & probe_accumulating),
     .probe_dump        (probe_dump),
     .lms_enable        (lms_enable),
@@ -362,8 +365,10 @@ module register_tb;
   // Lane stand-ins
   // ------------------------------------------------------------------------
   // Each lane captures its bus at the pin, answers a tap select two cycles
-  // later and reports dump i (from 0) twelve cycles later with a magnitude
-  // of 1000 x (lane + 1) x (i + 1).
+  // later and reports dump i (from 0) twelve cycles later. The first eight
+  // dumps report half magnitudes of 500 x (lane + 1) x (i + 1), which meet
+  // the clamp from the fourth on. Later dumps report 2^22 - 1 - 1000 x lane,
+  // which fills every bit of the 25-bit sum.
   logic [7:0][6:0]  partition_position = '0;
   logic [7:0]       partition_position_valid = '0;
   logic [7:0]       partition_aligned = '0;
@@ -372,7 +377,7 @@ module register_tb;
   logic [7:0]       partition_underflow = '0;
   logic [7:0]       partition_marker_error = '0;
   logic [7:0][27:0] partition_tap_value;
-  logic [7:0][22:0] partition_probe_magnitude = '0;
+  logic [7:0][21:0] partition_probe_magnitude = '0;
   logic [7:0]       partition_probe_ready = '0;
   logic [7:0][5:0]  pin_tap_select;
   logic [7:0][11:0] dump_pipe;
@@ -385,7 +390,11 @@ module register_tb;
       dump_pipe[lane]           <= {dump_pipe[lane][10:0], bus_probe_dump[lane]};
       partition_probe_ready[lane] <= dump_pipe[lane][11];
       if (dump_pipe[lane][11]) begin
-        partition_probe_magnitude[lane] <= 23'(1000 * (lane + 1) * (dumps_seen[lane] + 1));
+        if (dumps_seen[lane] < 8) begin
+          partition_probe_magnitude[lane] <= 22'(500 * (lane + 1) * (dumps_seen[lane] + 1));
+        end else begin
+          partition_probe_magnitude[lane] <= 22'((1 << 22) - 1 - 1000 * lane);
+        end
         dumps_seen[lane]++;
       end
     end
@@ -622,6 +631,7 @@ module register_tb;
   logic                     seen_drop [HISTORY];
   logic                     seen_probe_valid [HISTORY];
   logic                     seen_probe_dump [HISTORY];
+  logic [7:0]               seen_probe_symbol [HISTORY];
   logic [WINDOWS-1:0]       seen_valid [HISTORY];
   logic [WINDOWS-1:0][39:0] seen_data [HISTORY];
 
@@ -635,6 +645,7 @@ module register_tb;
       seen_drop[word]        = bus_deskew_drop[0];
       seen_probe_valid[word] = bus_probe_valid[0];
       seen_probe_dump[word]  = bus_probe_dump[0];
+      seen_probe_symbol[word] = bus_probe_data[0];
       seen_valid[word]       = bus_window_valid[0];
       seen_data[word]        = bus_window_data[0];
       checks++;
@@ -805,7 +816,12 @@ module register_tb;
     write_word(16'h0048, 32'h0001_0201, write_edge);
     read_word(16'h004C, data);
     expect_equal("BUSY and DONE after GO", data[1:0], 2'b01);
-    run_sweep_checks(write_edge);
+    run_sweep_checks(write_edge, 16, 1, 0);
+
+    // Second sweep: 8 delays from 256, SHIFT 15, near-full lane values
+    write_word(16'h0040, 32'h0000_0100, write_edge);
+    write_word(16'h0048, 32'h000F_0401, write_edge);
+    run_sweep_checks(write_edge, 256, 15, 8);
 
     $display("register_tb: %0d checks, %0d errors", checks, errors);
     if (errors != 0) begin
@@ -825,10 +841,21 @@ module register_tb;
   // ------------------------------------------------------------------------
   // DWELL_LOG2 of 2 acts as 4, so a step is 32 + 16 words. Step i
   // accumulates words w+16+48i+32 to w+16+48i+47 and dumps with the last.
-  task automatic run_sweep_checks(input int go_edge);
+  // The lanes report dump n of the run, and each entry is
+  // min(65535, 2 x sum >> SHIFT) of the eight halves.
+  function automatic longint lane_half(input int lane, input int dump);
+    if (dump < 8) begin
+      lane_half = 500 * (lane + 1) * (dump + 1);
+    end else begin
+      lane_half = (1 << 22) - 1 - 1000 * lane;
+    end
+  endfunction
+
+  task automatic run_sweep_checks(input int go_edge, input int first_delay, input int shift, input int first_dump);
     int          last_word;
     logic [31:0] profile [4];
-    int          entry;
+    longint      sum;
+    longint      entry;
     int          busy_clear_edge;
 
     last_word = go_edge + 16 + 8 * 48 - 1;
@@ -845,25 +872,35 @@ module register_tb;
     end
     for (int word = go_edge + 16; word < go_edge + 16 + 8 * 48; word++) begin
       int position_in_step;
+      int delay;
       position_in_step = (word - go_edge - 16) % 48;
+      delay            = first_delay + (word - go_edge - 16) / 48;
       expect_equal($sformatf("probe valid at w+%0d", word - go_edge), seen_probe_valid[word % HISTORY],
                    position_in_step >= 32);
       expect_equal($sformatf("probe dump at w+%0d", word - go_edge), seen_probe_dump[word % HISTORY],
                    position_in_step == 47);
+      if (position_in_step >= 32) begin
+        expect_equal($sformatf("probe symbol m_1 at w+%0d", word - go_edge), seen_probe_symbol[word % HISTORY],
+                     symbol_hash(4 * word - 128 - delay));
+      end
     end
     expect_equal("probe valid ends", seen_probe_valid[(last_word + 1) % HISTORY], 0);
-    expect_read(16'h004C, {4'h0, 12'd23, 14'd0, 2'b10});
+    expect_read(16'h004C, {4'h0, 12'(first_delay + 7), 14'd0, 2'b10});
 
-    // Profile entries: min(65535, (36000 x (i + 1)) >> 1) for delay 16 + i
     for (int word = 0; word < 4; word++) begin
-      read_word(16'h4000 + 16'(4 * (8 + word)), profile[word]);
+      read_word(16'h4000 + 16'(4 * (first_delay / 2 + word)), profile[word]);
     end
     for (int step = 0; step < 8; step++) begin
-      entry = (36000 * (step + 1)) >> 1;
+      sum = 0;
+      for (int lane = 0; lane < 8; lane++) begin
+        sum += lane_half(lane, first_dump + step);
+      end
+      entry = (2 * sum) >> shift;
       if (entry > 65535) begin
         entry = 65535;
       end
-      expect_equal($sformatf("profile entry of delay %0d", 16 + step), profile[step / 2][16 * (step % 2) +: 16], entry);
+      expect_equal($sformatf("profile entry of delay %0d", first_delay + step), profile[step / 2][16 * (step % 2) +: 16],
+                   entry);
     end
   endtask
 

@@ -5,7 +5,8 @@
 # ==========================================================================
 #
 # Usage: tests/unit/top/run.sh [test ...]   (default: every test)
-# Build products go to build/rtl_top/unit/. At most two threads are used.
+# Build products go to build/rtl_top/unit/, or to $UNIT_BUILD when it is set.
+# At most two threads are used.
 
 set -u
 
@@ -27,36 +28,100 @@ sources_register="rtl/top_clock_reset.sv rtl/top_axi_regs.sv rtl/top_config_sync
   rtl/cell_clock_mux.sv rtl/cell_clock_gate.sv rtl/cell_reset_sync.sv $kit_cells
   rtl/top_history_write.sv rtl/top_gap_record.sv rtl/top_window_readout.sv rtl/top_window_aligner.sv
   rtl/sram_history.sv sim/fakeram_256x64.sv"
+sources_skew="$(ls rtl/cell_*.sv rtl/lane_*.sv rtl/sram_*.sv rtl/top_*.sv) rtl/rc_lane.sv rtl/alunite_rc.sv
+  sim/fakeram_256x64.sv sim/fakeram_256x128.sv $kit_cells"
 
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(history alignment register)
+  tests=(history alignment register skew faults)
 fi
 
+build_root=${UNIT_BUILD:-build/rtl_top/unit}
 passed=0
 failed=0
 
 # --------------------------------------------------------------------------
 # Build and run
 # --------------------------------------------------------------------------
-for test in "${tests[@]}"; do
-  sources_name="sources_$test"
-  out="build/rtl_top/unit/$test"
+# $1 test, $2 build folder, $3 folder that holds rtl/ (empty for the tree)
+build_and_run() {
+  local test=$1
+  local out=$2
+  local tree=$3
+  local sources_name="sources_$test"
+  local sources="rtl/alunite_pkg.sv ${!sources_name}"
+  if [ -n "$tree" ]; then
+    sources=${sources//rtl\//$tree/rtl/}
+  fi
   rm -rf "$out"
   mkdir -p "$out"
   if ! verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style \
        -Wno-SPECIFYIGN --top-module "${test}_tb" --Mdir "$out/obj" -o "${test}_tb" \
-       rtl/alunite_pkg.sv ${!sources_name} "tests/unit/top/${test}_tb.sv" > "$out/build.log" 2>&1; then
+       $sources "tests/unit/top/${test}_tb.sv" > "$out/build.log" 2>&1; then
     echo "$test: build failed, see $out/build.log"
-    failed=$((failed + 1))
+    return 2
+  fi
+  "$out/obj/${test}_tb" > "$out/run.log" 2>&1
+}
+
+# --------------------------------------------------------------------------
+# Faulty copies that the tests must reject
+# --------------------------------------------------------------------------
+# Each line: test, file, sed expression, what the fault is.
+faults=(
+  "skew@rtl/lane_marker.sv@s/EXIT_OFFSET = 5'd4;/EXIT_OFFSET = 5'd5;/@marker position one word late"
+  "skew@rtl/top_alignment.sv@s/ALIGN_MARGIN) - DIFF_BIAS;/ALIGN_MARGIN) - DIFF_BIAS + 7'd4;/@target one word late"
+  "register@rtl/top_probe_sweep.sv@s/{step_sum, 1'b0} >> sweep_shift/{1'b0, step_sum} >> sweep_shift/@lane sum not doubled"
+  "register@rtl/top_probe_sweep.sv@s/eight_high + (FIELD+3)'(eight_low\[FIELD+2:FIELD\])/eight_high/@carries of the low field lost"
+)
+
+run_faults() {
+  local number=0
+  local status=0
+  for fault in "${faults[@]}"; do
+    IFS='@' read -r test file expression description <<< "$fault"
+    number=$((number + 1))
+    local tree="$build_root/fault$number.src"
+    rm -rf "$tree"
+    mkdir -p "$tree/rtl"
+    cp rtl/*.sv "$tree/rtl/"
+    sed -i "$expression" "$tree/$file"
+    if cmp -s "$file" "$tree/$file"; then
+      echo "fault $number ($description): the expression changed nothing"
+      status=1
+      continue
+    fi
+    build_and_run "$test" "$build_root/fault$number" "$tree"
+    if [ $? -eq 1 ]; then
+      echo "fault $number rejected by $test: $description"
+    else
+      echo "fault $number NOT rejected by $test: $description"
+      status=1
+    fi
+  done
+  return $status
+}
+
+for test in "${tests[@]}"; do
+  if [ "$test" = faults ]; then
+    if run_faults; then
+      passed=$((passed + 1))
+    else
+      failed=$((failed + 1))
+    fi
     continue
   fi
-  if "$out/obj/${test}_tb" > "$out/run.log" 2>&1; then
+  out="$build_root/$test"
+  build_and_run "$test" "$out" ""
+  status=$?
+  if [ $status -eq 0 ]; then
     grep -m1 "checks" "$out/run.log"
     passed=$((passed + 1))
   else
-    echo "$test: failed, see $out/run.log"
-    grep -m 10 -v "^-" "$out/run.log"
+    if [ $status -eq 1 ]; then
+      echo "$test: failed, see $out/run.log"
+      grep -m 10 -v "^-" "$out/run.log"
+    fi
     failed=$((failed + 1))
   fi
 done
