@@ -253,7 +253,10 @@ The window bus reaches the partition nine cycles before its output word
 leaves ``out_data`` (interface, section 6.1). Each term selects c or 3c and
 negates it by the code of its symbol, and the 8 x WINDOWS terms of a sample
 are summed in a pipelined adder tree. The 3c values are kept beside the tap
-registers, so that the select is the only logic ahead of the tree. The
+registers, so that the select is the only logic ahead of the tree. A window
+register stage ahead of the select holds the symbols and one live flag per
+sample and window (valid and not cleared), so the clear does not fan out in
+front of the select. The
 scaled sample meets the estimate in the cancel stage, one register before the
 partition's output register.
 
@@ -261,8 +264,8 @@ The update loop takes exactly 10 cycles from the error of word t to the
 estimate of word t + 10. The symbols of each window are delayed to meet the
 error of their word. The sum of the four sgn(e) x level products and the
 shift by MU are done in one stage, the 28-bit saturating add in the next,
-beside the tap register. The remaining cycles are padding that makes the
-loop exactly 10.
+beside the tap register. The remaining cycles, among them a second sign
+register, are padding that makes the loop exactly 10.
 
 4.5 Probe correlator
 --------------------
