@@ -26,8 +26,52 @@ TOOL_VERSIONS   := $(shell gatesyn --version) $(shell laypnr --version)
 FLOORPLAN_CHECKS := power_grid
 PLACE_CHECKS     := placement power_grid clocked timed
 
-# $(1) stage, $(2) checks, $(3) stage script
-router           = STAGE_CHECKS='$(2)' STAGE_SCRIPT=$(3) \
+# The kit's technology LEF has no antenna rule (ANT-9700), so antennas is
+# not named.
+CTS_CHECKS       := placement power_grid clocked timed limits
+GRT_CHECKS       := placement power_grid clocked timed limits
+ROUTE_CHECKS     := placement power_grid routed route_violations clocked timed limits
+FINISH_CHECKS    := placement power_grid routed route_violations clocked timed limits
+
+# From the clock tree on, both corners' libraries are read into one session
+# and each scene names its own, so the cells that the second library
+# repeats (STA-9719) are expected. A command that names no scene of a mode
+# (STA-1556) takes the worst over all scenes, or the reports name one.
+LATE_ALLOW       := STA-9719 STA-1556
+
+# The clock tree stage reads the constraints again on the tree. A port timed
+# against both clocks (scan_en) then has its second delay replaced by the
+# first line that names it (STA-9738) and added again by the next.
+CTS_ALLOW        := $(LATE_ALLOW) STA-9738
+
+# The router finds density limits in the technology LEF that have no window
+# step (DRT-9890), and leaves density alone. The kit sets no density rule
+# that sign-off holds a block to. It also says, wherever it would count
+# antennas, that the LEF has no antenna rule (ANT-9700).
+ROUTE_ALLOW      := $(LATE_ALLOW) DRT-9890 ANT-9700
+
+# A timing view leaves out the exceptions that end on inner registers
+# (LPN-0006). Those of the partition bound its crossings, which reach no
+# port.
+VIEWS_ALLOW      := LPN-0006
+
+# The drop estimate finds no resistance in the LEF for M8, M9 and their vias
+# (LPN-0085), which the partition does not use.
+IR_ALLOW         := LPN-0085
+
+# Options and steps of laypnr's own, which the stage scripts take from here:
+# the tree builder's bound on skew, estimates that follow the extraction
+# rules, repair rounds on the routed design, and the supply fed at the
+# partition's pins.
+CTS_OPTIONS        := -max_skew $(CTS_MAX_SKEW)
+ESTIMATES_TCL      := tools/hooks/estimates.tcl
+ROUTED_REPAIR_TCL  := tools/hooks/routed_repair.tcl
+IR_OPTIONS         := -fed_at_ports
+
+export CTS_OPTIONS ESTIMATES_TCL ROUTED_REPAIR_TCL IR_OPTIONS
+
+# $(1) stage, $(2) checks, $(3) stage script, $(4) messages let pass
+router           = STAGE_CHECKS='$(2)' STAGE_ALLOW='$(4)' STAGE_SCRIPT=$(3) \
                    laypnr --no-guess --run-record $(BUILD)/logs/$(1).run.json \
                      -no_init -no_splash -threads $(PNR_THREADS) -exit tools/hooks/stage.tcl
 
