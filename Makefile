@@ -7,31 +7,49 @@ LEVEL     ?= rc_lane
 LEVEL_MK  ?= flow/$(LEVEL).mk
 BUILD     := build/$(LEVEL)
 
-# Hooks that a level may set: its own floorplan sizing and placement
-# scripts, the further files that its scripts source, and the names of its
-# own settings, which enter the floorplan and placement stamps.
+# Hooks that a level may set: its own stage scripts, the further files that
+# its scripts source, and the names of its own settings, which enter the
+# stamps of every stage.
 MACRO_LEFS          :=
 MACRO_LIBS          :=
+MACRO_GDS           :=
 MACROS_TCL          :=
 FLOORPLAN_SIZE_TCL  :=
 FLOORPLAN_EXTRA     :=
 PLACE_TCL           := flow/place.tcl
 PLACE_EXTRA         :=
+CTS_TCL             := flow/cts.tcl
+GLOBAL_ROUTE_TCL    := flow/global_route.tcl
+ROUTE_TCL           := flow/route.tcl
+FINISH_TCL          := flow/finish.tcl
+VIEWS_TCL           := flow/views.tcl
+LATE_EXTRA          :=
 LEVEL_SETTINGS      :=
 EARLY_INPUT          = $(BUILD)/3_place.def
+
+.DEFAULT_GOAL       := all
 
 include flow/common.mk
 include $(LEVEL_MK)
 include tools/tools.mk
 
+# A level whose macros have fast and typical views names them; else the
+# slow ones serve.
+MACRO_FAST_LIBS     ?= $(MACRO_LIBS)
+MACRO_TYPICAL_LIBS  ?= $(MACRO_LIBS)
+
 .DELETE_ON_ERROR:
-.PHONY: help synth floorplan place eqcheck check-floorplan check-floorplan-bad early image ci-flow clean FORCE
+.PHONY: all signoff help synth floorplan place cts grt route finish gds views eqcheck check-floorplan \
+        check-floorplan-bad early image image-route ir-estimate ci-flow clean FORCE
 
 export BUILD DESIGN RTL_FILES RTL_BLACKBOXES SDC_FUNC SDC_SHIFT
-export TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS MACRO_LIBS SET_RC_TCL MAKE_TRACKS_TCL
+export TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS TYPICAL_LIBS MACRO_LIBS MACRO_FAST_LIBS MACRO_TYPICAL_LIBS
+export SET_RC_TCL MAKE_TRACKS_TCL RCX_RULES
 export DONT_USE_CELLS TIE_HIGH TIE_LOW SYNTH_THREADS SYNTH_MARGIN SIGNOFF_SDC_DIR
 export SITE TAP_CELL TAP_DISTANCE PINS_TCL PDN_TCL MACROS_TCL MIN_LAYER MAX_LAYER MIN_CLOCK_LAYER
 export SCAN_CLOCKS SCAN_SKIP SCAN_BUFFER MAX_FANOUT PNR_THREADS PLACE_SEED PLACE_DENSITY PORT_BUFFER REPAIR_SETUP
+export CLOCK_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW SETUP_MARGIN HOLD_MARGIN ROUTE_ADJUSTMENT
+export ROUTE_SEED FILL_CELLS IR_ACTIVITY TYPICAL_VOLTAGE
 
 # --------------------------------------------------------------------------
 # Content stamps
@@ -113,6 +131,126 @@ $(BUILD)/3_place.odb: $(BUILD)/stamps/place.sum
 $(BUILD)/3_place.def $(BUILD)/3_place.v: $(BUILD)/3_place.odb
 
 # --------------------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------------------
+# Every stage after placement times both modes at the slow and fast corner.
+LATE_SCRIPTS   = flow/scenes.tcl flow/timing_check.tcl flow/supply_check.tcl flow/clock_report.tcl \
+                 flow/report.tcl tools/tools.mk tools/hooks/stage.tcl tools/hooks/estimates.tcl \
+                 tools/hooks/routed_repair.tcl $(LATE_EXTRA)
+LATE_SETTINGS  = SLOW_LIBS FAST_LIBS MACRO_LIBS MACRO_FAST_LIBS DONT_USE_CELLS MAX_FANOUT SETUP_MARGIN \
+                 HOLD_MARGIN TOOL_VERSIONS $(LEVEL_SETTINGS)
+CTS_INPUTS     = $(BUILD)/3_place.odb $(SDC_FUNC) $(SDC_SHIFT) $(CTS_TCL) $(LATE_SCRIPTS)
+CTS_SETTINGS   = CLOCK_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW $(LATE_SETTINGS)
+
+cts: $(BUILD)/4_cts.odb
+
+$(BUILD)/stamps/cts.sum: $(BUILD)/3_place.odb FORCE
+	$(call signature,$(CTS_INPUTS),$(CTS_SETTINGS))
+
+$(BUILD)/4_cts.odb: $(BUILD)/stamps/cts.sum
+	$(call run_stage,4_cts,$(call router,4_cts,$(CTS_CHECKS),$(CTS_TCL),$(CTS_ALLOW)))
+	@cat $(BUILD)/reports/4_cts_summary.rpt
+
+# --------------------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------------------
+# Changes are judged at global route; detailed routing starts from its
+# database, so each restarts alone.
+GRT_INPUTS     = $(BUILD)/4_cts.odb $(SDC_FUNC) $(SDC_SHIFT) $(GLOBAL_ROUTE_TCL) $(LATE_SCRIPTS)
+GRT_SETTINGS   = MIN_LAYER MAX_LAYER MIN_CLOCK_LAYER ROUTE_ADJUSTMENT RCX_RULES $(LATE_SETTINGS)
+ROUTE_INPUTS   = $(BUILD)/5_1_grt.odb $(SDC_FUNC) $(SDC_SHIFT) $(ROUTE_TCL) $(LATE_SCRIPTS)
+ROUTE_SETTINGS = ROUTE_SEED RCX_RULES $(LATE_SETTINGS)
+
+grt: $(BUILD)/5_1_grt.odb
+route: $(BUILD)/5_route.odb
+
+$(BUILD)/stamps/grt.sum: $(BUILD)/4_cts.odb FORCE
+	$(call signature,$(GRT_INPUTS),$(GRT_SETTINGS))
+
+$(BUILD)/5_1_grt.odb: $(BUILD)/stamps/grt.sum
+	$(call run_stage,5_1_grt,$(call router,5_1_grt,$(GRT_CHECKS),$(GLOBAL_ROUTE_TCL),$(LATE_ALLOW)))
+	@cat $(BUILD)/reports/5_1_grt_summary.rpt
+
+$(BUILD)/stamps/route.sum: $(BUILD)/5_1_grt.odb FORCE
+	$(call signature,$(ROUTE_INPUTS),$(ROUTE_SETTINGS))
+
+$(BUILD)/5_route.odb: $(BUILD)/stamps/route.sum
+	$(call run_stage,5_route,$(call router,5_route,$(ROUTE_CHECKS),$(ROUTE_TCL),$(ROUTE_ALLOW)))
+	@cat $(BUILD)/reports/5_route_summary.rpt
+
+# --------------------------------------------------------------------------
+# Finish and GDS
+# --------------------------------------------------------------------------
+# Fill cells, the final database, DEF and netlist. The GDS merges the DEF
+# with the kit's cell layouts in KLayout, by the stock flow's own script.
+FINISH_INPUTS   = $(BUILD)/5_route.odb $(SDC_FUNC) $(SDC_SHIFT) $(FINISH_TCL) $(LATE_SCRIPTS)
+FINISH_SETTINGS = FILL_CELLS $(LATE_SETTINGS)
+GDS_INPUTS      = $(BUILD)/6_final.def $(KLAYOUT_TECH) $(CELL_GDS) $(MACRO_GDS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+GDS_SETTINGS    = GDS_ALLOW_EMPTY FLOW_HOME
+
+finish: $(BUILD)/6_final.odb
+gds: $(BUILD)/6_final.gds
+
+$(BUILD)/stamps/finish.sum: $(BUILD)/5_route.odb FORCE
+	$(call signature,$(FINISH_INPUTS),$(FINISH_SETTINGS))
+
+$(BUILD)/6_final.odb: $(BUILD)/stamps/finish.sum
+	$(call run_stage,6_final,$(call router,6_final,$(FINISH_CHECKS),$(FINISH_TCL),$(ROUTE_ALLOW)))
+	@cat $(BUILD)/reports/6_final_summary.rpt
+
+$(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef: $(BUILD)/6_final.odb
+
+$(BUILD)/stamps/gds.sum: $(BUILD)/6_final.def FORCE
+	$(call signature,$(GDS_INPUTS),$(GDS_SETTINGS))
+
+$(BUILD)/6_final.gds: $(BUILD)/stamps/gds.sum
+	@echo "6_gds: $(LEVEL)"
+	@$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
+	  --output $(BUILD)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	  --reference-dir $(realpath $(BUILD))
+	@GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(KLAYOUT) -zz -rd design_name=$(DESIGN) \
+	  -rd in_def=$(realpath $(BUILD))/6_final.def -rd in_files="$(CELL_GDS) $(MACRO_GDS)" \
+	  -rd seal_file="" -rd out_file=$(realpath $(BUILD))/6_final.gds \
+	  -rd tech_file=$(realpath $(BUILD))/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/logs/6_gds.log 2>&1 || { tail -30 $(BUILD)/logs/6_gds.log; exit 1; }
+	@grep -q "ERROR" $(BUILD)/logs/6_gds.log && { grep ERROR $(BUILD)/logs/6_gds.log | head; rm -f $@; exit 1; } || true
+	@test -s $@
+
+# --------------------------------------------------------------------------
+# Views
+# --------------------------------------------------------------------------
+# The abstract LEF and a Liberty view for each corner, each written in a
+# session with only that corner loaded.
+VIEW_CORNERS   := slow typical fast
+VIEW_LIBS       = $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(DESIGN)_$(corner).lib)
+VIEWS_INPUTS    = $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(SDC_FUNC) $(VIEWS_TCL) tools/tools.mk \
+                  tools/hooks/stage.tcl
+VIEWS_SETTINGS  = SLOW_LIBS TYPICAL_LIBS FAST_LIBS MACRO_LIBS MACRO_TYPICAL_LIBS MACRO_FAST_LIBS RCX_RULES TOOL_VERSIONS
+
+views: $(BUILD)/$(DESIGN).lef $(VIEW_LIBS)
+
+$(BUILD)/stamps/views.sum: $(BUILD)/6_final.odb FORCE
+	$(call signature,$(VIEWS_INPUTS),$(VIEWS_SETTINGS))
+
+$(BUILD)/$(DESIGN)_%.lib: $(BUILD)/stamps/views.sum
+	@mkdir -p $(BUILD)/views
+	$(call run_stage,7_views_$*,VIEW_CORNER=$* $(call router,7_views_$*,,$(VIEWS_TCL),$(VIEWS_ALLOW)))
+
+$(BUILD)/$(DESIGN).lef: $(BUILD)/stamps/views.sum
+	$(call run_stage,7_views_lef,VIEW_CORNER=lef $(call router,7_views_lef,,$(VIEWS_TCL),$(VIEWS_ALLOW)))
+
+all: $(BUILD)/6_final.gds views
+
+# --------------------------------------------------------------------------
+# Supply drop estimate
+# --------------------------------------------------------------------------
+# Sign-off measures the drop at the testbench's activity. This estimate
+# stands in while that cannot run, and is not a stage of the flow.
+ir-estimate: $(BUILD)/6_final.odb $(BUILD)/6_final.spef
+	$(call run_stage,7_ir_estimate,$(call router,7_ir_estimate,,flow/ir_estimate.tcl,$(IR_ALLOW)))
+	@grep -A9 "IR report" $(BUILD)/logs/7_ir_estimate.log | grep "Net\|Total power\|Worstcase IR\|Percentage"
+
+# --------------------------------------------------------------------------
 # Checks
 # --------------------------------------------------------------------------
 eqcheck: $(BUILD)/3_place.v
@@ -134,9 +272,17 @@ check-floorplan-bad:
 early: $(EARLY_INPUT)
 	$(SIGNOFF) run signoff/$(LEVEL).toml --early $<
 
+# The whole sign-off of the level, on its GDS and views
+signoff: all
+	$(SIGNOFF) run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(LEVEL)
+
 image: $(BUILD)/3_place.def
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=runs/$(LEVEL)_place.png \
 	  $(OPENROAD) -no_init -no_splash -exit flow/image.tcl > $(BUILD)/logs/image.log 2>&1
+
+image-route: $(BUILD)/6_final.def
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=runs/$(LEVEL)_route.png \
+	  $(OPENROAD) -no_init -no_splash -exit flow/image.tcl > $(BUILD)/logs/image_route.log 2>&1
 
 ci-flow:
 	$(MAKE) LEVEL=rc_lane place
@@ -147,13 +293,23 @@ clean:
 	rm -rf $(BUILD)
 
 help:
+	@echo "make LEVEL=rc_lane                  every stage through the GDS and the views"
 	@echo "make LEVEL=rc_lane synth            netlist, build/LEVEL/1_synth.v"
 	@echo "make LEVEL=rc_lane floorplan        die, pins, taps, grid and scan swap, 2_floorplan.odb"
 	@echo "make LEVEL=rc_lane place            placement, scan chains and repair, 3_place.odb"
+	@echo "make LEVEL=rc_lane cts              clock tree and repair on it, 4_cts.odb"
+	@echo "make LEVEL=rc_lane grt              global route and repair on its wires, 5_1_grt.odb"
+	@echo "make LEVEL=rc_lane route            detailed route and repair on extracted wires, 5_route.odb"
+	@echo "make LEVEL=rc_lane finish           fill cells, 6_final.odb, .def and .v"
+	@echo "make LEVEL=rc_lane gds              6_final.gds, merged with the cell layouts"
+	@echo "make LEVEL=rc_lane views            abstract LEF and a Liberty view for each corner"
 	@echo "make LEVEL=rc_lane eqcheck          placed netlist against the RTL"
 	@echo "make LEVEL=rc_lane check-floorplan  placed design against the floorplan targets"
 	@echo "make LEVEL=rc_lane early            early sign-off of constraints and taps"
+	@echo "make LEVEL=rc_lane signoff          the whole sign-off of the level"
+	@echo "make LEVEL=rc_lane ir-estimate      supply drop at an assumed activity"
 	@echo "make LEVEL=rc_lane image            picture of the placed design in runs/"
+	@echo "make LEVEL=rc_lane image-route      picture of the routed design in runs/"
 	@echo "make check-floorplan-bad            the floorplan check on a bad design, which must fail"
 	@echo "make ci-flow                        the partition through placement, checked"
 	@echo "A stage runs again when the content of its inputs or settings changes."

@@ -13,6 +13,8 @@ LEF_DIR          := $(PLATFORM_DIR)/lef
 TECH_LEF         := $(LEF_DIR)/asap7_tech_1x_201209.lef
 SET_RC_TCL       := $(PLATFORM_DIR)/setRC.tcl
 MAKE_TRACKS_TCL  := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+RCX_RULES        := $(PLATFORM_DIR)/rcx_patterns.rules
+KLAYOUT_TECH     := $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 # LVT carries the design, and SLVT is allowed up to 28% of the cells.
 VT_FLAVORS       ?= L
@@ -26,8 +28,10 @@ corner_libs       = $(foreach vt,$(VT_FLAVORS),\
                       $(LIB_DIR)/asap7sc7p5t_SEQ_$(call vt_name,$(vt))_$(1)_nldm_220123.lib)
 
 SLOW_LIBS         = $(call corner_libs,SS)
+TYPICAL_LIBS      = $(call corner_libs,TT)
 FAST_LIBS         = $(call corner_libs,FF)
 CELL_LEFS         = $(foreach vt,$(VT_FLAVORS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS          = $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # --------------------------------------------------------------------------
 # Synthesis
@@ -59,8 +63,49 @@ SCAN_BUFFER      := BUFx4_ASAP7_75t_L
 MAX_FANOUT       := 24
 
 # --------------------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------------------
+# Trunks are estimated on M5, where they are routed, and built of large
+# buffers for a short insertion.
+CLOCK_WIRE_LAYER := M5
+CTS_BUFFERS      := BUFx12_ASAP7_75t_L
+CTS_ROOT_BUFFER  := BUFx12_ASAP7_75t_L
+CTS_MAX_SKEW     ?= 40
+
+# Margins of timing repair from the clock tree on, in ps
+SETUP_MARGIN     ?= 0
+HOLD_MARGIN      ?= 10
+
+# --------------------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------------------
+ROUTE_ADJUSTMENT ?= 0.25
+ROUTE_SEED       ?= 0
+
+# --------------------------------------------------------------------------
+# Finish
+# --------------------------------------------------------------------------
+FILL_CELLS       := $(foreach vt,$(VT_FLAVORS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+                      DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
+                      DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
+GDS_ALLOW_EMPTY  ?= fakeram.*
+
+# --------------------------------------------------------------------------
+# Supply drop estimate
+# --------------------------------------------------------------------------
+# Toggles per cycle of every data net, in place of a workload, and the
+# supply of the typical corner
+IR_ACTIVITY      ?= 0.1
+TYPICAL_VOLTAGE  := 0.70
+
+# --------------------------------------------------------------------------
 # Open tools
 # --------------------------------------------------------------------------
 OPENROAD         ?= openroad
+KLAYOUT          ?= klayout
 PYTHON           ?= python3
 SIGNOFF          ?= signoff
+
+# A whole sign-off of the partition on 8 jobs took over 23 GB, mostly in
+# building its netlists into the top's testbench.
+SIGNOFF_JOBS     ?= 4

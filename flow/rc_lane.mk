@@ -41,3 +41,10 @@ SCAN_SKIP        := *.stage1* *.stage2* *.stage?0?* *.stage?1?*
 # --------------------------------------------------------------------------
 PLACE_DENSITY    ?= 0.70
 REPAIR_SETUP     ?= 1
+
+# --------------------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------------------
+# The partition's skew is planned at 50 ps of the 80 ps target. The tree
+# aims at 40 ps to leave room for routing.
+CTS_MAX_SKEW     := 40

@@ -18,6 +18,16 @@ set setup_wns [worst_slack -max]
 set setup_tns [total_negative_slack -max]
 set hold_wns [worst_slack -min]
 
+# Each scene of a session with several
+set scenes [lmap scene [sta::scenes] { $scene name }]
+set scene_slacks {}
+if {[llength $scenes] > 1} {
+  foreach scene $scenes {
+    lappend scene_slacks setup_wns_ps_$scene [format %.1f [worst_slack -max -scene $scene]]
+    lappend scene_slacks hold_wns_ps_$scene [format %.1f [worst_slack -min -scene $scene]]
+  }
+}
+
 # --------------------------------------------------------------------------
 # Area and cells
 # --------------------------------------------------------------------------
@@ -26,13 +36,23 @@ set core [$block getCoreArea]
 set units [$block getDbUnitsPerMicron]
 set core_area [expr {double([$core dx]) * [$core dy] / $units / $units}]
 
+# Fill and tap cells are not counted as cells. Taps count towards the
+# utilization, as in sign-off.
 set cell_area 0.0
+set tap_area 0.0
 set cells 0
 set flavors {}
 set scan_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight] / $units / $units}]
+  if {[$master getName] eq $::env(TAP_CELL)} {
+    set tap_area [expr {$tap_area + $area}]
+    continue
+  }
+  if {[$master getName] in $::env(FILL_CELLS)} {
+    continue
+  }
   set cell_area [expr {$cell_area + $area}]
   incr cells
   if {[regexp {_ASAP7_75t_(\w+)$} [$master getName] -> flavor]} {
@@ -45,7 +65,7 @@ foreach inst [$block getInsts] {
 set slvt [expr {[dict exists $flavors SL] ? [dict get $flavors SL] : 0}]
 
 set summary [open $reports/${stage}_summary.rpt w]
-foreach {label value} [list \
+foreach {label value} [concat [list \
   stage               $stage \
   setup_wns_ps        [format %.1f $setup_wns] \
   setup_tns_ps        [format %.1f $setup_tns] \
@@ -56,8 +76,8 @@ foreach {label value} [list \
   slvt_percent        [format %.1f [expr {100.0 * $slvt / $cells}]] \
   cell_area_um2       [format %.1f $cell_area] \
   core_area_um2       [format %.1f $core_area] \
-  utilization_percent [format %.1f [expr {100.0 * $cell_area / $core_area}]]] {
-  puts $summary [format "%-20s %s" $label $value]
-  puts [format "%-20s %s" $label $value]
+  utilization_percent [format %.1f [expr {100.0 * ($cell_area + $tap_area) / $core_area}]]] $scene_slacks] {
+  puts $summary [format "%-24s %s" $label $value]
+  puts [format "%-24s %s" $label $value]
 }
 close $summary

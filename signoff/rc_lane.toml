@@ -6,10 +6,10 @@
 include = "signoff/rc_lane.limits.toml"
 design  = "designs/rc_lane.json"
 
-# The placed database stands in until the partition is routed.
 [files]
 synth = "build/rc_lane/1_synth.v"
-def   = "build/rc_lane/3_place.def"
+def   = "build/rc_lane/6_final.def"
+gds   = "build/rc_lane/6_final.gds"
 
 # ---------------------------------------------------------------- modes
 [[mode]]
@@ -19,6 +19,17 @@ sdc  = ["constraints/rc_lane_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/rc_lane_shift.sdc"]
+
+# ---------------------------------------------------------------- bench
+# The partition is tested where it stands, by the top's bench, whose SRAMs
+# run on the project's overwriting models.
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
 
 # ---------------------------------------------------------------- ports
 # Every core_clk port is registered at its pin in the partition and at the
@@ -97,19 +108,6 @@ reason = "buffer words, read only once the synchronized write pointer shows them
 scheme = "reset"
 from   = ["lane_rst_n"]
 reason = "asynchronous lane reset, released through its own synchronizer on lane_clk"
-
-# ---------------------------------------------------------------- structure
-[[allow]]
-what   = "unread_input"
-names  = [
-  "probe_data[0]", "probe_data[1]", "probe_data[2]", "probe_data[3]", "probe_data[4]", "probe_data[5]",
-  "probe_data[6]", "probe_data[7]", "probe_data[16]", "probe_data[17]", "probe_data[18]", "probe_data[19]",
-  "probe_data[20]", "probe_data[21]", "probe_data[22]", "probe_data[23]", "probe_data[24]", "probe_data[25]",
-  "probe_data[26]", "probe_data[27]", "probe_data[28]", "probe_data[29]", "probe_data[30]", "probe_data[31]",
-  "probe_data[32]", "probe_data[33]", "probe_data[34]", "probe_data[35]", "probe_data[36]", "probe_data[37]",
-  "probe_data[38]", "probe_data[39]",
-]
-reason = "the probe correlator uses symbol 1 of the probe window alone"
 
 # ---------------------------------------------------------------- scan
 [[inserted]]
