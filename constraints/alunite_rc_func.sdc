@@ -55,7 +55,14 @@ set_load 10 [all_outputs]
 # Lane inputs
 # --------------------------------------------------------------------------
 # The scan ports of each lane_clk chain are timed as slow test pins, since
-# they only shift in test.
+# they only shift in test. A lane chain ends in its partition up to 330 um
+# from the test pins on the south edge, so its output takes 10% of the
+# period.
+#
+# scan_en is timed against the lane clocks alone, which reach no register of
+# the top, so that its budget counts from each lane clock's edge. The first
+# of its delays replaces whatever an earlier reading left. The top's flops
+# and the partitions' core_clk flops see it as a crossing, bounded below.
 foreach lane {0 1 2 3 4 5 6 7} {
   set ports [get_ports [list lane${lane}_data[*] lane${lane}_mark[*]]]
   set scan_in [get_ports scan_in[[expr {2 * $lane}]]]
@@ -65,11 +72,27 @@ foreach lane {0 1 2 3 4 5 6 7} {
   set_input_delay {*}$outside -min 0 $ports
   set_input_delay {*}$outside -max 300 $scan_in
   set_input_delay {*}$outside -min 0 $scan_in
-  set_output_delay {*}$outside -max 300 $scan_out
+  set_output_delay {*}$outside -max 100 $scan_out
   set_output_delay {*}$outside -min 0 $scan_out
-  set_input_delay {*}$outside -max 300 -add_delay [get_ports scan_en]
+  set add [expr {$lane ? "-add_delay" : ""}]
+  set_input_delay {*}$outside -max 200 {*}$add [get_ports scan_en]
   set_input_delay {*}$outside -min 0 -add_delay [get_ports scan_en]
 }
+
+# scan_en is static in functional use, and each lane clock delay times it
+# into the lane_clk flops of its own partition. Its paths into the flops of
+# any other clock are crossings, bounded and kept out of hold.
+set scan_clocks {lane0_clk lane1_clk lane2_clk lane3_clk lane4_clk lane5_clk lane6_clk lane7_clk}
+foreach capture $scan_clocks {
+  set launch [get_clocks [lsearch -all -inline -exact -not $scan_clocks $capture]]
+  set_max_delay 800 -ignore_clock_latency -from $launch -through [get_ports scan_en] -to [get_clocks $capture]
+  set_false_path -hold -from $launch -through [get_ports scan_en] -to [get_clocks $capture]
+}
+# The same holds for the core_clk and cfg_clk flops of the top and the
+# partitions.
+set_max_delay 800 -ignore_clock_latency -from [get_clocks lane*_clk] -through [get_ports scan_en] \
+  -to [get_clocks {core_clk cfg_clk}]
+set_false_path -hold -from [get_clocks lane*_clk] -through [get_ports scan_en] -to [get_clocks {core_clk cfg_clk}]
 
 # --------------------------------------------------------------------------
 # Transmit symbols and canceled output
@@ -90,8 +113,6 @@ set_input_delay {*}$outside -max 300 $core_scan_in
 set_input_delay {*}$outside -min 0 $core_scan_in
 set_output_delay {*}$outside -max 300 $core_scan_out
 set_output_delay {*}$outside -min 0 $core_scan_out
-set_input_delay {*}$outside -max 300 -add_delay [get_ports scan_en]
-set_input_delay {*}$outside -min 0 -add_delay [get_ports scan_en]
 
 # --------------------------------------------------------------------------
 # AXI4-Lite
@@ -103,10 +124,8 @@ set axi_outputs [get_ports {axi_awready axi_wready axi_bvalid axi_bresp[*] axi_a
 
 set outside [at_mean_arrival axi_aclk]
 # The forwarded clock pin is the reference of these budgets. It is timed as
-# an end of cfg_clk with no delay so that no output is left unconstrained,
-# and its hold check is cut because the clock itself is the data there.
+# an end of cfg_clk with no delay so that no output is left unconstrained.
 set_output_delay 0 -clock cfg_clk [get_ports axi_aclk]
-set_false_path -hold -to [get_ports axi_aclk]
 
 set_input_delay {*}$outside -max 900 $axi_inputs
 set_input_delay {*}$outside -min 0 $axi_inputs
@@ -129,5 +148,8 @@ set_false_path -hold -from $resets
 # Scan clock
 # --------------------------------------------------------------------------
 # scan_clk only reaches the clock muxes, which case analysis holds on the
-# functional clocks. A nominal delay keeps the port from being unconstrained.
-set_input_delay 0 -clock core_clk [get_ports scan_clk]
+# functional clocks. It is timed as a slow test pin, which keeps the port
+# from being unconstrained.
+set outside [at_mean_arrival core_clk]
+set_input_delay {*}$outside -max 300 [get_ports scan_clk]
+set_input_delay {*}$outside -min 0 [get_ports scan_clk]

@@ -50,19 +50,38 @@ set outputs [get_ports {out_valid[*] out_data[*] axi_aclk axi_awready axi_wready
   axi_bresp[*] axi_arready axi_rvalid axi_rdata[*] axi_rresp[*] scan_out[*]}]
 set resets [get_ports {core_rst_n lane*_rst_n}]
 
+# An input that nothing reads (the low AXI address bits, the protection
+# bits and the unused data bits) has no path, and a delay that names a
+# reference pin would make it an endpoint of its own. Its delay counts from
+# the scan_clk edge at its port. A port's net carries the port's name.
+set unread {}
+set read {}
+foreach port $inputs {
+  set net [get_nets -quiet [get_full_name $port]]
+  if {[llength $net] && [llength [get_pins -quiet -of_objects $net]]} {
+    lappend read $port
+  } else {
+    lappend unread $port
+  }
+}
+
 set outside [at_mean_arrival scan_clk]
-set_input_delay {*}$outside -max 3000 $inputs
-set_input_delay {*}$outside -min 0 $inputs
+set_input_delay {*}$outside -max 3000 $read
+set_input_delay {*}$outside -min 0 $read
 set_output_delay {*}$outside -max 3000 $outputs
 set_output_delay {*}$outside -min 0 $outputs
+if {[llength $unread]} {
+  set_input_delay -clock scan_clk -max 3000 $unread
+  set_input_delay -clock scan_clk -min 0 $unread
+}
 
 # --------------------------------------------------------------------------
 # Asynchronous resets
 # --------------------------------------------------------------------------
-set_input_delay {*}$outside -max 0 $resets
-
 # The reset pins still clear the synchronizer stages asynchronously, so
-# only their delay is bounded.
+# only their delay is bounded. Their delay counts from the scan_clk edge at
+# its port, as the bound ignores clock latency.
+set_input_delay 0 -clock scan_clk $resets
 set_max_delay 800 -ignore_clock_latency -from $resets
 # No hold relation exists to an asynchronous assertion.
 set_false_path -hold -from $resets

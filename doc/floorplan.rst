@@ -77,53 +77,56 @@ column is mirrored (MY) and both columns face the centre strip. Row r of the
 columns holds the two banks of history copy r, the window copies from the
 north end and then the probe copy, and the profile banks close the columns
 at the south end, next to the AXI and profile logic. The columns are stacked
-without gaps and centred on the die, on the M4 pitch. The table gives each
-row's span.
+0.24 um apart and centred on the die, on the M4 pitch. Abutted, the lowest
+pin of an SRAM lies too near the top of the one below for a wire to reach
+it. The table gives each row's span.
 
 =========================== ================== =================== =================
 Row                         Banks              Height (um)         y span (um)
 =========================== ================== =================== =================
-window copy 0               256x64, 256x64     42.0                314.496 - 356.496
-window copy 1               256x64, 256x64     42.0                272.496 - 314.496
-window copy 2               256x64, 256x64     42.0                230.496 - 272.496
-window copy 3               256x64, 256x64     42.0                188.496 - 230.496
-probe copy                  256x64, 256x64     42.0                146.496 - 188.496
-profile store               256x128, 256x128   84.0                62.496 - 146.496
+window copy 0               256x64, 256x64     42.0                315.120 - 357.120
+window copy 1               256x64, 256x64     42.0                272.880 - 314.880
+window copy 2               256x64, 256x64     42.0                230.640 - 272.640
+window copy 3               256x64, 256x64     42.0                188.400 - 230.400
+probe copy                  256x64, 256x64     42.0                146.160 - 188.160
+profile store               256x128, 256x128   84.0                61.920 - 145.920
 =========================== ================== =================== =================
 
-The columns are 294 um tall at WINDOWS = 4 and lie within the 320.76 um of
-the partition column, so they do not reach into the margins. Each further
-window adds a row of 42 um.
+The columns are 295.2 um tall at WINDOWS = 4 and lie within the 319.14 um
+of the partition column, so they do not reach into the margins. Each
+further window adds a row of 42.24 um.
 
 1.3 Partition rows, channels and margins
 ----------------------------------------
 
-Partition rows are parted by plain channels of 9.72 um (36 rows), the
-largest even number of rows under the 10 um limit. The rows step by 84.24
-um, a multiple of 2.16 um (8 rows, 45 M4 tracks), so that the partitions'
-M4 pins lie on the top's tracks. The mirrored copies are moved by 0.018 um
-so that their M3 pins do too. The table gives the lower edge of each row.
+Partition rows are parted by plain channels of 9.18 um (34 rows), the
+widest under the 10 um limit that makes the row pitch a multiple of 2.16 um
+(8 rows, 45 M4 tracks). The rows step by 82.08 um, so that the partitions'
+M4 pins lie on the top's tracks, which the router needs to reach them. The
+mirrored copies are moved by 0.018 um so that their M3 pins do too. The
+table gives the lower edge of each row.
 
 =========== =============== =============== ==============================
 Row         West            East            y (um)
 =========== =============== =============== ==============================
-0           u_lane0, R0     u_lane4, MY     295.380
-1           u_lane1, R0     u_lane5, MY     212.760
-2           u_lane2, R0     u_lane6, MY     130.140
-3           u_lane3, R0     u_lane7, MY     47.520
+0           u_lane0, R0     u_lane4, MY     295.920
+1           u_lane1, R0     u_lane5, MY     213.840
+2           u_lane2, R0     u_lane6, MY     131.760
+3           u_lane3, R0     u_lane7, MY     49.680
 =========== =============== =============== ==============================
 
-The partition column is 320.76 um tall. The margins are 50.76 um north and
-47.52 um south, the south one rounded down to 2.16 um. The north margin
+The partition column is 319.14 um tall. The margins are 50.22 um north and
+49.68 um south, the south one rounded down to 2.16 um. The north margin
 takes the transmit write logic and gap record, and core_clk's entry. The
 south margin takes the AXI registers and the profile store logic. The
 registers of those units are held in a region of their margin that spans
 the spine and half a partition either side, and stops short of the lane
 and output bands beside the partition rows.
 
-Rows are kept 1.08 um from the partitions on every side and 2.16 um from
-the SRAMs on their pin side and at the column ends, and 1.08 um on their
-outer side.
+Rows are kept 1.08 um from the partitions on every side, and from the
+SRAMs 2.16 um at their northern and southern edges and 1.08 um west and
+east. The row cut reads the keep-out of a mirrored SRAM mirrored, against
+the DEF, so the keep-out is the same on both sides of an SRAM.
 
 1.4 Pins
 --------
@@ -181,9 +184,14 @@ spacing rules of the kit.
 The supply enters at bumps on a 40 um grid from the die centre, VDD and
 VSS alternating like a chessboard, so that each net has a bump every 40 um
 along both diagonals (56.6 um apart). Each bump has a 16 um pad, under which
-lie two M9 straps of its net. Those strap pieces are the top's supply pins,
-and their centres are the feed points of the sign-off configuration, which
-flow/top_bumps.tcl writes. The grid has 39 VDD and 38 VSS bumps.
+lie two M9 straps of its net. The VSS strap of each pair is centred on the
+offset and the VDD strap half a pitch east of it. Those strap pieces are the
+top's supply pins, and their centres are the feed points of the sign-off
+configuration, which ``make LEVEL=alunite_rc bumps`` writes into it
+(flow/top_bumps.tcl). The grid has 39 VDD and 38 VSS bumps. The pads of the
+northern and southern bump rows are cut back half a pitch short of their
+net's outermost M8 strap, since the grid tool puts no via under a pin and
+ends each strap at its last via.
 
 The static drop limit of the top is 2% (14 mV at the typical 0.70 V), the
 partition holding the other 1% inside itself. An estimate of the drop on

@@ -16,8 +16,8 @@ CLOCK_PORTS      := core_clk lane0_clk lane1_clk lane2_clk lane3_clk lane4_clk l
 # The partition is hardened apart and stands in the top as a macro.
 RTL_BLACKBOXES   := rc_lane
 
-# Until the top is placed, the early sign-off reads its netlist.
-EARLY_INPUT       = $(BUILD)/1_synth.v
+# The early sign-off reads the placed top, with its taps and scan ports.
+EARLY_INPUT       = $(BUILD)/3_place.def
 
 # --------------------------------------------------------------------------
 # Libraries
@@ -27,6 +27,12 @@ EARLY_INPUT       = $(BUILD)/1_synth.v
 VT_FLAVORS       := L R
 DONT_USE_CELLS   += *_ASAP7_75t_R
 
+# The fill follows the flavors, since a gap beside an RVT cell takes RVT
+# fill.
+FILL_CELLS       := $(foreach vt,$(VT_FLAVORS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+                      DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
+                      DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
+
 # The partition views come from its own placed or routed database.
 LANE_VIEWS       ?= build/rc_lane
 
@@ -34,21 +40,46 @@ SRAMS            := fakeram_256x64 fakeram_256x128
 SRAM_LIBS        := $(foreach sram,$(SRAMS),$(LIB_DIR)/$(sram).lib)
 MACRO_LEFS       := $(LANE_VIEWS)/rc_lane.lef $(foreach sram,$(SRAMS),$(LEF_DIR)/$(sram).lef)
 MACRO_LIBS       := $(LANE_VIEWS)/rc_lane_slow.lib $(SRAM_LIBS)
-MACRO_FAST_LIBS  := $(LANE_VIEWS)/rc_lane_fast.lib $(SRAM_LIBS)
+
+# The SRAMs have one view, which the later stages read once more for the
+# fast scenes. The router refuses a library name twice, so those stages read
+# a copy under its own name, made in the build folder.
+SRAM_FAST_LIBS   := $(foreach sram,$(SRAMS),$(BUILD)/views/$(sram)_fast.lib)
+MACRO_FAST_LIBS  := $(LANE_VIEWS)/rc_lane_fast.lib $(SRAM_FAST_LIBS)
 MACRO_TYPICAL_LIBS := $(LANE_VIEWS)/rc_lane_typical.lib $(SRAM_LIBS)
+
+$(BUILD)/views/%_fast.lib: $(LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	sed 's/^library( *$* *)/library($*_fast)/' $< > $@
+
+# The kit has no layout of the fakeram, which stays an empty cell in the GDS.
+MACRO_GDS        := $(LANE_VIEWS)/6_final.gds
+
+# The partition views are hashed into every stage from the floorplan on, so
+# that a new hand-off of the partition reruns the top.
+LANE_VIEW_FILES   = $(LANE_VIEWS)/rc_lane.lef $(LANE_VIEWS)/rc_lane_slow.lib $(LANE_VIEWS)/rc_lane_fast.lib \
+                    $(LANE_VIEWS)/rc_lane_typical.lib
+FLOORPLAN_EXTRA  := $(LANE_VIEW_FILES)
+LATE_EXTRA       := $(LANE_VIEW_FILES) $(SRAM_FAST_LIBS)
+
+$(BUILD)/stamps/cts.sum $(BUILD)/stamps/grt.sum $(BUILD)/stamps/route.sum $(BUILD)/stamps/finish.sum: \
+  $(SRAM_FAST_LIBS)
 
 # --------------------------------------------------------------------------
 # Floorplan
 # --------------------------------------------------------------------------
 # The die is two partition columns and the SRAM spine wide, and 1.5 times as
-# tall as wide. Partition rows are parted by channels of at most 10 um.
+# tall as wide. Partition rows are parted by channels of at most
+# CHANNEL_HEIGHT, as wide as the partitions' M4 pins on the top's tracks
+# allow.
 FLOORPLAN_SIZE_TCL := flow/top_floorplan.tcl
 TOP_ASPECT       := 1.5
-CHANNEL_HEIGHT   := 9.72
+CHANNEL_HEIGHT   := 10.0
 SPINE_CENTRE     := 16.2
 SPINE_OUTER      := 5.4
 LANE_KEEP_OUT    := 1.08
 SRAM_KEEP_OUT    := 2.16
+SRAM_GAP         := 0.240
 PINS_TCL         := flow/top_pins.tcl
 MACROS_TCL       := flow/top_macros.tcl
 PDN_TCL          := flow/top_pdn.tcl
@@ -60,8 +91,9 @@ MIN_LAYER        := M2
 MAX_LAYER        := M7
 MIN_CLOCK_LAYER  := M4
 
-export TOP_ASPECT CHANNEL_HEIGHT SPINE_CENTRE SPINE_OUTER LANE_KEEP_OUT SRAM_KEEP_OUT BUMP_PITCH BUMP_PAD
-LEVEL_SETTINGS   += TOP_ASPECT CHANNEL_HEIGHT SPINE_CENTRE SPINE_OUTER LANE_KEEP_OUT SRAM_KEEP_OUT \
+export TOP_ASPECT CHANNEL_HEIGHT SPINE_CENTRE SPINE_OUTER LANE_KEEP_OUT SRAM_KEEP_OUT SRAM_GAP BUMP_PITCH \
+  BUMP_PAD
+LEVEL_SETTINGS   += TOP_ASPECT CHANNEL_HEIGHT SPINE_CENTRE SPINE_OUTER LANE_KEEP_OUT SRAM_KEEP_OUT SRAM_GAP \
                     BUMP_PITCH BUMP_PAD
 
 # --------------------------------------------------------------------------
@@ -80,7 +112,7 @@ LEVEL_SETTINGS   += SCAN_FIRST_CHAIN SCAN_CHAINS
 # Placement
 # --------------------------------------------------------------------------
 PLACE_TCL        := flow/top_place.tcl
-PLACE_EXTRA      := flow/top_scan_stitch.tcl
+PLACE_EXTRA      := flow/top_scan_stitch.tcl $(LANE_VIEW_FILES)
 PLACE_DENSITY    ?= 0.60
 REPAIR_SETUP     ?= 1
 
@@ -90,3 +122,64 @@ SOUTH_MARGIN_UNITS := u_axi_regs u_profile_store
 
 export NORTH_MARGIN_UNITS SOUTH_MARGIN_UNITS
 LEVEL_SETTINGS   += NORTH_MARGIN_UNITS SOUTH_MARGIN_UNITS
+
+# --------------------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------------------
+# The core trunk and H-tree and the lane clock repeaters are built by
+# flow/top_cts.tcl, and the tree builder adds only the register tree.
+# Spacings and reach are in um, the tolerance in ps.
+CTS_TCL          := flow/top_cts.tcl
+LATE_EXTRA       += flow/top_clock_flat.tcl
+TRUNK_STEP       := 70
+LANE_CLOCK_STEP  := 60
+CLOCK_DELAY_BUFFER      := BUFx4_ASAP7_75t_L
+CLOCK_BALANCE_TOLERANCE := 8
+GATE_REACH       := 200
+
+export TRUNK_STEP LANE_CLOCK_STEP CLOCK_DELAY_BUFFER CLOCK_BALANCE_TOLERANCE GATE_REACH
+LEVEL_SETTINGS   += TRUNK_STEP LANE_CLOCK_STEP CLOCK_DELAY_BUFFER CLOCK_BALANCE_TOLERANCE GATE_REACH
+
+# --------------------------------------------------------------------------
+# Routing and finish
+# --------------------------------------------------------------------------
+# The shared stage scripts run with the flat clock report added. Detailed
+# routing has a script of its own, which extracts the wires before repair.
+GLOBAL_ROUTE_TCL := flow/top_global_route.tcl
+ROUTE_TCL        := flow/top_route.tcl
+FINISH_TCL       := flow/top_finish.tcl
+LATE_EXTRA       += flow/global_route.tcl flow/finish.tcl
+
+# Global route keeps 10% of each layer in reserve. At 15% and 25% a few
+# gcell edges beside the SRAM columns stayed over capacity.
+ROUTE_ADJUSTMENT := 0.10
+
+# --------------------------------------------------------------------------
+# Supply bumps
+# --------------------------------------------------------------------------
+# The bump feed points follow the die. They are written from the floorplan
+# and put into the sign-off configuration, which bumps-check holds to them.
+BUMP_SOURCES      = $(BUILD)/bumps.toml
+
+$(BUMP_SOURCES): $(BUILD)/2_floorplan.odb flow/top_bumps.tcl
+	$(call run_stage,2_bumps,BUMP_DB=$< SUPPLY_VOLTS=$(TYPICAL_VOLTAGE) $(call router,2_bumps,,flow/top_bumps.tcl))
+
+.PHONY: bumps bumps-check top-image top-image-route
+
+bumps: $(BUMP_SOURCES)
+	$(PYTHON) flow/top_bumps.py --sources $< --config signoff/$(LEVEL).toml
+
+bumps-check: $(BUMP_SOURCES)
+	$(PYTHON) flow/top_bumps.py --sources $< --config signoff/$(LEVEL).toml --check
+
+# --------------------------------------------------------------------------
+# Pictures
+# --------------------------------------------------------------------------
+# The top's pictures leave out its power mesh, which hides the cells.
+top-image: $(BUILD)/3_place.def
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=runs/$(LEVEL)_place.png \
+	  $(OPENROAD) -no_init -no_splash -exit flow/top_image.tcl > $(BUILD)/logs/image.log 2>&1
+
+top-image-route: $(BUILD)/6_final.def
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=runs/$(LEVEL)_route.png \
+	  $(OPENROAD) -no_init -no_splash -exit flow/top_image.tcl > $(BUILD)/logs/image_route.log 2>&1

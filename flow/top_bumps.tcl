@@ -15,7 +15,7 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set supplies [dict create VDD $::env(SUPPLY_VOLTS) VSS 0.0]
 
-set toml [open $build/reports/bumps.toml w]
+set toml [open $build/bumps.toml w]
 puts $toml "# Written by flow/top_bumps.tcl from [file tail $::env(BUMP_DB)]"
 dict for {net volts} $supplies {
   set entries {}

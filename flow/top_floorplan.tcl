@@ -80,7 +80,13 @@ set die_height [snap_up [expr {round($::env(TOP_ASPECT) * $die_width)}] $height_
 # --------------------------------------------------------------------------
 # Partition rows
 # --------------------------------------------------------------------------
-set channel [snap_down [dbu $::env(CHANNEL_HEIGHT)] $height_step]
+# The channel is the widest under CHANNEL_HEIGHT that makes the row pitch a
+# multiple of row_step, so that every partition row keeps its M4 pins on
+# the top's M4 tracks.
+set channel [expr {[snap_down [expr {$lane_height + [dbu $::env(CHANNEL_HEIGHT)]}] $row_step] - $lane_height}]
+if {$channel <= 0 || $channel % $height_step} {
+  error "top floorplan: no channel under $::env(CHANNEL_HEIGHT) um fits a partition of [microns $lane_height] um"
+}
 set rows    4
 set column  [expr {$rows * $lane_height + ($rows - 1) * $channel}]
 set south   [snap_down [expr {($die_height - $column) / 2}] $row_step]

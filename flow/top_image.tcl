@@ -1,6 +1,6 @@
 # ==========================================================================
 # top_image.tcl
-# Picture of the placed top without its power mesh
+# Picture of the placed or routed top without its power mesh
 # ==========================================================================
 
 read_lef $::env(TECH_LEF)

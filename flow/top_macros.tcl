@@ -120,7 +120,11 @@ set copies [dict size $history]
 set history_height [[[dict get $history 0 0] getMaster] getHeight]
 set profile_height [[[dict get $profile 0] getMaster] getHeight]
 set sram_width [[[dict get $profile 0] getMaster] getWidth]
-set column_height [expr {$copies * $history_height + $profile_height}]
+
+# Rows of a column stand SRAM_GAP apart. Abutted, the bottom pin of one
+# SRAM lies too near the top of the one below for a wire to reach it.
+set gap [expr {round($::env(SRAM_GAP) * $units)}]
+set column_height [expr {$copies * ($history_height + $gap) + $profile_height}]
 
 # The columns stand in the middle of the die, on the M4 pitch so that every
 # SRAM pin lies on a track.
@@ -140,31 +144,29 @@ set y $column_south
 foreach bank {0 1} x [list $column_west $column_east] {
   place_bank [dict get $profile $bank] $x $y
 }
-set y [expr {$y + $profile_height}]
+set y [expr {$y + $profile_height + $gap}]
 for {set copy [expr {$copies - 1}]} {$copy >= 0} {incr copy -1} {
   foreach bank {0 1} x [list $column_west $column_east] {
     place_bank [dict get $history $copy $bank] $x $y
   }
-  set y [expr {$y + $history_height}]
+  set y [expr {$y + $history_height + $gap}]
 }
 
 # --------------------------------------------------------------------------
 # Keep-outs
 # --------------------------------------------------------------------------
-# The SRAM pins face the centre strip and take the wider keep-out for their
-# escape routes, as do the column ends. Partition pins are reached on M3
-# and M4 right at the outline.
+# The column ends take the wider keep-out. West and east the keep-out is
+# the same on both sides of an SRAM, since the row cut reads the halo of a
+# mirrored SRAM mirrored, against the DEF, and a wider halo on the pin side
+# alone would land on the outer side of the west column. Partition pins are
+# reached on M3 and M4 right at the outline.
 set lane_keep_out $::env(LANE_KEEP_OUT)
 set sram_keep_out $::env(SRAM_KEEP_OUT)
 foreach inst $lanes {
   keep_out $inst $lane_keep_out $lane_keep_out $lane_keep_out $lane_keep_out
 }
 foreach inst [concat [instances_of fakeram_256x64] [instances_of fakeram_256x128]] {
-  if {[$inst getOrient] eq "MY"} {
-    keep_out $inst $lane_keep_out $sram_keep_out $sram_keep_out $sram_keep_out
-  } else {
-    keep_out $inst $sram_keep_out $sram_keep_out $lane_keep_out $sram_keep_out
-  }
+  keep_out $inst $lane_keep_out $sram_keep_out $lane_keep_out $sram_keep_out
 }
 
 puts "top macros: [llength $lanes] partitions, [expr {2 * $copies}] history and\

@@ -19,7 +19,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # centre, VDD and VSS alternating like a chessboard, so that each net has a
 # bump every BUMP_PITCH along both diagonals. The supply pins of the top are
 # the pieces of M9 strap of each net under a bump's pad. M9 straps of one
-# net repeat every 8 um, so a 16 um pad covers two of them.
+# net repeat every 8 um, so a 16 um pad covers two of them. The grid tool
+# centres the VSS strap of each pair on the offset and the VDD strap half a
+# pitch east of it, and cuts a strap wherever a pin of the other net lies.
 set m9_width  1.600
 set m9_pitch  8.000
 set m9_offset 1.200
@@ -36,16 +38,26 @@ set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
 set columns [expr {([$die dx] - $pad) / $pitch / 2}]
 set rows [expr {([$die dy] - $pad) / $pitch / 2}]
 
-foreach net {VDD VSS} first [list $m9_offset [expr {$m9_offset + $m9_pitch / 2}]] {
+foreach net {VDD VSS} first [list [expr {$m9_offset + $m9_pitch / 2}] $m9_offset] {
   set bterm [$block findBTerm $net]
   if {$bterm eq "NULL"} {
     set bterm [odb::dbBTerm_create [$block findNet $net] $net]
   }
   $bterm setSigType [expr {$net eq "VDD" ? "POWER" : "GROUND"}]
   $bterm setIoType INOUT
-  set strap_west [expr {[$core xMin] + round($first * $units)}]
+  set strap_west [expr {[$core xMin] + round($first * $units) - round($m9_width * $units) / 2}]
   set strap_pitch [expr {round($m9_pitch * $units)}]
   set strap_width [expr {round($m9_width * $units)}]
+
+  # The M8 straps share the M9 pitch and offsets, and the grid tool ends a
+  # net's M9 strap at its last via to M8, which it puts under no pin. A pad
+  # of the outer bump rows is cut back half a pitch short of the net's
+  # outermost M8 straps, so that those vias stay and hold the strap.
+  set strap_south [expr {[$core yMin] + round($first * $units) - $strap_width / 2}]
+  set strap_north [expr {$strap_south + (([$core yMax] - $strap_south - $strap_width) / $strap_pitch) * $strap_pitch \
+    + $strap_width}]
+  set strap_south [expr {$strap_south + $strap_pitch / 2}]
+  set strap_north [expr {$strap_north - $strap_pitch / 2}]
   set bumps 0
   for {set column [expr {-$columns}]} {$column <= $columns} {incr column} {
     for {set row [expr {-$rows}]} {$row <= $rows} {incr row} {
@@ -58,8 +70,8 @@ foreach net {VDD VSS} first [list $m9_offset [expr {$m9_offset + $m9_pitch / 2}]
       set straps 0
       for {set left $strap_west} {$left + $strap_width <= [$core xMax]} {incr left $strap_pitch} {
         if {abs($left + $strap_width / 2 - $x) <= $pad / 2} {
-          odb::dbBox_create $bpin $m9 $left [expr {$y - $pad / 2}] [expr {$left + $strap_width}] \
-            [expr {$y + $pad / 2}]
+          odb::dbBox_create $bpin $m9 $left [expr {max($y - $pad / 2, $strap_south)}] \
+            [expr {$left + $strap_width}] [expr {min($y + $pad / 2, $strap_north)}]
           incr straps
         }
       }

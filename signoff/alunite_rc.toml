@@ -6,10 +6,10 @@
 include = "signoff/alunite_rc.limits.toml"
 design  = "designs/alunite_rc.json"
 
-# The layout files join as the top is laid out; until then the synthesized
-# netlist, with the partitions as black boxes, carries the early checks.
 [files]
 synth = "build/alunite_rc/1_synth.v"
+def   = "build/alunite_rc/6_final.def"
+gds   = "build/alunite_rc/6_final.gds"
 
 # ---------------------------------------------------------------- modes
 [[mode]]
@@ -30,30 +30,63 @@ model = ["sim/fakeram_256x64.sv"]
 name  = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
 
-# The lane partition, hardened apart; its LEF, GDS and timing views join
-# here from the partition's hand-off.
+# The lane partition, hardened apart, with the views of its own run
 [[macro]]
 name = "rc_lane"
+lef  = "build/rc_lane/rc_lane.lef"
+gds  = "build/rc_lane/6_final.gds"
+lib  = { slow = "build/rc_lane/rc_lane_slow.lib", typical = "build/rc_lane/rc_lane_typical.lib", fast = "build/rc_lane/rc_lane_fast.lib" }
+
+# ---------------------------------------------------------------- structure
+[[allow]]
+what   = "unread_input"
+names  = ["axi_awprot", "axi_arprot"]
+reason = "the protection bits of AXI4-Lite carry no meaning for these registers"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "the registers are 32-bit words, addressed by byte address bits 15 to 2"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_wdata[14]", "axi_wdata[15]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]",
+          "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]",
+          "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[3]"]
+reason = "no writable register field lies in these bits, which the register map leaves reserved"
 
 # ---------------------------------------------------------------- ports
 # Scan ports in functional mode only shift in test, so they are timed as
-# slow pins at 30% of the core period.
+# slow pins, scan_clk and the chain inputs at 30% of the core period.
+# scan_en and the
+# lane chain outputs run between the test pins on the south edge and
+# partitions up to 330 um away, so they take 20% and 10%.
 [[timing.port]]
-name      = ["scan_en", "scan_in"]
+name      = ["scan_in", "scan_clk"]
 modes     = ["func"]
 input_ns  = [0.0, 0.3]
 
 [[timing.port]]
+name      = ["scan_en"]
+modes     = ["func"]
+input_ns  = [0.0, 0.2]
+
+[[timing.port]]
 name      = ["scan_out"]
 modes     = ["func"]
-output_ns = [0.0, 0.3]
+output_ns = [0.0, 0.1]
 
 # ---------------------------------------------------------------- crossings
 [[crossing]]
 scheme = "reset"
-from   = ["core_rst_n", "lane0_rst_n", "lane1_rst_n", "lane2_rst_n", "lane3_rst_n",
-          "lane4_rst_n", "lane5_rst_n", "lane6_rst_n", "lane7_rst_n"]
-reason = "asynchronous resets, each released through a synchronizer on its own clock"
+from   = ["core_rst_n"]
+reason = "asynchronous reset, released through the core and cfg_clk synchronizers of the top"
+
+[[crossing]]
+scheme = "other"
+from   = ["lane0_rst_n", "lane1_rst_n", "lane2_rst_n", "lane3_rst_n", "lane4_rst_n", "lane5_rst_n",
+          "lane6_rst_n", "lane7_rst_n"]
+reason = "each lane reset goes straight to its partition, which releases it through a synchronizer on lane_clk"
 
 # ---------------------------------------------------------------- scan
 [[inserted]]
@@ -72,45 +105,45 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [power]
 mode = "func"
 sources.VDD = [
-  ["M9", 18.432, 9.520], ["M9", 26.432, 9.520], ["M9", 18.432, 89.520], ["M9", 26.432, 89.520],
-  ["M9", 18.432, 169.520], ["M9", 26.432, 169.520], ["M9", 18.432, 249.520], ["M9", 26.432, 249.520],
-  ["M9", 18.432, 329.520], ["M9", 26.432, 329.520], ["M9", 18.432, 409.520], ["M9", 26.432, 409.520],
-  ["M9", 58.432, 49.520], ["M9", 66.432, 49.520], ["M9", 58.432, 129.520], ["M9", 66.432, 129.520],
-  ["M9", 58.432, 209.520], ["M9", 66.432, 209.520], ["M9", 58.432, 289.520], ["M9", 66.432, 289.520],
-  ["M9", 58.432, 369.520], ["M9", 66.432, 369.520], ["M9", 98.432, 9.520], ["M9", 106.432, 9.520],
-  ["M9", 98.432, 89.520], ["M9", 106.432, 89.520], ["M9", 98.432, 169.520], ["M9", 106.432, 169.520],
-  ["M9", 98.432, 249.520], ["M9", 106.432, 249.520], ["M9", 98.432, 329.520], ["M9", 106.432, 329.520],
-  ["M9", 98.432, 409.520], ["M9", 106.432, 409.520], ["M9", 138.432, 49.520], ["M9", 146.432, 49.520],
-  ["M9", 138.432, 129.520], ["M9", 146.432, 129.520], ["M9", 138.432, 209.520], ["M9", 146.432, 209.520],
-  ["M9", 138.432, 289.520], ["M9", 146.432, 289.520], ["M9", 138.432, 369.520], ["M9", 146.432, 369.520],
-  ["M9", 178.432, 9.520], ["M9", 186.432, 9.520], ["M9", 178.432, 89.520], ["M9", 186.432, 89.520],
-  ["M9", 178.432, 169.520], ["M9", 186.432, 169.520], ["M9", 178.432, 249.520], ["M9", 186.432, 249.520],
-  ["M9", 178.432, 329.520], ["M9", 186.432, 329.520], ["M9", 178.432, 409.520], ["M9", 186.432, 409.520],
-  ["M9", 218.432, 49.520], ["M9", 226.432, 49.520], ["M9", 218.432, 129.520], ["M9", 226.432, 129.520],
-  ["M9", 218.432, 209.520], ["M9", 226.432, 209.520], ["M9", 218.432, 289.520], ["M9", 226.432, 289.520],
-  ["M9", 218.432, 369.520], ["M9", 226.432, 369.520], ["M9", 258.432, 9.520], ["M9", 266.432, 9.520],
-  ["M9", 258.432, 89.520], ["M9", 266.432, 89.520], ["M9", 258.432, 169.520], ["M9", 266.432, 169.520],
-  ["M9", 258.432, 249.520], ["M9", 266.432, 249.520], ["M9", 258.432, 329.520], ["M9", 266.432, 329.520],
-  ["M9", 258.432, 409.520], ["M9", 266.432, 409.520],
+  ["M9", 13.632, 13.095], ["M9", 21.632, 13.095], ["M9", 13.632, 89.520], ["M9", 21.632, 89.520],
+  ["M9", 13.632, 169.520], ["M9", 21.632, 169.520], ["M9", 13.632, 249.520], ["M9", 21.632, 249.520],
+  ["M9", 13.632, 329.520], ["M9", 21.632, 329.520], ["M9", 13.632, 405.895], ["M9", 21.632, 405.895],
+  ["M9", 53.632, 49.520], ["M9", 61.632, 49.520], ["M9", 53.632, 129.520], ["M9", 61.632, 129.520],
+  ["M9", 53.632, 209.520], ["M9", 61.632, 209.520], ["M9", 53.632, 289.520], ["M9", 61.632, 289.520],
+  ["M9", 53.632, 369.520], ["M9", 61.632, 369.520], ["M9", 93.632, 13.095], ["M9", 101.632, 13.095],
+  ["M9", 93.632, 89.520], ["M9", 101.632, 89.520], ["M9", 93.632, 169.520], ["M9", 101.632, 169.520],
+  ["M9", 93.632, 249.520], ["M9", 101.632, 249.520], ["M9", 93.632, 329.520], ["M9", 101.632, 329.520],
+  ["M9", 93.632, 405.895], ["M9", 101.632, 405.895], ["M9", 133.632, 49.520], ["M9", 141.632, 49.520],
+  ["M9", 133.632, 129.520], ["M9", 141.632, 129.520], ["M9", 133.632, 209.520], ["M9", 141.632, 209.520],
+  ["M9", 133.632, 289.520], ["M9", 141.632, 289.520], ["M9", 133.632, 369.520], ["M9", 141.632, 369.520],
+  ["M9", 173.632, 13.095], ["M9", 181.632, 13.095], ["M9", 173.632, 89.520], ["M9", 181.632, 89.520],
+  ["M9", 173.632, 169.520], ["M9", 181.632, 169.520], ["M9", 173.632, 249.520], ["M9", 181.632, 249.520],
+  ["M9", 173.632, 329.520], ["M9", 181.632, 329.520], ["M9", 173.632, 405.895], ["M9", 181.632, 405.895],
+  ["M9", 213.632, 49.520], ["M9", 221.632, 49.520], ["M9", 213.632, 129.520], ["M9", 221.632, 129.520],
+  ["M9", 213.632, 209.520], ["M9", 221.632, 209.520], ["M9", 213.632, 289.520], ["M9", 221.632, 289.520],
+  ["M9", 213.632, 369.520], ["M9", 221.632, 369.520], ["M9", 253.632, 13.095], ["M9", 261.632, 13.095],
+  ["M9", 253.632, 89.520], ["M9", 261.632, 89.520], ["M9", 253.632, 169.520], ["M9", 261.632, 169.520],
+  ["M9", 253.632, 249.520], ["M9", 261.632, 249.520], ["M9", 253.632, 329.520], ["M9", 261.632, 329.520],
+  ["M9", 253.632, 405.895], ["M9", 261.632, 405.895],
 ]
 sources.VSS = [
-  ["M9", 14.432, 49.520], ["M9", 22.432, 49.520], ["M9", 14.432, 129.520], ["M9", 22.432, 129.520],
-  ["M9", 14.432, 209.520], ["M9", 22.432, 209.520], ["M9", 14.432, 289.520], ["M9", 22.432, 289.520],
-  ["M9", 14.432, 369.520], ["M9", 22.432, 369.520], ["M9", 54.432, 9.520], ["M9", 62.432, 9.520],
-  ["M9", 54.432, 89.520], ["M9", 62.432, 89.520], ["M9", 54.432, 169.520], ["M9", 62.432, 169.520],
-  ["M9", 54.432, 249.520], ["M9", 62.432, 249.520], ["M9", 54.432, 329.520], ["M9", 62.432, 329.520],
-  ["M9", 54.432, 409.520], ["M9", 62.432, 409.520], ["M9", 94.432, 49.520], ["M9", 102.432, 49.520],
-  ["M9", 94.432, 129.520], ["M9", 102.432, 129.520], ["M9", 94.432, 209.520], ["M9", 102.432, 209.520],
-  ["M9", 94.432, 289.520], ["M9", 102.432, 289.520], ["M9", 94.432, 369.520], ["M9", 102.432, 369.520],
-  ["M9", 134.432, 9.520], ["M9", 142.432, 9.520], ["M9", 134.432, 89.520], ["M9", 142.432, 89.520],
-  ["M9", 134.432, 169.520], ["M9", 142.432, 169.520], ["M9", 134.432, 249.520], ["M9", 142.432, 249.520],
-  ["M9", 134.432, 329.520], ["M9", 142.432, 329.520], ["M9", 134.432, 409.520], ["M9", 142.432, 409.520],
-  ["M9", 174.432, 49.520], ["M9", 182.432, 49.520], ["M9", 174.432, 129.520], ["M9", 182.432, 129.520],
-  ["M9", 174.432, 209.520], ["M9", 182.432, 209.520], ["M9", 174.432, 289.520], ["M9", 182.432, 289.520],
-  ["M9", 174.432, 369.520], ["M9", 182.432, 369.520], ["M9", 214.432, 9.520], ["M9", 222.432, 9.520],
-  ["M9", 214.432, 89.520], ["M9", 222.432, 89.520], ["M9", 214.432, 169.520], ["M9", 222.432, 169.520],
-  ["M9", 214.432, 249.520], ["M9", 222.432, 249.520], ["M9", 214.432, 329.520], ["M9", 222.432, 329.520],
-  ["M9", 214.432, 409.520], ["M9", 222.432, 409.520], ["M9", 254.432, 49.520], ["M9", 262.432, 49.520],
-  ["M9", 254.432, 129.520], ["M9", 262.432, 129.520], ["M9", 254.432, 209.520], ["M9", 262.432, 209.520],
-  ["M9", 254.432, 289.520], ["M9", 262.432, 289.520], ["M9", 254.432, 369.520], ["M9", 262.432, 369.520],
+  ["M9", 17.632, 49.520], ["M9", 25.632, 49.520], ["M9", 17.632, 129.520], ["M9", 25.632, 129.520],
+  ["M9", 17.632, 209.520], ["M9", 25.632, 209.520], ["M9", 17.632, 289.520], ["M9", 25.632, 289.520],
+  ["M9", 17.632, 369.520], ["M9", 25.632, 369.520], ["M9", 57.632, 11.095], ["M9", 65.632, 11.095],
+  ["M9", 57.632, 89.520], ["M9", 65.632, 89.520], ["M9", 57.632, 169.520], ["M9", 65.632, 169.520],
+  ["M9", 57.632, 249.520], ["M9", 65.632, 249.520], ["M9", 57.632, 329.520], ["M9", 65.632, 329.520],
+  ["M9", 57.632, 407.895], ["M9", 65.632, 407.895], ["M9", 97.632, 49.520], ["M9", 105.632, 49.520],
+  ["M9", 97.632, 129.520], ["M9", 105.632, 129.520], ["M9", 97.632, 209.520], ["M9", 105.632, 209.520],
+  ["M9", 97.632, 289.520], ["M9", 105.632, 289.520], ["M9", 97.632, 369.520], ["M9", 105.632, 369.520],
+  ["M9", 137.632, 11.095], ["M9", 145.632, 11.095], ["M9", 137.632, 89.520], ["M9", 145.632, 89.520],
+  ["M9", 137.632, 169.520], ["M9", 145.632, 169.520], ["M9", 137.632, 249.520], ["M9", 145.632, 249.520],
+  ["M9", 137.632, 329.520], ["M9", 145.632, 329.520], ["M9", 137.632, 407.895], ["M9", 145.632, 407.895],
+  ["M9", 177.632, 49.520], ["M9", 185.632, 49.520], ["M9", 177.632, 129.520], ["M9", 185.632, 129.520],
+  ["M9", 177.632, 209.520], ["M9", 185.632, 209.520], ["M9", 177.632, 289.520], ["M9", 185.632, 289.520],
+  ["M9", 177.632, 369.520], ["M9", 185.632, 369.520], ["M9", 217.632, 11.095], ["M9", 225.632, 11.095],
+  ["M9", 217.632, 89.520], ["M9", 225.632, 89.520], ["M9", 217.632, 169.520], ["M9", 225.632, 169.520],
+  ["M9", 217.632, 249.520], ["M9", 225.632, 249.520], ["M9", 217.632, 329.520], ["M9", 225.632, 329.520],
+  ["M9", 217.632, 407.895], ["M9", 225.632, 407.895], ["M9", 257.632, 49.520], ["M9", 265.632, 49.520],
+  ["M9", 257.632, 129.520], ["M9", 265.632, 129.520], ["M9", 257.632, 209.520], ["M9", 265.632, 209.520],
+  ["M9", 257.632, 289.520], ["M9", 265.632, 289.520], ["M9", 257.632, 369.520], ["M9", 265.632, 369.520],
 ]

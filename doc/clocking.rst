@@ -1,0 +1,149 @@
+.. ==========================================================================
+.. clocking.rst
+.. Clock networks of the Alunite-RC top
+.. ==========================================================================
+
+=====================
+Alunite-RC clocking
+=====================
+
+1 Core clock
+============
+
+``core_clk`` enters on the north edge on the spine axis (x = 139.536 um) and
+passes the core clock mux just below its pin. A trunk of BUFx12 buffers
+runs down the spine axis to the centre of the eight partition core_clk
+pins, with a buffer every 70 um at most. There the trunk end drives two
+roots side by side: the root of the H-tree, which reaches the partitions,
+and the register root, which carries the top's own registers, the SRAMs and
+the cfg_clk gate. Both are built by flow/top_cts.tcl. Clock wires are
+estimated with the resistance and capacitance of M5, on which the trunks
+are routed.
+
+1.1 H-tree
+----------
+
+The H-tree has three levels of BUFx12 buffers on the spine axis. The root
+drives one buffer at the middle of the two northern partition rows and one
+at the middle of the two southern rows. Each of those drives a buffer at
+the height of each of its rows, and that buffer drives the west and the
+east partition pin of its row. The branches of a level are equal, as the
+table shows.
+
+=========== ================================= ========== ==================
+Level       From                              To         Branch (um)
+=========== ================================= ========== ==================
+1           centre of the pins                2 buffers  82.08 north, south
+2           middle of two rows                4 buffers  41.04 north, south
+3           height of a row                   8 pins     30.24 west, east
+=========== ================================= ========== ==================
+
+1.2 Register tree
+-----------------
+
+The tree builder builds the tree below the register root alone, bounded to
+40 ps of skew. It sees only the top's registers and the cfg_clk gate: the
+partition pins hang on the H-tree, and the SRAM clock pins are taken off
+the root before the tree is built. Each SRAM then gets a leaf buffer of its
+own beside its clock pin, driven by the net that drives the nearest
+register leaf, so that it is clocked at the level of the registers around
+it.
+
+1.3 Balance with the partitions
+-------------------------------
+
+A partition's registers are reached at its core_clk pin plus its own
+insertion, which its Liberty view gives as the shortest and longest clock
+tree path at the pin's slew. The
+top's registers are brought to the same mean at SS by BUFx4 buffers between
+the trunk end and the register root, one at a time, until the two means lie
+within 8 ps or the gap changes sign. Where the top's registers came late,
+the buffers would go ahead of the H-tree root instead. The balance is
+measured again on every rerun, so a new partition view is taken up without
+an edit.
+
+1.4 cfg_clk
+-----------
+
+The cfg_clk gate is the only clock gate of the top. The tree builder builds
+the cfg_clk tree below it, and would hang the gate on a leaf of the
+register tree, where cfg_clk comes later than core_clk by the gate and its
+own tree. The gate's clock pin is therefore moved to the net of the trunk
+end, the delay chain or the register tree within 200 um of it whose arrival
+makes up that difference. The five nets whose arrival comes nearest are
+tried in turn, and the gate stays on the one that brings the mean of
+cfg_clk nearest that of the partitions at SS. ``axi_aclk`` leaves from the
+cfg_clk tree through its port buffer.
+
+2 Lane clocks
+=============
+
+Each lane clock runs from its port on the west edge through its lane clock
+mux, which sits beside the pin, and then east through the channel north of
+its partition row, beside its data, with a BUFx12 every 60 um at most. The
+clocks of the east column cross the spine in the same channel. No register
+of the top is on a lane clock, so a lane clock's insertion is that of its
+partition's lane_clk pin plus the partition's own.
+
+3 Scan clock
+============
+
+In shift mode ``scan_clk`` reaches every partition's lane_clk pin through
+the lane muxes, and the top's registers through the core mux and the whole
+core tree. Left alone, the lane registers would be clocked over 500 ps
+before the top's at SS, and the lane chains' scan ports, which count from
+the mean arrival at the top's registers, could not meet hold in shift mode
+and setup in functional mode at once. The lane muxes therefore take
+scan_clk behind a chain of BUFx4 buffers at the west end of each channel,
+one buffer a round on each of the four channels, until the partitions' lane
+registers come within 8 ps of the top's registers at SS or later. The test
+input of a lane mux is used in shift mode alone.
+
+In shift mode the forwarded ``axi_aclk`` leaves as data against the mean
+arrival of scan_clk. Buffers ahead of its port buffer bring its hold slack
+to the repair margin of 10 ps, since repair leaves a clock net alone.
+
+4 Constraints on the tree
+=========================
+
+The port budgets count from the mean arrival of each clock at the top's
+registers, so both modes' constraints are read again once the tree stands,
+before timing repair. Every stage from the tree on times both modes at SS
+and FF.
+
+``scan_en`` is static in functional use and carries a delay against
+core_clk and against each lane clock. Each delay times it into the flops of
+its own clock alone: the delays of other clocks are cut on the way to each
+lane clock, and the lane clock delays on the way to core_clk and cfg_clk.
+The lane clocks are asynchronous to core_clk and to each other.
+
+The partitions are timed by their Liberty views. In shift mode one clock
+drives both clock pins of a partition, and the paths between them inside
+the partition, which end on the first stages of its synchronizers, are not
+seen by the top. Those stages are on no scan chain.
+
+5 Targets and results
+=====================
+
+The table gives the targets of the specification and the figures of the
+routed top, from the record 2026-12-25-alunite_rc-route. Latencies are taken
+midway between the early and the late arrival, and flat figures count the
+partitions' registers at their pins plus their own insertion.
+
+=============================== ============ ============== ==============
+Figure                          Target       SS             FF
+=============================== ============ ============== ==============
+core_clk insertion, latest      600 ps       495.2 ps       289.0 ps
+flat core_clk skew              100 ps       63.1 ps        40.3 ps
+skew of the top's registers     40 ps        16.0 ps        16.8 ps
+lane clock insertion, latest    350 ps       217 ps         129 ps
+=============================== ============ ============== ==============
+
+The latest core_clk sink is an SRAM clock pin. A lane clock's insertion
+counts its partition's longest clock tree path after the pin (83 ps at SS
+and 51 ps at FF, at the pin's slew).
+
+The balance is set on the estimates of the clock tree stage, where the
+partitions' mean came 9.9 ps before the top's registers at SS and cfg_clk's
+15.2 ps. On the routed wires the partitions come 31.5 ps before the top's
+registers and cfg_clk 45.0 ps, which the flat skew above includes.
