@@ -39,7 +39,7 @@ MACRO_FAST_LIBS     ?= $(MACRO_LIBS)
 MACRO_TYPICAL_LIBS  ?= $(MACRO_LIBS)
 
 .DELETE_ON_ERROR:
-.PHONY: all signoff help synth floorplan place cts grt route finish gds views eqcheck check-floorplan \
+.PHONY: ci all signoff help synth floorplan place cts grt route finish gds views eqcheck check-floorplan \
         check-floorplan-bad early image image-route ir-estimate ci-flow clean FORCE
 
 export BUILD DESIGN RTL_FILES RTL_BLACKBOXES SDC_FUNC SDC_SHIFT
@@ -288,6 +288,17 @@ ci-flow:
 	$(MAKE) LEVEL=rc_lane place
 	$(MAKE) LEVEL=rc_lane check-floorplan
 	$(MAKE) check-floorplan-bad
+
+# Continuous integration: the bench on the RTL, the partition through
+# placement with its checks and equivalence, and the early sign-off of both
+# levels on their placed designs
+ci:
+	$(SIGNOFF) run signoff/alunite_rc.toml --only lock,design,bench --out build/ci/bench
+	$(MAKE) ci-flow
+	$(MAKE) LEVEL=rc_lane eqcheck
+	$(MAKE) LEVEL=rc_lane early
+	$(MAKE) LEVEL=rc_lane all
+	$(MAKE) LEVEL=alunite_rc early
 
 clean:
 	rm -rf $(BUILD)

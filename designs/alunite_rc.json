@@ -1,0 +1,174 @@
+{
+ "top": "alunite_rc",
+ "files": [
+  "rtl/alunite_pkg.sv",
+  "rtl/cell_clock_gate.sv",
+  "rtl/cell_clock_mux.sv",
+  "rtl/cell_reset_sync.sv",
+  "rtl/cell_sync.sv",
+  "rtl/lane_adder_tree.sv",
+  "rtl/lane_bus_capture.sv",
+  "rtl/lane_cancel.sv",
+  "rtl/lane_capture.sv",
+  "rtl/lane_deskew.sv",
+  "rtl/lane_elastic_buffer.sv",
+  "rtl/lane_fir.sv",
+  "rtl/lane_lms.sv",
+  "rtl/lane_marker.sv",
+  "rtl/lane_probe.sv",
+  "rtl/lane_status.sv",
+  "rtl/lane_tap.sv",
+  "rtl/rc_lane.sv",
+  "rtl/sram_history.sv",
+  "rtl/sram_profile.sv",
+  "rtl/top_alignment.sv",
+  "rtl/top_axi_regs.sv",
+  "rtl/top_broadcast.sv",
+  "rtl/top_clock_reset.sv",
+  "rtl/top_config_sync.sv",
+  "rtl/top_gap_record.sv",
+  "rtl/top_history_write.sv",
+  "rtl/top_lane_status.sv",
+  "rtl/top_output_stage.sv",
+  "rtl/top_probe_sweep.sv",
+  "rtl/top_profile_store.sv",
+  "rtl/top_window_aligner.sv",
+  "rtl/top_window_delay.sv",
+  "rtl/top_window_readout.sv",
+  "rtl/alunite_rc.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "core_clk",
+   "period_ns": 1.0,
+   "target_ns": 1.0
+  },
+  {
+   "port": "lane0_clk",
+   "period_ns": 1.0,
+   "target_ns": 1.0
+  },
+  {
+   "port": "lane1_clk",
+   "period_ns": 1.0,
+   "target_ns": 1.0
+  },
+  {
+   "port": "lane2_clk",
+   "period_ns": 1.0,
+   "target_ns": 1.0
+  },
+  {
+   "port": "lane3_clk",
+   "period_ns": 1.0,
+   "target_ns": 1.0
+  },
+  {
+   "port": "lane4_clk",
+   "period_ns": 1.0,
+   "target_ns": 1.0
+  },
+  {
+   "port": "lane5_clk",
+   "period_ns": 1.0,
+   "target_ns": 1.0
+  },
+  {
+   "port": "lane6_clk",
+   "period_ns": 1.0,
+   "target_ns": 1.0
+  },
+  {
+   "port": "lane7_clk",
+   "period_ns": 1.0,
+   "target_ns": 1.0
+  },
+  {
+   "port": "scan_clk",
+   "period_ns": 10.0,
+   "target_ns": 10.0
+  }
+ ],
+ "reset": {
+  "port": "core_rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "lane0_rst_n",
+   "active": "low",
+   "sync": false
+  },
+  {
+   "port": "lane1_rst_n",
+   "active": "low",
+   "sync": false
+  },
+  {
+   "port": "lane2_rst_n",
+   "active": "low",
+   "sync": false
+  },
+  {
+   "port": "lane3_rst_n",
+   "active": "low",
+   "sync": false
+  },
+  {
+   "port": "lane4_rst_n",
+   "active": "low",
+   "sync": false
+  },
+  {
+   "port": "lane5_rst_n",
+   "active": "low",
+   "sync": false
+  },
+  {
+   "port": "lane6_rst_n",
+   "active": "low",
+   "sync": false
+  },
+  {
+   "port": "lane7_rst_n",
+   "active": "low",
+   "sync": false
+  }
+ ],
+ "bench": {
+  "top": "alunite_rc_tb",
+  "files": [
+   "tb/alunite_rc_scoreboard.sv",
+   "tb/alunite_rc_tb.sv"
+  ],
+  "inc": [],
+  "plusargs": [
+   "+test=workload",
+   "+test=phase"
+  ]
+ },
+ "spec": "doc/specification.rst",
+ "model": "model/alunite_rc_model.py",
+ "macros": [
+  "fakeram_256x64",
+  "fakeram_256x128",
+  "rc_lane"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "flow/alunite_rc.mk",
+  "sdc": [
+   "constraints/alunite_rc_func.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "area",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}
