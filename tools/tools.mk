@@ -39,6 +39,11 @@ FINISH_CHECKS    := placement power_grid routed route_violations clocked timed l
 # (STA-1556) takes the worst over all scenes, or the reports name one.
 LATE_ALLOW       := STA-9719 STA-1556
 
+# At the top one clock drives both clock pins of a partition in shift mode;
+# its model holds no path between them (STA-3792) nor the gates its tied
+# scan enable pins join (STA-3793). The partition times those itself.
+LATE_ALLOW       += STA-3792 STA-3793
+
 # The clock tree stage reads the constraints again on the tree. A port timed
 # against both clocks (scan_en) then has its second delay replaced by the
 # first line that names it (STA-9738) and added again by the next.
