@@ -31,6 +31,28 @@ TARGETS = {
         "macro_orientations": [],
         "chains": 2,
     },
+    # The top is read as height over width. Its macros are turned by column,
+    # west then east, and its chains are 16 to 19, all on SCAN_CLOCKS.
+    "alunite_rc": {
+        "aspect": 1.5,
+        "aspect_of": "height",
+        "settings": {"TOP_ASPECT": 1.5},
+        "placed_utilization": (0.60, 0.72),
+        "max_layer": "M7",
+        "supply_layer": "M9",
+        "slvt_share": 0.28,
+        "sides": [
+            (["lane*"], "west", 1.0),
+            (["out_valid*", "out_data*"], "east", 1.0),
+            (["core_clk", "core_rst_n", "tx_valid", "tx_data*"], "north", 1.0),
+            (["axi_*", "scan_*", "test_mode"], "south", 1.0),
+        ],
+        "spine": "east",
+        "macro_orientations": {"rc_lane": ("N", "FN"), "fakeram_*": ("FN", "N")},
+        "max_channel": 10.0,
+        "chains": 4,
+        "first_chain": 16,
+    },
 }
 
 ASPECT_TOLERANCE = 0.02
@@ -198,7 +220,8 @@ def read_def(path):
 # Checks
 # --------------------------------------------------------------------------
 def check_settings(targets, settings):
-    for key, target in (("ASPECT", targets["aspect"]), ("UTILIZATION", targets["utilization"])):
+    wanted = targets.get("settings", {"ASPECT": targets.get("aspect"), "UTILIZATION": targets.get("utilization")})
+    for key, target in wanted.items():
         value = float(settings.get(key, "nan"))
         if abs(value - target) > 1e-9:
             fail(f"settings: {key} is {value}, the target {target}")
@@ -214,8 +237,12 @@ def check_outline(targets, design, masters):
     units = design["units"]
     x1, y1, x2, y2 = design["die"]
     aspect = (x2 - x1) / (y2 - y1)
+    reading = "wide as tall"
+    if targets.get("aspect_of") == "height":
+        aspect = 1 / aspect
+        reading = "tall as wide"
     if abs(aspect / targets["aspect"] - 1) > ASPECT_TOLERANCE:
-        fail(f"outline: die is {aspect:.3f} times as wide as tall, the target {targets['aspect']}")
+        fail(f"outline: die is {aspect:.3f} times as {reading}, the target {targets['aspect']}")
     else:
         passed(f"outline: die {(x2 - x1) / units:.3f} x {(y2 - y1) / units:.3f} um, ratio {aspect:.3f}")
 
@@ -338,8 +365,13 @@ def check_macros(targets, design, masters):
             width, height = height, width
         x, y = component["origin"]
         boxes[name] = (x, y, x + width * units, y + height * units)
-        if component["orient"] not in targets["macro_orientations"]:
-            fail(f"macros: {name} is oriented {component['orient']}, not {targets['macro_orientations']}")
+        allowed = targets["macro_orientations"]
+        if isinstance(allowed, dict):
+            column = 0 if x + width * units / 2 < (design["die"][0] + design["die"][2]) / 2 else 1
+            allowed = [orients[column] for pattern, orients in allowed.items()
+                       if fnmatch.fnmatchcase(component["master"], pattern)]
+        if component["orient"] not in allowed:
+            fail(f"macros: {name} is oriented {component['orient']}, not {allowed}")
     for name, component in design["components"].items():
         master = masters.get(component["master"], {})
         if not master.get("class", "").startswith("CORE") or not component["placed"]:
@@ -352,6 +384,28 @@ def check_macros(targets, design, masters):
                 fail(f"keep-out: {name} lies within the keep-out of {macro}")
                 return
     passed(f"macros: {len(macros)} oriented as planned, keep-outs clear")
+
+
+def check_channels(targets, design, masters):
+    if "max_channel" not in targets:
+        return
+    units = design["units"]
+    columns = {}
+    for name, component in design["components"].items():
+        if component["master"] == "rc_lane" and component["placed"]:
+            height = masters["rc_lane"]["size"][1] * units
+            columns.setdefault(component["origin"][0], []).append((component["origin"][1], height))
+    widest = 0.0
+    for rows in columns.values():
+        rows.sort()
+        for (low, height), (high, _) in zip(rows, rows[1:]):
+            widest = max(widest, (high - low - height) / units)
+    if not columns:
+        fail("channels: no partition placed")
+    elif widest > targets["max_channel"]:
+        fail(f"channels: a channel is {widest:.2f} um, over {targets['max_channel']} um")
+    else:
+        passed(f"channels: {len(columns)} partition columns, channels at most {widest:.2f} um")
 
 
 def check_chains(targets, design, masters, settings):
@@ -407,7 +461,7 @@ def check_chains(targets, design, masters, settings):
             driver = drivers.get(net)
             if driver is None:
                 return None
-            net = net_of.get((driver[0], "A")) or net_of.get((driver[0], "CLK"))
+            net = net_of.get((driver[0], "A")) or net_of.get((driver[0], "A1")) or net_of.get((driver[0], "CLK"))
         return None
 
     scan_flops = {name for name, component in components.items() if component["master"].startswith("SDF")}
@@ -420,9 +474,14 @@ def check_chains(targets, design, masters, settings):
         passed(f"chains: every flop but {len(plain_flops)} synchronizer stages is a scan flop")
 
     on_chain = set()
-    if len(clocks) != targets["chains"]:
-        fail(f"chains: SCAN_CLOCKS names {len(clocks)} clocks, the target {targets['chains']} chains")
-    for index, clock in enumerate(clocks):
+    first = targets.get("first_chain")
+    if first is not None and len(clocks) == 1:
+        chains = [(first + offset, clocks[0]) for offset in range(targets["chains"])]
+    else:
+        chains = list(enumerate(clocks))
+        if len(clocks) != targets["chains"]:
+            fail(f"chains: SCAN_CLOCKS names {len(clocks)} clocks, the target {targets['chains']} chains")
+    for index, clock in chains:
         net = port_nets.get(f"scan_in[{index}]")
         scan_out = port_nets.get(f"scan_out[{index}]")
         chain = []
@@ -489,6 +548,7 @@ def main():
     check_pins(targets, design, layers)
     check_layers(targets, design, layers)
     check_macros(targets, design, masters)
+    check_channels(targets, design, masters)
     check_chains(targets, design, masters, settings)
 
     if failures:
