@@ -10,20 +10,42 @@ Implementation runs
 1 Runs
 ======
 
-Each row is one run of the flow that decided something. Timing is at SS
-(0.63 V, 100 C) with 5% derates and the specification's uncertainties;
-before the clock tree the clocks are ideal and wires are estimated from
-the placement. The record named in the first column gives the cause and
-the figures behind each row.
+Each row is one run of the flow that decided something. Setup is at SS
+(0.63 V, 100 C) with 5% derates and the specification's uncertainties.
+Before the clock tree the clocks are ideal, wires are estimated from the
+placement and hold is read at SS. From the clock tree on, both modes are
+timed at SS and FF, and hold is the worst of them. Wires are estimated
+until detailed routing and extracted after it. The placement rows count the
+tap cells among the cells, and the later rows leave tap and fill cells out,
+as sign-off does; at the top the cell area leaves out the partitions and
+SRAMs. The record named in the first column gives the cause and the
+figures behind each row.
 
-============================== ======== ========= ======== ======== ======== ========== ======= ========== =======
-Record                         Level    Stage     WNS (ps) TNS (ps) Hold     Overflow   DRC     Cell area  Cells
-                                                                    (ps)                        (um2)
-============================== ======== ========= ======== ======== ======== ========== ======= ========== =======
-2026-12-25-rc_lane-place       rc_lane  placement +62.7    0        +11.9    not routed not run 4,765.9    30,406
+============================== ======== ============== ======== ======== ======== ========== ======= ========== =======
+Record                         Level    Stage          WNS (ps) TNS (ps) Hold     Overflow   DRC     Cell area  Cells
+                                                                         (ps)                        (um2)
+============================== ======== ============== ======== ======== ======== ========== ======= ========== =======
+2026-12-25-rc_lane-place       rc_lane  placement      +62.7    0        +11.9    not routed not run 4,765.9    30,406
   (no fanout limit)
-2026-12-25-rc_lane-place       rc_lane  placement +60.4    0        +11.8    not routed not run 4,774.7    30,763
-============================== ======== ========= ======== ======== ======== ========== ======= ========== =======
+2026-12-25-rc_lane-place       rc_lane  placement      +60.4    0        +11.8    not routed not run 4,774.7    30,763
+2026-12-25-rc_lane-cts         rc_lane  clock tree     not read not read -84.5    not routed not run not read   not read
+  (both scan_en delays added)
+2026-12-25-rc_lane-cts         rc_lane  clock tree     +4.4     0        +10.0    not routed not run 4,862.7    30,588
+  (fanout limit at placement)
+2026-12-25-rc_lane-route       rc_lane  detailed route +17.0    0        +10.5    0          0       4,915.2    31,305
+  (fanout limit at placement)
+2026-12-25-rc_lane-route       rc_lane  sign-off       +15.2    0        +11.2    0          pass    4,915.2    31,305
+  (fanout limit at placement)
+2026-12-25-rc_lane-cts         rc_lane  clock tree     +2.8     0        +10.0    not routed not run 4,897.8    30,773
+2026-12-25-rc_lane-route       rc_lane  global route   +10.3    0        +9.5     0          not run 4,923.8    31,226
+2026-12-25-rc_lane-route       rc_lane  detailed route +12.1    0        +12.1    0          0       4,955.8    31,657
+2026-12-25-rc_lane-route       rc_lane  sign-off       +11.5    0        +11.5    0          pass    4,955.8    31,657
+2026-12-25-alunite_rc-cts      top      clock tree     +47.4    0        +10.0    not routed not run 3,516.8    24,947
+2026-12-25-alunite_rc-route    top      global route   +11.1    0        +9.3     0          not run 4,026.3    31,521
+2026-12-25-alunite_rc-route    top      detailed route +42.7    0        +11.3    0          0       4,123.3    32,764
+2026-12-25-alunite_rc-route    top      sign-off       +36.7    0        +11.2    0          not run 4,123.3    32,744
+  (timing and layout parts)
+============================== ======== ============== ======== ======== ======== ========== ======= ========== =======
 
 2 Pictures
 ==========
@@ -32,4 +54,24 @@ The picture below is of the placed partition of the second row, drawn from
 its DEF (``make LEVEL=rc_lane image``).
 
 .. image:: rc_lane_place.png
+   :width: 600
+
+The picture below is of the routed partition of the last row, drawn from
+its final DEF (``make LEVEL=rc_lane image-route``). The M6 supply straps
+run across it, the window bus and control pins lie on the east edge, and
+the lane and output pins at the east ends of the north and south edges.
+
+.. image:: rc_lane_route.png
+   :width: 600
+
+The pictures below are of the top, placed and routed, drawn from its DEFs
+without the power mesh (``make LEVEL=alunite_rc top-image`` and
+``top-image-route``). The partitions stand west and east of the SRAM
+spine, and the lane and output buses run through the channels between the
+partition rows.
+
+.. image:: alunite_rc_place.png
+   :width: 600
+
+.. image:: alunite_rc_route.png
    :width: 600
