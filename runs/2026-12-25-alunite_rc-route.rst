@@ -115,4 +115,9 @@ listed as allowed.
 5 Whole sign-off
 ================
 
-Not yet run when this record was written.
+A whole run of the partition's sign-off held the machine from 02:44 on, so
+the top's whole run was not started. A third run of parts (``--only
+design,bench,equiv,rtl,drc,lvs,levels``) passed bench (14 of 14, on the
+top's testbench with the partitions as RTL), equiv, rtl and lvs; drc and
+levels had not ended when this record was written. Not run on the top:
+coverage, mutants, gatesim, power, ir, goals, faults, rebuilt and record.

@@ -40,6 +40,10 @@ Record                         Level    Stage          WNS (ps) TNS (ps) Hold   
 2026-12-25-rc_lane-route       rc_lane  global route   +10.3    0        +9.5     0          not run 4,923.8    31,226
 2026-12-25-rc_lane-route       rc_lane  detailed route +12.1    0        +12.1    0          0       4,955.8    31,657
 2026-12-25-rc_lane-route       rc_lane  sign-off       +11.5    0        +11.5    0          pass    4,955.8    31,657
+2026-12-25-rc_lane-signoff     rc_lane  clock tree     +3.6     0        +10.0    not routed not run 5,020.6    32,222
+2026-12-25-rc_lane-signoff     rc_lane  global route   +17.7    0        +9.8     0          not run 5,031.9    32,603
+2026-12-25-rc_lane-signoff     rc_lane  detailed route +19.3    0        +10.4    0          0       5,063.2    33,012
+2026-12-25-rc_lane-signoff     rc_lane  sign-off       +17.5    0        +10.6    0          pass    5,063.2    33,012
 2026-12-25-alunite_rc-cts      top      clock tree     +47.4    0        +10.0    not routed not run 3,516.8    24,947
 2026-12-25-alunite_rc-route    top      global route   +11.1    0        +9.3     0          not run 4,026.3    31,521
 2026-12-25-alunite_rc-route    top      detailed route +42.7    0        +11.3    0          0       4,123.3    32,764
