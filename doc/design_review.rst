@@ -31,16 +31,18 @@ R1   cfg_clk stops in reset   a divider cleared by reset gives no       high    
                               through reset                                      releases no earlier than the core one         four-state reset simulation
 R2   latest lane across the   positions 118, 122, 125, 127, 2, 6, 10,   high     positions modulo 128, signed differences to   bench run random_phase with
      marker wrap              20 make a plain maximum ask for 115                the reference lane in (-64, 64], target from  the directed wrap case
-                              samples of delay                                   the largest difference plus the margin
-R3   no zero symbol in the    a ``tx_valid`` gap adds terms never sent,  high     history start and gap record, a valid bit     bench runs tx_gaps and
-     history                  and unwritten SRAM words make taps                 per window, invalid windows add zero and      delays
-                              unknown for good                                   hold their taps
+                              samples of delay                                   the largest difference plus the margin        and the top unit tests
+                                                                                                                               alignment_tb and skew_tb
+R3   no zero symbol in the    a gap in ``tx_valid`` adds terms never    high     history start and gap record, a valid bit     bench runs tx_gaps and
+     history                  sent, and unwritten SRAM words make taps           per window, invalid windows add zero and      delays; top unit test
+                              unknown for good                                   hold their taps                               history_tb
 R4   kit SRAM model           the model ORs writes and reads unknown    high     the project's own overwriting model under     bench run workload (more
                               with the enable low, so runs past 1,024            the macro's name                              than two history wraps)
                               cycles diverge
 R5   bank read meets a write  a read a fixed lead ahead lands on the    medium   fixed four-cycle slot schedule, three-word    bench run delays (16
                               write cycle for 4 offsets in 16                    aligner, latency padded to the worst offset   consecutive offsets, both
-                                                                                                                               ends); readout unit test
+                                                                                                                               ends); top unit test
+                                                                                                                               history_tb
 R6   elastic buffer nearly    start at a synchronized fill of 4 leaves  medium   start at a synchronized fill of 2, read       bench runs random_phase
      full                     one lane cycle of margin                           pointer from the synchronized write pointer   (phases across the capture
                                                                                  after a core reset alone                      edge) and reset_alone
@@ -56,8 +58,8 @@ R9   skew split               80 ps in a partition and 100 ps flat      medium  
 R10  divided clock skew       a divider register's tree sits about 250  medium   cfg_clk from a clock gate on the core tree,   flat timing of cfg to core
                               ps behind core_clk sinks                           balanced with it                              paths at SS and FF
 R11  one lane in reset        one valid bit for all lanes reports a     medium   ``out_valid`` per lane, zero samples, taps    bench run reset_alone
-                              lane in reset as valid, and its LMS learns         and probe hold
-                              from bad samples
+                              lane in reset as valid, and its LMS                and probe hold
+                              learns from bad samples
 R12  ends of the delay range  delays near 4,095 reach overwritten       low      usable range 0 to 3999 stated, larger delays  bench run delays
                               words, short delays meet the write                 give an invalid window
 ==== ======================== ========================================= ======== ============================================= ============================

@@ -153,7 +153,7 @@ probe window is valid, each lane adds
 
 for q = 0 to 3. x_0 is the received sample 0 before cancelation, so the
 profile shows the reflection whether or not a window cancels it. At the end
-of the dwell the lane reports
+of the dwell the lane reports::
 
     mag = |corr_0| + |corr_1| + |corr_2| + |corr_3|
 
