@@ -477,8 +477,6 @@ module alunite_rc_tb;
     pre_rdata = axi_rdata;
     pre_rresp = axi_rresp;
 
-    if (cycle - r_cycle >= 598 && cycle - r_cycle <= 626 && test_name == "resets")
-      $display("dbg edge %0d awv %b wv %b awr %b wr %b bv %b br %b addr %h aclk_last %0d", cycle - r_cycle + 1, axi_awvalid, axi_wvalid, axi_awready, axi_wready, axi_bvalid, axi_bready, axi_awaddr, last_cfg_cycle - r_cycle);
     // Write channel rules
     if (axi_awready !== axi_wready)
       fail("axi_awready and axi_wready differ");
@@ -619,6 +617,7 @@ module alunite_rc_tb;
       response = pre_bresp;
     else if (!axi_stop())
       fail($sformatf("write to %h got no response", address));
+    #(DRIVE * period);
   endtask
 
   task automatic axi_read(input logic [15:0] address, output logic [31:0] data,
@@ -657,6 +656,7 @@ module alunite_rc_tb;
     end else if (!axi_stop()) begin
       fail($sformatf("read of %h got no data", address));
     end
+    #(DRIVE * period);
   endtask
 
   task automatic write(input logic [15:0] address, input logic [31:0] data);
