@@ -89,7 +89,7 @@ EQ_DIR           = $(realpath $(BUILD))/eqcheck
 EQ_SCAN_PORTS   := scan_out
 EQ_WALL_SECONDS ?= 3000
 
-define EQCHECK_RECIPE
+define EQUIVALENCE_RECIPE
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	gatesyn ref --top $(DESIGN) $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib)) \
 	  $(foreach module,$(RTL_BLACKBOXES),--blackbox $(module)) \
