@@ -39,7 +39,7 @@ MACRO_FAST_LIBS     ?= $(MACRO_LIBS)
 MACRO_TYPICAL_LIBS  ?= $(MACRO_LIBS)
 
 .DELETE_ON_ERROR:
-.PHONY: ci all signoff help synth floorplan place cts grt route finish gds views eqcheck check-floorplan \
+.PHONY: ci all signoff help synth floorplan place cts grt route finish gds views equivalence check-floorplan \
         check-floorplan-bad early image image-route ir-estimate ci-flow clean FORCE
 
 export BUILD DESIGN RTL_FILES RTL_BLACKBOXES SDC_FUNC SDC_SHIFT
@@ -253,8 +253,8 @@ ir-estimate: $(BUILD)/6_final.odb $(BUILD)/6_final.spef
 # --------------------------------------------------------------------------
 # Checks
 # --------------------------------------------------------------------------
-eqcheck: $(BUILD)/3_place.v
-	$(EQCHECK_RECIPE)
+equivalence: $(BUILD)/3_place.v
+	$(EQUIVALENCE_RECIPE)
 
 check-floorplan: $(BUILD)/3_place.def
 	$(PYTHON) flow/check_floorplan.py --level $(DESIGN) --def $< \
@@ -295,7 +295,7 @@ ci-flow:
 ci:
 	$(SIGNOFF) run signoff/alunite_rc.toml --only lock,design,bench --out build/ci/bench
 	$(MAKE) ci-flow
-	$(MAKE) LEVEL=rc_lane eqcheck
+	$(MAKE) LEVEL=rc_lane equivalence
 	$(MAKE) LEVEL=rc_lane early
 	$(MAKE) LEVEL=rc_lane all
 	$(MAKE) LEVEL=alunite_rc early
@@ -314,7 +314,7 @@ help:
 	@echo "make LEVEL=rc_lane finish           fill cells, 6_final.odb, .def and .v"
 	@echo "make LEVEL=rc_lane gds              6_final.gds, merged with the cell layouts"
 	@echo "make LEVEL=rc_lane views            abstract LEF and a Liberty view for each corner"
-	@echo "make LEVEL=rc_lane eqcheck          placed netlist against the RTL"
+	@echo "make LEVEL=rc_lane equivalence      placed netlist against the RTL"
 	@echo "make LEVEL=rc_lane check-floorplan  placed design against the floorplan targets"
 	@echo "make LEVEL=rc_lane early            early sign-off of constraints and taps"
 	@echo "make LEVEL=rc_lane signoff          the whole sign-off of the level"

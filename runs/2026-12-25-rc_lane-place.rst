@@ -15,7 +15,7 @@ grid, scan swap, global placement, scan stitching, repair and detailed
 placement with ``make ci-flow``, which then held the placed design to the
 floorplan targets. The whole flow took 16 s of wall time on 8 threads. The
 placed netlist was proved equal to the RTL with ``make LEVEL=rc_lane
-eqcheck`` (equivalent, 100 s), and the constraints and taps passed the
+equivalence`` (equivalent, 100 s), and the constraints and taps passed the
 early sign-off on the placed DEF. The tool versions are listed in
 tools/README.rst, and the RTL is the one whose file hashes stand in
 build/rc_lane/stamps/synth.sum of this run.

@@ -151,5 +151,5 @@ This is an estimate, not the workload's figure.
 =========
 
 Flat timing with the top, the scan shift simulation and the Gray pointer
-report were not run in this record. The equivalence of the routed netlist
-with eqcheck was not run, and rests on sign-off's equiv and rtl checks.
+report were not run in this record. The flow's own equivalence check of the
+routed netlist was not run, and rests on sign-off's equiv and rtl checks.
