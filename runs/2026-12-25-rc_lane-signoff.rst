@@ -112,7 +112,19 @@ that row alone. The flow checks were made strict again at the same time
 (record 2026-12-25-rc_lane-cts, section 3.3), and the rebuilt stages gave a
 final DEF, GDS and netlist equal byte for byte to those of this run.
 
-FINAL_RUN
+The whole sign-off then ran again on these files, on 6 jobs in about 100
+minutes, and ended SIGNOFF OPEN, with 25 checks passed and mutants open
+on its row of signoff/pending. Its figures equal those of the first run.
+
+.. code-block:: text
+
+   PASS  bench        6 of 6 items passed, 3938 s
+   PASS  gatesim      4 of 4 items passed, 5371 s
+   PASS  power        4 of 4 items passed, 5814 s
+   PASS  ir           2 of 2 items passed, 5840 s
+   OPEN  mutants      0 of 2 items passed, 5633 s
+   SIGNOFF OPEN rc_lane (not signed off): 25 passed; open: mutants; not applicable: frozen, macros,
+   antenna, rebuilt, levels, goals, faults, record
 
 4 Hand-off
 ==========
