@@ -69,10 +69,24 @@
    "tb/alunite_rc_tb.sv"
   ],
   "inc": [],
+  "data": [
+   "tests/cases/workload_setup.hex",
+   "tests/cases/workload_tx.hex",
+   "tests/cases/workload_lane.hex",
+   "tests/cases/workload_out.hex"
+  ],
+  "seconds": 10,
+  "timescale": "1ns/1ps",
   "instance": "dut.u_lane0",
   "plusargs": [
    "+test=workload",
-   "+test=phase"
+   "+test=phase +seed=1",
+   "+test=resets +seed=2",
+   "+test=reset_min +seed=3",
+   "+test=gaps +seed=4",
+   "+test=probe +seed=5",
+   "+test=delays +seed=6",
+   "+test=drift +seed=7"
   ]
  },
  "spec": "doc/specification.rst",

@@ -34,8 +34,8 @@ MAGNITUDE_MAX    = 65535
 ACC_MIN          = -(1 << 27)
 ACC_MAX          = (1 << 27) - 1
 
-# Overflow restarts reach output words between these offsets from the run
-# start only through the pipeline, which the specification leaves open.
+# A restart reaches the output words between these offsets from its run
+# start through the pipeline, so either history start is accepted there.
 RESTART_EARLY    = 10
 RESTART_LATE     = 32
 

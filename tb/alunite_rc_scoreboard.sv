@@ -1,6 +1,6 @@
 // ==========================================================================
 // alunite_rc_scoreboard.sv
-// Specification arithmetic that checks every output word
+// Expected arithmetic of every output word
 // ==========================================================================
 
 module alunite_rc_scoreboard
@@ -45,6 +45,14 @@ module alunite_rc_scoreboard
   int          tap_rows;
   int          tap_count;
   int          window_symbols;
+  int          event_slots;
+  int          gap_entries;
+  int          loop_length;
+  int          register_count;
+  int          profile_word_delays;
+  int          word_ring;
+  int          restarts;
+  int          last_kind;
 
   // ------------------------------------------------------------------------
   // State
@@ -67,7 +75,6 @@ module alunite_rc_scoreboard
   int          event_index [EVENT_SLOTS];
   int          event_value [EVENT_SLOTS];
   bit          event_live  [EVENT_SLOTS];
-  int          event_next;
 
   logic [31:0] register_value [64];
   logic [31:0] register_before [64];
@@ -94,7 +101,6 @@ module alunite_rc_scoreboard
   bit          common_known;
   int          common_offset;
   bit          fixed_offset;
-  bit          accept_alternative;
 
   bit          sweep_live;
   int          sweep_go;
@@ -107,8 +113,6 @@ module alunite_rc_scoreboard
   longint      correlation [LANES][4];
   int          profile_value [PROFILE_SIZE];
   bit          profile_known [PROFILE_SIZE];
-  int          profile_old   [PROFILE_SIZE];
-  bit          profile_old_known [PROFILE_SIZE];
   int          profile_written [PROFILE_SIZE];
 
   int          errors;
@@ -202,7 +206,7 @@ module alunite_rc_scoreboard
   function automatic void history_start(int word, output int primary, output int alternative);
     primary = FIRST_TX_EDGE;
     alternative = FIRST_TX_EDGE;
-    for (int i = 0; i < restart_count && i < RESTARTS; i++) begin
+    for (int i = 0; i < restart_count && i < restarts; i++) begin
       if (word >= restart_edge[i] + 32) begin
         primary = restart_edge[i];
         alternative = restart_edge[i];
@@ -223,7 +227,7 @@ module alunite_rc_scoreboard
     // Gap record
     if (!valid && gap_current == -1) begin
       found = -1;
-      for (int i = 0; i < GAP_ENTRIES; i++)
+      for (int i = 0; i < gap_entries; i++)
         if (found < 0 && (!gap_used[i] || gap_end[i] < edge_number - GAP_REACH))
           found = i;
       if (found >= 0) begin
@@ -231,10 +235,10 @@ module alunite_rc_scoreboard
         gap_end[found] = edge_number;
         gap_current = found;
       end else begin
-        for (int i = 0; i < GAP_ENTRIES; i++)
+        for (int i = 0; i < gap_entries; i++)
           gap_used[i] = 0;
         if (restart_count >= RESTARTS) begin
-          for (int i = 1; i < RESTARTS; i++)
+          for (int i = 1; i < restarts; i++)
             restart_edge[i - 1] = restart_edge[i];
           restart_count = RESTARTS - 1;
         end
@@ -278,12 +282,11 @@ module alunite_rc_scoreboard
       tx_tag[i] = -1 << 30;
     restart_count = 0;
     gap_current = -1;
-    for (int i = 0; i < GAP_ENTRIES; i++)
+    for (int i = 0; i < gap_entries; i++)
       gap_used[i] = 0;
-    for (int i = 0; i < EVENT_SLOTS; i++)
+    for (int i = 0; i < event_slots; i++)
       event_live[i] = 0;
-    event_next = 0;
-    for (int i = 0; i < 64; i++) begin
+    for (int i = 0; i < register_count; i++) begin
       register_value[i] = 0;
       register_before[i] = 0;
       register_edge[i] = -1 << 30;
@@ -297,7 +300,7 @@ module alunite_rc_scoreboard
     for (int lane = 0; lane < lane_count; lane++) begin
       for (int i = 0; i < tap_count; i++)
         acc[lane][i] = 0;
-      for (int i = 0; i < LMS_LOOP; i++)
+      for (int i = 0; i < loop_length; i++)
         pending_word[lane][i] = -1 << 30;
       for (int q = 0; q < tributary_count; q++)
         correlation[lane][q] = 0;
@@ -305,7 +308,7 @@ module alunite_rc_scoreboard
       offset_known[lane] = 0;
       lane_hold[lane] = 0;
     end
-    for (int i = 0; i < WORD_RING; i++) begin
+    for (int i = 0; i < word_ring; i++) begin
       seen_word[i] = -1 << 30;
       tap_history_word[i] = -1 << 30;
     end
@@ -322,12 +325,19 @@ module alunite_rc_scoreboard
     tap_rows = 2;
     tap_count = TAPS;
     window_symbols = 5;
+    event_slots = EVENT_SLOTS;
+    gap_entries = GAP_ENTRIES;
+    loop_length = LMS_LOOP;
+    register_count = 64;
+    profile_word_delays = 8;
+    word_ring = WORD_RING;
+    restarts = RESTARTS;
+    last_kind = EVENT_DELAY;
     for (int lane = 0; lane < lane_count; lane++)
       for (int i = 0; i < SAMPLE_RING; i++)
         sample_tag[lane][i] = -1 << 30;
     for (int i = 0; i < PROFILE_SIZE; i++) begin
       profile_known[i] = 0;
-      profile_old_known[i] = 0;
       profile_written[i] = -1 << 30;
     end
     errors = 0;
@@ -339,7 +349,6 @@ module alunite_rc_scoreboard
     sample_power = 0;
     sweeps_done = 0;
     fixed_offset = 0;
-    accept_alternative = 0;
     reset_epoch();
   endfunction
 
@@ -352,7 +361,7 @@ module alunite_rc_scoreboard
   function automatic void add_event(int word, int kind, int index, int value);
     int slot;
     slot = -1;
-    for (int i = 0; i < EVENT_SLOTS; i++)
+    for (int i = 0; i < event_slots; i++)
       if (slot < 0 && !event_live[i])
         slot = i;
     if (slot < 0) begin
@@ -427,7 +436,7 @@ module alunite_rc_scoreboard
 
   function automatic void apply_events(int previous, int word);
     int next;
-    for (int i = 0; i < EVENT_SLOTS; i++) begin
+    for (int i = 0; i < event_slots; i++) begin
       if (event_live[i] && event_word[i] <= previous) begin
         fail($sformatf("configuration event for word %0d was missed", event_word[i]));
         event_live[i] = 0;
@@ -438,8 +447,8 @@ module alunite_rc_scoreboard
     // taken lowest first, so the effects of one word go by their kind.
     next = previous + 1;
     while (next <= word) begin
-      for (int kind = EVENT_LMS; kind <= EVENT_DELAY; kind++) begin
-        for (int i = 0; i < EVENT_SLOTS; i++) begin
+      for (int kind = EVENT_LMS; kind <= last_kind; kind++) begin
+        for (int i = 0; i < event_slots; i++) begin
           if (event_live[i] && event_word[i] == next && event_kind[i] == kind) begin
             case (kind)
               EVENT_LMS:    lms_enable = event_value[i];
@@ -460,7 +469,7 @@ module alunite_rc_scoreboard
   function automatic int next_event_word(int after, int word);
     int next;
     next = word + 1;
-    for (int i = 0; i < EVENT_SLOTS; i++)
+    for (int i = 0; i < event_slots; i++)
       if (event_live[i] && event_word[i] > after && event_word[i] < next)
         next = event_word[i];
     if (next > word && after < word)
@@ -472,7 +481,7 @@ module alunite_rc_scoreboard
     for (int lane = 0; lane < lane_count; lane++) begin
       for (int i = 0; i < tap_count; i++)
         acc[lane][i] = 0;
-      for (int i = 0; i < LMS_LOOP; i++)
+      for (int i = 0; i < loop_length; i++)
         pending_word[lane][i] = -1 << 30;
     end
   endfunction
@@ -558,12 +567,10 @@ module alunite_rc_scoreboard
       end
       total = total >>> sweep_shift;
       entry = (total > 65535) ? 65535 : int'(total);
-      profile_old[probe_delay] = profile_value[probe_delay];
-      profile_old_known[probe_delay] = profile_known[probe_delay];
       profile_value[probe_delay] = entry;
       profile_known[probe_delay] = 1;
       if (step % 8 == 7)
-        for (int i = 0; i < 8; i++)
+        for (int i = 0; i < profile_word_delays; i++)
           profile_written[(sweep_start + step - 7 + i) % 4096] = word;
       if (step == sweep_steps - 1) begin
         sweep_live = 0;

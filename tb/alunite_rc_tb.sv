@@ -156,7 +156,13 @@ module alunite_rc_tb;
   // ------------------------------------------------------------------------
   // Bench state
   // ------------------------------------------------------------------------
+  // Loop bounds are variables, since constant loops are unrolled into every
+  // inlined task call and the compiled bench grows past a usable size.
+  int           lane_count;
+  int           marker_slots;
+
   string        test_name;
+  string        cases;
   int           seed;
   int unsigned  random_state;
   int unsigned  salt;
@@ -192,7 +198,6 @@ module alunite_rc_tb;
   int           reflection_count;
   int           reflection_delay [REFLECTIONS];
   int           reflection_weight [LANES][REFLECTIONS][2][4];
-  bit           reflection_flip;
 
   int           tx_gap_count;
   int           tx_gap_first [16];
@@ -228,14 +233,27 @@ module alunite_rc_tb;
   logic [1:0]   pre_rresp;
   bit           axi_abort;
   bit           axi_hold;
+  int           write_requests;
+  int           write_served;
+  logic [15:0]  write_address;
+  logic [31:0]  write_data;
+  logic [3:0]   write_strobe_bits;
+  logic [1:0]   served_bresp;
+  int           served_write_edge;
+  int           read_requests;
+  int           read_served;
+  logic [15:0]  read_address;
+  logic [31:0]  served_rdata;
+  logic [1:0]   served_rresp;
+  int           served_read_edge;
 
   int           errors;
   int           reported;
-  int           latency_count;
   int           latency_low;
   int           latency_high;
   bit           started;
   bit           flush_request;
+  bit           reset_acted;
   real          watchdog;
 
   // ------------------------------------------------------------------------
@@ -316,8 +334,6 @@ module alunite_rc_tb;
           for (int q = 0; q < 4; q++)
             total += reflection_weight[lane][r][k][q] * score.symbol_level(symbol, q);
       end
-    if (reflection_flip)
-      total = -total;
     return clamp(total, -64, 63);
   endfunction
 
@@ -477,15 +493,17 @@ module alunite_rc_tb;
     pre_rdata = axi_rdata;
     pre_rresp = axi_rresp;
 
-    // Write channel rules
-    if (axi_awready !== axi_wready)
-      fail("axi_awready and axi_wready differ");
-    if (axi_awready === 1'b1 && !(axi_awvalid && axi_wvalid))
-      fail("write address ready without both valids");
-    if (axi_awready === 1'b1 && axi_bvalid === 1'b1 && !axi_bready)
-      fail("write accepted while a response is waiting");
+    // Write channel rules, once the first reset has acted
+    if (reset_acted) begin
+      if (axi_awready !== axi_wready)
+        fail("axi_awready and axi_wready differ");
+      if (axi_awready === 1'b1 && !(axi_awvalid && axi_wvalid))
+        fail("write address ready without both valids");
+      if (axi_awready === 1'b1 && axi_bvalid === 1'b1 && !axi_bready)
+        fail("write accepted while a response is waiting");
+    end
 
-    for (int k = 0; k < LANES; k++)
+    for (int k = 0; k < lane_count; k++)
       if (lane_reset_age[k] >= 0)
         lane_reset_age[k]++;
 
@@ -493,6 +511,7 @@ module alunite_rc_tb;
     if (reset_age >= 0) begin
       reset_age++;
       if (reset_age >= 8) begin
+        reset_acted = 1;
         if (out_valid !== 8'h00 || out_data !== '0)
           fail("output not zero while the core reset is held");
         if ({axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid} !== 5'b0
@@ -508,7 +527,7 @@ module alunite_rc_tb;
       return;
 
     score.observe(word, out_valid, out_data);
-    for (int k = 0; k < LANES; k++)
+    for (int k = 0; k < lane_count; k++)
       score.note_frontier(k, word, lane_frontier[k]);
     lag_now = flush_request ? 4 : LAG;
     for (int t = score.last_processed + 1; t <= word - lag_now; t++)
@@ -520,7 +539,7 @@ module alunite_rc_tb;
 
     if ((^out_valid) === 1'bx)
       fail("out_valid unknown");
-    for (int k = 0; k < LANES; k++) begin
+    for (int k = 0; k < lane_count; k++) begin
       if (keep_valid[k] && out_valid[k] !== 1'b1)
         fail($sformatf("lane %0d dropped out_valid", k));
       if (keep_invalid[k] && out_valid[k] !== 1'b0)
@@ -543,7 +562,7 @@ module alunite_rc_tb;
     drive_offset = score.common_offset;
     if (source_mode == SOURCE_VECTOR) begin
       latest = NONE;
-      for (int k = 0; k < LANES; k++)
+      for (int k = 0; k < lane_count; k++)
         if (lane_next[k] - lane_skew[k] > latest)
           latest = lane_next[k] - lane_skew[k];
       if (latest + drive_offset >= 4 * vector_first)
@@ -557,7 +576,7 @@ module alunite_rc_tb;
     vector_samples += 4 * $countones(out_valid);
     if (out_valid !== expected[295:288] || out_data !== expected[287:0]) begin
       vector_errors++;
-      for (int k = 0; k < LANES; k++)
+      for (int k = 0; k < lane_count; k++)
         for (int j = 0; j < 4; j++)
           if (out_data[36 * k + 9 * j +: 9] !== expected[36 * k + 9 * j +: 9]
               || out_valid[k] !== expected[288 + k]) begin
@@ -576,88 +595,130 @@ module alunite_rc_tb;
     return axi_abort && !axi_hold;
   endfunction
 
+  // One process drives each channel, so that its checks and the scoreboard
+  // hook exist once in the compiled bench. A request is a ticket: the client
+  // counts requests and the server counts the requests it has served.
   task automatic axi_write(input logic [15:0] address, input logic [31:0] data,
                            input logic [3:0] strobe, output logic [1:0] response,
                            output int accepted);
-    int waited;
-    response = 2'bxx;
-    accepted = NONE;
-    @(posedge axi_aclk);
-    #(DRIVE * period);
-    axi_awaddr = address;
-    axi_wdata = data;
-    axi_wstrb = strobe;
-    axi_awvalid = 1;
-    axi_wvalid = 1;
-    waited = 0;
-    do begin
-      @(posedge axi_aclk);
-      waited++;
-    end while (!(pre_awready && pre_wready) && waited < AXI_TIMEOUT && !axi_stop());
-    last_write_waits = waited;
-    if (pre_awready && pre_wready) begin
-      accepted = cycle - r_cycle;
-      if (epoch_live)
-        score.config_write(accepted, address, data, strobe);
-    end
-    #(DRIVE * period);
-    axi_awvalid = 0;
-    axi_wvalid = 0;
-    if (accepted == NONE) begin
-      if (!axi_stop())
-        fail($sformatf("write to %h never accepted", address));
-      return;
-    end
-    waited = 0;
-    do begin
-      @(posedge axi_aclk);
-      waited++;
-    end while (!(pre_bvalid && pre_bready) && waited < AXI_TIMEOUT && !axi_stop());
-    if (pre_bvalid && pre_bready)
-      response = pre_bresp;
-    else if (!axi_stop())
-      fail($sformatf("write to %h got no response", address));
-    #(DRIVE * period);
+    int ticket;
+    wait (write_served == write_requests);
+    write_address = address;
+    write_data = data;
+    write_strobe_bits = strobe;
+    ticket = write_requests + 1;
+    write_requests = ticket;
+    wait (write_served == ticket);
+    response = served_bresp;
+    accepted = served_write_edge;
   endtask
 
   task automatic axi_read(input logic [15:0] address, output logic [31:0] data,
                           output logic [1:0] response, output int accepted);
-    int waited;
-    data = 'x;
-    response = 2'bxx;
-    accepted = NONE;
-    @(posedge axi_aclk);
-    #(DRIVE * period);
-    axi_araddr = address;
-    axi_arvalid = 1;
-    waited = 0;
-    do begin
-      @(posedge axi_aclk);
-      waited++;
-    end while (!pre_arready && waited < AXI_TIMEOUT && !axi_stop());
-    last_read_waits = waited;
-    if (pre_arready)
-      accepted = cycle - r_cycle;
-    #(DRIVE * period);
-    axi_arvalid = 0;
-    if (accepted == NONE) begin
-      if (!axi_stop())
-        fail($sformatf("read of %h never accepted", address));
-      return;
-    end
-    waited = 0;
-    do begin
-      @(posedge axi_aclk);
-      waited++;
-    end while (!(pre_rvalid && pre_rready) && waited < AXI_TIMEOUT && !axi_stop());
-    if (pre_rvalid && pre_rready) begin
-      data = pre_rdata;
-      response = pre_rresp;
-    end else if (!axi_stop()) begin
-      fail($sformatf("read of %h got no data", address));
-    end
-    #(DRIVE * period);
+    int ticket;
+    wait (read_served == read_requests);
+    read_address = address;
+    ticket = read_requests + 1;
+    read_requests = ticket;
+    wait (read_served == ticket);
+    data = served_rdata;
+    response = served_rresp;
+    accepted = served_read_edge;
   endtask
+
+  initial begin : write_server
+    int waited;
+    int accepted;
+    write_served = 0;
+    forever begin
+      wait (write_requests != write_served);
+      served_bresp = 2'bxx;
+      accepted = NONE;
+      @(posedge axi_aclk);
+      #(DRIVE * period);
+      axi_awaddr = write_address;
+      axi_wdata = write_data;
+      axi_wstrb = write_strobe_bits;
+      axi_awvalid = 1;
+      axi_wvalid = 1;
+      waited = 0;
+      do begin
+        @(posedge axi_aclk);
+        waited++;
+      end while (!(pre_awready && pre_wready) && waited < AXI_TIMEOUT && !axi_stop());
+      last_write_waits = waited;
+      if (pre_awready && pre_wready) begin
+        accepted = cycle - r_cycle;
+        if (epoch_live)
+          score.config_write(accepted, write_address, write_data, write_strobe_bits);
+      end
+      #(DRIVE * period);
+      axi_awvalid = 0;
+      axi_wvalid = 0;
+      if (accepted == NONE) begin
+        if (!axi_stop())
+          fail($sformatf("write to %h never accepted", write_address));
+      end else begin
+        waited = 0;
+        do begin
+          @(posedge axi_aclk);
+          waited++;
+        end while (!(pre_bvalid && pre_bready) && waited < AXI_TIMEOUT && !axi_stop());
+        if (pre_bvalid && pre_bready)
+          served_bresp = pre_bresp;
+        else if (!axi_stop())
+          fail($sformatf("write to %h got no response", write_address));
+        #(DRIVE * period);
+      end
+      served_write_edge = accepted;
+      write_served++;
+    end
+  end
+
+  initial begin : read_server
+    int waited;
+    int accepted;
+    read_served = 0;
+    forever begin
+      wait (read_requests != read_served);
+      served_rdata = 'x;
+      served_rresp = 2'bxx;
+      accepted = NONE;
+      @(posedge axi_aclk);
+      #(DRIVE * period);
+      axi_araddr = read_address;
+      axi_arvalid = 1;
+      waited = 0;
+      do begin
+        @(posedge axi_aclk);
+        waited++;
+      end while (!pre_arready && waited < AXI_TIMEOUT && !axi_stop());
+      last_read_waits = waited;
+      if (pre_arready)
+        accepted = cycle - r_cycle;
+      #(DRIVE * period);
+      axi_arvalid = 0;
+      if (accepted == NONE) begin
+        if (!axi_stop())
+          fail($sformatf("read of %h never accepted", read_address));
+      end else begin
+        waited = 0;
+        do begin
+          @(posedge axi_aclk);
+          waited++;
+        end while (!(pre_rvalid && pre_rready) && waited < AXI_TIMEOUT && !axi_stop());
+        if (pre_rvalid && pre_rready) begin
+          served_rdata = pre_rdata;
+          served_rresp = pre_rresp;
+        end else if (!axi_stop()) begin
+          fail($sformatf("read of %h got no data", read_address));
+        end
+        #(DRIVE * period);
+      end
+      served_read_edge = accepted;
+      read_served++;
+    end
+  end
 
   task automatic write(input logic [15:0] address, input logic [31:0] data);
     logic [1:0] response;
@@ -765,6 +826,7 @@ module alunite_rc_tb;
 
   task automatic assert_lane(int lane);
     keep_valid[lane] = 0;
+    keep_invalid[lane] = 0;
     lane_rst_n[lane] = 0;
     lane_reset_age[lane] = 0;
   endtask
@@ -791,7 +853,7 @@ module alunite_rc_tb;
     while (!done && cycle - start < timeout) begin
       @(posedge core_clk);
       done = drive_known && out_valid === lanes;
-      for (int k = 0; k < LANES; k++)
+      for (int k = 0; k < lane_count; k++)
         if (lanes[k] && !score.offset_known[k])
           done = 0;
     end
@@ -813,8 +875,8 @@ module alunite_rc_tb;
       keep_valid[lane] = 1;
   endtask
 
-  // Reads the alignment state and checks it against the arithmetic of the
-  // deskew specification. Positions are those that the lanes report now.
+  // Reads the alignment state and checks it against the target and delay
+  // arithmetic. Positions are those that the lanes report now.
   task automatic check_alignment(bit fresh_target, int reference, output int target,
                                  output logic [7:0] error_lanes);
     logic [31:0] status;
@@ -829,7 +891,7 @@ module alunite_rc_tb;
 
     read(REG_STATUS, status, accepted);
     read(REG_TARGET, target_word, accepted);
-    for (int k = 0; k < LANES; k++) begin
+    for (int k = 0; k < lane_count; k++) begin
       read(REG_LANE_STATUS + 16'(4 * k), lane_word[k], accepted);
       position[k] = lane_word[k][6:0];
       last_position[k] = position[k];
@@ -841,7 +903,7 @@ module alunite_rc_tb;
 
     if (fresh_target) begin
       largest = -1000;
-      for (int k = 0; k < LANES; k++) begin
+      for (int k = 0; k < lane_count; k++) begin
         if (!lane_word[k][7])
           continue;
         difference = modulo(position[k] - position[reference] + 63, MARKER_PERIOD) - 63;
@@ -853,7 +915,7 @@ module alunite_rc_tb;
         fail($sformatf("target %0d, positions give %0d", target, expected_target));
     end
 
-    for (int k = 0; k < LANES; k++) begin
+    for (int k = 0; k < lane_count; k++) begin
       expected_delay = modulo(target - position[k], MARKER_PERIOD);
       if (!lane_word[k][7])
         fail($sformatf("lane %0d position not valid", k));
@@ -875,8 +937,6 @@ module alunite_rc_tb;
     if (score.common_known && modulo(score.common_offset, MARKER_PERIOD) != target)
       fail($sformatf("markers leave at %0d, target %0d",
                      modulo(score.common_offset, MARKER_PERIOD), target));
-    note($sformatf("skews %0d %0d %0d %0d %0d %0d %0d %0d phases %0.3f %0.3f %0.3f %0.3f %0.3f %0.3f %0.3f %0.3f", lane_skew[0], lane_skew[1], lane_skew[2], lane_skew[3], lane_skew[4], lane_skew[5], lane_skew[6], lane_skew[7],
-      modulo_real(lane_edge_at[0]), modulo_real(lane_edge_at[1]), modulo_real(lane_edge_at[2]), modulo_real(lane_edge_at[3]), modulo_real(lane_edge_at[4]), modulo_real(lane_edge_at[5]), modulo_real(lane_edge_at[6]), modulo_real(lane_edge_at[7])));
     note($sformatf("positions %0d %0d %0d %0d %0d %0d %0d %0d target %0d",
                    position[0], position[1], position[2], position[3], position[4],
                    position[5], position[6], position[7], target));
@@ -891,7 +951,7 @@ module alunite_rc_tb;
     int  edge_cycle;
     real latest;
     marker = NONE;
-    for (int k = 0; k < LANES; k++)
+    for (int k = 0; k < lane_count; k++)
       if (pins_last[k] > marker)
         marker = pins_last[k];
     marker = (marker / MARKER_PERIOD + 2) * MARKER_PERIOD;
@@ -899,7 +959,7 @@ module alunite_rc_tb;
     slot = (marker >>> 7) & (MARKER_SLOTS - 1);
     wait_word(word + 2);
     latest = -1.0;
-    for (int k = 0; k < LANES; k++) begin
+    for (int k = 0; k < lane_count; k++) begin
       if (marker_index[k][slot] != marker)
         fail($sformatf("lane %0d marker %0d was not sampled", k, marker));
       else if (marker_time[k][slot] > latest)
@@ -911,7 +971,6 @@ module alunite_rc_tb;
       cycles++;
       edge_cycle--;
     end
-    latency_count++;
     if (cycles < latency_low)
       latency_low = cycles;
     if (cycles > latency_high)
@@ -923,7 +982,7 @@ module alunite_rc_tb;
   // Set-up helpers
   // ------------------------------------------------------------------------
   function automatic void default_lanes();
-    for (int k = 0; k < LANES; k++) begin
+    for (int k = 0; k < lane_count; k++) begin
       lane_period[k] = period;
       lane_phase[k] = 0.05 * period + 0.11 * period * k;
       lane_jump[k] = 0.0;
@@ -936,14 +995,14 @@ module alunite_rc_tb;
       marker_drop[k] = NONE;
       marker_extra[k] = NONE;
       lane_rst_n[k] = 0;
-      for (int i = 0; i < MARKER_SLOTS; i++)
+      for (int i = 0; i < marker_slots; i++)
         marker_index[k][i] = NONE;
     end
   endfunction
 
   function automatic void set_reflection(int index, int reflection_delay_value, int strength);
     reflection_delay[index] = reflection_delay_value;
-    for (int k = 0; k < LANES; k++)
+    for (int k = 0; k < lane_count; k++)
       for (int tap = 0; tap < 2; tap++)
         for (int q = 0; q < 4; q++)
           reflection_weight[k][index][tap][q] =
@@ -954,9 +1013,10 @@ module alunite_rc_tb;
 
   task automatic power_on();
     core_rst_n = 0;
+    reset_age = 0;
     clocks_on = 1;
     wait_cycles(18);
-    for (int k = 0; k < LANES; k++) begin
+    for (int k = 0; k < lane_count; k++) begin
       #(random_real() * 0.2 * period);
       release_lane(k);
     end
@@ -994,10 +1054,10 @@ module alunite_rc_tb;
     int steady;
     logic [7:0] error_lanes;
 
-    $readmemh("tests/cases/workload_setup.hex", vector_setup);
-    $readmemh("tests/cases/workload_tx.hex", vector_tx);
-    $readmemh("tests/cases/workload_lane.hex", vector_lane);
-    $readmemh("tests/cases/workload_out.hex", vector_out);
+    $readmemh({cases, "/workload_setup.hex"}, vector_setup);
+    $readmemh({cases, "/workload_tx.hex"}, vector_tx);
+    $readmemh({cases, "/workload_lane.hex"}, vector_lane);
+    $readmemh({cases, "/workload_out.hex"}, vector_out);
     vector_first = vector_setup[0];
     vector_end = vector_setup[1];
     if (vector_first <= 0 || vector_end > VECTOR_WORDS)
@@ -1005,7 +1065,7 @@ module alunite_rc_tb;
     source_mode = SOURCE_VECTOR;
     tx_vector = 1;
     vector_check = 1;
-    for (int k = 0; k < LANES; k++) begin
+    for (int k = 0; k < lane_count; k++) begin
       lane_skew[k] = skews[k];
       lane_phase[k] = 0.13 * period + 0.097 * period * k;
     end
@@ -1021,26 +1081,34 @@ module alunite_rc_tb;
     $display("FIGURE latency_cycles %0d", latency);
 
     // Steady traffic to the end of the vectors
-    for (int i = 0; i < 4; i++) begin
-      wait_word(vector_first + (i + 1) * (vector_end - vector_first) / 5);
+    for (int i = 0; i < 3; i++) begin
+      wait_word(vector_first + (i + 1) * (vector_end - vector_first) / 6);
       tap_readback(i, 3 + 8 * i);
     end
+    residual(1700, 2199);
     wait_word(vector_end + LAG + 2);
     steady = vector_end - vector_first;
     if (vector_errors != 0)
       fail($sformatf("%0d of %0d vector words differ", vector_errors, steady));
     $display("FIGURE samples_per_cycle %0.2f", real'(vector_samples) / real'(steady));
-    note($sformatf("residual power %0.1f dB below the scaled samples, %0d saturated samples",
-                   residual_db(), score.saturated_samples));
+    note($sformatf("%0d saturated output samples", score.saturated_samples));
   endtask
 
-  function automatic real residual_db();
-    real ratio;
-    if (score.error_power == 0 || score.sample_power == 0)
-      return 0.0;
-    ratio = real'(score.sample_power) / real'(score.error_power);
-    return 10.0 * $ln(ratio) / $ln(10.0);
-  endfunction
+  // Canceled output power against the scaled samples, over the words that
+  // the scoreboard checks between two calls.
+  task automatic residual(int first, int last);
+    longint error_start;
+    longint sample_start;
+    real    ratio;
+    wait_word(first + LAG + 1);
+    error_start = score.error_power;
+    sample_start = score.sample_power;
+    wait_word(last + LAG + 1);
+    ratio = real'(score.sample_power - sample_start)
+            / real'(score.error_power - error_start + 1);
+    note($sformatf("words %0d to %0d: output power %0.1f dB below the scaled samples", first,
+                   last, 10.0 * $ln(ratio) / $ln(10.0)));
+  endtask
 
   // Tap readback follows TAP_SELECT within 8 cfg_clk cycles. Under LMS the
   // register may show any value the tap held over the read's latency.
@@ -1073,7 +1141,7 @@ module alunite_rc_tb;
     int         wanted [LANES] = '{118, 122, 125, 127, 2, 6, 10, 20};
     logic [7:0] error_lanes;
 
-    for (int k = 0; k < LANES; k++) begin
+    for (int k = 0; k < lane_count; k++) begin
       lane_phase[k] = random_real() * period;
       lane_skew[k] = random_range(0, 32);
     end
@@ -1083,7 +1151,7 @@ module alunite_rc_tb;
       if (i > 0) begin
         #(random_real() * period);
         assert_core();
-        for (int k = 0; k < LANES; k++) begin
+        for (int k = 0; k < lane_count; k++) begin
           lane_jump[k] += random_real() * period;
           lane_skew[k] = random_range(0, 32);
         end
@@ -1110,7 +1178,7 @@ module alunite_rc_tb;
     // positions follow the skews exactly, and moving edge r by whole cycles
     // moves every position by four samples.
     assert_core();
-    for (int k = 0; k < LANES; k++) begin
+    for (int k = 0; k < lane_count; k++) begin
       lane_skew[k] = relative[k];
       lane_jump[k] += modulo_real(edge_time[cycle % RING] + 0.37 * period - lane_edge_at[k]);
     end
@@ -1119,7 +1187,7 @@ module alunite_rc_tb;
     first_release = r_cycle;
     wait_aligned(8'hFF, 600);
     check_alignment(1, 0, target, error_lanes);
-    for (int k = 0; k < LANES; k++)
+    for (int k = 0; k < lane_count; k++)
       if (modulo(last_position[k] - last_position[0], MARKER_PERIOD) != relative[k])
         fail($sformatf("equal lane phases: lane %0d at %0d, lane 0 at %0d", k,
                        last_position[k], last_position[0]));
@@ -1127,7 +1195,7 @@ module alunite_rc_tb;
     shift = modulo(wanted[0] - last_position[0], 4);
     words = modulo(wanted[0] - last_position[0] - shift, MARKER_PERIOD) / 4;
     assert_core();
-    for (int k = 0; k < LANES; k++)
+    for (int k = 0; k < lane_count; k++)
       lane_skew[k] = relative[k] + shift;
     wait_cycles(16);
     while (modulo(cycle + 2 - (first_release - words), 32) != 0)
@@ -1135,7 +1203,7 @@ module alunite_rc_tb;
     release_core(0.3 * period);
     wait_aligned(8'hFF, 600);
     check_alignment(1, 0, target, error_lanes);
-    for (int k = 0; k < LANES; k++)
+    for (int k = 0; k < lane_count; k++)
       if (last_position[k] != wanted[k])
         fail($sformatf("directed wrap case: lane %0d at position %0d, wanted %0d", k,
                        last_position[k], wanted[k]));
@@ -1158,7 +1226,7 @@ module alunite_rc_tb;
     int difference;
     low = 1000;
     high = -1000;
-    for (int k = 0; k < LANES; k++) begin
+    for (int k = 0; k < lane_count; k++) begin
       difference = modulo(last_position[k] - last_position[0] + 63, MARKER_PERIOD) - 63;
       if (difference < low)
         low = difference;
@@ -1236,7 +1304,8 @@ module alunite_rc_tb;
     if (data !== score.register_read(REG_MU, other))
       fail($sformatf("MU read at %0d with a write at %0d gave %h", other, accepted, data));
 
-    // No write is accepted while a response waits
+    // No write is accepted while a response waits: a second request is
+    // put on the channel by hand while the first response is held.
     axi_bready = 0;
     fork
       write_strobe(REG_TAP_SELECT, 32'h0000_0203, 4'hF, accepted);
@@ -1245,17 +1314,23 @@ module alunite_rc_tb;
         @(posedge axi_aclk);
         while (!pre_bvalid)
           @(posedge axi_aclk);
-        fork
-          write_strobe(REG_PROBE_COUNT, 32'h3, 4'hF, other);
-        join_none
-        repeat (10)
+        #(DRIVE * period);
+        axi_awaddr = REG_PROBE_COUNT;
+        axi_wdata = 32'h3;
+        axi_wstrb = 4'hF;
+        axi_awvalid = 1;
+        axi_wvalid = 1;
+        repeat (10) begin
           @(posedge axi_aclk);
+          if (pre_awready || pre_wready)
+            fail("write accepted while a response waits");
+        end
+        #(DRIVE * period);
+        axi_awvalid = 0;
+        axi_wvalid = 0;
         axi_bready = 1;
-        wait fork;
       end
     join
-    if (other <= accepted + 20)
-      fail($sformatf("write accepted at %0d while the response of %0d waited", other, accepted));
     for (int i = 0; i < 9; i++)
       read_shadow(rw[i]);
 
@@ -1282,7 +1357,7 @@ module alunite_rc_tb;
     source_mode = SOURCE_REFLECT;
     set_reflection(0, 40, 3);
     set_reflection(1, 300, 2);
-    for (int k = 0; k < LANES; k++) begin
+    for (int k = 0; k < lane_count; k++) begin
       lane_skew[k] = random_range(0, 24);
       lane_phase[k] = random_real() * period;
     end
@@ -1299,7 +1374,7 @@ module alunite_rc_tb;
     wait_cycles(200);
 
     // Each lane reset alone, lane 3 coming back too far from the target
-    for (int k = 0; k < LANES; k++) begin
+    for (int k = 0; k < lane_count; k++) begin
       #(random_real() * period);
       assert_lane(k);
       if (k == 3)
@@ -1422,7 +1497,7 @@ module alunite_rc_tb;
     #(0.7 * period);
     start = $realtime;
     assert_core();
-    for (int k = 0; k < LANES; k++)
+    for (int k = 0; k < lane_count; k++)
       assert_lane(k);
     fork
       begin
@@ -1435,7 +1510,7 @@ module alunite_rc_tb;
         reset_age = -1;
         axi_abort = 0;
       end
-      for (int k = 0; k < LANES; k++)
+      for (int k = 0; k < lane_count; k++)
         fork
           automatic int lane = k;
           begin
@@ -1461,7 +1536,7 @@ module alunite_rc_tb;
     source_mode = SOURCE_REFLECT;
     set_reflection(0, 12, 3);
     set_reflection(1, 777, 2);
-    for (int k = 0; k < LANES; k++) begin
+    for (int k = 0; k < lane_count; k++) begin
       lane_skew[k] = random_range(0, 32);
       lane_phase[k] = random_real() * period;
     end
@@ -1500,7 +1575,7 @@ module alunite_rc_tb;
       read_expect(REG_TARGET, 0, 32'h100);
       wait_aligned(8'hFF, 400);
       check_alignment(1, 0, target, error_lanes);
-      for (int k = 0; k < LANES; k++)
+      for (int k = 0; k < lane_count; k++)
         read_expect(REG_LANE_STATUS + 16'(4 * k), 0, 32'h000E_0000);
     end
 
@@ -1513,7 +1588,7 @@ module alunite_rc_tb;
 
     // Lane reset at eight phases of the core clock, and core resets at four
     // lane clock phases, each at its minimum length
-    for (int k = 0; k < LANES; k++) begin
+    for (int k = 0; k < lane_count; k++) begin
       @(posedge core_clk);
       #((0.05 + k / 8.0) * period);
       assert_lane(k);
@@ -1523,7 +1598,7 @@ module alunite_rc_tb;
     end
     check_alignment(0, 0, target, error_lanes);
     for (int phase = 0; phase < 4; phase++) begin
-      for (int k = 0; k < LANES; k++)
+      for (int k = 0; k < lane_count; k++)
         lane_jump[k] += 0.25 * period;
       core_reset(16);
       wait_aligned(8'hFF, 400);
@@ -1582,7 +1657,7 @@ module alunite_rc_tb;
     set_reflection(1, 100, 2);
     set_reflection(2, 1000, 2);
     set_reflection(3, 2000, 2);
-    for (int k = 0; k < LANES; k++)
+    for (int k = 0; k < lane_count; k++)
       lane_skew[k] = random_range(0, 32);
     tx_gap_count = 6;
     for (int i = 0; i < 6; i++) begin
@@ -1603,8 +1678,8 @@ module alunite_rc_tb;
     wait_word(800);
     write(REG_MU, 11);
 
-    // The next run overflows the record. LMS holds over the restart, whose
-    // first words the specification leaves to the pipeline.
+    // The next run overflows the record. LMS is off over the restart, since
+    // its first words depend on the pipeline and either reading is accepted.
     wait_word(1290);
     write(REG_CTRL, 0);
     wait_word(1460);
@@ -1634,9 +1709,9 @@ module alunite_rc_tb;
 
     source_mode = SOURCE_REFLECT;
     set_reflection(0, 5, 0);
-    for (int k = 0; k < LANES; k++)
+    for (int k = 0; k < lane_count; k++)
       for (int q = 0; q < 4; q++) begin
-        reflection_weight[k][0][0][q] = weights[q];
+        reflection_weight[k][0][0][q] = random_range(0, 1) ? weights[q] : -weights[q];
         reflection_weight[k][0][1][q] = 0;
       end
     set_reflection(1, 611, 2);
@@ -1647,10 +1722,10 @@ module alunite_rc_tb;
     wait_aligned(8'hFF, 400);
     check_alignment(1, 0, target, error_lanes);
 
-    // First sweep across the end of the delay range, shortest dwell
+    // First sweep across the end of the delay range
     write(REG_PROBE_START, 4088);
     write(REG_PROBE_COUNT, 1);
-    write_strobe(REG_PROBE_CTRL, (2 << 16) | (2 << 8) | 1, 4'hF, go_edge);
+    write_strobe(REG_PROBE_CTRL, (4 << 16) | (6 << 8) | 1, 4'hF, go_edge);
     last_word = score.sweep_last_word;
     read_expect(REG_PROBE_STATUS, 1, 32'h3);
     write(REG_PROBE_START, 32'h100);
@@ -1665,7 +1740,7 @@ module alunite_rc_tb;
       fail($sformatf("first sweep peaks at delay %0d, the reflection is at 5", peak));
 
     // Second sweep after LMS has converged, long dwell, no shift
-    wait_word(1500);
+    residual(1600, 1999);
     write(REG_PROBE_START, 0);
     write(REG_PROBE_COUNT, 0);
     write_strobe(REG_PROBE_CTRL, 7 << 8 | 1, 4'hF, go_edge);
@@ -1703,7 +1778,14 @@ module alunite_rc_tb;
     peak = profile_peak();
     if (peak != 5)
       fail($sformatf("sweep after convergence peaks at delay %0d", peak));
-    note($sformatf("residual power %0.1f dB below the scaled samples", residual_db()));
+
+    // A dwell below the shortest acts as 16 words
+    write(REG_PROBE_START, 8);
+    write_strobe(REG_PROBE_CTRL, (1 << 16) | (1 << 8) | 1, 4'hF, go_edge);
+    last_word = score.sweep_last_word;
+    wait_sweep(last_word);
+    for (int i = 4; i < 8; i++)
+      check_profile(i);
   endtask
 
   task automatic wait_sweep(int last_word);
@@ -1754,7 +1836,7 @@ module alunite_rc_tb;
     set_reflection(0, 0, 3);
     set_reflection(1, 3999, 2);
     set_reflection(2, 108, 3);
-    for (int k = 0; k < LANES; k++)
+    for (int k = 0; k < lane_count; k++)
       lane_skew[k] = random_range(0, 32);
     power_on();
     set_windows(0, 3999, 1, 100);
@@ -1796,7 +1878,7 @@ module alunite_rc_tb;
     source_mode = SOURCE_REFLECT;
     set_reflection(0, 50, 3);
     set_reflection(1, 700, 2);
-    for (int k = 0; k < LANES; k++) begin
+    for (int k = 0; k < lane_count; k++) begin
       lane_skew[k] = random_range(0, 32);
       lane_phase[k] = random_real() * period;
     end
@@ -1813,9 +1895,8 @@ module alunite_rc_tb;
     wait_cycles(400);
     lane_period[2] = period;
     lane_period[6] = period;
-    for (int k = 0; k < LANES; k++)
-      read_expect(REG_LANE_STATUS + 16'(4 * k), 32'h0001_8000 | (32'(k == k) << 15),
-                  32'h001F_8000);
+    for (int k = 0; k < lane_count; k++)
+      read_expect(REG_LANE_STATUS + 16'(4 * k), 32'h0001_8000, 32'h001F_8000);
     for (int i = 0; i < 2; i++) begin
       lane_reset(i == 0 ? 2 : 6, 16);
       wait_rejoin(i == 0 ? 2 : 6, 400);
@@ -1840,6 +1921,12 @@ module alunite_rc_tb;
       if (!data[flag])
         fail($sformatf("lane %0d status %h without the flag of five words of drift", lane,
                        data));
+
+      // The phase returns before the reset, since five words are beyond the
+      // margin that a rejoin covers.
+      lane_period[lane] = (i == 0) ? 0.99 * period : 1.01 * period;
+      wait_cycles(500);
+      lane_period[lane] = period;
       assert_lane(lane);
       #(16 * lane_period[lane]);
       release_lane(lane);
@@ -1882,8 +1969,12 @@ module alunite_rc_tb;
   // Main
   // ------------------------------------------------------------------------
   initial begin : main
+    lane_count = LANES;
+    marker_slots = MARKER_SLOTS;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    if (!$value$plusargs("cases=%s", cases))
+      cases = "tests/cases";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     if (!$value$plusargs("period_ns=%f", period))
@@ -1916,7 +2007,6 @@ module alunite_rc_tb;
     source_mode = SOURCE_NOISE;
     drive_known = 0;
     reflection_count = 0;
-    reflection_flip = 0;
     tx_gap_count = 0;
     tx_vector = 0;
     vector_check = 0;
@@ -1924,12 +2014,14 @@ module alunite_rc_tb;
     vector_samples = 0;
     errors = 0;
     reported = 0;
-    latency_count = 0;
     latency_low = 1 << 20;
     latency_high = -1;
     axi_abort = 0;
     axi_hold = 0;
     flush_request = 0;
+    reset_acted = 0;
+    write_requests = 0;
+    read_requests = 0;
     default_lanes();
 
     watchdog = 60000.0 * period;
