@@ -41,7 +41,7 @@ spine width                     60.480             2 outer strips, 2 SRAM column
                                                    the centre strip
 die width                       279.072            2 x 109.296 + 60.480
 die height                      419.040            1.5 x 279.072, rounded up to 0.54
-die area                        116,943 um2        height over width 1.502
+die area                        116,942 um2        height over width 1.502
 core                            278.208 x 418.500  die less 0.432 west and east and
                                                    one row north and south
 =============================== ================== ==================================
@@ -196,3 +196,52 @@ ends each strap at its last via.
 The static drop limit of the top is 2% (14 mV at the typical 0.70 V), the
 partition holding the other 1% inside itself. An estimate of the drop on
 the placed top is recorded in runs/ with its assumptions.
+
+2 Lane partition
+================
+
+The partition, ``rc_lane``, is 1.5 times as wide as it is tall. Its lane
+pins lie on the north edge and its output pins on the south edge, both near
+the spine, and the window bus and every other net to the top on the edge
+that faces the spine. The east column uses the same layout mirrored.
+
+2.1 Outline
+-----------
+
+The outline follows from the synthesized cell area at 62% utilization.
+flow/floorplan.py adds to the cell area of the netlist the growth of the
+scan swap and the tap cells, divides by the utilization and solves for the
+ratio, with widths stepping by 0.432 um and heights by two rows. The table
+gives the figures of build/rc_lane/2_floorplan_size.tcl, which it wrote
+from the netlist of the RTL at freeze.
+
+=============================== ================== ==================================
+Figure                          Value              Derivation
+=============================== ================== ==================================
+cells of the netlist            28,488             synthesis
+cell area                       4,168.6 um2        synthesis
+scan swap                       +449.6 um2         6,168 flops to SDFH
+tap cells                       +53.5 um2          every 25 um in every row
+area to place                   4,671.7 um2
+core                            106.704 x 70.740   4,671.7 / 0.62 = 7,535 um2, rounded
+                                                   up to 7,548.2 um2 (61.9%)
+core margins                    1.296 and 1.080    west and east, north and south
+die                             109.296 x 72.900   7,967.7 um2, width over height 1.499
+=============================== ================== ==================================
+
+Repair and the clock tree then add about 8% of cell area, so the routed
+partition fills 67.5% of its core (runs/2026-12-25-rc_lane-signoff.rst).
+
+2.2 Outline at RTL freeze
+-------------------------
+
+The outline at RTL freeze, for the limits' goal on ``die_area_um2``, is
+the one below. The top's die is derived from the partition's in section
+1.1.
+
+=============== ====================== ===============
+Level           Die (um)               Die area (um2)
+=============== ====================== ===============
+``rc_lane``     109.296 x 72.900       7,967.7
+``alunite_rc``  279.072 x 419.040      116,942.3
+=============== ====================== ===============

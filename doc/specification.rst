@@ -352,22 +352,25 @@ mean clock arrival.
 
 The latency is measured from the edge of ``laneK_clk`` that samples a word
 at the latest lane's pins to the core edge that launches its samples on
-``out_data``. The planned figures are:
+``out_data``. The table gives the budget of each stage, with the buffer's
+crossing at the upper end of its range.
 
 =========================== ========= ================================================
 Stage                       Cycles    Note
 =========================== ========= ================================================
 lane capture                1         lane clock
-buffer write and crossing   5 to 6    true fill 4 to 5, synchronizer phase
+buffer write and crossing   4 to 5    true fill 4 to 5, synchronizer phase
 deskew entry                1
 deskew delay, latest lane   4         the 16-sample margin
 cancel and partition output 2
 top output stage            1
-total                       14 to 15  the requirement is 22 or less
+total                       13 to 14  the requirement is 22 or less
 =========================== ========= ================================================
 
-The latency varies by at most one cycle across resets, through the buffer's
-synchronizer phase. The LMS loop is 10 cycles.
+The testbench measures 13 cycles in its workload run and in each of the 20
+resets of its phase run, so the buffer's crossing took its shorter figure
+in every case seen. The latency varies by at most one cycle across resets,
+through the buffer's synchronizer phase. The LMS loop is 10 cycles.
 
 7 Clocks and resets
 ===================
