@@ -39,7 +39,7 @@ MACRO_FAST_LIBS     ?= $(MACRO_LIBS)
 MACRO_TYPICAL_LIBS  ?= $(MACRO_LIBS)
 
 .DELETE_ON_ERROR:
-.PHONY: ci all signoff help synth floorplan place cts grt route finish gds views equivalence check-floorplan \
+.PHONY: ci all signoff level-signoff help synth floorplan place cts grt route finish gds views equivalence check-floorplan \
         check-floorplan-bad early image image-route ir-estimate ci-flow clean FORCE
 
 export BUILD DESIGN RTL_FILES RTL_BLACKBOXES SDC_FUNC SDC_SHIFT
@@ -272,9 +272,29 @@ check-floorplan-bad:
 early: $(EARLY_INPUT)
 	$(SIGNOFF) run signoff/$(LEVEL).toml --early $<
 
-# The whole sign-off of the level, on its GDS and views
-signoff: all
-	$(SIGNOFF) run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(LEVEL)
+# The sign-off run of one level, on its GDS and views. SIGNOFF_RECORD =
+# --record renews runs/signoff.csv after a change that moves the figures.
+level-signoff: all
+	$(SIGNOFF) run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/$(LEVEL)
+
+# --------------------------------------------------------------------------
+# Whole sign-off
+# --------------------------------------------------------------------------
+# Both levels from their sources to GDS and views, the partition's sign-off
+# run and then the top's, and then the project's own checks. Every step runs
+# even after a miss, and the target fails at the end if any step missed.
+OWN_CHECKS    ?=
+
+signoff:
+	@missed=""; \
+	for level in rc_lane alunite_rc; do \
+	  $(MAKE) --no-print-directory LEVEL=$$level level-signoff || missed="$$missed $$level"; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || missed="$$missed $$check"; \
+	done; \
+	if [ -n "$$missed" ]; then echo "signoff: missed:$$missed"; exit 1; fi; \
+	echo "signoff: every level and every own check passed"
 
 image: $(BUILD)/3_place.def
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=runs/$(LEVEL)_place.png \
@@ -317,7 +337,8 @@ help:
 	@echo "make LEVEL=rc_lane equivalence      placed netlist against the RTL"
 	@echo "make LEVEL=rc_lane check-floorplan  placed design against the floorplan targets"
 	@echo "make LEVEL=rc_lane early            early sign-off of constraints and taps"
-	@echo "make LEVEL=rc_lane signoff          the whole sign-off of the level"
+	@echo "make LEVEL=rc_lane level-signoff    the sign-off run of the level"
+	@echo "make signoff                        both levels, their sign-off runs and the own checks"
 	@echo "make LEVEL=rc_lane ir-estimate      supply drop at an assumed activity"
 	@echo "make LEVEL=rc_lane image            picture of the placed design in runs/"
 	@echo "make LEVEL=rc_lane image-route      picture of the routed design in runs/"
