@@ -171,10 +171,10 @@ M5      0.120      5.400      0.300      top rows, and over the SRAMs to their
                                          M4 pins
 M6      0.288      5.400      1.500      top rows and over the SRAMs; cut at the
                                          partitions
-M7      0.544      10.800     2.700      everywhere; takes the partitions' M6
+M7      0.544      5.400      2.700      everywhere; takes the partitions' M6
                                          pins
-M8      1.600      8.000      1.200      mesh
-M9      1.600      8.000      1.200      mesh, bumps
+M8      1.800      8.000      1.200      mesh
+M9      1.800      8.000      1.200      mesh, bumps
 ======= ========== ========== ========== ========================================
 
 The vias from M6 to M7 have a cut pitch of 0.34 by 0.08 um and those from
@@ -186,16 +186,21 @@ VSS alternating like a chessboard, so that each net has a bump every 40 um
 along both diagonals (56.6 um apart). Each bump has a 16 um pad, under which
 lie two M9 straps of its net. The VSS strap of each pair is centred on the
 offset and the VDD strap half a pitch east of it. Those strap pieces are the
-top's supply pins, and their centres are the feed points of the sign-off
-configuration, which ``make LEVEL=alunite_rc bumps`` writes into it
-(flow/top_bumps.tcl). The grid has 39 VDD and 38 VSS bumps. The pads of the
+top's supply pins. The pad holds each piece at its potential along its
+length, so the feed points of the sign-off configuration lie along the
+middle of each piece, at most 2 um apart, which ``make LEVEL=alunite_rc
+bumps`` writes into it (flow/top_bumps.tcl). The grid has 39 VDD and 38 VSS bumps. The pads of the
 northern and southern bump rows are cut back half a pitch short of their
 net's outermost M8 strap, since the grid tool puts no via under a pin and
 ends each strap at its last via.
 
 The static drop limit of the top is 2% (14 mV at the typical 0.70 V), the
-partition holding the other 1% inside itself. An estimate of the drop on
-the placed top is recorded in runs/ with its assumptions.
+partition holding the other 1% inside itself. Sign-off draws each
+partition's current from the middle of its M6 pins, and with M7 at twice
+that pitch and one feed point a strap piece, the drop was 22.9 mV at the
+partitions. Feed points along the pieces brought it to 15.4 mV, and M7 at
+the M6 pitch with M8 and M9 at 1.8 um to 10.9 mV (1.56%), the worst now in
+the spine (runs/2026-12-25-alunite_rc-ir.rst).
 
 2 Lane partition
 ================

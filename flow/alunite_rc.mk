@@ -160,9 +160,11 @@ ROUTE_ADJUSTMENT := 0.10
 # The bump feed points follow the die. They are written from the floorplan
 # and put into the sign-off configuration, which bumps-check holds to them.
 BUMP_SOURCES      = $(BUILD)/bumps.toml
+FEED_STEP        := 2.0
 
-$(BUMP_SOURCES): $(BUILD)/2_floorplan.odb flow/top_bumps.tcl
-	$(call run_stage,2_bumps,BUMP_DB=$< SUPPLY_VOLTS=$(TYPICAL_VOLTAGE) $(call router,2_bumps,,flow/top_bumps.tcl))
+$(BUMP_SOURCES): $(BUILD)/2_floorplan.odb flow/top_bumps.tcl flow/alunite_rc.mk
+	$(call run_stage,2_bumps,BUMP_DB=$< SUPPLY_VOLTS=$(TYPICAL_VOLTAGE) FEED_STEP=$(FEED_STEP) \
+	  $(call router,2_bumps,,flow/top_bumps.tcl))
 
 .PHONY: bumps bumps-check top-image top-image-route
 

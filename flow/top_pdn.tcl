@@ -22,7 +22,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # net repeat every 8 um, so a 16 um pad covers two of them. The grid tool
 # centres the VSS strap of each pair on the offset and the VDD strap half a
 # pitch east of it, and cuts a strap wherever a pin of the other net lies.
-set m9_width  1.600
+set m9_width  1.800
 set m9_pitch  8.000
 set m9_offset 1.200
 
@@ -92,14 +92,18 @@ foreach net {VDD VSS} first [list [expr {$m9_offset + $m9_pitch / 2}] $m9_offset
 # Rails and the M5 and M6 straps serve the top's own rows and the SRAMs, and
 # stop at the partitions, which use M1 to M6. M7 crosses everything and takes
 # the partitions' M6 pins. M8 and M9 carry only power.
+#
+# Sign-off draws each partition's current from the middle of its M6 pins, so
+# M7 runs at the M6 pitch, and M8 and M9 are near the widest that the kit
+# allows (2 um), since those thin layers carry the current from the bumps.
 define_pdn_grid -name top -voltage_domains CORE
 
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.120 -spacing 0.072 -pitch  5.400 -offset 0.300
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch  5.400 -offset 1.500
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.320 -pitch 10.800 -offset 2.700
-add_pdn_stripe -grid top -layer M8 -width 1.600 -spacing 2.400 -pitch  8.000 -offset 1.200
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.320 -pitch  5.400 -offset 2.700
+add_pdn_stripe -grid top -layer M8 -width 1.800 -spacing 2.200 -pitch  8.000 -offset 1.200
 add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] \
   -pitch $m9_pitch -offset $m9_offset
 
