@@ -27,8 +27,8 @@ The table lists each finding with the test or run that covers it.
 #    Finding                  Failing case                              Severity Fix                                           Test or run
 ==== ======================== ========================================= ======== ============================================= ============================
 R1   cfg_clk stops in reset   a divider cleared by reset gives no       high     clock gate with a toggling enable that runs   bench run reset_alone (AXI
-                              cfg_clk edge, so AXI outputs are unknown           through reset, own cfg synchronizer that      access in the first cycle);
-                              through reset                                      releases no earlier than the core one         four-state reset simulation
+                              cfg_clk edge, so AXI outputs are unknown           through reset, cleared at the release, and a  access in the first cycle);
+                              through reset                                      cfg reset register held until that release    four-state reset simulation
 R2   latest lane across the   positions 118, 122, 125, 127, 2, 6, 10,   high     positions modulo 128, signed differences to   bench run random_phase with
      marker wrap              20 make a plain maximum ask for 115                the reference lane in (-64, 64], target from  the directed wrap case
                               samples of delay                                   the largest difference plus the margin        and the top unit tests

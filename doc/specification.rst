@@ -391,11 +391,11 @@ scan_clk       10 ns      top pin                          shift only
 
 Every clock root has a clock mux that selects ``scan_clk`` while
 ``test_mode`` is high. cfg_clk is core_clk after its mux, passed by a clock
-gate whose enable toggles every core cycle. The toggle register keeps
-running through reset and is cleared only in the first core cycle of a
-reset, so the cfg_clk phase is fixed against the start of a reset and cfg_clk
-runs while its registers are reset. The gate's test enable holds it open in
-shift mode.
+gate whose enable toggles every core cycle. The toggle register has no
+reset and keeps running through reset, so cfg_clk runs while its registers
+are reset. It is cleared in the cycle in which the synchronized core reset
+is released, so the cfg_clk phase is fixed against the release, from
+power-up as well. The gate's test enable holds it open in shift mode.
 
 7.2 Resets
 ----------
@@ -403,16 +403,18 @@ shift mode.
 ``core_rst_n`` asserts asynchronously and is released through a two-stage
 synchronizer in the top. The synchronized reset reaches every partition
 through two more registers, so all partitions leave reset in the same cycle.
-The cfg_clk domain has its own two-stage synchronizer on cfg_clk, which
-releases no earlier than the core one. Each partition synchronizes its own
+The cfg_clk domain is reset by one register on cfg_clk, which asserts with
+``core_rst_n`` and is held until the synchronized core reset is released.
+Since cfg_clk is synchronous to core_clk, one register suffices, and the
+cfg domain leaves reset two core cycles after the core one, on a cfg_clk
+edge of the fixed phase. Each partition synchronizes its own
 ``lane_rst_n`` on lane_clk, and passes the lane's state into core_clk through
 a two-stage synchronizer.
 
 The minimum lengths in the interface document (16 cycles of the reset's own
 clock) cover the synchronizers (2 cycles), the distribution registers (2),
-the cfg_clk synchronizer counted in cfg cycles (2 cfg cycles, 4 core
-cycles) and one active cycle at every synchronously reset register, with
-margin for the toggle register's first-cycle clear.
+two cfg_clk edges in reset at the cfg registers (4 core cycles) and one
+active cycle at every synchronously reset register, with margin.
 
 Only the synchronizer wrappers have asynchronous reset flops, because the
 kit's scan flops have none. Every other register is reset synchronously or

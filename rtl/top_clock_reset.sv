@@ -59,18 +59,19 @@ module top_clock_reset (
   // ------------------------------------------------------------------------
   logic toggle_clear;
   logic cfg_enable;
+  logic cfg_clear_n;
 
-  assign toggle_clear = core_reset_n & ~reset_sync_n;
+  // The toggle has no reset, so that cfg_clk runs while its registers are
+  // reset. It is cleared in the cycle that the synchronized core reset is
+  // released, which fixes the cfg_clk phase against the release, from
+  // power-up too, since both reset signals are known there.
+  assign toggle_clear = reset_sync_n & ~core_reset_n;
 
-  // The toggle runs through reset and is cleared only in the first core
-  // cycle of a reset, which fixes the cfg_clk phase against the reset start.
-  // The clear sits in the else branch so that an unknown power-up state of
-  // core_reset_n also clears the toggle in four-state simulation.
   always_ff @(posedge core_clk_root) begin
-    if (!toggle_clear) begin
-      cfg_enable <= ~cfg_enable;
-    end else begin
+    if (toggle_clear) begin
       cfg_enable <= 1'b0;
+    end else begin
+      cfg_enable <= ~cfg_enable;
     end
   end
 
@@ -82,11 +83,20 @@ module top_clock_reset (
   );
 
   // ------------------------------------------------------------------------
-  // cfg reset synchronizer
+  // cfg reset release
   // ------------------------------------------------------------------------
-  cell_reset_sync u_cfg_reset_sync (
+  // cfg_clk is synchronous to core_clk, so one register releases the cfg
+  // domain. It asserts with core_rst_n and is held until the synchronized
+  // core reset ends, after the toggle is cleared, so that the cfg registers
+  // see a cfg_clk edge of the fixed phase in reset. core_reset_n changes only
+  // one core edge or more after core_rst_n, so the gate cannot glitch.
+  assign cfg_clear_n = core_rst_n & core_reset_n;
+
+  cell_reset_sync #(
+    .STAGES       (1)
+  ) u_cfg_reset_sync (
     .clk          (cfg_clk),
-    .reset_n      (core_rst_n),
+    .reset_n      (cfg_clear_n),
     .test_mode    (test_mode),
     .reset_n_sync (cfg_reset_n)
   );

@@ -3,9 +3,9 @@
 .. Static drop of the top, from 3.3% to 1.6%
 .. ==========================================================================
 
-=============================
+==============================
 Top, static drop on the supply
-=============================
+==============================
 
 1 Runs
 ======

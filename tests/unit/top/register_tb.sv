@@ -582,8 +582,8 @@ module register_tb;
       end
     end
     cfg_phase_seen[first_write_edge % 2]++;
-    expect_equal("first write at the first cfg edge from edge 6", first_write_edge, 6 + (first_write_edge % 2));
-    expect_equal("first read at the first cfg edge from edge 6", first_read_edge, 6 + (first_read_edge % 2));
+    expect_equal("first write at edge 8", first_write_edge, 8);
+    expect_equal("first read at edge 8", first_read_edge, 8);
     repeat (3) @(posedge axi_aclk);
   endtask
 
@@ -668,12 +668,12 @@ module register_tb;
 
   initial begin
     repeat (20) @(posedge core_clk);
-    // The power-up phase of cfg_clk is free. After that it follows the
-    // reset length, so resets of 17 and 16 cycles give both phases.
+    // The release fixes the cfg_clk phase, so resets of 16 and 17 cycles
+    // give the same one.
     reset_and_first_access(16);
     reset_and_first_access(17);
     reset_and_first_access(16);
-    expect_equal("both cfg_clk phases seen", cfg_phase_seen[0] > 0 && cfg_phase_seen[1] > 0, 1);
+    expect_equal("one cfg_clk phase after every reset", cfg_phase_seen[1], 0);
 
     // Values after reset, MU holding the first write, and identification
     expect_read(16'h0000, {16'h414C, 8'(WINDOWS), 8'h01});
