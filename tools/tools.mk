@@ -110,3 +110,10 @@ endef
 # Simulation (poppy)
 # --------------------------------------------------------------------------
 SIMULATOR        = poppy sim
+
+# --------------------------------------------------------------------------
+# Own checks
+# --------------------------------------------------------------------------
+include tools/scan_checks.mk
+include tools/flat_checks.mk
+include tools/gray_checks.mk
