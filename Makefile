@@ -39,7 +39,7 @@ MACRO_FAST_LIBS     ?= $(MACRO_LIBS)
 MACRO_TYPICAL_LIBS  ?= $(MACRO_LIBS)
 
 .DELETE_ON_ERROR:
-.PHONY: ci all signoff level-signoff help synth floorplan place cts grt route finish gds views equivalence check-floorplan \
+.PHONY: ci all signoff level-signoff scan-flush-levels own-checks-bad help synth floorplan place cts grt route finish gds views equivalence check-floorplan \
         check-floorplan-bad early image image-route ir-estimate ci-flow clean FORCE
 
 export BUILD DESIGN RTL_FILES RTL_BLACKBOXES SDC_FUNC SDC_SHIFT
@@ -283,7 +283,22 @@ level-signoff: all
 # Both levels from their sources to GDS and views, the partition's sign-off
 # run and then the top's, and then the project's own checks. Every step runs
 # even after a miss, and the target fails at the end if any step missed.
-OWN_CHECKS    ?=
+OWN_CHECKS    ?= scan-flush-levels reset-x flat-timing clock-report lane-pin-timing gray-report check-final
+
+scan-flush-levels:
+	$(MAKE) --no-print-directory LEVEL=rc_lane scan-flush
+	$(MAKE) --no-print-directory LEVEL=alunite_rc scan-flush
+
+# Each own check on its bad input, which it must reject
+own-checks-bad:
+	$(MAKE) --no-print-directory scan-flush-bad
+	$(MAKE) --no-print-directory reset-x-bad
+	$(MAKE) --no-print-directory gray-report-bad
+	$(MAKE) --no-print-directory check-final-bad
+	$(MAKE) --no-print-directory check-floorplan-bad
+	$(MAKE) --no-print-directory flat-timing-bad
+	$(MAKE) --no-print-directory clock-report-bad
+	$(MAKE) --no-print-directory lane-pin-timing-bad
 
 signoff:
 	@missed=""; \

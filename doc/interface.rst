@@ -152,7 +152,8 @@ Chains 2k and 2k+1 lie in lane partition k (its lane_clk and core_clk
 registers). Chains 16 to 19 lie in the top. Every register but the stages of
 the synchronizers is on a chain. The scan flops of the kit have an inverting
 output, so a chain may invert the data that it shifts. In functional use
-``test_mode`` and ``scan_en`` are low.
+``test_mode`` and ``scan_en`` are low, and ``scan_out`` shows the last
+register of each chain, which carries no meaning there.
 
 3 Resets
 ========
@@ -169,9 +170,14 @@ partition: configuration registers, taps, history age, gap record, alignment
 target, probe sweep and every lane's read side of its elastic buffer. It does
 not reset the lane clock domains, and SRAM contents are kept. cfg_clk keeps
 running through the reset, so the AXI outputs are driven low while reset is
-held. After a core reset alone, each elastic buffer restarts its read pointer
-from the synchronized write pointer, every lane searches its markers again,
-and a new target is computed once all eight lanes report a position.
+held. After power-up the toggle behind cfg_clk starts from its own state,
+so the AXI outputs are low from the second cfg_clk edge of the reset on. In
+four-state simulation that state is unknown until the release clears it, and
+the AXI outputs are known from edge r + 6.
+
+After a core reset alone, each elastic buffer restarts its read pointer from
+the synchronized write pointer, every lane searches its markers again, and a
+new target is computed once all eight lanes report a position.
 
 A lane reset alone resets lane k's capture registers and write side of its
 buffer. Its core side sees the reset through a synchronizer and holds the

@@ -1,0 +1,28 @@
+# ==========================================================================
+# lane_pin_constraints.tcl
+# Lane inputs timed from each lane clock pin
+# ==========================================================================
+
+# Times in ps. Read after the functional constraints, whose clocks,
+# uncertainty, derates and mode these keep.
+
+# --------------------------------------------------------------------------
+# Clocks
+# --------------------------------------------------------------------------
+set_propagated_clock [all_clocks]
+
+# The edge at each lane clock pin is the reference of its data, so no
+# source latency stands ahead of the pin.
+set_clock_latency -source 0 [get_clocks lane*_clk]
+
+# --------------------------------------------------------------------------
+# Lane data and markers
+# --------------------------------------------------------------------------
+# The inputs change from 0 to 450 ps after the rising edge at their lane
+# clock pin. The delays name no reference pin, so they count from that edge
+# and not from the mean arrival at the registers.
+foreach lane {0 1 2 3 4 5 6 7} {
+  set ports [get_ports [list lane${lane}_data[*] lane${lane}_mark[*]]]
+  set_input_delay -clock lane${lane}_clk -max 450 $ports
+  set_input_delay -clock lane${lane}_clk -min 0 $ports
+}
