@@ -54,45 +54,46 @@ set_load 10 [all_outputs]
 # --------------------------------------------------------------------------
 # Lane inputs
 # --------------------------------------------------------------------------
+# The lane data are captured inside the partitions, which the top sees by
+# their timing views, so the mean arrival at the capture registers is taken
+# as the arrival at the driver of the partition's lane_clk pin plus the
+# partition's own lane_clk insertion at SS (75.5 ps in its clock report).
+# The driver is named, not the pin, since a flat reading sees the pin as a
+# module's. The hold budget
+# counts from the edge at the laneK_clk pin, since the PHY may change the
+# data as its clock edge leaves.
+#
 # The scan ports of each lane_clk chain are timed as slow test pins, since
 # they only shift in test. A lane chain ends in its partition up to 330 um
 # from the test pins on the south edge, so its output takes 10% of the
 # period.
-#
-# scan_en is timed against the lane clocks alone, which reach no register of
-# the top, so that its budget counts from each lane clock's edge. The first
-# of its delays replaces whatever an earlier reading left. The top's flops
-# and the partitions' core_clk flops see it as a crossing, bounded below.
+set lane_insertion 76
+
 foreach lane {0 1 2 3 4 5 6 7} {
   set ports [get_ports [list lane${lane}_data[*] lane${lane}_mark[*]]]
   set scan_in [get_ports scan_in[[expr {2 * $lane}]]]
   set scan_out [get_ports scan_out[[expr {2 * $lane}]]]
+  set capture_net [get_nets -of_objects [get_pins u_lane${lane}/lane_clk]]
+  set capture [get_pins -of_objects $capture_net -filter "direction == output"]
+  set_input_delay -clock lane${lane}_clk -reference_pin $capture -max [expr {450 + $lane_insertion}] $ports
+  set_input_delay -clock lane${lane}_clk -min 0 $ports
   set outside [at_mean_arrival lane${lane}_clk]
-  set_input_delay {*}$outside -max 450 $ports
-  set_input_delay {*}$outside -min 0 $ports
   set_input_delay {*}$outside -max 300 $scan_in
   set_input_delay {*}$outside -min 0 $scan_in
   set_output_delay {*}$outside -max 100 $scan_out
   set_output_delay {*}$outside -min 0 $scan_out
-  set add [expr {$lane ? "-add_delay" : ""}]
-  set_input_delay {*}$outside -max 200 {*}$add [get_ports scan_en]
-  set_input_delay {*}$outside -min 0 -add_delay [get_ports scan_en]
 }
 
-# scan_en is static in functional use, and each lane clock delay times it
-# into the lane_clk flops of its own partition. Its paths into the flops of
-# any other clock are crossings, bounded and kept out of hold.
-set scan_clocks {lane0_clk lane1_clk lane2_clk lane3_clk lane4_clk lane5_clk lane6_clk lane7_clk}
-foreach capture $scan_clocks {
-  set launch [get_clocks [lsearch -all -inline -exact -not $scan_clocks $capture]]
-  set_max_delay 800 -ignore_clock_latency -from $launch -through [get_ports scan_en] -to [get_clocks $capture]
-  set_false_path -hold -from $launch -through [get_ports scan_en] -to [get_clocks $capture]
-}
-# The same holds for the core_clk and cfg_clk flops of the top and the
-# partitions.
-set_max_delay 800 -ignore_clock_latency -from [get_clocks lane*_clk] -through [get_ports scan_en] \
-  -to [get_clocks {core_clk cfg_clk}]
-set_false_path -hold -from [get_clocks lane*_clk] -through [get_ports scan_en] -to [get_clocks {core_clk cfg_clk}]
+# --------------------------------------------------------------------------
+# Scan enable
+# --------------------------------------------------------------------------
+# scan_en is static in functional use and changes only on the way into
+# test, so it is timed like the resets: a bounded delay from the pin to the
+# flops of every clock, with no hold relation.
+set_input_delay -clock core_clk 0 [get_ports scan_en]
+set_max_delay 800 -ignore_clock_latency -from [get_ports scan_en]
+# A static input has no hold relation to any clock.
+set_false_path -hold -from [get_ports scan_en]
 
 # --------------------------------------------------------------------------
 # Transmit symbols and canceled output

@@ -39,7 +39,7 @@ set_load 10 [all_outputs]
 # partition, the rest to the top's spine wiring.
 set core_inputs [get_ports {core_rst_n win_data[*] win_valid[*] probe_data[*] probe_valid
   probe_dump lms_enable lms_mu[*] tap_clear tap_select[*] deskew_delay[*] deskew_load
-  deskew_drop scan_en scan_in[1]}]
+  deskew_drop scan_in[1]}]
 set core_outputs [get_ports {tap_value[*] marker_position[*] marker_valid aligned lane_active
   buffer_overflow buffer_underflow marker_error probe_magnitude[*] probe_ready out_data[*]
   out_valid scan_out[1]}]
@@ -63,9 +63,17 @@ set_input_delay {*}$outside -min 0 $lane_inputs
 set_output_delay {*}$outside -max 700 [get_ports {scan_out[0]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[0]}]
 
-# scan_en reaches the flops of both clocks, so it is timed against each.
-set_input_delay {*}$outside -max 600 -add_delay [get_ports scan_en]
-set_input_delay {*}$outside -min 0 -add_delay [get_ports scan_en]
+# --------------------------------------------------------------------------
+# Scan enable
+# --------------------------------------------------------------------------
+# scan_en is static in functional use and changes only on the way into
+# test, so it is timed like the lane reset: a bounded delay to the flops of
+# both clocks, with no hold relation. The top takes 400 ps of the bound up
+# to this pin.
+set_input_delay -clock core_clk 400 [get_ports scan_en]
+set_max_delay 800 -ignore_clock_latency -from [get_ports scan_en]
+# A static input has no hold relation to either clock.
+set_false_path -hold -from [get_ports scan_en]
 
 # --------------------------------------------------------------------------
 # Asynchronous lane reset

@@ -111,11 +111,17 @@ registers, so both modes' constraints are read again once the tree stands,
 before timing repair. Every stage from the tree on times both modes at SS
 and FF.
 
-``scan_en`` is static in functional use and carries a delay against
-core_clk and against each lane clock. Each delay times it into the flops of
-its own clock alone: the delays of other clocks are cut on the way to each
-lane clock, and the lane clock delays on the way to core_clk and cfg_clk.
-The lane clocks are asynchronous to core_clk and to each other.
+``scan_en`` is static in functional use and changes only on the way into
+test, so it is timed like the resets: its delay from the pin to the flops
+of every clock is bounded at 800 ps, with no hold relation. The partition
+keeps 400 ps of that bound from its own pin.
+
+The lane data are captured inside the partitions, which the top sees by
+their views. The top therefore counts their 450 ps budget from the arrival
+at the driver of each partition's lane_clk pin plus the partition's own
+lane_clk insertion at SS (76 ps), and their hold budget from the edge at the
+laneK_clk pin. Flat timing reads both from the capture registers
+themselves.
 
 The partitions are timed by their Liberty views. In shift mode one clock
 drives both clock pins of a partition, and the paths between them inside

@@ -57,19 +57,14 @@ reason = "no writable register field lies in these bits, which the register map 
 
 # ---------------------------------------------------------------- ports
 # Scan ports in functional mode only shift in test, so they are timed as
-# slow pins, scan_clk and the chain inputs at 30% of the core period.
-# scan_en and the
+# slow pins, scan_clk and the chain inputs at 30% of the core period. The
 # lane chain outputs run between the test pins on the south edge and
-# partitions up to 330 um away, so they take 20% and 10%.
+# partitions up to 330 um away, so they take 10%. scan_en is static there
+# and bounded like the resets.
 [[timing.port]]
 name      = ["scan_in", "scan_clk"]
 modes     = ["func"]
 input_ns  = [0.0, 0.3]
-
-[[timing.port]]
-name      = ["scan_en"]
-modes     = ["func"]
-input_ns  = [0.0, 0.2]
 
 [[timing.port]]
 name      = ["scan_out"]

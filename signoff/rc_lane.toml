@@ -63,10 +63,10 @@ name     = ["lane_data", "lane_mark"]
 modes    = ["func"]
 input_ns = [0.0, 0.8]
 
-# Scan ports in functional mode are timed like the other ports of their
-# chain's clock; scan_en reaches the flops of both clocks.
+# Scan inputs in functional mode are timed like the other ports of their
+# chain's clock. scan_en is static there and bounded like the lane reset.
 [[timing.port]]
-name     = ["scan_en", "scan_in"]
+name     = ["scan_in"]
 modes    = ["func"]
 input_ns = [0.0, 0.6]
 

@@ -19,39 +19,52 @@ module scan_top_tb;
   always #0.5 core_clk = ~core_clk;
   always #0.5 lane_clk = ~lane_clk;
 
+  // Lane data and marks change at every core edge during the flush, which
+  // must disturb no chain, since every scan flop takes its scan input while
+  // scan_en is high.
+  logic [27:0] lane_data [8];
+  logic [3:0]  lane_mark [8];
+
+  always @(posedge core_clk) begin
+    for (int lane = 0; lane < 8; lane++) begin
+      lane_data[lane] <= 28'($urandom);
+      lane_mark[lane] <= 4'($urandom);
+    end
+  end
+
   alunite_rc u_top (
     .lane0_clk   (lane_clk[0]),
     .lane0_rst_n (1'b1),
-    .lane0_data  (28'd0),
-    .lane0_mark  (4'd0),
+    .lane0_data  (lane_data[0]),
+    .lane0_mark  (lane_mark[0]),
     .lane1_clk   (lane_clk[1]),
     .lane1_rst_n (1'b1),
-    .lane1_data  (28'd0),
-    .lane1_mark  (4'd0),
+    .lane1_data  (lane_data[1]),
+    .lane1_mark  (lane_mark[1]),
     .lane2_clk   (lane_clk[2]),
     .lane2_rst_n (1'b1),
-    .lane2_data  (28'd0),
-    .lane2_mark  (4'd0),
+    .lane2_data  (lane_data[2]),
+    .lane2_mark  (lane_mark[2]),
     .lane3_clk   (lane_clk[3]),
     .lane3_rst_n (1'b1),
-    .lane3_data  (28'd0),
-    .lane3_mark  (4'd0),
+    .lane3_data  (lane_data[3]),
+    .lane3_mark  (lane_mark[3]),
     .lane4_clk   (lane_clk[4]),
     .lane4_rst_n (1'b1),
-    .lane4_data  (28'd0),
-    .lane4_mark  (4'd0),
+    .lane4_data  (lane_data[4]),
+    .lane4_mark  (lane_mark[4]),
     .lane5_clk   (lane_clk[5]),
     .lane5_rst_n (1'b1),
-    .lane5_data  (28'd0),
-    .lane5_mark  (4'd0),
+    .lane5_data  (lane_data[5]),
+    .lane5_mark  (lane_mark[5]),
     .lane6_clk   (lane_clk[6]),
     .lane6_rst_n (1'b1),
-    .lane6_data  (28'd0),
-    .lane6_mark  (4'd0),
+    .lane6_data  (lane_data[6]),
+    .lane6_mark  (lane_mark[6]),
     .lane7_clk   (lane_clk[7]),
     .lane7_rst_n (1'b1),
-    .lane7_data  (28'd0),
-    .lane7_mark  (4'd0),
+    .lane7_data  (lane_data[7]),
+    .lane7_mark  (lane_mark[7]),
     .tx_valid    (1'b0),
     .tx_data     (32'd0),
     .out_valid   (),
