@@ -72,10 +72,10 @@ The second pass found the cases below. Each held for the plan as it stood.
 ==== ======================== ========================================= ======== ============================================= ============================
 #    Finding                  Failing case                              Severity Fix                                           Test or run
 ==== ======================== ========================================= ======== ============================================= ============================
-S1   lane input hold hidden   budgets count from the mean clock         high     time lane data and markers also from the      flat lane-pin timing script
-     by the budget            arrival, so with 200 ps of lane clock              ``laneK_clk`` pin (0 to 450 ps) with          at SS and FF (clock tree
-                              insertion and 120 ps of data path the              propagated clocks, and match the data path    phase)
-                              real hold miss of 80 ps shows as slack             to the clock path
+S1   lane input hold hidden   budgets count from the mean clock         high     time lane data and markers also from the      make lane-pin-timing, held
+     by the budget            arrival, so with 200 ps of lane clock              ``laneK_clk`` pin (0 to 450 ps) with          flat at SS and FF, and the
+                              insertion and 120 ps of data path the              propagated clocks, and match the data path    top's hold budget from the
+                              real hold miss of 80 ps shows as slack             to the clock path                             pin
 S2   profile blind to what    the probe correlated the error, so a      high     the probe correlates the aligned sample       bench run probe (second
      is canceled              canceled reflection vanishes from the              before cancelation                            sweep after convergence)
                               profile and software moves the window

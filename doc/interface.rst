@@ -188,7 +188,7 @@ retained target and raises ``out_valid[k]`` again.
 
 When ``core_rst_n`` rises at least 100 ps before a core_clk edge, that edge is
 edge r. The core logic leaves reset so that ``tx_data`` is first taken at
-edge r + 3, and an AXI request is first accepted at edge r + 8, which is a
+edge r + 3, and an AXI request is first accepted at edge r + 10, which is a
 cfg_clk edge. cfg_clk rises at edges r + 4, r + 6 and so on after every
 reset. No port accepts a transfer while the logic behind it is
 in reset: ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low, and

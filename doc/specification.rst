@@ -403,11 +403,10 @@ power-up as well. The gate's test enable holds it open in shift mode.
 ``core_rst_n`` asserts asynchronously and is released through a two-stage
 synchronizer in the top. The synchronized reset reaches every partition
 through two more registers, so all partitions leave reset in the same cycle.
-The cfg_clk domain is reset by one register on cfg_clk, which asserts with
-``core_rst_n`` and is held until the synchronized core reset is released.
-Since cfg_clk is synchronous to core_clk, one register suffices, and the
-cfg domain leaves reset two core cycles after the core one, on a cfg_clk
-edge of the fixed phase. Each partition synchronizes its own
+The cfg_clk domain has its own two-stage synchronizer on cfg_clk, which
+asserts with ``core_rst_n`` and is held until the synchronized core reset
+is released. Its stages therefore see only cfg_clk edges of the fixed phase,
+and the cfg domain leaves reset four core cycles after the core one. Each partition synchronizes its own
 ``lane_rst_n`` on lane_clk, and passes the lane's state into core_clk through
 a two-stage synchronizer.
 

@@ -16,15 +16,15 @@ import scan_flush  # noqa: E402
 # --------------------------------------------------------------------------
 # Outputs and their rules
 # --------------------------------------------------------------------------
-# handshake  low at every sample of the reset and until edge r + 6, known
+# handshake  low at every sample of the reset and until edge r + 8, known
 #            after it
-# code       low by the end of the reset, known from edge r + 8
-# clock      known and toggling by the end of the reset and from edge r + 8
-# data       low by the end of the reset, known from edge r + 8
+# code       low by the end of the reset, known from edge r + 10
+# clock      known and toggling by the end of the reset and from edge r + 10
+# data       low by the end of the reset, known from edge r + 10
 #
-# Edge r + 8 is the first at which a port accepts a transfer, so a ready
-# may rise from edge r + 6. A reset from
-# X is judged by the handshake rule and from edge r + 8 alone: cfg_clk comes
+# Edge r + 10 is the first at which a port accepts a transfer, so a ready
+# may rise from edge r + 8. A reset from
+# X is judged by the handshake rule and from edge r + 10 alone: cfg_clk comes
 # from a toggle without reset, which four-state simulation knows only once
 # the release has cleared it, and the cfg registers are reset on the next
 # cfg_clk edge. A reset from a running state is held to every rule.
@@ -50,8 +50,8 @@ CLOCK_WINDOW = 8
 
 # Core cycles from the release to the first edge that accepts a transfer,
 # and to the edge that may raise a ready for it
-LEAVE_CYCLES = 8
-READY_CYCLES = 6
+LEAVE_CYCLES = 10
+READY_CYCLES = 8
 CORE_PERIOD_NS = 1.0
 
 
@@ -152,7 +152,7 @@ def judge(name, group, reset, leaving, after, from_x):
 
     if group == "handshake":
         if any(value != "0" for value in [sample[name] for sample in leaving]):
-            problems.append("not low between the release and edge r + 6")
+            problems.append("not low between the release and edge r + 8")
 
     # From which sample on the output holds its reset value
     settled = None
@@ -253,10 +253,10 @@ def main():
         after = [sample for sample in released if sample["time"] >= accepting]
         from_x = last_round == 1
         lines.append(f"samples   {len(reset)} in the last reset from {reset[0]['time']:.2f} ns, "
-                     f"{len(leaving)} until edge r + 6, {len(after)} from edge r + 8 to {after[-1]['time']:.2f} ns, "
+                     f"{len(leaving)} until edge r + 8, {len(after)} from edge r + 10 to {after[-1]['time']:.2f} ns, "
                      f"two a core cycle")
         if from_x:
-            lines.append("          a reset from X: judged by the handshake rule and from edge r + 8")
+            lines.append("          a reset from X: judged by the handshake rule and from edge r + 10")
         lines.append("")
         lines.append("Output       Rule       Settled (ns)  End of reset  End of run  Result  Why counted")
         for name, group, reason in OUTPUTS:

@@ -83,18 +83,16 @@ module top_clock_reset (
   );
 
   // ------------------------------------------------------------------------
-  // cfg reset release
+  // cfg reset synchronizer
   // ------------------------------------------------------------------------
-  // cfg_clk is synchronous to core_clk, so one register releases the cfg
-  // domain. It asserts with core_rst_n and is held until the synchronized
-  // core reset ends, after the toggle is cleared, so that the cfg registers
-  // see a cfg_clk edge of the fixed phase in reset. core_reset_n changes only
-  // one core edge or more after core_rst_n, so the gate cannot glitch.
+  // The cfg synchronizer asserts with core_rst_n and is held until the
+  // synchronized core reset ends, after the toggle is cleared, so that its
+  // stages and the cfg registers only see cfg_clk edges of the fixed phase
+  // before they release. core_reset_n changes only one core edge or more
+  // after core_rst_n, so the gate cannot glitch.
   assign cfg_clear_n = core_rst_n & core_reset_n;
 
-  cell_reset_sync #(
-    .STAGES       (1)
-  ) u_cfg_reset_sync (
+  cell_reset_sync u_cfg_reset_sync (
     .clk          (cfg_clk),
     .reset_n      (cfg_clear_n),
     .test_mode    (test_mode),

@@ -182,9 +182,13 @@ module top_probe_sweep (
   assign shifted_sum = {step_sum, 1'b0} >> sweep_shift;
   assign entry       = (shifted_sum > 26'd65535) ? 16'hFFFF : shifted_sum[15:0];
 
+  // One enable per slot, since an indexed part-select with a variable base
+  // was read by the sign-off's simulation flow as a shift that lost it.
   always_ff @(posedge clk) begin
-    if (collect_end) begin
-      write_data[16*write_delay[2:0] +: 16] <= entry;
+    for (int slot = 0; slot < 8; slot++) begin
+      if (collect_end && (write_delay[2:0] == 3'(slot))) begin
+        write_data[16*slot +: 16] <= entry;
+      end
     end
   end
 

@@ -582,8 +582,8 @@ module register_tb;
       end
     end
     cfg_phase_seen[first_write_edge % 2]++;
-    expect_equal("first write at edge 8", first_write_edge, 8);
-    expect_equal("first read at edge 8", first_read_edge, 8);
+    expect_equal("first write at edge 10", first_write_edge, 10);
+    expect_equal("first read at edge 10", first_read_edge, 10);
     repeat (3) @(posedge axi_aclk);
   endtask
 
