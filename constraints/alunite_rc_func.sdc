@@ -57,29 +57,26 @@ set_load 10 [all_outputs]
 # The lane data are captured inside the partitions, which the top sees by
 # their timing views, so the mean arrival at the capture registers is taken
 # as the arrival at the driver of the partition's lane_clk pin plus the
-# partition's own lane_clk insertion at SS (75.5 ps in its clock report).
+# partition's own lane_clk insertion at SS (76.4 ps in its clock report).
 # The driver is named, not the pin, since a flat reading sees the pin as a
 # module's. The hold budget
 # counts from the edge at the laneK_clk pin, since the PHY may change the
 # data as its clock edge leaves.
 #
-# The scan ports of each lane_clk chain are timed as slow test pins, since
-# they only shift in test. A lane chain ends in its partition up to 330 um
+# The scan output of each lane_clk chain is timed as a slow test pin, since
+# it only shifts in test. A lane chain ends in its partition up to 330 um
 # from the test pins on the south edge, so its output takes 10% of the
 # period.
 set lane_insertion 76
 
 foreach lane {0 1 2 3 4 5 6 7} {
   set ports [get_ports [list lane${lane}_data[*] lane${lane}_mark[*]]]
-  set scan_in [get_ports scan_in[[expr {2 * $lane}]]]
   set scan_out [get_ports scan_out[[expr {2 * $lane}]]]
   set capture_net [get_nets -of_objects [get_pins u_lane${lane}/lane_clk]]
   set capture [get_pins -of_objects $capture_net -filter "direction == output"]
   set_input_delay -clock lane${lane}_clk -reference_pin $capture -max [expr {450 + $lane_insertion}] $ports
   set_input_delay -clock lane${lane}_clk -min 0 $ports
   set outside [at_mean_arrival lane${lane}_clk]
-  set_input_delay {*}$outside -max 300 $scan_in
-  set_input_delay {*}$outside -min 0 $scan_in
   set_output_delay {*}$outside -max 100 $scan_out
   set_output_delay {*}$outside -min 0 $scan_out
 }
@@ -87,13 +84,26 @@ foreach lane {0 1 2 3 4 5 6 7} {
 # --------------------------------------------------------------------------
 # Scan enable
 # --------------------------------------------------------------------------
-# scan_en is static in functional use and changes only on the way into
-# test, so it is timed like the resets: a bounded delay from the pin to the
-# flops of every clock, with no hold relation.
-set_input_delay -clock core_clk 0 [get_ports scan_en]
-set_max_delay 800 -ignore_clock_latency -from [get_ports scan_en]
+# scan_en and the scan inputs are static in functional use and change only
+# in test, so they are timed like the resets: a bounded delay from the pin
+# to the flops of every clock, with no hold relation.
+set scan_static [get_ports {scan_en scan_in[*]}]
+set_input_delay -clock core_clk 0 $scan_static
+set_max_delay 800 -ignore_clock_latency -from $scan_static
 # A static input has no hold relation to any clock.
-set_false_path -hold -from [get_ports scan_en]
+set_false_path -hold -from $scan_static
+
+# A partition's timing view checks scan_en at its pin against the
+# partition's clock and nets the clock insertion (about 160 ps at SS) out of
+# that check, which a bound that ignores clock latency should keep. The
+# partition takes up to 273 ps from its pin (218 ps of buffers and 55 ps of
+# setup at SS), so the bound to its pins, as the view counts it, is 640 ps.
+# A flat reading sees the pins as a module's and times the whole path
+# against the 800 ps bound instead.
+set lane_scan_en [get_pins -quiet u_lane*/scan_en -filter "is_hierarchical == false"]
+if {[llength $lane_scan_en]} {
+  set_max_delay 640 -ignore_clock_latency -from [get_ports scan_en] -to $lane_scan_en
+}
 
 # --------------------------------------------------------------------------
 # Transmit symbols and canceled output
@@ -104,14 +114,10 @@ set_input_delay {*}$outside -min 0 [get_ports {tx_valid tx_data[*]}]
 set_output_delay {*}$outside -max 550 [get_ports {out_valid[*] out_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {out_valid[*] out_data[*]}]
 
-# Scan ports of the core_clk chains are timed as slow test pins in
+# Scan outputs of the core_clk chains are timed as slow test pins in
 # functional mode, since they only shift in test.
-set core_scan_in [get_ports {scan_in[1] scan_in[3] scan_in[5] scan_in[7] scan_in[9] scan_in[11]
-  scan_in[13] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19]}]
 set core_scan_out [get_ports {scan_out[1] scan_out[3] scan_out[5] scan_out[7] scan_out[9]
   scan_out[11] scan_out[13] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19]}]
-set_input_delay {*}$outside -max 300 $core_scan_in
-set_input_delay {*}$outside -min 0 $core_scan_in
 set_output_delay {*}$outside -max 300 $core_scan_out
 set_output_delay {*}$outside -min 0 $core_scan_out
 

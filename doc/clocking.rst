@@ -94,14 +94,16 @@ core tree. Left alone, the lane registers would be clocked over 500 ps
 before the top's at SS, and the lane chains' scan ports, which count from
 the mean arrival at the top's registers, could not meet hold in shift mode
 and setup in functional mode at once. The lane muxes therefore take
-scan_clk behind a chain of BUFx4 buffers at the west end of each channel,
-one buffer a round on each of the four channels, until the partitions' lane
-registers come within 8 ps of the top's registers at SS or later. The test
+scan_clk behind a chain of BUFx4 buffers at the west end of each channel.
+Each channel's chain is fitted on its own, one buffer a round, until the
+lane registers of that channel come within 8 ps of the top's registers at
+SS or later, since scan_clk reaches the northern channels last. The test
 input of a lane mux is used in shift mode alone.
 
 In shift mode the forwarded ``axi_aclk`` leaves as data against the mean
 arrival of scan_clk. Buffers ahead of its port buffer bring its hold slack
-to the repair margin of 10 ps, since repair leaves a clock net alone.
+to 30 ps on the estimated wires, since repair leaves a clock net alone and
+routing took 18 ps of it.
 
 4 Constraints on the tree
 =========================
@@ -111,10 +113,12 @@ registers, so both modes' constraints are read again once the tree stands,
 before timing repair. Every stage from the tree on times both modes at SS
 and FF.
 
-``scan_en`` is static in functional use and changes only on the way into
-test, so it is timed like the resets: its delay from the pin to the flops
-of every clock is bounded at 800 ps, with no hold relation. The partition
-keeps 400 ps of that bound from its own pin.
+``scan_en`` and the scan inputs are static in functional use and change
+only in test, so they are timed like the resets: their delay from the pin
+to the flops of every clock is bounded at 800 ps, with no hold relation.
+The partition keeps 400 ps of that bound from its own pin. A partition's
+view nets its clock insertion out of the check at its scan_en pin, so the
+top bounds scan_en to those pins at 640 ps as the view counts it.
 
 The lane data are captured inside the partitions, which the top sees by
 their views. The top therefore counts their 450 ps budget from the arrival

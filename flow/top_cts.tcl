@@ -368,23 +368,28 @@ source flow/top_clock_flat.tcl
 # --------------------------------------------------------------------------
 # In shift mode scan_clk reaches the partitions' lane_clk pins through the
 # lane muxes, and the top's registers through the core mux and the whole
-# core tree, over 500 ps later at SS. The lane chains' scan ports count from
-# the mean arrival at the top's registers, so the lane muxes take scan_clk
-# behind buffers at the west edge of each channel, until the partitions'
-# lane registers come within CLOCK_BALANCE_TOLERANCE of the top's registers
-# at SS or later. The test input of a lane mux is used in shift mode alone.
+# core tree, over 500 ps later at SS. The lane ports count from the mean
+# arrival at the top's registers, so each channel's lane muxes take
+# scan_clk behind buffers at the west edge, until the lane registers of that
+# channel come within CLOCK_BALANCE_TOLERANCE of the top's registers at SS
+# or later. The channels are fitted one by one, since scan_clk reaches the
+# northern channels later than the southern ones. The test input of a lane
+# mux is used in shift mode alone.
 set slow_view [lane_view func_slow]
 set scan_feeds {}
+set feed_lanes {}
 foreach lane {0 1 2 3 4 5 6 7} {
   set mux [driver_of [[[$block findInst u_lane$lane] findITerm lane_clk] getNet]]
   while {[string match BUF* [[[$mux getInst] getMaster] getName]]} {
     set mux [driver_of [[[$mux getInst] findITerm A] getNet]]
   }
   set test_input [[$mux getInst] findITerm B1]
-  dict lappend scan_feeds [[$test_input getNet] getName] $test_input
+  set feed [[$test_input getNet] getName]
+  dict lappend scan_feeds $feed $test_input
+  dict lappend feed_lanes $feed $lane
 }
 
-proc shift_gap {} {
+proc shift_gap {lanes} {
   set top {}
   foreach pin $::register_pins {
     set arrival [pin_arrival $pin shift_slow scan_clk]
@@ -392,26 +397,28 @@ proc shift_gap {} {
       lappend top $arrival
     }
   }
-  set lanes {}
-  foreach pin [get_pins u_lane*/lane_clk] {
+  set registers {}
+  foreach lane $lanes {
+    set pin [get_pins u_lane$lane/lane_clk]
     lassign [liberty_insertion $::slow_view lane_clk [get_property $pin slew_max_rise]] shortest longest
-    lappend lanes [expr {[pin_arrival $pin shift_slow scan_clk] + ($shortest + $longest) / 2.0}]
+    lappend registers [expr {[pin_arrival $pin shift_slow scan_clk] + ($shortest + $longest) / 2.0}]
   }
-  return [expr {[tcl::mathop::+ {*}$top] / [llength $top] - [tcl::mathop::+ {*}$lanes] / [llength $lanes]}]
+  return [expr {[tcl::mathop::+ {*}$top] / [llength $top] - [tcl::mathop::+ {*}$registers] / [llength $registers]}]
 }
 
-for {set round 1} {$round <= 40} {incr round} {
-  set gap [shift_gap]
-  puts "clock tree: in shift mode the lane registers come [format %.1f $gap] ps before the top's at SS"
-  if {$gap <= $tolerance} {
-    break
-  }
-  set index 0
-  dict for {net pins} $scan_feeds {
+set index 0
+dict for {feed pins} $scan_feeds {
+  set lanes [dict get $feed_lanes $feed]
+  for {set round 1} {$round <= 60} {incr round} {
+    set gap [shift_gap $lanes]
+    puts "clock tree: in shift mode the registers of lanes $lanes come [format %.1f $gap] ps before the top's at SS"
+    if {$gap <= $tolerance} {
+      break
+    }
     delay_stage scan_lane_delay_${index}_$round $pins
-    incr index
+    estimate_parasitics -placement
   }
-  estimate_parasitics -placement
+  incr index
 }
 
 # --------------------------------------------------------------------------
@@ -420,8 +427,8 @@ for {set round 1} {$round <= 40} {incr round} {
 # In shift mode the forwarded clock leaves as data against the mean arrival
 # of scan_clk, and reaches its pin ahead of the registers, which lie deeper
 # in the cfg_clk tree. Buffers ahead of the pin's own buffer bring its hold
-# slack to HOLD_MARGIN, as repair would, since repair leaves a clock net
-# alone.
+# slack to FORWARD_HOLD_TARGET on the estimated wires, since repair leaves a
+# clock net alone.
 set forward_pin [[[$block findBTerm axi_aclk] getNet] getITerms]
 if {[llength $forward_pin] != 1} {
   error "clock tree: axi_aclk has [llength $forward_pin] drivers"
@@ -430,7 +437,7 @@ set forward_input [[[lindex $forward_pin 0] getInst] findITerm A]
 for {set round 1} {$round <= 8} {incr round} {
   set slack [get_property [get_ports axi_aclk] slack_min]
   puts "clock tree: axi_aclk hold slack [format %.1f $slack] ps"
-  if {$slack >= $::env(HOLD_MARGIN)} {
+  if {$slack >= $::env(FORWARD_HOLD_TARGET)} {
     break
   }
   delay_stage axi_aclk_delay_$round [list $forward_input]

@@ -57,12 +57,12 @@ reason = "no writable register field lies in these bits, which the register map 
 
 # ---------------------------------------------------------------- ports
 # Scan ports in functional mode only shift in test, so they are timed as
-# slow pins, scan_clk and the chain inputs at 30% of the core period. The
-# lane chain outputs run between the test pins on the south edge and
-# partitions up to 330 um away, so they take 10%. scan_en is static there
-# and bounded like the resets.
+# slow pins, scan_clk at 30% of the core period. The lane chain outputs run
+# between the test pins on the south edge and partitions up to 330 um away,
+# so they take 10%. scan_en and the chain inputs are static there and
+# bounded like the resets.
 [[timing.port]]
-name      = ["scan_in", "scan_clk"]
+name      = ["scan_clk"]
 modes     = ["func"]
 input_ns  = [0.0, 0.3]
 
