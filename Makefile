@@ -283,7 +283,8 @@ level-signoff: all
 # Both levels from their sources to GDS and views, the partition's sign-off
 # run and then the top's, and then the project's own checks. Every step runs
 # even after a miss, and the target fails at the end if any step missed.
-OWN_CHECKS    ?= scan-flush-levels reset-x flat-timing clock-report lane-pin-timing gray-report check-final
+OWN_CHECKS    ?= scan-flush-levels reset-x flat-timing clock-report lane-pin-timing gray-report check-final \
+                 own-checks-bad
 
 scan-flush-levels:
 	$(MAKE) --no-print-directory LEVEL=rc_lane scan-flush
@@ -324,16 +325,23 @@ ci-flow:
 	$(MAKE) LEVEL=rc_lane check-floorplan
 	$(MAKE) check-floorplan-bad
 
-# Continuous integration: the bench on the RTL, the partition through
-# placement with its checks and equivalence, and the early sign-off of both
-# levels on their placed designs
+# Continuous integration: the bench on the RTL with coverage and mutants at
+# both levels, the partition through placement with its checks and
+# equivalence, the early sign-off of both levels on their placed designs,
+# and the own checks that need no routed top on their bad inputs
 ci:
-	$(SIGNOFF) run signoff/alunite_rc.toml --only lock,design,bench --out build/ci/bench
+	$(SIGNOFF) run signoff/alunite_rc.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	  --out build/ci/bench
+	$(SIGNOFF) run signoff/rc_lane.toml --only coverage,mutants -j $(SIGNOFF_JOBS) --out build/ci/lane
 	$(MAKE) ci-flow
 	$(MAKE) LEVEL=rc_lane equivalence
 	$(MAKE) LEVEL=rc_lane early
 	$(MAKE) LEVEL=rc_lane all
 	$(MAKE) LEVEL=alunite_rc early
+	$(MAKE) reset-x-bad
+	$(MAKE) scan-flush-bad
+	$(MAKE) gray-report-bad
+	$(MAKE) check-final-bad
 
 clean:
 	rm -rf $(BUILD)
