@@ -51,8 +51,8 @@ module alunite_rc_tb;
   logic         core_clk;
   logic         core_rst_n;
   logic         scan_clk;
-  logic         test_mode;
-  logic         scan_en;
+  logic         test_mode  = 1'b0;
+  logic         scan_en    = 1'b0;
   logic [19:0]  scan_in;
   wire  [19:0]  scan_out;
 
@@ -454,6 +454,22 @@ module alunite_rc_tb;
     last_cfg_cycle = cycle;
 
   // ------------------------------------------------------------------------
+  // Scan controls
+  // ------------------------------------------------------------------------
+  // scan_en is timed as a static input in functional mode, with no hold
+  // relation to any clock, so every run holds it and test_mode low from
+  // time zero to the end. Both are set low at their declarations, so that
+  // the first check does not meet an unset value.
+  initial begin : scan_static
+    forever begin
+      assert (scan_en === 1'b0 && test_mode === 1'b0)
+        else fail($sformatf("scan_en %b and test_mode %b in a functional run", scan_en,
+                            test_mode));
+      @(scan_en or test_mode);
+    end
+  end
+
+  // ------------------------------------------------------------------------
   // Transmit words
   // ------------------------------------------------------------------------
   function automatic void drive_tx();
@@ -525,6 +541,12 @@ module alunite_rc_tb;
     word = cycle - r_cycle;
     if (word < 0)
       return;
+
+    // cfg_clk phase after the release
+    if (word >= 4 && last_cfg_cycle == cycle && word % 2 != 0)
+      fail($sformatf("axi_aclk rose at edge r + %0d", word));
+    if (word >= 4 && last_cfg_cycle != cycle && word % 2 == 0)
+      fail($sformatf("axi_aclk did not rise at edge r + %0d", word));
 
     score.observe(word, out_valid, out_data);
     for (int k = 0; k < lane_count; k++)
@@ -775,12 +797,13 @@ module alunite_rc_tb;
       @(posedge core_clk);
   endtask
 
-  function automatic int first_cfg_edge(int word);
-    int edge_cycle;
-    edge_cycle = r_cycle + word;
-    if (modulo(edge_cycle - last_cfg_cycle, 2) != 0)
-      edge_cycle++;
-    return edge_cycle - r_cycle;
+  // The release fixes the cfg_clk phase, so a request that waits through a
+  // core reset is accepted at edge r + 10 exactly.
+  function automatic void check_reset_accept(string reset_name, int write_edge,
+                                             int read_edge);
+    if (write_edge != 10 || read_edge != 10)
+      fail($sformatf("requests waiting on %s accepted at %0d and %0d, expected 10",
+                     reset_name, write_edge, read_edge));
   endfunction
 
   // Only the monitor calls into the scoreboard's word processing, which
@@ -878,7 +901,8 @@ module alunite_rc_tb;
   // Reads the alignment state and checks it against the target and delay
   // arithmetic. Positions are those that the lanes report now.
   task automatic check_alignment(bit fresh_target, int reference, output int target,
-                                 output logic [7:0] error_lanes);
+                                 output logic [7:0] error_lanes,
+                                 input logic [7:0] absent = 8'h00);
     logic [31:0] status;
     logic [31:0] target_word;
     logic [31:0] lane_word [LANES];
@@ -916,6 +940,14 @@ module alunite_rc_tb;
     end
 
     for (int k = 0; k < lane_count; k++) begin
+      if (status[k] != lane_word[k][15] || status[8 + k] != lane_word[k][16]
+          || status[16 + k] != lane_word[k][20])
+        fail($sformatf("STATUS %h disagrees with LANE_STATUS %0d %h", status, k, lane_word[k]));
+      if (absent[k]) begin
+        if (lane_word[k][7] || lane_word[k][16] || lane_word[k][15] || out_valid[k] !== 1'b0)
+          fail($sformatf("lane %0d in reset shows status %h", k, lane_word[k]));
+        continue;
+      end
       expected_delay = modulo(target - position[k], MARKER_PERIOD);
       if (!lane_word[k][7])
         fail($sformatf("lane %0d position not valid", k));
@@ -930,9 +962,6 @@ module alunite_rc_tb;
                        out_valid[k]));
       if (!lane_word[k][16])
         fail($sformatf("lane %0d not active", k));
-      if (status[k] != lane_word[k][15] || status[8 + k] != lane_word[k][16]
-          || status[16 + k] != lane_word[k][20])
-        fail($sformatf("STATUS %h disagrees with LANE_STATUS %0d %h", status, k, lane_word[k]));
     end
     if (score.common_known && modulo(score.common_offset, MARKER_PERIOD) != target)
       fail($sformatf("markers leave at %0d, target %0d",
@@ -1351,8 +1380,8 @@ module alunite_rc_tb;
     int          accepted;
     int          write_edge;
     int          read_edge;
-    int          expected_edge;
     int          waits;
+    int          latest;
 
     source_mode = SOURCE_REFLECT;
     set_reflection(0, 40, 3);
@@ -1405,6 +1434,28 @@ module alunite_rc_tb;
       wait_cycles(50);
     end
 
+    // The other lanes come back sixty samples late together, each is
+    // flagged against the retained target, and a reset on time clears it
+    for (int i = 0; i < 2; i++) begin
+      for (int k = 0; k < lane_count; k++)
+        if (k != 3) begin
+          assert_lane(k);
+          lane_skew[k] += (i == 0) ? 60 : -60;
+        end
+      #(20 * period);
+      for (int k = 0; k < lane_count; k++)
+        if (k != 3)
+          release_lane(k);
+      wait_cycles(300);
+      keep_invalid = (i == 0) ? 8'hFF : 8'h08;
+      if (i == 1)
+        keep_valid = 8'hF7;
+      check_alignment(0, 0, accepted, error_lanes);
+      if (accepted != target || error_lanes != keep_invalid || out_valid !== ~keep_invalid)
+        fail($sformatf("lanes late by sixty samples: target %0d, errors %b, out_valid %b",
+                       accepted, error_lanes, out_valid));
+    end
+
     // REALIGN with lane 3 still far, then again with it restored
     realign(8'hF7);
     wait_cycles(300);
@@ -1423,6 +1474,30 @@ module alunite_rc_tb;
     check_alignment(1, 0, target, error_lanes);
     wait_cycles(100);
 
+    // REALIGN with the latest lane in reset leaves it out of the target,
+    // and lane 1 is the reference if that lane is lane 0. The lane then
+    // joins the new target as after a lane reset alone.
+    latest = 0;
+    for (int k = 1; k < lane_count; k++)
+      if (modulo(last_position[k] - last_position[0] + 63, MARKER_PERIOD)
+          > modulo(last_position[latest] - last_position[0] + 63, MARKER_PERIOD))
+        latest = k;
+    assert_lane(latest);
+    wait_cycles(20);
+    realign(~(8'h01 << latest));
+    wait_aligned(~(8'h01 << latest), 400);
+    check_alignment(1, (latest == 0) ? 1 : 0, target, error_lanes, 8'h01 << latest);
+    release_lane(latest);
+    wait_cycles(300);
+    check_alignment(0, 0, accepted, error_lanes);
+    if (accepted != target || (error_lanes & ~(8'h01 << latest)) != 0)
+      fail($sformatf("lane %0d joined with target %0d, errors %b", latest, accepted,
+                     error_lanes));
+    realign(out_valid);
+    wait_aligned(8'hFF, 400);
+    check_alignment(1, 0, target, error_lanes);
+    wait_cycles(100);
+
     // Core reset alone, with AXI requests and tx words waiting on its end.
     // Windows whose first valid word falls after alignment show where the
     // history starts, through the first LMS update at MU 15.
@@ -1435,13 +1510,10 @@ module alunite_rc_tb;
       begin
         wait_cycles(random_range(16, 24));
         release_core((0.15 + 0.8 * random_real()) * period);
-        expected_edge = first_cfg_edge(6);
       end
     join
     axi_hold = 0;
-    if (write_edge != expected_edge || read_edge != expected_edge)
-      fail($sformatf("requests waiting on the core reset accepted at %0d and %0d, expected %0d",
-                     write_edge, read_edge, expected_edge));
+    check_reset_accept("the core reset", write_edge, read_edge);
     if (response !== OKAY || read_response !== OKAY || identity !== {16'h414C, 8'(WINDOWS), 8'h01})
       fail($sformatf("first requests after the core reset: %b %b %h", response, read_response,
                      identity));
@@ -1564,9 +1636,7 @@ module alunite_rc_tb;
         axi_read(REG_ID, identity, read_response, read_edge);
       join
       axi_hold = 0;
-      if (write_edge != first_cfg_edge(6) || read_edge != first_cfg_edge(6))
-        fail($sformatf("requests waiting on all resets accepted at %0d and %0d, expected %0d",
-                       write_edge, read_edge, first_cfg_edge(6)));
+      check_reset_accept("all resets", write_edge, read_edge);
       if (identity !== {16'h414C, 8'(WINDOWS), 8'h01})
         fail($sformatf("ID after all resets read %h", identity));
       read_expect(REG_PROBE_STATUS, 0, 32'h3);
@@ -1647,8 +1717,10 @@ module alunite_rc_tb;
   // Run: tx_valid gaps and history restarts
   // ------------------------------------------------------------------------
   task automatic run_gaps();
-    int         first [6] = '{300, 400, 500, 600, 1360, 1400};
-    int         last  [6] = '{300, 401, 500, 600, 1360, 1401};
+    int         first [14] = '{300, 400, 500, 600, 1360, 1400,
+                               1500, 1600, 1700, 1800, 2570, 2670, 2770, 2870};
+    int         last  [14] = '{300, 401, 500, 600, 1360, 1401,
+                               1503, 1602, 1703, 1802, 2572, 2673, 2772, 2873};
     int         target;
     logic [7:0] error_lanes;
 
@@ -1659,8 +1731,8 @@ module alunite_rc_tb;
     set_reflection(3, 2000, 2);
     for (int k = 0; k < lane_count; k++)
       lane_skew[k] = random_range(0, 32);
-    tx_gap_count = 6;
-    for (int i = 0; i < 6; i++) begin
+    tx_gap_count = 14;
+    for (int i = 0; i < 14; i++) begin
       tx_gap_first[i] = first[i];
       tx_gap_last[i] = last[i];
     end
@@ -1682,9 +1754,11 @@ module alunite_rc_tb;
     // its first words depend on the pipeline and either reading is accepted.
     wait_word(1290);
     write(REG_CTRL, 0);
+    // Runs of several edges fill the cleared record, and four more, each
+    // more than 1,040 edges after one of them, reuse every entry.
     wait_word(1460);
     write(REG_CTRL, 1);
-    wait_word(2100);
+    wait_word(3200);
     if (score.restart_count != 1)
       fail($sformatf("%0d history restarts in the record, expected 1", score.restart_count));
     note($sformatf("%0d words matched the other reading of the restart",
@@ -1700,6 +1774,7 @@ module alunite_rc_tb;
     int          accepted;
     int          go_edge;
     int          last_word;
+    int          step_word;
     int          peak;
     logic [31:0] data;
     logic [31:0] old_word;
@@ -1716,11 +1791,13 @@ module alunite_rc_tb;
       end
     set_reflection(1, 611, 2);
     power_on();
+    residue_sweep(last_word);
     set_windows(5, 611, 2000, 4095);
     write(REG_MU, 13);
     write(REG_CTRL, 1);
     wait_aligned(8'hFF, 400);
     check_alignment(1, 0, target, error_lanes);
+    residue_check(last_word);
 
     // First sweep across the end of the delay range
     write(REG_PROBE_START, 4088);
@@ -1740,7 +1817,7 @@ module alunite_rc_tb;
       fail($sformatf("first sweep peaks at delay %0d, the reflection is at 5", peak));
 
     // Second sweep after LMS has converged, long dwell, no shift
-    residual(1600, 1999);
+    residual(2000, 2399);
     write(REG_PROBE_START, 0);
     write(REG_PROBE_COUNT, 0);
     write_strobe(REG_PROBE_CTRL, 7 << 8 | 1, 4'hF, go_edge);
@@ -1785,6 +1862,45 @@ module alunite_rc_tb;
     last_word = score.sweep_last_word;
     wait_sweep(last_word);
     for (int i = 4; i < 8; i++)
+      check_profile(i);
+
+    // A core reset in the dwell of the reflection's delay clears the sums
+    write(REG_PROBE_START, 0);
+    write_strobe(REG_PROBE_CTRL, (6 << 8) | 1, 4'hF, go_edge);
+    wait_word(go_edge + CONFIG_TO_OUT + 5 * (32 + 64) + 32 + 40);
+    core_reset(16);
+    residue_sweep(last_word);
+    wait_aligned(8'hFF, 400);
+    residue_check(last_word);
+
+    // A dwell above the longest acts as 4,096 words, which the step of the
+    // current probe delay shows
+    write(REG_PROBE_START, 16);
+    write_strobe(REG_PROBE_CTRL, (15 << 8) | 1, 4'hF, go_edge);
+    step_word = go_edge + CONFIG_TO_OUT + 32 + 4096;
+    for (int i = 0; i < 2; i++) begin
+      wait_word(step_word + (i == 0 ? -100 : 100));
+      read(REG_PROBE_STATUS, data, accepted);
+      if (data[27:16] != 16 + i || data[1:0] != 2'b01)
+        fail($sformatf("PROBE_STATUS %h at word %0d of a dwell of 4,096 words", data,
+                       accepted - go_edge));
+    end
+  endtask
+
+  // The first dump after a core reset, on invalid delays and without a
+  // shift, shows any residue of the probe sums. The sweep may run while the
+  // lanes align.
+  task automatic residue_sweep(output int last_word);
+    int go_edge;
+    write(REG_PROBE_START, 4000);
+    write(REG_PROBE_COUNT, 0);
+    write_strobe(REG_PROBE_CTRL, (4 << 8) | 1, 4'hF, go_edge);
+    last_word = score.sweep_last_word;
+  endtask
+
+  task automatic residue_check(int last_word);
+    wait_sweep(last_word);
+    for (int i = 2000; i < 2004; i++)
       check_profile(i);
   endtask
 
@@ -1906,38 +2022,60 @@ module alunite_rc_tb;
                        error_lanes));
     end
 
-    // Five words of drift raise the buffer flags, which are write-one-clear
+    // Five words of drift raise one pulse of a buffer flag on every lane,
+    // underflow first and then overflow. The sticky bit is write-one-clear.
+    // The fill stays outside after the clear, and neither that, its return
+    // nor the lane reset may raise another pulse.
     write(REG_CTRL, 0);
     wait_cycles(30);
     for (int i = 0; i < 2; i++) begin
-      automatic int lane = (i == 0) ? 1 : 4;
       automatic int flag = (i == 0) ? 18 : 17;
-      score.lane_hold[lane] = 1;
-      keep_valid[lane] = 0;
-      lane_period[lane] = (i == 0) ? 1.01 * period : 0.99 * period;
+      keep_valid = 8'h00;
+      for (int k = 0; k < lane_count; k++) begin
+        score.lane_hold[k] = 1;
+        lane_period[k] = (i == 0) ? 1.01 * period : 0.99 * period;
+      end
       wait_cycles(500);
-      lane_period[lane] = period;
-      read(REG_LANE_STATUS + 16'(4 * lane), data, accepted);
-      if (!data[flag])
-        fail($sformatf("lane %0d status %h without the flag of five words of drift", lane,
-                       data));
+      for (int k = 0; k < lane_count; k++)
+        lane_period[k] = period;
+      for (int k = 0; k < lane_count; k++) begin
+        read(REG_LANE_STATUS + 16'(4 * k), data, accepted);
+        if (!data[flag] || data[35 - flag])
+          fail($sformatf("lane %0d status %h after five words of drift, only bit %0d expected",
+                         k, data, flag));
+      end
+      write_flags(i, 1 << (35 - flag), 4'hF);
+      read_expect(REG_LANE_STATUS + 16'(4 * i), 1 << flag, 1 << flag);
+      write_flags(i, 1 << flag, 4'b1011);
+      read_expect(REG_LANE_STATUS + 16'(4 * i), 1 << flag, 1 << flag);
+      for (int k = 0; k < lane_count; k++)
+        write_flags(k, 1 << flag, 4'hF);
+      wait_cycles(100);
+      for (int k = 0; k < lane_count; k++)
+        read_expect(REG_LANE_STATUS + 16'(4 * k), 0, 32'h0006_0000);
 
       // The phase returns before the reset, since five words are beyond the
       // margin that a rejoin covers.
-      lane_period[lane] = (i == 0) ? 0.99 * period : 1.01 * period;
+      for (int k = 0; k < lane_count; k++)
+        lane_period[k] = (i == 0) ? 0.99 * period : 1.01 * period;
       wait_cycles(500);
-      lane_period[lane] = period;
-      assert_lane(lane);
-      #(16 * lane_period[lane]);
-      release_lane(lane);
-      wait_rejoin(lane, 400);
-      write_flags(lane, 1 << (35 - flag), 4'hF);
-      read_expect(REG_LANE_STATUS + 16'(4 * lane), 1 << flag, 1 << flag);
-      write_flags(lane, 1 << flag, 4'b1011);
-      read_expect(REG_LANE_STATUS + 16'(4 * lane), 1 << flag, 1 << flag);
-      write_flags(lane, 1 << flag, 4'hF);
-      read_expect(REG_LANE_STATUS + 16'(4 * lane), 0, 1 << flag);
-      write_flags(lane, 32'h000E_0000, 4'hF);
+      for (int k = 0; k < lane_count; k++) begin
+        lane_period[k] = period;
+        assert_lane(k);
+      end
+      #(16 * period);
+      for (int k = 0; k < lane_count; k++)
+        release_lane(k);
+      for (int k = 0; k < lane_count; k++)
+        wait_rejoin(k, 400);
+      for (int k = 0; k < lane_count; k++) begin
+        read_expect(REG_LANE_STATUS + 16'(4 * k), 0, 32'h0006_0000);
+        write_flags(k, 32'h000E_0000, 4'hF);
+      end
+      check_alignment(0, 0, accepted, error_lanes);
+      if (accepted != target || error_lanes != 0)
+        fail($sformatf("lanes rejoined after drift with target %0d, errors %b", accepted,
+                       error_lanes));
     end
 
     // A missing marker and a misplaced one on lane 7
@@ -1953,9 +2091,37 @@ module alunite_rc_tb;
       if (!data[19] || data[7:0] !== earlier[7:0] || !data[15])
         fail($sformatf("lane 7 status %h after a %s marker, before %h", data,
                        i == 0 ? "missing" : "misplaced", earlier));
-      write_flags(7, 1 << 19, 4'hF);
-      read_expect(REG_LANE_STATUS + 16'd28, 0, 32'h000E_0000);
+      if (i == 0) begin
+        write_flags(7, 1 << 19, 4'hF);
+        read_expect(REG_LANE_STATUS + 16'd28, 0, 32'h000E_0000);
+      end
     end
+
+    // The marker error flag is kept through a lane reset. The reset is
+    // released just after a marker word, and the second marker after it is
+    // dropped, so the search restarts from the third and the lane is valid
+    // no earlier than the fourth. No flag is raised before the position is
+    // valid again.
+    assert_lane(7);
+    #(16 * lane_period[7]);
+    @(posedge lane_clk[7]);
+    while (modulo(pins_last[7], MARKER_PERIOD) >= 4)
+      @(posedge lane_clk[7]);
+    marker = pins_last[7] - modulo(pins_last[7], MARKER_PERIOD);
+    marker_drop[7] = marker + 2 * MARKER_PERIOD;
+    release_lane(7);
+    for (int i = 0; i < 600 && out_valid[7] !== 1'b1; i++)
+      @(posedge core_clk);
+    if (cycle - r_cycle < (marker + 4 * MARKER_PERIOD + score.common_offset) / 4)
+      fail($sformatf("lane 7 valid at word %0d, before its fourth marker after the reset",
+                     cycle - r_cycle));
+    wait_rejoin(7, 600);
+    check_alignment(0, 0, accepted, error_lanes);
+    if (accepted != target || error_lanes != 0)
+      fail($sformatf("lane 7 rejoined with target %0d, errors %b", accepted, error_lanes));
+    read_expect(REG_LANE_STATUS + 16'd28, 1 << 19, 32'h000E_0000);
+    write_flags(7, 1 << 19, 4'hF);
+    read_expect(REG_LANE_STATUS + 16'd28, 0, 32'h000E_0000);
     write(REG_CTRL, 1);
     wait_cycles(200);
   endtask
@@ -1982,8 +2148,6 @@ module alunite_rc_tb;
     random_state = seed * 32'h27D4EB2D + 32'h165667B1;
     salt = mix(seed);
 
-    test_mode = 0;
-    scan_en = 0;
     scan_in = '0;
     core_rst_n = 0;
     tx_valid = 0;

@@ -547,9 +547,8 @@ module register_tb;
   // ------------------------------------------------------------------------
   // Reset and first access
   // ------------------------------------------------------------------------
-  // Requests wait on the port through reset. They must be accepted at the
-  // first cfg_clk edge at or after edge 6, and nothing is accepted or
-  // answered before.
+  // Requests wait on the port through reset. They must be accepted at
+  // edge 10, and nothing is accepted or answered before.
   int first_write_edge;
   int first_read_edge;
   int cfg_phase_seen [2];
