@@ -406,9 +406,9 @@ through two more registers, so all partitions leave reset in the same cycle.
 The cfg_clk domain has its own two-stage synchronizer on cfg_clk, which
 asserts with ``core_rst_n`` and is held until the synchronized core reset
 is released. Its stages therefore see only cfg_clk edges of the fixed phase,
-and the cfg domain leaves reset four core cycles after the core one. Each partition synchronizes its own
-``lane_rst_n`` on lane_clk, and passes the lane's state into core_clk through
-a two-stage synchronizer.
+and the cfg domain leaves reset four core cycles after the core one. Each
+partition synchronizes its own ``lane_rst_n`` on lane_clk, and passes the
+lane's state into core_clk through a two-stage synchronizer.
 
 The minimum lengths in the interface document (16 cycles of the reset's own
 clock) cover the synchronizers (2 cycles), the distribution registers (2),
@@ -423,7 +423,20 @@ not at all. ``test_mode`` holds every synchronized reset inactive.
 -------------
 
 Every crossing is a Gray pointer or a synchronized level. The only multi-bit
-crossing is each elastic buffer's 4-bit write pointer. Its bit-to-bit arrival
-spread must stay within 200 ps and its launch-to-capture delay within 800 ps
-at both corners, which the constraints bound by set_max_delay and the
-layout meets by placing pointer and synchronizer together.
+crossing that is synchronized is each elastic buffer's 4-bit write pointer.
+Its bit-to-bit arrival spread must stay within 200 ps and its
+launch-to-capture delay within 800 ps at both corners, which the
+constraints bound by set_max_delay and the layout meets by placing pointer
+and synchronizer together. The buffer's 32-bit words are written on
+lane_clk and read on core_clk only once the synchronized pointer shows them
+written, at least two core cycles later; their paths are bounded at 800 ps
+as well.
+
+8 RTL freeze
+============
+
+The RTL is frozen at commit e00009a, after the first full pass of both
+levels through sign-off and the project's own checks. From then on an RTL
+change needs a reason from a report, a review or a failing test, named in
+its commit. The outline at freeze is given in the floorplan document,
+section 2.2.
