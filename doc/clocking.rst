@@ -135,25 +135,21 @@ seen by the top. Those stages are on no scan chain.
 5 Targets and results
 =====================
 
-The table gives the targets of the specification and the figures of the
-routed top, from the record 2026-12-25-alunite_rc-route. Latencies are taken
-midway between the early and the late arrival, and flat figures count the
-partitions' registers at their pins plus their own insertion.
+The table gives the targets of the specification and the figures that
+``make clock-report`` measured on the flat, routed and extracted top with
+its eight partitions, in the run of record 2026-12-25-signoff. Each figure
+is the rising edge's arrival at a register or SRAM clock pin from the edge
+at the clock's own pin, midway between the early and the late arrival.
 
 =============================== ============ ============== ==============
 Figure                          Target       SS             FF
 =============================== ============ ============== ==============
-core_clk insertion, latest      600 ps       495.2 ps       289.0 ps
-flat core_clk skew              100 ps       63.1 ps        40.3 ps
-skew of the top's registers     40 ps        16.0 ps        16.8 ps
-lane clock insertion, latest    350 ps       217 ps         129 ps
+core_clk insertion, latest      600 ps       454.5 ps       265.6 ps
+core_clk skew, flat             100 ps       21.1 ps        15.0 ps
+core_clk skew, one partition    80 ps        11.7 ps        10.8 ps
+lane clock insertion, latest    350 ps       213.5 ps       126.2 ps
+lane clock skew                 80 ps        3.5 ps         3.1 ps
 =============================== ============ ============== ==============
 
-The latest core_clk sink is an SRAM clock pin. A lane clock's insertion
-counts its partition's longest clock tree path after the pin (83 ps at SS
-and 51 ps at FF, at the pin's slew).
-
-The balance is set on the estimates of the clock tree stage, where the
-partitions' mean came 9.9 ps before the top's registers at SS and cfg_clk's
-15.2 ps. On the routed wires the partitions come 31.5 ps before the top's
-registers and cfg_clk 45.0 ps, which the flat skew above includes.
+The balance is set on the estimates of the clock tree stage, and the flat
+skew includes what routing moved.

@@ -49,6 +49,15 @@ Record                         Level    Stage          WNS (ps) TNS (ps) Hold   
 2026-12-25-alunite_rc-route    top      detailed route +42.7    0        +11.3    0          0       4,123.3    32,764
 2026-12-25-alunite_rc-route    top      sign-off       +36.7    0        +11.2    0          not run 4,123.3    32,744
   (timing and layout parts)
+2026-12-25-alunite_rc-ir       top      sign-off       not read not read not read 0          not run not read   not read
+  (power and drop, first)
+2026-12-25-alunite_rc-flat     top      flat timing    -322.4   -11.2e6  +10.4    0          not run not read   not read
+  (first)
+2026-12-25-alunite_rc-flat     top      flat timing    +40.5    0        +10.2    1          not run not read   not read
+  (last of four rounds)
+2026-12-25-signoff             rc_lane  sign-off       +40.6    0        +10.1    1          pass    4,947.7    32,071
+2026-12-25-signoff             top      sign-off       +23.4    0        +10.3    1          pass    3,985.4    31,645
+2026-12-25-signoff             top      flat timing    +35.0    0        +10.7    1          not run not read   not read
 ============================== ======== ============== ======== ======== ======== ========== ======= ========== =======
 
 2 Pictures
