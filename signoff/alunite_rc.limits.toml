@@ -87,3 +87,8 @@ max = 22.0
 [[goal]]
 figure = "bench_max_latency_spread_cycles"
 max = 1.0
+
+# Outline at RTL freeze: 279.072 x 419.040 um, two partition columns and the spine at 1.5:1
+[[goal]]
+figure = "die_area_um2"
+max = 116943.0

@@ -30,3 +30,9 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# ---------------------------------------------------------------- goals
+# Outline at RTL freeze: 109.296 x 72.900 um, the partition at 62% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 7968.0
