@@ -5,7 +5,8 @@
 
 LEVEL     ?= rc_lane
 LEVEL_MK  ?= flow/$(LEVEL).mk
-BUILD     := build/$(LEVEL)
+BUILD_ROOT ?= build
+BUILD     := $(BUILD_ROOT)/$(LEVEL)
 
 # Hooks that a level may set: its own stage scripts, the further files that
 # its scripts source, and the names of its own settings, which enter the

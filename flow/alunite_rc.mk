@@ -34,7 +34,7 @@ FILL_CELLS       := $(foreach vt,$(VT_FLAVORS),FILLERxp5_ASAP7_75t_$(vt) FILLER_
                       DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 
 # The partition views come from its own placed or routed database.
-LANE_VIEWS       ?= build/rc_lane
+LANE_VIEWS       ?= $(BUILD_ROOT)/rc_lane
 
 SRAMS            := fakeram_256x64 fakeram_256x128
 SRAM_LIBS        := $(foreach sram,$(SRAMS),$(LIB_DIR)/$(sram).lib)
