@@ -33,6 +33,7 @@ EARLY_INPUT          = $(BUILD)/3_place.def
 include flow/common.mk
 include $(LEVEL_MK)
 include tools/tools.mk
+include flow/cell_account.mk
 
 # A level whose macros have fast and typical views names them; else the
 # slow ones serve.
