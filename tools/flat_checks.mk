@@ -1,10 +1,10 @@
 # ==========================================================================
 # flat_checks.mk
-# Flat timing, clock and lane-pin checks over both levels
+# Flat timing, clock, lane-pin and constraint figure checks
 # ==========================================================================
 
 .PHONY: flat-timing flat-timing-bad flat-timing-run clock-report clock-report-bad clock-report-run \
-        lane-pin-timing lane-pin-timing-bad lane-pin-timing-run
+        lane-pin-timing lane-pin-timing-bad lane-pin-timing-run sdc-figures sdc-figures-bad sdc-figures-run
 
 # --------------------------------------------------------------------------
 # Inputs
@@ -12,6 +12,8 @@
 # The routed and extracted partition and top, read flat. Neither is built
 # from here, so a check never starts a stage of the flow.
 FLAT_DIR         := build/checks/flat
+FLAT_BAD_DIR     := $(FLAT_DIR)_bad
+FLAT_LOCK        := build/checks/flat_sessions.lock
 FLAT_LANE_BUILD  := build/rc_lane
 FLAT_TOP_BUILD   := build/alunite_rc
 FLAT_THREADS     := 4
@@ -58,13 +60,14 @@ flat_session = FLAT_DIR=$(FLAT_DIR) FLAT_MODE=$(3) FLAT_CORNER=$(4) FLAT_LIBS='$
                    -threads $(FLAT_THREADS) -exit tools/hooks/stage.tcl > $(FLAT_DIR)/logs/$(1).log 2>&1
 
 # $(1) session without its corner, $(2) script, $(3) mode, $(4) messages
-# let pass. The SS and FF sessions run side by side, and a lock holds all
-# flat checks to these two at a time. Earlier reports of the pair go first.
+# let pass. The SS and FF sessions run side by side, and a lock, shared by
+# the real checks and their twins, holds all flat checks to these two at a
+# time. Earlier reports of the pair go first.
 define flat_pair
-	@mkdir -p $(FLAT_DIR)/logs
+	@mkdir -p $(FLAT_DIR)/logs $(dir $(FLAT_LOCK))
 	@rm -f $(FLAT_DIR)/$(1)_* $(FLAT_DIR)/logs/$(1)_*
 	@echo "$(1): SS and FF"
-	@exec 9> $(FLAT_DIR)/logs/sessions.lock; flock 9; \
+	@exec 9> $(FLAT_LOCK); flock 9; \
 	  $(call flat_session,$(1)_ss,$(2),$(3),SS,$(4)) & ss=$$!; \
 	  $(call flat_session,$(1)_ff,$(2),$(3),FF,$(4)); ff=$$?; \
 	  wait $$ss; ss=$$?; \
@@ -87,6 +90,10 @@ define flat_expect_failure
 	@echo "$(notdir $(2)): the check failed as it must"
 endef
 
+# The twins rerun their sessions into a folder of their own, so that the
+# real run's reports and summaries stay readable after both have run.
+flat-timing-bad clock-report-bad lane-pin-timing-bad sdc-figures-bad: override FLAT_DIR := $(FLAT_BAD_DIR)
+
 # --------------------------------------------------------------------------
 # Flat timing
 # --------------------------------------------------------------------------
@@ -102,7 +109,8 @@ flat-timing: flat-timing-run
 # The check must fail at a slack limit beyond every figure, and on a copy of
 # the reports that lacks a row, a path and a session record, holds a stray
 # line, and beside constraints that set a clock slew limit.
-flat-timing-bad: flat-timing-run
+flat-timing-bad:
+	@$(MAKE) --no-print-directory FLAT_DIR=$(FLAT_DIR) flat-timing-run
 	@rm -rf $(FLAT_DIR)/bad/timing && mkdir -p $(FLAT_DIR)/bad/timing
 	$(call flat_expect_failure,$(PYTHON) flow/flat_check.py timing --reports $(FLAT_DIR) \
 	  --summary $(FLAT_DIR)/bad/timing/tight_summary.rpt --min-slack 100000 --sdc $(FLAT_SDCS),\
@@ -132,7 +140,8 @@ clock-report: clock-report-run
 
 # The check must fail at limits of 1 ps, and on a copy of the reports that
 # lacks a partition's row and a session record and holds a stray line.
-clock-report-bad: clock-report-run
+clock-report-bad:
+	@$(MAKE) --no-print-directory FLAT_DIR=$(FLAT_DIR) clock-report-run
 	@rm -rf $(FLAT_DIR)/bad/clocks && mkdir -p $(FLAT_DIR)/bad/clocks
 	$(call flat_expect_failure,$(PYTHON) flow/flat_check.py clocks --reports $(FLAT_DIR) \
 	  --summary $(FLAT_DIR)/bad/clocks/tight_summary.rpt --max-insertion 1 --max-skew 1 \
@@ -161,7 +170,8 @@ lane-pin-timing: lane-pin-timing-run
 # The check must fail at a slack limit beyond every figure, and on a copy of
 # the reports that lacks a lane's row and path and a session record and
 # holds a stray line.
-lane-pin-timing-bad: lane-pin-timing-run
+lane-pin-timing-bad:
+	@$(MAKE) --no-print-directory FLAT_DIR=$(FLAT_DIR) lane-pin-timing-run
 	@rm -rf $(FLAT_DIR)/bad/lane_pins && mkdir -p $(FLAT_DIR)/bad/lane_pins
 	$(call flat_expect_failure,$(PYTHON) flow/flat_check.py lane-pins --reports $(FLAT_DIR) \
 	  --summary $(FLAT_DIR)/bad/lane_pins/tight_summary.rpt --min-setup 100000 --min-hold 100000,\
@@ -175,3 +185,53 @@ lane-pin-timing-bad: lane-pin-timing-run
 	  --summary $(FLAT_DIR)/bad/lane_pins/broken_summary.rpt --min-setup $(FLAT_MIN_SLACK) \
 	  --min-hold $(FLAT_MIN_SLACK),$(FLAT_DIR)/bad/lane_pins/broken.out,\
 	  missing.lane.5 missing.lane.2.hold.path unparsed.line lane_pins_ss.time:.missing)
+
+# --------------------------------------------------------------------------
+# Partition figures in the top's constraints
+# --------------------------------------------------------------------------
+# The top's functional constraints copy two figures of the final partition
+# at SS: its lane_clk insertion at the lane capture registers, and the
+# scan_en bound to its pins that its timing view calls for. Each may differ
+# from the partition's by 5 ps, which moves the top's own slack on those
+# paths by as much against flat timing. That is small beside the setup
+# margin of flat timing at SS, and covers the rounding to whole ps and the
+# few ps by which the partition's stand-in drivers differ from the top's
+# clock buffers. The session must form the view's arcs to 0.5 ps, since the
+# view rounds them to 0.01 ps and a wider gap means another layout.
+SDC_FIGURES_TOP_SDC    := constraints/alunite_rc_func.sdc
+SDC_FIGURES_VIEW        = $(FLAT_LANE_BUILD)/rc_lane_slow.lib
+SDC_FIGURES_TOLERANCE  := 5
+SDC_FIGURES_VIEW_MATCH := 0.5
+
+# $(1) top constraints, $(2) summary, $(3) timing view if not the partition's
+sdc_figures = $(PYTHON) flow/sdc_figures.py --sdc $(1) --report $(FLAT_DIR)/sdc_figures_ss.rpt \
+                --view $(or $(3),$(SDC_FIGURES_VIEW)) --tolerance $(SDC_FIGURES_TOLERANCE) \
+                --view-tolerance $(SDC_FIGURES_VIEW_MATCH) --summary $(2)
+
+# One session on the partition alone, which takes a few seconds
+sdc-figures-run:
+	@mkdir -p $(FLAT_DIR)/logs
+	@rm -f $(FLAT_DIR)/sdc_figures_* $(FLAT_DIR)/logs/sdc_figures_*
+	@echo "sdc_figures: SS"
+	@$(call flat_session,sdc_figures_ss,flow/sdc_figures.tcl,func,SS,) || \
+	  { tail -20 $(FLAT_DIR)/logs/sdc_figures_ss.log; exit 1; }
+
+sdc-figures: sdc-figures-run
+	$(call sdc_figures,$(SDC_FIGURES_TOP_SDC),$(FLAT_DIR)/sdc_figures_summary.rpt)
+
+# The check must fail on a copy of the top's constraints with a lane_clk
+# insertion of 96 ps and a scan_en bound of 600 ps, on one that lacks both
+# lines, and on a view whose scan_en arc against core_clk is 10 ps off.
+sdc-figures-bad:
+	@$(MAKE) --no-print-directory FLAT_DIR=$(FLAT_DIR) sdc-figures-run
+	@rm -rf $(FLAT_DIR)/bad/sdc_figures && mkdir -p $(FLAT_DIR)/bad/sdc_figures
+	$(call flat_expect_failure,$(call sdc_figures,tests/cases/sdc_figures_bad.sdc,\
+	  $(FLAT_DIR)/bad/sdc_figures/shifted_summary.rpt),$(FLAT_DIR)/bad/sdc_figures/shifted.out,\
+	  lane_clk.insertion scan_en.bound.to.pins)
+	@sed '/^set lane_insertion /d; /-to \$$lane_scan_en$$/d' tests/cases/sdc_figures_bad.sdc \
+	  > $(FLAT_DIR)/bad/sdc_figures/missing.sdc
+	$(call flat_expect_failure,$(call sdc_figures,$(FLAT_DIR)/bad/sdc_figures/missing.sdc,\
+	  $(FLAT_DIR)/bad/sdc_figures/missing_summary.rpt),$(FLAT_DIR)/bad/sdc_figures/missing.out,\
+	  no.line.set.lane_insertion no.line.set_max_delay.N.....-to)
+	$(call flat_expect_failure,$(call sdc_figures,$(SDC_FIGURES_TOP_SDC),$(FLAT_DIR)/bad/sdc_figures/view_summary.rpt,\
+	  tests/cases/sdc_figures_bad_view.lib),$(FLAT_DIR)/bad/sdc_figures/view.out,scan_en.setup.arc.against.core_clk)

@@ -117,3 +117,4 @@ SIMULATOR        = poppy sim
 include tools/scan_checks.mk
 include tools/flat_checks.mk
 include tools/gray_checks.mk
+include tools/reset_report.mk
