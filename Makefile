@@ -285,8 +285,8 @@ level-signoff: all
 # Both levels from their sources to GDS and views, the partition's sign-off
 # run and then the top's, and then the project's own checks. Every step runs
 # even after a miss, and the target fails at the end if any step missed.
-OWN_CHECKS    ?= scan-flush-levels reset-x flat-timing clock-report lane-pin-timing gray-report check-final \
-                 own-checks-bad
+OWN_CHECKS    ?= scan-flush-levels reset-x flat-timing clock-report lane-pin-timing sdc-figures gray-report \
+                 reset-report check-final own-checks-bad
 
 scan-flush-levels:
 	$(MAKE) --no-print-directory LEVEL=rc_lane scan-flush
@@ -302,6 +302,8 @@ own-checks-bad:
 	$(MAKE) --no-print-directory flat-timing-bad
 	$(MAKE) --no-print-directory clock-report-bad
 	$(MAKE) --no-print-directory lane-pin-timing-bad
+	$(MAKE) --no-print-directory sdc-figures-bad
+	$(MAKE) --no-print-directory reset-report-bad
 
 signoff:
 	@missed=""; \

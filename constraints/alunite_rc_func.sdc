@@ -57,7 +57,8 @@ set_load 10 [all_outputs]
 # The lane data are captured inside the partitions, which the top sees by
 # their timing views, so the mean arrival at the capture registers is taken
 # as the arrival at the driver of the partition's lane_clk pin plus the
-# partition's own lane_clk insertion at SS (76.4 ps in its clock report).
+# partition's own lane_clk insertion at SS (76.4 ps in its clock report),
+# which make sdc-figures holds to the partition's current figure.
 # The driver is named, not the pin, since a flat reading sees the pin as a
 # module's. The hold budget
 # counts from the edge at the laneK_clk pin, since the PHY may change the
@@ -93,16 +94,17 @@ set_max_delay 800 -ignore_clock_latency -from $scan_static
 # A static input has no hold relation to any clock.
 set_false_path -hold -from $scan_static
 
-# A partition's timing view checks scan_en at its pin against the
-# partition's clock and nets the clock insertion (about 160 ps at SS) out of
-# that check, which a bound that ignores clock latency should keep. The
-# partition takes up to 273 ps from its pin (218 ps of buffers and 55 ps of
-# setup at SS), so the bound to its pins, as the view counts it, is 640 ps.
-# A flat reading sees the pins as a module's and times the whole path
-# against the 800 ps bound instead.
+# A partition's timing view checks scan_en at its pin as the worst of the
+# delay to a register plus its setup, less that register's clock arrival,
+# which a bound that ignores clock latency should keep. At SS the partition
+# takes up to 263 ps from its pin and its worst arc is 173 ps, against
+# lane_clk, so the bound to its pins, as the view counts it, is
+# 800 - 263 + 173 = 710 ps. make sdc-figures holds this figure to the
+# partition's current view. A flat reading sees the pins as a module's and
+# times the whole path against the 800 ps bound instead.
 set lane_scan_en [get_pins -quiet u_lane*/scan_en -filter "is_hierarchical == false"]
 if {[llength $lane_scan_en]} {
-  set_max_delay 640 -ignore_clock_latency -from [get_ports scan_en] -to $lane_scan_en
+  set_max_delay 710 -ignore_clock_latency -from [get_ports scan_en] -to $lane_scan_en
 }
 
 # --------------------------------------------------------------------------

@@ -171,6 +171,8 @@ module alunite_rc_tb;
 
   int           cycle;
   int           r_cycle;
+  real          release_time;
+  real          release_ahead;
   bit           epoch_live;
   int           reset_age;
   real          edge_time [RING];
@@ -187,6 +189,8 @@ module alunite_rc_tb;
   int           lane_frontier [LANES];
   real          lane_edge_at  [LANES];
   int           last_position [LANES];
+  logic [31:0]  last_lane_status [LANES];
+  logic [31:0]  last_status;
   int           marker_drop  [LANES];
   int           marker_extra [LANES];
   real          marker_time  [LANES][MARKER_SLOTS];
@@ -833,6 +837,8 @@ module alunite_rc_tb;
     @(posedge core_clk);
     #(period - ahead);
     core_rst_n = 1;
+    release_time = $realtime;
+    release_ahead = ahead;
     r_cycle = cycle + 1;
     salt = salt + 32'h1000193;
     score.reset_epoch();
@@ -915,10 +921,12 @@ module alunite_rc_tb;
 
     read(REG_STATUS, status, accepted);
     read(REG_TARGET, target_word, accepted);
+    last_status = status;
     for (int k = 0; k < lane_count; k++) begin
       read(REG_LANE_STATUS + 16'(4 * k), lane_word[k], accepted);
       position[k] = lane_word[k][6:0];
       last_position[k] = position[k];
+      last_lane_status[k] = lane_word[k];
     end
     target = target_word[6:0];
     error_lanes = status[23:16];
@@ -1174,6 +1182,7 @@ module alunite_rc_tb;
       lane_phase[k] = random_real() * period;
       lane_skew[k] = random_range(0, 32);
     end
+    $display("RESET_SEED %0d", seed);
     power_on();
     wraps = 0;
     for (int i = 0; i < 20; i++) begin
@@ -1194,6 +1203,7 @@ module alunite_rc_tb;
       if (crosses_wrap())
         wraps++;
       measure_latency(latency);
+      reset_record(i, target, latency);
       if (i == 0) begin
         latency_low = latency;
         latency_high = latency;
@@ -1240,6 +1250,36 @@ module alunite_rc_tb;
       fail($sformatf("directed wrap case: target %0d errors %b, expected 36 and none", target,
                      error_lanes));
   endtask
+
+  // One line a reset for flow/reset_report.py. The phase is the drawn one
+  // with the jumps added so far, and the status is what check_alignment
+  // last read over AXI.
+  function automatic void reset_record(int index, int target, int latency);
+    string phases;
+    string skews;
+    string positions;
+    string delays;
+    string aligned;
+    string flags;
+    string comma;
+    string record;
+    for (int k = 0; k < lane_count; k++) begin
+      comma = (k == 0) ? "" : ",";
+      phases = {phases, comma, $sformatf("%0.3f", lane_phase[k] + lane_jump[k])};
+      skews = {skews, comma, $sformatf("%0d", lane_skew[k])};
+      positions = {positions, comma, $sformatf("%0d", last_lane_status[k][6:0])};
+      delays = {delays, comma, $sformatf("%0d", last_lane_status[k][14:8])};
+      aligned = {aligned, comma, $sformatf("%0d", last_lane_status[k][15])};
+      flags = {flags, comma, $sformatf("%0h", last_lane_status[k][20:17])};
+    end
+    record = $sformatf("RESET_RECORD reset=%0d release_ns=%0.3f ahead_ns=%0.3f", index,
+                       release_time, release_ahead);
+    record = {record, $sformatf(" target=%0d errors=%02h latency=%0d", target,
+                                last_status[23:16], latency)};
+    record = {record, " phase_ns=", phases, " skew=", skews, " position=", positions};
+    record = {record, " delay=", delays, " aligned=", aligned, " flags=", flags};
+    $display("%s", record);
+  endfunction
 
   function automatic real modulo_real(real value);
     while (value < 0.0)
