@@ -34,6 +34,7 @@ include flow/common.mk
 include $(LEVEL_MK)
 include tools/tools.mk
 include flow/cell_account.mk
+include flow/handoff.mk
 
 # A level whose macros have fast and typical views names them; else the
 # slow ones serve.
@@ -370,6 +371,11 @@ help:
 	@echo "make LEVEL=rc_lane image            picture of the placed design in runs/"
 	@echo "make LEVEL=rc_lane image-route      picture of the routed design in runs/"
 	@echo "make check-floorplan-bad            the floorplan check on a bad design, which must fail"
+	@echo "make sdc-figures                    the top's SDC figures against the partition's views"
+	@echo "make reset-report                   phase run of the bench and runs/reset_report.rst"
+	@echo "make LEVEL=rc_lane cell-account     cells that the layout flow adds, by stage, kind and class"
+	@echo "make handoff                        each level's package for the chip top, read back, in build/handoff/"
+	@echo "make handoff-bad                    the hand-off checks on bad constraints, which must fail"
 	@echo "make ci-flow                        the partition through placement, checked"
 	@echo "A stage runs again when the content of its inputs or settings changes."
 
