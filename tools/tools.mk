@@ -66,14 +66,20 @@ IR_ALLOW         := LPN-0085
 
 # Options and steps of laypnr's own, which the stage scripts take from here:
 # the tree builder's bound on skew, estimates that follow the extraction
-# rules, repair rounds on the routed design, and the supply fed at the
-# partition's pins.
+# rules, the repair's settings, repair rounds on the routed design, the
+# supply fed at the partition's pins and the reach of hold repair.
 CTS_OPTIONS        := -max_skew $(CTS_MAX_SKEW)
 ESTIMATES_TCL      := tools/hooks/estimates.tcl
 ROUTED_REPAIR_TCL  := tools/hooks/routed_repair.tcl
+REPAIR_SETTINGS_TCL := tools/hooks/repair_settings.tcl
 IR_OPTIONS         := -fed_at_ports
 
-export CTS_OPTIONS ESTIMATES_TCL ROUTED_REPAIR_TCL IR_OPTIONS
+# Hold repair pads only the ends that miss the hold margin. Left to itself
+# it also keeps slack in hand at ends that meet the margin, up to 43 ps, and
+# at the top that took 1,600 of 1,700 hold buffers at global route.
+HOLD_OPTIONS       := -hold_missed_only
+
+export CTS_OPTIONS ESTIMATES_TCL ROUTED_REPAIR_TCL REPAIR_SETTINGS_TCL IR_OPTIONS HOLD_OPTIONS
 
 # $(1) stage, $(2) checks, $(3) stage script, $(4) messages let pass
 router           = STAGE_CHECKS='$(2)' STAGE_ALLOW='$(4)' STAGE_SCRIPT=$(3) \
