@@ -35,7 +35,7 @@ read_sdc -mode shift $::env(SDC_SHIFT)
 # --------------------------------------------------------------------------
 estimate_parasitics -placement
 repair_design
-repair_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
+repair_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_OPTIONS)
 
 detailed_placement
 check_placement -verbose

@@ -23,6 +23,9 @@ set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(MAX_LAYER) $::env(ROUTE_ADJUSTMENT)
 
+# The router writes its congestion report only where overflow remains, so
+# a report of an earlier run goes first.
+file delete -force $build/reports/5_1_grt_congestion.rpt
 global_route -congestion_report_file $build/reports/5_1_grt_congestion.rpt
 
 # --------------------------------------------------------------------------
@@ -30,7 +33,11 @@ global_route -congestion_report_file $build/reports/5_1_grt_congestion.rpt
 # --------------------------------------------------------------------------
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
+repair_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_OPTIONS)
+
+# Hold buffers load the drivers of long nets, so the slew limits are
+# repaired once more, with 3% in hand for the moves of detailed placement.
+repair_design -slew_margin 3
 
 detailed_placement
 check_placement -verbose

@@ -16,6 +16,7 @@ foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
 read_sdc $::env(SDC_FUNC)
 source $::env(SET_RC_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
+source $::env(REPAIR_SETTINGS_TCL)
 
 # --------------------------------------------------------------------------
 # Global placement and scan chains

@@ -454,8 +454,16 @@ foreach inst $built_cells {
 # --------------------------------------------------------------------------
 # Repair
 # --------------------------------------------------------------------------
+# Hold waits for global route. On placement estimates the lane clocks
+# reach the partitions about 8 ps later at FF than on routed wires, and
+# hold repair here left the lane inputs up to 20 ps over the margin.
 repair_design
-repair_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+
+# Sizing for setup weakens some drivers of long nets, so the slew limits
+# are repaired once more, with 3% in hand for the moves of detailed
+# placement.
+repair_design -slew_margin 3
 
 detailed_placement
 check_placement -verbose
