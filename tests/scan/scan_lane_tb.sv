@@ -14,26 +14,64 @@ module scan_lane_tb;
 
   always #5 scan_clk = ~scan_clk;
 
+  // Every functional input changes at random during the flush, which must
+  // disturb no chain, since every scan flop takes its scan input while
+  // scan_en is high. The shift constraints rely on it to leave these inputs
+  // out of hold.
+  logic [27:0]  lane_data;
+  logic [3:0]   lane_mark;
+  logic         core_rst_n;
+  logic [159:0] win_data;
+  logic [3:0]   win_valid;
+  logic [7:0]   probe_data;
+  logic         probe_valid;
+  logic         probe_dump;
+  logic         lms_enable;
+  logic [3:0]   lms_mu;
+  logic         tap_clear;
+  logic [5:0]   tap_select;
+  logic [6:0]   deskew_delay;
+  logic         deskew_load;
+  logic         deskew_drop;
+
+  always #1.3 begin
+    lane_data    = 28'($urandom);
+    lane_mark    = 4'($urandom);
+    core_rst_n   = 1'($urandom);
+    win_data     = {$urandom, $urandom, $urandom, $urandom, $urandom};
+    win_valid    = 4'($urandom);
+    probe_data   = 8'($urandom);
+    probe_valid  = 1'($urandom);
+    probe_dump   = 1'($urandom);
+    lms_enable   = 1'($urandom);
+    lms_mu       = 4'($urandom);
+    tap_clear    = 1'($urandom);
+    tap_select   = 6'($urandom);
+    deskew_delay = 7'($urandom);
+    deskew_load  = 1'($urandom);
+    deskew_drop  = 1'($urandom);
+  end
+
   rc_lane u_lane (
     .lane_clk         (scan_clk),
     .lane_rst_n       (1'b1),
-    .lane_data        (28'd0),
-    .lane_mark        (4'd0),
+    .lane_data        (lane_data),
+    .lane_mark        (lane_mark),
     .core_clk         (scan_clk),
-    .core_rst_n       (1'b1),
-    .win_data         (160'd0),
-    .win_valid        (4'd0),
-    .probe_data       (8'd0),
-    .probe_valid      (1'b0),
-    .probe_dump       (1'b0),
-    .lms_enable       (1'b0),
-    .lms_mu           (4'd0),
-    .tap_clear        (1'b0),
-    .tap_select       (6'd0),
+    .core_rst_n       (core_rst_n),
+    .win_data         (win_data),
+    .win_valid        (win_valid),
+    .probe_data       (probe_data),
+    .probe_valid      (probe_valid),
+    .probe_dump       (probe_dump),
+    .lms_enable       (lms_enable),
+    .lms_mu           (lms_mu),
+    .tap_clear        (tap_clear),
+    .tap_select       (tap_select),
     .tap_value        (),
-    .deskew_delay     (7'd0),
-    .deskew_load      (1'b0),
-    .deskew_drop      (1'b0),
+    .deskew_delay     (deskew_delay),
+    .deskew_load      (deskew_load),
+    .deskew_drop      (deskew_drop),
     .marker_position  (),
     .marker_valid     (),
     .aligned          (),

@@ -19,17 +19,44 @@ module scan_top_tb;
   always #0.5 core_clk = ~core_clk;
   always #0.5 lane_clk = ~lane_clk;
 
-  // Lane data and marks change at every core edge during the flush, which
-  // must disturb no chain, since every scan flop takes its scan input while
-  // scan_en is high.
+  // Every functional input changes at every core edge during the flush,
+  // which must disturb no chain, since every scan flop takes its scan input
+  // while scan_en is high. The shift constraints rely on it to leave these
+  // inputs out of hold.
   logic [27:0] lane_data [8];
   logic [3:0]  lane_mark [8];
+  logic        tx_valid;
+  logic [31:0] tx_data;
+  logic        axi_awvalid;
+  logic [15:0] axi_awaddr;
+  logic [2:0]  axi_awprot;
+  logic        axi_wvalid;
+  logic [31:0] axi_wdata;
+  logic [3:0]  axi_wstrb;
+  logic        axi_bready;
+  logic        axi_arvalid;
+  logic [15:0] axi_araddr;
+  logic [2:0]  axi_arprot;
+  logic        axi_rready;
 
   always @(posedge core_clk) begin
     for (int lane = 0; lane < 8; lane++) begin
       lane_data[lane] <= 28'($urandom);
       lane_mark[lane] <= 4'($urandom);
     end
+    tx_valid    <= 1'($urandom);
+    tx_data     <= $urandom;
+    axi_awvalid <= 1'($urandom);
+    axi_awaddr  <= 16'($urandom);
+    axi_awprot  <= 3'($urandom);
+    axi_wvalid  <= 1'($urandom);
+    axi_wdata   <= $urandom;
+    axi_wstrb   <= 4'($urandom);
+    axi_bready  <= 1'($urandom);
+    axi_arvalid <= 1'($urandom);
+    axi_araddr  <= 16'($urandom);
+    axi_arprot  <= 3'($urandom);
+    axi_rready  <= 1'($urandom);
   end
 
   alunite_rc u_top (
@@ -65,28 +92,28 @@ module scan_top_tb;
     .lane7_rst_n (1'b1),
     .lane7_data  (lane_data[7]),
     .lane7_mark  (lane_mark[7]),
-    .tx_valid    (1'b0),
-    .tx_data     (32'd0),
+    .tx_valid    (tx_valid),
+    .tx_data     (tx_data),
     .out_valid   (),
     .out_data    (),
     .axi_aclk    (),
-    .axi_awvalid (1'b0),
+    .axi_awvalid (axi_awvalid),
     .axi_awready (),
-    .axi_awaddr  (16'd0),
-    .axi_awprot  (3'd0),
-    .axi_wvalid  (1'b0),
+    .axi_awaddr  (axi_awaddr),
+    .axi_awprot  (axi_awprot),
+    .axi_wvalid  (axi_wvalid),
     .axi_wready  (),
-    .axi_wdata   (32'd0),
-    .axi_wstrb   (4'd0),
+    .axi_wdata   (axi_wdata),
+    .axi_wstrb   (axi_wstrb),
     .axi_bvalid  (),
-    .axi_bready  (1'b0),
+    .axi_bready  (axi_bready),
     .axi_bresp   (),
-    .axi_arvalid (1'b0),
+    .axi_arvalid (axi_arvalid),
     .axi_arready (),
-    .axi_araddr  (16'd0),
-    .axi_arprot  (3'd0),
+    .axi_araddr  (axi_araddr),
+    .axi_arprot  (axi_arprot),
     .axi_rvalid  (),
-    .axi_rready  (1'b0),
+    .axi_rready  (axi_rready),
     .axi_rdata   (),
     .axi_rresp   (),
     .core_clk    (core_clk),
