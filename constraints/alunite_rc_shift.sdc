@@ -75,15 +75,6 @@ if {[llength $unread]} {
   set_input_delay -clock scan_clk -min 0 $unread
 }
 
-# The functional inputs reach only D pins, which no register takes while
-# scan_en is high, so their hold has no meaning in shift. The scan flush
-# drives them at random to show that no chain depends on them. The scan
-# inputs keep their hold.
-set functional_inputs [get_ports {lane*_data[*] lane*_mark[*] tx_valid tx_data[*] axi_awvalid
-  axi_awaddr[*] axi_awprot[*] axi_wvalid axi_wdata[*] axi_wstrb[*] axi_bready axi_arvalid axi_araddr[*]
-  axi_arprot[*] axi_rready}]
-set_false_path -hold -from $functional_inputs
-
 # --------------------------------------------------------------------------
 # Asynchronous resets
 # --------------------------------------------------------------------------

@@ -47,17 +47,6 @@ set core_outputs [get_ports {tap_value[*] marker_position[*] marker_valid aligne
 set outside [at_mean_arrival core_clk]
 set_input_delay {*}$outside -max 600 $core_inputs
 set_input_delay {*}$outside -min 0 $core_inputs
-
-# The top launches every core input but the scan input from a register on
-# the same core_clk tree, whose clock to output is at least 25 ps at FF.
-# Less 10 ps for the spread of the top's registers about the mean, an input
-# changes no earlier than 15 ps after the mean arrival, which the hold
-# budget takes. The top's own sign-off holds its pins to it through this
-# partition's view.
-set registered_inputs [get_ports {core_rst_n win_data[*] win_valid[*] probe_data[*] probe_valid
-  probe_dump lms_enable lms_mu[*] tap_clear tap_select[*] deskew_delay[*] deskew_load
-  deskew_drop}]
-set_input_delay {*}$outside -min 15 $registered_inputs
 set_output_delay {*}$outside -max 700 $core_outputs
 set_output_delay {*}$outside -min 0 $core_outputs
 

@@ -46,15 +46,6 @@ set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 3000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
-# The functional inputs reach only D pins, which no register takes while
-# scan_en is high, so their hold has no meaning in shift. The scan flush
-# drives them at random to show that no chain depends on them. The scan
-# inputs keep their hold.
-set functional_inputs [get_ports {core_rst_n win_data[*] win_valid[*] probe_data[*] probe_valid
-  probe_dump lms_enable lms_mu[*] tap_clear tap_select[*] deskew_delay[*] deskew_load
-  deskew_drop lane_data[*] lane_mark[*]}]
-set_false_path -hold -from $functional_inputs
-
 # --------------------------------------------------------------------------
 # Asynchronous lane reset
 # --------------------------------------------------------------------------
@@ -69,16 +60,21 @@ set_false_path -hold -from [get_ports lane_rst_n]
 # --------------------------------------------------------------------------
 # Crossings
 # --------------------------------------------------------------------------
-# The crossings of the functional mode end on D pins, which no register
-# takes while scan_en is high, so they have no hold relation in shift either.
+# The crossings of the functional mode end on D pins, which no scan register
+# takes while scan_en is high, and on unscanned synchronizer stages, whose
+# values reach no chain. In shift they keep the bound of the functional
+# mode and have no hold relation. The scan flush shows every chain intact
+# while these registers shift.
 set gray_pointer [get_cells {u_buffer.write_gray[*]*}]
 set pointer_sync [get_cells {u_buffer.u_pointer_sync.stage1[*]*}]
+# Gray write pointer into its synchronizer, bounded as in functional mode
+set_max_delay 800 -ignore_clock_latency -from $gray_pointer -to $pointer_sync
+# Gray write pointer into its synchronizer, no hold relation in shift
 set_false_path -hold -from $gray_pointer -to $pointer_sync
-
-set lane_state [get_cells {u_capture.u_reset_sync.stage[1]*}]
-set state_sync [get_cells {u_active_sync.stage1*}]
-set_false_path -hold -from $lane_state -to $state_sync
 
 set buffer_words [get_cells {u_buffer.storage*}]
 set read_word [get_cells {u_buffer.read_word[*]*}]
+# Buffer words into the read register, bounded as in functional mode
+set_max_delay 800 -ignore_clock_latency -from $buffer_words -to $read_word
+# Buffer words into the read register, no hold relation in shift
 set_false_path -hold -from $buffer_words -to $read_word
