@@ -119,7 +119,7 @@ endif
 # --------------------------------------------------------------------------
 PLACE_INPUTS   = $(BUILD)/2_floorplan.odb $(SDC_FUNC) $(PLACE_TCL) $(PLACE_EXTRA) flow/scan_stitch.tcl \
                  flow/timing_check.tcl flow/supply_check.tcl flow/report.tcl tools/tools.mk tools/hooks/stage.tcl \
-                 tools/hooks/repair_settings.tcl
+                 tools/hooks/repair_settings.tcl tools/hooks/estimates.tcl flow/test_mode_tree.tcl
 PLACE_SETTINGS = PLACE_DENSITY PLACE_SEED REPAIR_SETUP PORT_BUFFER SCAN_BUFFER MAX_FANOUT SCAN_CLOCKS \
                  DONT_USE_CELLS SLOW_LIBS MACRO_LIBS TOOL_VERSIONS $(LEVEL_SETTINGS)
 

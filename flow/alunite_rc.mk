@@ -141,8 +141,17 @@ CLOCK_BALANCE_TOLERANCE := 8
 FORWARD_HOLD_TARGET     := 30
 GATE_REACH       := 200
 
-export TRUNK_STEP LANE_CLOCK_STEP CLOCK_DELAY_BUFFER CLOCK_BALANCE_TOLERANCE GATE_REACH FORWARD_HOLD_TARGET
-LEVEL_SETTINGS   += TRUNK_STEP LANE_CLOCK_STEP CLOCK_DELAY_BUFFER CLOCK_BALANCE_TOLERANCE GATE_REACH FORWARD_HOLD_TARGET
+# In shift mode the lane registers are fitted to come this far ahead of the
+# top's registers at SS on estimated wires. Routed, the lane clocks came
+# 130 ps later against the top's than estimated, and a lane register late
+# against the mean arrival takes hold padding on every lane input, which the
+# functional setup of the same inputs cannot spare.
+SHIFT_LANE_LEAD         := 250
+
+export TRUNK_STEP LANE_CLOCK_STEP CLOCK_DELAY_BUFFER CLOCK_BALANCE_TOLERANCE GATE_REACH FORWARD_HOLD_TARGET \
+  SHIFT_LANE_LEAD
+LEVEL_SETTINGS   += TRUNK_STEP LANE_CLOCK_STEP CLOCK_DELAY_BUFFER CLOCK_BALANCE_TOLERANCE GATE_REACH FORWARD_HOLD_TARGET \
+                    SHIFT_LANE_LEAD
 
 # --------------------------------------------------------------------------
 # Routing and finish

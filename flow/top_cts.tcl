@@ -22,6 +22,23 @@ set units [$block getDbUnitsPerMicron]
 # which the trunks are routed.
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
+# The nets from the scan_clk pin to the clock muxes carry a clock in shift
+# mode and are routed as clock nets. Estimated as signal wires, the 400 um
+# from the south edge to the core_clk mux came out 170 ps slow at SS, so the
+# shift fit below added that much too much delay to the lane clocks.
+set pending [list [[$block findBTerm scan_clk] getNet]]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  $net setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      lappend pending [[$inst findITerm Y] getNet]
+    }
+  }
+}
+
 # --------------------------------------------------------------------------
 # Helpers
 # --------------------------------------------------------------------------
@@ -371,8 +388,8 @@ source flow/top_clock_flat.tcl
 # core tree, over 500 ps later at SS. The lane ports count from the mean
 # arrival at the top's registers, so each channel's lane muxes take
 # scan_clk behind buffers at the west edge, until the lane registers of that
-# channel come within CLOCK_BALANCE_TOLERANCE of the top's registers at SS
-# or later. The channels are fitted one by one, since scan_clk reaches the
+# channel come within CLOCK_BALANCE_TOLERANCE of SHIFT_LANE_LEAD ahead of
+# the top's registers at SS, or later. The channels are fitted one by one, since scan_clk reaches the
 # northern channels later than the southern ones. The test input of a lane
 # mux is used in shift mode alone.
 set slow_view [lane_view func_slow]
@@ -412,7 +429,7 @@ dict for {feed pins} $scan_feeds {
   for {set round 1} {$round <= 60} {incr round} {
     set gap [shift_gap $lanes]
     puts "clock tree: in shift mode the registers of lanes $lanes come [format %.1f $gap] ps before the top's at SS"
-    if {$gap <= $tolerance} {
+    if {$gap <= $::env(SHIFT_LANE_LEAD) + $tolerance} {
       break
     }
     delay_stage scan_lane_delay_${index}_$round $pins

@@ -170,7 +170,7 @@ foreach buffer $scan_out_buffers {
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
 set_max_fanout $::env(MAX_FANOUT) [current_design]
-repair_design
+source flow/test_mode_tree.tcl
 
 if {$::env(REPAIR_SETUP)} {
   repair_timing -setup

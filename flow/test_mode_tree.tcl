@@ -1,0 +1,32 @@
+# ==========================================================================
+# test_mode_tree.tcl
+# Buffer tree of test_mode, kept through the later repairs
+# ==========================================================================
+
+# Sign-off reads the slew of test_mode, which case analysis holds constant
+# in both modes. Repair would leave its net alone, and the sizing of later
+# stages shrank the tree that placement had built, to 567 ps of slew against
+# 320. The tree is repaired with the case lifted, on wires estimated from
+# the extraction rules, and then kept as it is.
+source $::env(ESTIMATES_TCL)
+estimate_parasitics -placement
+unset_case_analysis [get_ports test_mode]
+repair_design
+set_case_analysis 0 [get_ports test_mode]
+
+set tree_cells {}
+set pending [list [[[ord::get_db_block] findBTerm test_mode] getNet]]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    lappend tree_cells [$inst getName]
+    lappend pending [[$inst findITerm Y] getNet]
+  }
+}
+set_dont_touch [get_cells $tree_cells]
+puts "test_mode tree: [llength $tree_cells] buffers and inverters kept"
