@@ -151,6 +151,11 @@ def read_paths(path, title, marker):
             continue
         if not line.strip() or re.fullmatch(r"-+", line) or line.split() == ["Delay", "Time", "Description"]:
             continue
+        # An endpoint that two path groups reach is reported once a group,
+        # and the worst of its paths is kept below.
+        if current is not None and "slack" in current and HEADS["start"].fullmatch(line):
+            current = {"label": current["label"], "pins": [], "rows": 0, "arrived": False}
+            paths.append(current)
         if current is None or "slack" in current:
             fail(f"{where}: unparsed line '{line}'")
             continue
@@ -191,7 +196,12 @@ def read_paths(path, title, marker):
             if not domains or domains[-1] != domain(pin):
                 domains.append(domain(pin))
         found["domains"] = domains
-    return heading, paths
+    worst = {}
+    for found in paths:
+        kept = worst.get(found["label"])
+        if kept is None or (found["slack"] is not None and (kept["slack"] is None or found["slack"] < kept["slack"])):
+            worst[found["label"]] = found
+    return heading, list(worst.values())
 
 
 def read_groups(path, check):
