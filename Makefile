@@ -326,28 +326,82 @@ image-route: $(BUILD)/6_final.def
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=runs/$(LEVEL)_route.png \
 	  $(OPENROAD) -no_init -no_splash -exit flow/image.tcl > $(BUILD)/logs/image_route.log 2>&1
 
+# --------------------------------------------------------------------------
+# Continuous integration
+# --------------------------------------------------------------------------
 ci-flow:
 	$(MAKE) LEVEL=rc_lane place
 	$(MAKE) LEVEL=rc_lane check-floorplan
 	$(MAKE) check-floorplan-bad
 
-# Continuous integration: the bench on the RTL with coverage and mutants at
-# both levels, the partition through placement with its checks and
-# equivalence, the early sign-off of both levels on their placed designs,
-# and the own checks that need no routed top on their bad inputs
+# The bench on the RTL with coverage and mutants at both levels, the
+# partition through placement with its checks and equivalence, the early
+# sign-off of both levels on their placed designs, and the own checks on
+# their bad inputs. The steps run side by side, each with its log in
+# build/ci/, and ci fails when any step fails, after the others have ended.
+CI_DIR           := $(BUILD_ROOT)/ci
+CI_LANE_BUILD    := $(BUILD_ROOT)/rc_lane
+CI_TOP_CHECKS    := lock,design,bench,coverage,mutants
+CI_LANE_CHECKS   := coverage,mutants
+CI_BAD_CHECKS    ?= reset-x-bad scan-flush-bad gray-report-bad check-final-bad sdc-figures-bad reset-report-bad \
+                    cell-account-bad handoff-bad
+
+# Shares of a runner with 15 cores. The top's mutants take longest and get
+# the most, and each early sign-off run takes about three cores of its own.
+CI_TOP_JOBS      ?= 8
+CI_LANE_JOBS     ?= 3
+CI_FLOW_THREADS  ?= 2
+
+CI_STEPS         := ci-top-bench ci-lane-bench ci-lane-place ci-lane-equivalence ci-lane-early \
+                    ci-lane-layout ci-top-early ci-bad
+
+# Each step runs its make serially, so that its thread count holds.
+CI_MAKE           = $(MAKE) -j1 --no-print-directory PNR_THREADS=$(CI_FLOW_THREADS) \
+                      SYNTH_THREADS=$(CI_FLOW_THREADS)
+
+.PHONY: $(CI_STEPS)
+
+# Steps
+ci-top-bench:        CI_COMMAND = $(SIGNOFF) run signoff/alunite_rc.toml --only $(CI_TOP_CHECKS) \
+                                    -j $(CI_TOP_JOBS) --out $(CI_DIR)/bench
+ci-lane-bench:       CI_COMMAND = $(SIGNOFF) run signoff/rc_lane.toml --only $(CI_LANE_CHECKS) \
+                                    -j $(CI_LANE_JOBS) --out $(CI_DIR)/lane
+ci-lane-place:       CI_COMMAND = $(CI_MAKE) ci-flow
+ci-lane-layout:      CI_COMMAND = $(CI_MAKE) LEVEL=rc_lane all
+ci-top-early:        CI_COMMAND = $(CI_MAKE) LEVEL=alunite_rc early
+ci-bad:              CI_COMMAND = $(CI_MAKE) -k $(CI_BAD_CHECKS)
+
+# Every make that reaches a stage rewrites its stamp, and two at once can
+# garble it. The steps beside the layout therefore take the placed
+# partition as it is (-o) and leave the stamps to the layout.
+ci-lane-equivalence: CI_COMMAND = $(CI_MAKE) LEVEL=rc_lane -o $(CI_LANE_BUILD)/3_place.v equivalence
+ci-lane-early:       CI_COMMAND = $(CI_MAKE) LEVEL=rc_lane -o $(CI_LANE_BUILD)/3_place.def early
+
+# Order
+ci-lane-equivalence ci-lane-early ci-lane-layout: ci-lane-place
+ci-top-early ci-bad: ci-lane-layout
+
+$(CI_STEPS):
+	@mkdir -p $(CI_DIR)
+	@echo "ci: $@ started"
+	@start=$$(date +%s); $(CI_COMMAND) > $(CI_DIR)/$@.log 2>&1; status=$$?; \
+	  test $$status -eq 0 && result=passed || { result=failed; touch $(CI_DIR)/$@.failed; }; \
+	  echo "ci: $@ $$result in $$(( $$(date +%s) - start )) s"; exit $$status
+
+# The end of each failed step's log comes last, one after another.
 ci:
-	$(SIGNOFF) run signoff/alunite_rc.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
-	  --out build/ci/bench
-	$(SIGNOFF) run signoff/rc_lane.toml --only coverage,mutants -j $(SIGNOFF_JOBS) --out build/ci/lane
-	$(MAKE) ci-flow
-	$(MAKE) LEVEL=rc_lane equivalence
-	$(MAKE) LEVEL=rc_lane early
-	$(MAKE) LEVEL=rc_lane all
-	$(MAKE) LEVEL=alunite_rc early
-	$(MAKE) reset-x-bad
-	$(MAKE) scan-flush-bad
-	$(MAKE) gray-report-bad
-	$(MAKE) check-final-bad
+	@mkdir -p $(CI_DIR) && rm -f $(CI_DIR)/*.log $(CI_DIR)/*.failed
+	@start=$$(date +%s); \
+	  $(MAKE) --no-print-directory -k -j $(words $(CI_STEPS)) $(CI_STEPS); status=$$?; \
+	  for step in $(CI_STEPS); do \
+	    if [ -e $(CI_DIR)/$$step.failed ]; then \
+	      echo "ci: end of $(CI_DIR)/$$step.log"; tail -40 $(CI_DIR)/$$step.log; \
+	    elif [ ! -e $(CI_DIR)/$$step.log ]; then \
+	      echo "ci: $$step not run"; \
+	    fi; \
+	  done; \
+	  test $$status -eq 0 && result=passed || result=failed; \
+	  echo "ci: $$result in $$(( $$(date +%s) - start )) s"; exit $$status
 
 clean:
 	rm -rf $(BUILD)
