@@ -1,52 +1,396 @@
 .. ==========================================================================
 .. integration.rst
-.. Notes for placing Alunite-RC in the chip top
+.. Datasheet of Alunite-RC for the chip top
 .. ==========================================================================
 
-============================
-Alunite-RC integration notes
-============================
+==============================
+Alunite-RC integration
+==============================
 
 1 Block
 =======
 
-Alunite-RC is delivered as one hardened block, ``alunite_rc``, that contains
-the eight lane partitions and twelve SRAMs. The chip top sees only its ports
-(Alunite-RC interface, section 2). It runs on core_clk at 1.0 GHz and on the
-eight recovered lane clocks, and it drives the AXI4-Lite clock itself.
+Alunite-RC removes the reflection of the transceiver's own transmit signal
+from eight lanes of ADC samples (Alunite-RC specification, section 1). It
+is handed to the chip top as one hard block, ``alunite_rc``, built in ASAP7
+for 1.0 GHz. The block contains eight copies of the lane partition
+``rc_lane`` and twelve SRAMs, and the chip top sees only the ports of
+``alunite_rc`` (Alunite-RC interface, section 2). The partition's files are
+handed off as well, because the top's layout, netlist and parasitics refer
+to them.
 
-2 Neighbours
-============
+The two levels are given below.
 
-The table below lists what each neighbour must provide.
+=============== ========= ================== =============== ============= ================== ==================
+Level           Instances Die (um)           Die area (um2)  Signal layers Supply pins        Run
+=============== ========= ================== =============== ============= ================== ==================
+``alunite_rc``  1         279.072 x 419.040  116,942.3       M2 to M7      M9, under the      sign-off bae5df0
+                                                                           bumps
+``rc_lane``     8         109.296 x 72.900   7,967.7         M2 to M6      M6 straps          sign-off bae5df0
+=============== ========= ================== =============== ============= ================== ==================
 
-=================== =================================================================
-Neighbour           Requirement
-=================== =================================================================
-ADC chiplet PHY     per lane, a 1.0 GHz recovered clock frequency-locked to core_clk,
-                    28 data and 4 marker bits launched on its rising edge, at most
-                    450 ps after it, markers every 128 samples at the same sampling
-                    instant on all lanes, lane skew up to 32 samples
-transmit DSP        32 bits a core cycle in the code and bit order of the interface,
-                    section 2.2 (Gray PAM4, symbol s of tributary q at bits
-                    [8s+2q+1:8s+2q]), at most 500 ps after core_clk
-equalizer           captures ``out_data`` and ``out_valid`` with 450 ps or more of
-                    the core_clk cycle left after the block's 550 ps budget
-AXI4-Lite master    runs on ``axi_aclk`` from the block, 900 ps in and out
-chip clock tree     core_clk to the block's north pin; the block balances its own
-                    tree and its partitions
-test controller     ``test_mode`` and ``scan_en`` static in functional mode, 20 scan
-                    chains shifted at 100 MHz on ``scan_clk``
-=================== =================================================================
+The instances of the top are listed below. Their positions are given in the
+Alunite-RC floorplan, section 1.
 
-The transmit code must match the transmitter's. A code that differs from the
-interface (a binary in place of a Gray mapping, or another bit order) still
-lets LMS converge, but leaves most of the reflection uncanceled.
+======================================== ================== =====================================
+Instance                                 Cell               Place
+======================================== ================== =====================================
+``u_lane0`` to ``u_lane3``               ``rc_lane``        west column, north to south, R0
+``u_lane4`` to ``u_lane7``               ``rc_lane``        east column, north to south, MY
+``g_window[w].u_readout.u_bank{0,1}``    fakeram_256x64     spine, window copies w = 0 to 3
+``u_probe_readout.u_bank{0,1}``          fakeram_256x64     spine, below the window copies
+``u_profile_store.u_bank{0,1}``          fakeram_256x128    spine, south end
+======================================== ================== =====================================
 
-3 Bring-up
-==========
+Each SRAM is the instance ``u_ram`` inside the bank named above.
 
-After ``core_rst_n`` is released, software writes the window delays, MU and
-LMS_EN. The lanes align by themselves once every lane reports a marker
-position, and ``out_valid`` rises per lane. A probe sweep fills the delay
-profile, from which software places the windows.
+Every figure in this datasheet names the run that made it, by one of the
+short names below.
+
+================== ============================================== =====================================
+Run                Content                                        Record
+================== ============================================== =====================================
+sign-off bae5df0   one ``make signoff`` on a clean checkout of    runs/2026-12-25-signoff.rst
+                   commit bae5df0, with both levels' sign-off
+                   runs, the project's own checks and the views
+flat 3a55fe1       the last round of flat timing of the top, on   runs/2026-12-25-alunite_rc-flat.rst
+                   the databases of commit 3a55fe1
+================== ============================================== =====================================
+
+2 Hand-off files
+================
+
+``make handoff`` writes the files of each level into
+build/handoff/LEVEL/, where LEVEL is ``alunite_rc`` or ``rc_lane``. The
+table lists them.
+
+============================== ============================================= ==========================
+File                           Content                                       Corner or mode
+============================== ============================================= ==========================
+LEVEL.gds                      layout, merged with the kit's cell layouts
+                               (the top's contains the partition's)
+LEVEL.lef                      abstract view with outline, pins and
+                               blockages
+LEVEL_slow.lib                 timing view, functional mode                  SS, 0.63 V, 100 C
+LEVEL_typical.lib              timing view, functional mode                  TT, 0.70 V, 25 C
+LEVEL_fast.lib                 timing view, functional mode                  FF, 0.77 V, 0 C
+LEVEL_shift_slow.lib           timing view, shift mode                       SS
+LEVEL_shift_fast.lib           timing view, shift mode                       FF
+LEVEL.v                        final netlist with the scan chains (the
+                               top's instantiates ``rc_lane`` and the
+                               SRAMs as cells)
+LEVEL.spef                     parasitics of the final layout                SS and FF, one set of RC
+                                                                             rules
+LEVEL_func.sdc                 constraints, written out by the timing tool   functional mode
+LEVEL_shift.sdc                constraints, written out by the timing tool   shift mode
+MANIFEST.txt                   list of the hand-off files
+============================== ============================================= ==========================
+
+The two SDC files of a level are written by the timing tool once the
+project's constraints have been read on the final layout. They stand alone
+and need none of the project's scripts.
+
+Two reports go with the files. Their results are given below.
+
+================== ================================================ ============================ ==================
+Report             Content                                          Result                       Run
+================== ================================================ ============================ ==================
+Gray bus report    spread and delay of every elastic buffer's Gray  spread 87.7 ps (limit 200),  sign-off bae5df0,
+                   write pointer, partition and flat top, SS and    delay 247.9 ps (limit 800),  runs/gray_report.rst
+                   FF                                               flat top at SS
+20-reset report    latency after each of 20 core resets with        13 cycles at every reset,    sign-off bae5df0,
+                   random lane phases and skews                     spread 0 (limit 1 cycle)     testbench run phase
+================== ================================================ ============================ ==================
+
+3 Clocks
+========
+
+The chip top drives ``core_clk``, the eight lane clocks and ``scan_clk``,
+and receives ``axi_aclk``. The clocks are given below.
+
+============== ================ ========= ===================================================
+Clock          Pin              Period    Source and relation
+============== ================ ========= ===================================================
+core_clk       in, north, M3    1.0 ns    reference, through the core clock mux below the pin
+laneK_clk      in, west, M4     1.0 ns    recovered clock of lane K, frequency-locked to
+                                          core_clk, of any phase to it and to the others
+cfg_clk        none             2.0 ns    core_clk through a clock gate, rising with core_clk
+                                          at edges r + 4, r + 6 and so on (section 5)
+axi_aclk       out, south, M3   2.0 ns    cfg_clk forwarded to the AXI master, high for
+                                          0.5 ns
+scan_clk       in, south, M3    10 ns     shift only, selected at every clock root by
+                                          ``test_mode``
+============== ================ ========= ===================================================
+
+The block balances its trees. The chip tree must deliver core_clk to the
+block's pin earlier than to the chip's registers, by the mean insertion of
+the top's registers given below, so that both are clocked together. The
+port budgets of section 4 count from that mean arrival, and with the
+balance they count from the chip's edge. A lane clock travels beside its
+data inside the block, and the elastic buffers take up its phase. The lane
+clocks therefore need no balance against core_clk.
+
+The insertion from the clock pin to the registers is given below, earliest
+to latest, midway between the early and the late arrival of each register.
+
+===================== ============================ ============================ ============================ ===================
+Clock                 Reaches                      SS (ps)                      FF (ps)                      Run
+===================== ============================ ============================ ============================ ===================
+core_clk              every register and SRAM of   433.4 to 454.5, mean 443.0   250.6 to 265.6, mean 259.1   sign-off bae5df0
+                      the flat block
+core_clk              the top's registers, which   mean 444.4                   mean 257.9                   sign-off bae5df0
+                      the port budgets count from
+laneK_clk, K = 0 to 3 the capture registers        173.7 to 179.9               100.5 to 105.0               sign-off bae5df0
+laneK_clk, K = 4 to 7 the capture registers        208.0 to 213.5               121.8 to 126.2               sign-off bae5df0
+cfg_clk               the top's cfg_clk registers  441.3 to 455.1, mean 453.8   251.9 to 262.6, mean 261.4   sign-off bae5df0
+axi_aclk              its pin, from the core_clk   525.5 to 541.7               304.2 to 313.3               sign-off bae5df0,
+                      pin, rising, 40 ps slew,                                                               top's timing views
+                      11.5 fF
+scan_clk              the top's registers, shift   766.1 to 969.8, mean 934.2   431.5 to 552.5, mean 532.0   flat 3a55fe1, top's
+                                                                                                             final clock report
+===================== ============================ ============================ ============================ ===================
+
+The Liberty views give the shortest and longest clock tree path of every
+clock pin as a function of its slew. The clock uncertainty assumed inside
+the block is given below. Cell and wire delays are derated by 5% early and
+late.
+
+============================== ============= ============
+Clock                          Setup (ps)    Hold (ps)
+============================== ============= ============
+core_clk, cfg_clk, axi_aclk    30            8
+laneK_clk                      40            8
+scan_clk                       30            8
+============================== ============= ============
+
+4 Ports
+=======
+
+Every port group has its own edge, layer and span, as the table below
+shows. The positions count from the spine axis, x = 139.536 um. A budget is
+the part of the cycle that lies outside the block. For an input it is the
+delay from the clock edge to the data at the pin. For an output it is the
+delay from the pin to the capturing register, with its setup time (max) or
+hold time (min). Every input is taken as driven by a BUFx4_ASAP7_75t_L, and
+every output as loaded with 10 fF.
+
+================================ =========== ================================= ========================== =============
+Ports                            Edge, layer Span                              Counted from               Budget max,
+                                                                                                          min (ps)
+================================ =========== ================================= ========================== =============
+``laneK_clk``, ``laneK_rst_n``   west, M4    channel north of partition row    clock and reset
+                                             K mod 4, first of lane K's group
+``laneK_data``, ``laneK_mark``   west, M4    after them, lane K mod 4 ahead    ``laneK_clk`` edge at its  450, 0
+                                             of lane K mod 4 + 4               pin
+``out_valid[K]``, ``out_data``   east, M4    channel south of partition row    mean core_clk arrival at   550, 0
+                                             K mod 4, ``out_valid[K]`` ahead   the top's registers
+                                             of lane K's 36 bits
+``core_clk``                     north, M3   on the spine axis                 clock
+``core_rst_n``                   north, M3   1 to 2 um west of the axis        reset
+``tx_valid``, ``tx_data``        north, M3   1 to 13 um east of the axis       mean core_clk arrival at   500, 0
+                                                                               the top's registers
+``axi_aclk``                     south, M3   within 20 um of the axis          forwarded clock
+other ``axi_*``                  south, M3   within 20 um of the axis          ``axi_aclk`` edge at its   900, 0
+                                                                               pin
+test ports                       south, M3   22 to 50 um west of the axis,     section 6
+                                             ``scan_en`` and ``test_mode``
+                                             nearest the axis
+================================ =========== ================================= ========================== =============
+
+The block's worst slacks in functional mode are given below.
+
+======================================= ====================== ====================== ==================
+Check                                   Setup SS, FF (ps)      Hold SS, FF (ps)       Run
+======================================= ====================== ====================== ==================
+top, partitions by their views          +23.4, worst of both   +10.3, worst of both   sign-off bae5df0
+flat, top and eight partitions          +35.0, +232.4          +31.5, +10.7           sign-off bae5df0
+lane pins, from the ``laneK_clk`` pin   +248.8, +386.9         +65.6, +26.9           sign-off bae5df0
+======================================= ====================== ====================== ==================
+
+5 Resets
+========
+
+Both resets assert asynchronously and are released through two-stage
+synchronizers (Alunite-RC specification, section 7.2). The clocks must run
+while a reset is held, because most registers are reset synchronously. The
+core and lane resets may be asserted in any order, together or alone. After
+a core reset the lanes are aligned once all eight report a marker
+position, which needs every lane clock running and carrying markers. ``test_mode``
+high holds every synchronized reset inactive.
+
+The table gives each reset's minimum length and reach.
+
+=============== ===================== ======================= =================================================
+Reset           Minimum length        Pin to synchronizer     Resets
+=============== ===================== ======================= =================================================
+``core_rst_n``  16 core_clk cycles    800 ps, no hold check   core and cfg domains of the top and of every
+                                                              partition, but not the SRAM contents
+``laneK_rst_n`` 16 laneK_clk cycles   800 ps, no hold check   lane K's capture registers and the write side
+                                                              of its elastic buffer
+=============== ===================== ======================= =================================================
+
+Core edges are counted from edge r, the core_clk edge that follows the rise
+of ``core_rst_n`` by at least 100 ps. The table gives the first edge at
+which each port takes part in a transfer.
+
+================================ ========================== ====================================================
+Ports                            First edge                 Note
+================================ ========================== ====================================================
+``tx_valid``, ``tx_data``        r + 3                      first word taken into the transmit history
+AXI write and read requests      r + 10, a cfg_clk edge     ``axi_awready``, ``axi_wready`` and
+                                                            ``axi_arready`` are low before it
+AXI outputs                      low from the second        known from r + 6 in four-state simulation
+                                 cfg_clk edge of the reset
+``laneK_data``, ``laneK_mark``   laneK_clk edge l + 5       l is the first laneK_clk edge at which the lane's
+                                                            synchronizer sees ``laneK_rst_n`` high (read from
+                                                            the lane capture RTL, not checked by the testbench)
+``out_valid[K]``                 after alignment            once all eight lanes report a position after a
+                                                            core reset, or against the kept target after a
+                                                            lane reset
+================================ ========================== ====================================================
+
+The partitions leave reset together, since the top launches their
+``core_rst_n`` high at edge r + 3. cfg_clk rises first at edge r + 4.
+
+The latency after each of 20 core resets is given by the 20-reset report
+of section 2. The four-state reset simulation checks the outputs in and
+after reset, with the result below.
+
+================================== ======================================== ==================
+Check                              Result                                   Run
+================================== ======================================== ==================
+four-state reset simulation        outputs known after reset, handshakes    sign-off bae5df0
+                                   low in it, on the RTL and on the
+                                   netlist from X and from a running state
+================================== ======================================== ==================
+
+6 Test
+======
+
+The block is tested by scan shift alone. ``test_mode`` high selects
+``scan_clk`` at every clock root, holds the synchronized resets inactive
+and holds the cfg_clk gate open. ``scan_en`` is high throughout shift. The
+kit's scan flops shift through an inverting output, and a chain can
+therefore invert the data that it shifts. Only shift mode is constrained and signed off.
+Capture mode is neither timed nor signed off, and no fault list or pattern
+set exists.
+
+The chains are listed below.
+
+================================ ============ ================= ============ ============ ==================
+Chain                            Level        Clock in function Flops        Inversion    Run
+================================ ============ ================= ============ ============ ==================
+2K, K = 0 to 7                   ``u_laneK``  laneK_clk         299          odd          sign-off bae5df0
+2K + 1, K = 0 to 7               ``u_laneK``  core_clk          5,869        odd          sign-off bae5df0
+16                               top          core_clk          1,080        even         sign-off bae5df0
+17 to 19                         top          core_clk          1,081 each   odd          sign-off bae5df0
+all 20 chains                    both                           53,667                    sign-off bae5df0
+synchronizer stages, no chain    both                           100                       sign-off bae5df0
+================================ ============ ================= ============ ============ ==================
+
+The SRAMs and the cfg_clk gate are on no chain. The test ports are used as
+given below.
+
+================== ============================================ ==========================================
+Port               Functional mode                              Shift mode, budget max, min
+================== ============================================ ==========================================
+``test_mode``      held low                                     held high
+``scan_en``        held low, bounded to 800 ps from the pin to  held high
+                   every flop, with no hold check
+``scan_in[19:0]``  static, bounded as ``scan_en``               in 3,000 ps, 0 ps
+``scan_out[19:0]`` no meaning, timed as slow pins at 100 ps     out 3,000 ps, 0 ps
+                   for the lane clock chains and 300 ps for
+                   the core_clk chains
+``scan_clk``       reaches the clock muxes alone, timed as a    100 MHz
+                   slow pin at 300 ps
+other ports        as in section 4                              in and out 3,000 ps, 0 ps
+================== ============================================ ==========================================
+
+In shift mode every budget counts from the mean arrival of ``scan_clk`` at
+the top's registers. The shift results are given below.
+
+======================================= ============================================ ==================
+Check                                   Result                                       Run
+======================================= ============================================ ==================
+flat setup slack, shift                 +443.2 ps at SS, +606.4 ps at FF             sign-off bae5df0
+flat hold slack, shift                  +31.5 ps at SS, +10.7 ps at FF               sign-off bae5df0
+scan shift simulation                   passed on both final netlists, every chain   sign-off bae5df0
+======================================= ============================================ ==================
+
+7 Power
+=======
+
+The supply enters the top at bumps on M9, and the grid runs from M1 to M9.
+M8 and M9 carry power alone. The partition's grid ends in M6 straps,
+which the top reaches from its M7 straps. The bumps are described below.
+
+============================== ==============================================================
+Item                           Value
+============================== ==============================================================
+bump grid                      40 um pitch from the die centre, VDD and VSS alternating like
+                               a chessboard
+bumps                          39 VDD, 38 VSS
+pad                            16 um, over two M9 straps of its net, which are the top's
+                               supply pins
+M8 and M9 mesh                 1.8 um straps at an 8 um pitch
+supply, typical                0.70 V
+============================== ==============================================================
+
+The static drop from a bump to a cell of a partition is shared between the
+two levels, as the table shows with the power and the drop at the
+testbench's workload.
+
+====================== ================ ===================== ========== ==================
+Level                  Power            Static drop           Share      Run
+====================== ================ ===================== ========== ==================
+``rc_lane``, each      20.5 mW          0.36% (2.5 mV)        1%         sign-off bae5df0
+``alunite_rc``, whole  270.3 mW         1.54% (10.8 mV)       2%         sign-off bae5df0
+bump to partition cell                  1.90%, the sum        3%         sign-off bae5df0
+====================== ================ ===================== ========== ==================
+
+The top's power counts each partition at the figure of its own run
+(runs/2026-12-25-alunite_rc-ir.rst), and each SRAM at the power that the
+top's sign-off limits assume, given below.
+
+================== ======== ============== ============
+SRAM               Count    Power each     Power, all
+================== ======== ============== ============
+fakeram_256x64     10       4 mW           40 mW
+fakeram_256x128    2        7 mW           14 mW
+================== ======== ============== ============
+
+8 Estimates and limits
+======================
+
+Part of the hand-off rests on estimates, which the table lists.
+
+========================== ============================================================ ==================
+Item                       Estimate or limit                                            Run
+========================== ============================================================ ==================
+SRAM timing                typical-only views of both SRAMs, read at SS and FF with
+                           10% derates in place of 5%
+SRAM power                 the figures of section 7, which the top's power and drop
+                           rest on
+SRAM layout                none in the kit, and the SRAMs are empty cells in the GDS
+parasitics                 one set of RC rules for both corners, and one SPEF for SS
+                           and FF
+DRC                        on the windows that sign-off draws, 36 of 88 in the          sign-off bae5df0
+                           partition and 236 of 1,176 in the top
+antenna                    not checked, since the kit's technology LEF has no antenna
+                           rule
+top timing                 sign-off times the top through the partition's views, and
+                           the flat timing of section 4 is the project's own check
+lane input budget          sign-off counts it from the capture registers, with the      sign-off bae5df0
+                           partition's lane_clk insertion at SS taken into the top's
+                           SDC as 76 ps, which measures 76.4 ps
+``scan_en`` bound          the top bounds ``scan_en`` at 640 ps to the partitions'      flat 3a55fe1
+                           pins, since the partition takes up to 273 ps from its pin
+========================== ============================================================ ==================
+
+The two SDC figures taken from the partition must be measured again
+whenever the partition is rebuilt. The following remain open:
+
+- capture-mode constraints, timing and test patterns
+- SRAM views at SS and FF, their power and their layouts
+- a second set of RC rules for the fast corner
+- DRC over the whole die
