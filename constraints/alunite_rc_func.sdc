@@ -57,8 +57,8 @@ set_load 10 [all_outputs]
 # The lane data are captured inside the partitions, which the top sees by
 # their timing views, so the mean arrival at the capture registers is taken
 # as the arrival at the driver of the partition's lane_clk pin plus the
-# partition's own lane_clk insertion at SS (76.4 ps in its clock report),
-# which make sdc-figures holds to the partition's current figure.
+# partition's own lane_clk insertion at SS, which make sdc-figures holds to
+# the partition's current view.
 # The driver is named, not the pin, since a flat reading sees the pin as a
 # module's. The hold budget
 # counts from the edge at the laneK_clk pin, since the PHY may change the

@@ -96,9 +96,15 @@ the mean arrival at the top's registers, could not meet hold in shift mode
 and setup in functional mode at once. The lane muxes therefore take
 scan_clk behind a chain of BUFx4 buffers at the west end of each channel.
 Each channel's chain is fitted on its own, one buffer a round, until the
-lane registers of that channel come within 8 ps of the top's registers at
-SS or later, since scan_clk reaches the northern channels last. The test
-input of a lane mux is used in shift mode alone.
+lane registers of that channel come within 8 ps of 250 ps ahead of the
+top's registers at SS on the estimated wires, since scan_clk reaches the
+northern channels last. Routed, the lane clocks come about 130 ps later
+against the top's than estimated, so the lane registers end about 120 ps
+ahead of the top's at SS and 50 ps at FF. A lane register late against the
+mean arrival would need hold padding on every lane input in shift mode, and
+the functional setup of the same inputs cannot spare it. The nets from the
+scan_clk pin to the muxes are clock nets, estimated and routed as such. The
+test input of a lane mux is used in shift mode alone.
 
 In shift mode the forwarded ``axi_aclk`` leaves as data against the mean
 arrival of scan_clk. Buffers ahead of its port buffer bring its hold slack
@@ -117,14 +123,19 @@ and FF.
 only in test, so they are timed like the resets: their delay from the pin
 to the flops of every clock is bounded at 800 ps, with no hold relation.
 The partition keeps 400 ps of that bound from its own pin. A partition's
-view nets its clock insertion out of the check at its scan_en pin, so the
-top bounds scan_en to those pins at 640 ps as the view counts it.
+view nets the clock arrival of the register that sets the check out of the
+check at its scan_en pin, so the top bounds scan_en to those pins at 702 ps
+as the view counts it: the 800 ps bound less the partition's 287 ps from
+its pin to a register with its setup, plus that register's 190 ps arc.
+make sdc-figures holds both partition figures of the top's constraints,
+this bound and the lane_clk insertion below, to the partition's current
+view within 5 ps.
 
 The lane data are captured inside the partitions, which the top sees by
 their views. The top therefore counts their 450 ps budget from the arrival
 at the driver of each partition's lane_clk pin plus the partition's own
-lane_clk insertion at SS (76 ps), and their hold budget from the edge at the
-laneK_clk pin. Flat timing reads both from the capture registers
+lane_clk insertion at SS (76 ps, 74.8 ps in the current view), and their
+hold budget from the edge at the laneK_clk pin. Flat timing reads both from the capture registers
 themselves.
 
 The partitions are timed by their Liberty views. In shift mode one clock
@@ -137,18 +148,19 @@ seen by the top. Those stages are on no scan chain.
 
 The table gives the targets of the specification and the figures that
 ``make clock-report`` measured on the flat, routed and extracted top with
-its eight partitions, in the run of record 2026-12-25-signoff. Each figure
-is the rising edge's arrival at a register or SRAM clock pin from the edge
-at the clock's own pin, midway between the early and the late arrival.
+its eight partitions, on the layout of commit 9169875 (record
+2026-12-25-release). Each figure is the rising edge's arrival at a register
+or SRAM clock pin from the edge at the clock's own pin, midway between the
+early and the late arrival.
 
 =============================== ============ ============== ==============
 Figure                          Target       SS             FF
 =============================== ============ ============== ==============
-core_clk insertion, latest      600 ps       454.5 ps       265.6 ps
-core_clk skew, flat             100 ps       21.1 ps        15.0 ps
-core_clk skew, one partition    80 ps        11.7 ps        10.8 ps
-lane clock insertion, latest    350 ps       213.5 ps       126.2 ps
-lane clock skew                 80 ps        3.5 ps         3.1 ps
+core_clk insertion, latest      600 ps       469.1 ps       274.3 ps
+core_clk skew, flat             100 ps       38.8 ps        26.1 ps
+core_clk skew, one partition    80 ps        12.4 ps        10.2 ps
+lane clock insertion, latest    350 ps       221.9 ps       125.0 ps
+lane clock skew                 80 ps        3.2 ps         3.5 ps
 =============================== ============ ============== ==============
 
 The balance is set on the estimates of the clock tree stage, and the flat

@@ -24,9 +24,9 @@ The two levels are given below.
 =============== ========= ================== =============== ============= ================== ==================
 Level           Instances Die (um)           Die area (um2)  Signal layers Supply pins        Run
 =============== ========= ================== =============== ============= ================== ==================
-``alunite_rc``  1         279.072 x 419.040  116,942.3       M2 to M7      M9, under the      sign-off bae5df0
+``alunite_rc``  1         279.072 x 419.040  116,942.3       M2 to M7      M9, under the      sign-off 9169875
                                                                            bumps
-``rc_lane``     8         109.296 x 72.900   7,967.7         M2 to M6      M6 straps          sign-off bae5df0
+``rc_lane``     8         109.296 x 72.900   7,967.7         M2 to M6      M6 straps          sign-off 9169875
 =============== ========= ================== =============== ============= ================== ==================
 
 The instances of the top are listed below. Their positions are given in the
@@ -44,17 +44,19 @@ Instance                                 Cell               Place
 
 Each SRAM is the instance ``u_ram`` inside the bank named above.
 
-Every figure in this datasheet names the run that made it, by one of the
-short names below.
+Every figure in this datasheet names the run that made it, by the short
+name below.
 
 ================== ============================================== =====================================
 Run                Content                                        Record
 ================== ============================================== =====================================
-sign-off bae5df0   one ``make signoff`` on a clean checkout of    runs/2026-12-25-signoff.rst
-                   commit bae5df0, with both levels' sign-off
-                   runs, the project's own checks and the views
-flat 3a55fe1       the last round of flat timing of the top, on   runs/2026-12-25-alunite_rc-flat.rst
-                   the databases of commit 3a55fe1
+sign-off 9169875   both levels' sign-off runs, made with          runs/2026-12-25-release.rst
+                   ``--record`` on the databases of commit
+                   9169875 (SIGNOFF PASS, 27 checks passed in
+                   the partition and 29 in the top), and the
+                   project's own flat timing, clock, lane pin,
+                   SDC figure, Gray and final layout checks on
+                   the same databases
 ================== ============================================== =====================================
 
 2 Hand-off files
@@ -95,11 +97,11 @@ Two reports go with the files. Their results are given below.
 ================== ================================================ ============================ ==================
 Report             Content                                          Result                       Run
 ================== ================================================ ============================ ==================
-Gray bus report    spread and delay of every elastic buffer's Gray  spread 87.7 ps (limit 200),  sign-off bae5df0,
-                   write pointer, partition and flat top, SS and    delay 247.9 ps (limit 800),  runs/gray_report.rst
+Gray bus report    spread and delay of every elastic buffer's Gray  spread 46.4 ps (limit 200),  sign-off 9169875,
+                   write pointer, partition and flat top, SS and    delay 81.0 ps (limit 800),   runs/gray_report.rst
                    FF                                               flat top at SS
-20-reset report    latency after each of 20 core resets with        13 cycles at every reset,    sign-off bae5df0,
-                   random lane phases and skews                     spread 0 (limit 1 cycle)     testbench run phase
+20-reset report    latency after each of 20 core resets with        13 cycles at every reset,    sign-off 9169875,
+                   random lane phases and skews                     spread 0 (limit 1 cycle)     runs/reset_report.rst
 ================== ================================================ ============================ ==================
 
 3 Clocks
@@ -132,22 +134,24 @@ clocks therefore need no balance against core_clk.
 
 The insertion from the clock pin to the registers is given below, earliest
 to latest, midway between the early and the late arrival of each register.
+The means of core_clk and scan_clk at the top's registers are the sign-off
+run's own clock arrival figures. The other figures come from the project's
+clock report and from the top's timing views.
 
 ===================== ============================ ============================ ============================ ===================
 Clock                 Reaches                      SS (ps)                      FF (ps)                      Run
 ===================== ============================ ============================ ============================ ===================
-core_clk              every register and SRAM of   433.4 to 454.5, mean 443.0   250.6 to 265.6, mean 259.1   sign-off bae5df0
+core_clk              every register and SRAM of   430.3 to 469.1, mean 438.5   248.1 to 274.3, mean 254.6   sign-off 9169875
                       the flat block
-core_clk              the top's registers, which   mean 444.4                   mean 257.9                   sign-off bae5df0
+core_clk              the top's registers, which   mean 468.4                   mean 272.1                   sign-off 9169875
                       the port budgets count from
-laneK_clk, K = 0 to 3 the capture registers        173.7 to 179.9               100.5 to 105.0               sign-off bae5df0
-laneK_clk, K = 4 to 7 the capture registers        208.0 to 213.5               121.8 to 126.2               sign-off bae5df0
-cfg_clk               the top's cfg_clk registers  441.3 to 455.1, mean 453.8   251.9 to 262.6, mean 261.4   sign-off bae5df0
-axi_aclk              its pin, from the core_clk   525.5 to 541.7               304.2 to 313.3               sign-off bae5df0,
+laneK_clk, K = 0 to 3 lane K's registers           180.4 to 187.3               98.7 to 103.7                sign-off 9169875
+laneK_clk, K = 4 to 7 lane K's registers           211.4 to 221.9               118.5 to 125.0               sign-off 9169875
+cfg_clk               the top's cfg_clk registers  427.0 to 441.3, mean 439.4   244.0 to 254.9, mean 253.4   sign-off 9169875
+axi_aclk              its pin, from the core_clk   534.6 to 551.7               309.9 to 319.4               sign-off 9169875,
                       pin, rising, 40 ps slew,                                                               top's timing views
                       11.5 fF
-scan_clk              the top's registers, shift   766.1 to 969.8, mean 934.2   431.5 to 552.5, mean 532.0   flat 3a55fe1, top's
-                                                                                                             final clock report
+scan_clk              the top's registers, shift   mean 1,101.1                 mean 584.7                   sign-off 9169875
 ===================== ============================ ============================ ============================ ===================
 
 The Liberty views give the shortest and longest clock tree path of every
@@ -202,9 +206,9 @@ The block's worst slacks in functional mode are given below.
 ======================================= ====================== ====================== ==================
 Check                                   Setup SS, FF (ps)      Hold SS, FF (ps)       Run
 ======================================= ====================== ====================== ==================
-top, partitions by their views          +23.4, worst of both   +10.3, worst of both   sign-off bae5df0
-flat, top and eight partitions          +35.0, +232.4          +31.5, +10.7           sign-off bae5df0
-lane pins, from the ``laneK_clk`` pin   +248.8, +386.9         +65.6, +26.9           sign-off bae5df0
+top, partitions by their views          +104.4, +281.0         +25.6, +7.4            sign-off 9169875
+flat, top and eight partitions          +55.8, +250.2          +26.9, +9.9            sign-off 9169875
+lane pins, from the ``laneK_clk`` pin   +318.4, +412.0         +28.4, +10.2           sign-off 9169875
 ======================================= ====================== ====================== ==================
 
 5 Resets
@@ -259,9 +263,9 @@ after reset, with the result below.
 ================================== ======================================== ==================
 Check                              Result                                   Run
 ================================== ======================================== ==================
-four-state reset simulation        outputs known after reset, handshakes    sign-off bae5df0
-                                   low in it, on the RTL and on the
-                                   netlist from X and from a running state
+four-state reset simulation        passed on the RTL and on the top's       sign-off 9169875
+                                   netlist, after a first and a second
+                                   reset
 ================================== ======================================== ==================
 
 6 Test
@@ -280,12 +284,12 @@ The chains are listed below.
 ================================ ============ ================= ============ ============ ==================
 Chain                            Level        Clock in function Flops        Inversion    Run
 ================================ ============ ================= ============ ============ ==================
-2K, K = 0 to 7                   ``u_laneK``  laneK_clk         299          odd          sign-off bae5df0
-2K + 1, K = 0 to 7               ``u_laneK``  core_clk          5,869        odd          sign-off bae5df0
-16                               top          core_clk          1,080        even         sign-off bae5df0
-17 to 19                         top          core_clk          1,081 each   odd          sign-off bae5df0
-all 20 chains                    both                           53,667                    sign-off bae5df0
-synchronizer stages, no chain    both                           100                       sign-off bae5df0
+2K, K = 0 to 7                   ``u_laneK``  laneK_clk         299          odd          sign-off 9169875
+2K + 1, K = 0 to 7               ``u_laneK``  core_clk          5,869        odd          sign-off 9169875
+16                               top          core_clk          1,080        even         sign-off 9169875
+17 to 19                         top          core_clk          1,081 each   odd          sign-off 9169875
+all 20 chains                    both                           53,667                    sign-off 9169875
+synchronizer stages, no chain    both                           100                       sign-off 9169875
 ================================ ============ ================= ============ ============ ==================
 
 The SRAMs and the cfg_clk gate are on no chain. The test ports are used as
@@ -307,14 +311,17 @@ other ports        as in section 4                              in and out 3,000
 ================== ============================================ ==========================================
 
 In shift mode every budget counts from the mean arrival of ``scan_clk`` at
-the top's registers. The shift results are given below.
+the top's registers. The lane registers are clocked about 120 ps ahead of
+the top's registers at SS and about 50 ps ahead at FF, on the routed layout
+of sign-off 9169875 (Alunite-RC clocking, section 3). The shift results are
+given below.
 
 ======================================= ============================================ ==================
 Check                                   Result                                       Run
 ======================================= ============================================ ==================
-flat setup slack, shift                 +443.2 ps at SS, +606.4 ps at FF             sign-off bae5df0
-flat hold slack, shift                  +31.5 ps at SS, +10.7 ps at FF               sign-off bae5df0
-scan shift simulation                   passed on both final netlists, every chain   sign-off bae5df0
+flat setup slack, shift                 +425.6 ps at SS, +606.3 ps at FF             sign-off 9169875
+flat hold slack, shift                  +4.3 ps at SS, +3.1 ps at FF                 sign-off 9169875
+scan shift simulation                   passed on both final netlists, every chain   sign-off 9169875
 ======================================= ============================================ ==================
 
 7 Power
@@ -343,9 +350,9 @@ testbench's workload.
 ====================== ================ ===================== ========== ==================
 Level                  Power            Static drop           Share      Run
 ====================== ================ ===================== ========== ==================
-``rc_lane``, each      20.5 mW          0.36% (2.5 mV)        1%         sign-off bae5df0
-``alunite_rc``, whole  270.3 mW         1.54% (10.8 mV)       2%         sign-off bae5df0
-bump to partition cell                  1.90%, the sum        3%         sign-off bae5df0
+``rc_lane``, each      20.9 mW          0.37% (2.6 mV)        1%         sign-off 9169875
+``alunite_rc``, whole  271.6 mW         1.51% (10.6 mV)       2%         sign-off 9169875
+bump to partition cell                  1.88%, the sum        3%         sign-off 9169875
 ====================== ================ ===================== ========== ==================
 
 The top's power counts each partition at the figure of its own run
@@ -374,21 +381,24 @@ SRAM power                 the figures of section 7, which the top's power and d
 SRAM layout                none in the kit, and the SRAMs are empty cells in the GDS
 parasitics                 one set of RC rules for both corners, and one SPEF for SS
                            and FF
-DRC                        on the windows that sign-off draws, 36 of 88 in the          sign-off bae5df0
+DRC                        on the windows that sign-off draws, 36 of 88 in the          sign-off 9169875
                            partition and 236 of 1,176 in the top
 antenna                    not checked, since the kit's technology LEF has no antenna
                            rule
 top timing                 sign-off times the top through the partition's views, and
                            the flat timing of section 4 is the project's own check
-lane input budget          sign-off counts it from the capture registers, with the      sign-off bae5df0
+lane input budget          sign-off counts it from the capture registers, with the      sign-off 9169875
                            partition's lane_clk insertion at SS taken into the top's
-                           SDC as 76 ps, which measures 76.4 ps
-``scan_en`` bound          the top bounds ``scan_en`` at 640 ps to the partitions'      flat 3a55fe1
-                           pins, since the partition takes up to 273 ps from its pin
+                           SDC as 76 ps, which measures 74.8 ps
+``scan_en`` bound          the top bounds ``scan_en`` at 702 ps to the partitions'      sign-off 9169875
+                           pins, which is 800 ps less the 287 ps that the partition
+                           takes from its pin to a register with its setup, plus
+                           that register's 190 ps arc against lane_clk
 ========================== ============================================================ ==================
 
-The two SDC figures taken from the partition must be measured again
-whenever the partition is rebuilt. The following remain open:
+``make sdc-figures`` holds the two SDC figures taken from the partition to
+the partition's current view, and fails if either differs from it by more
+than 5 ps. The following remain open:
 
 - capture-mode constraints, timing and test patterns
 - SRAM views at SS and FF, their power and their layouts

@@ -440,3 +440,40 @@ levels through sign-off and the project's own checks. From then on an RTL
 change needs a reason from a report, a review or a failing test, named in
 its commit. The outline at freeze is given in the floorplan document,
 section 2.2.
+
+9 Size
+======
+
+The design's size at WINDOWS = 4 is given below, in standard cells without
+fill, decap and tap cells, as sign-off counts them on the layout of
+release 1.0 (runs/2026-12-25-release.rst). It replaces the planned size of the
+requirements (about 224,000 cells placed), which counted about 26,000
+cells a partition and 16,000 for the top's own logic and no cells of the
+layout flow.
+
+================== =========== ========= ========= =========== ==========
+Level              Synthesized Net added Placed    Copies      Placed in
+                               by layout and final             the block
+================== =========== ========= ========= =========== ==========
+rc_lane            28,488      3,132     31,620    8           252,960
+alunite_rc, own    14,322      7,462     21,784    1           21,784
+block              242,226     32,518    274,744               274,744
+================== =========== ========= ========= =========== ==========
+
+The cells that the layout flow adds are given below by kind. Each kind is
+needed by a limit, as the run record 2026-12-25-cell-account gives.
+
+================== ========== ==========
+Kind               rc_lane    alunite_rc
+================== ========== ==========
+repeaters          1,116      3,082
+hold buffers       826        3,234
+clock trees        399        327
+scan_en tree       552        389
+port buffers       334        600
+other              136        241
+================== ========== ==========
+
+The counts of this table are the cells that the flow added and kept.
+Timing repair also removes and remaps cells of synthesis, so the sum of a
+column exceeds the net addition of the table above.

@@ -58,19 +58,26 @@ Record                         Level    Stage          WNS (ps) TNS (ps) Hold   
 2026-12-25-signoff             rc_lane  sign-off       +40.6    0        +10.1    1          pass    4,947.7    32,071
 2026-12-25-signoff             top      sign-off       +23.4    0        +10.3    1          pass    3,985.4    31,645
 2026-12-25-signoff             top      flat timing    +35.0    0        +10.7    1          not run not read   not read
+2026-12-25-cell-account        top      detailed route -5.3     not read -44.7    0          0       not read   22,794
+  (lane inputs padded)
+2026-12-25-cell-account        rc_lane  detailed route +52.7    0        +10.0    0          0       4,916.3    31,620
+2026-12-25-cell-account        top      global route   +77.7    0        -0.7     0          not run 3,128.3    21,756
+2026-12-25-cell-account        top      detailed route +92.9    0        +10.0    0          0       3,132.0    21,804
+2026-12-25-release             rc_lane  sign-off       +52.7    0        +9.7     0          pass    4,916.3    31,620
+2026-12-25-release             top      sign-off       +104.4   0        +7.4     0          pass    3,110.9    21,784
+2026-12-25-release             top      flat timing    +55.8    0        +3.1     0          not run not read   not read
 ============================== ======== ============== ======== ======== ======== ========== ======= ========== =======
 
 2 Pictures
 ==========
 
-The picture below is of the placed partition of the second row, drawn from
-its DEF (``make LEVEL=rc_lane image``).
+The pictures are of the layouts of the release rows. The picture below is
+of the placed partition, drawn from its DEF (``make LEVEL=rc_lane image``).
 
 .. image:: rc_lane_place.png
    :width: 600
 
-The picture below is of the routed partition of the last row, drawn from
-its final DEF (``make LEVEL=rc_lane image-route``). The M6 supply straps
+The picture below is of the routed partition, drawn from its final DEF (``make LEVEL=rc_lane image-route``). The M6 supply straps
 run across it, the window bus and control pins lie on the east edge, and
 the lane and output pins at the east ends of the north and south edges.
 

@@ -44,16 +44,16 @@ not reported here. Their delay is bounded by set_max_delay.
 2.1 SS corner
 -------------
 
-The session read build/rc_lane/6_final.v, build/rc_lane/6_final.spef, and wrote its report at 2026-12-25 10:43 UTC.
+The session read build/rc_lane/6_final.v, build/rc_lane/6_final.spef, and wrote its report at 2026-12-25 13:33 UTC.
 The table gives each bit.
 
 =================== === ========= ========= ======================== =============
 Bus                 Bit Insertion Pin delay Port delay, late arrival Early arrival
 =================== === ========= ========= ======================== =============
-u_buffer.write_gray 0   83.8      236.6     320.4                    261.4
-u_buffer.write_gray 1   84.0      244.3     328.2                    265.7
-u_buffer.write_gray 2   84.3      247.9     332.2                    270.9
-u_buffer.write_gray 3   84.2      243.5     327.7                    265.1
+u_buffer.write_gray 0   82.0      80.8      162.8                    136.8
+u_buffer.write_gray 1   81.7      79.1      160.8                    135.2
+u_buffer.write_gray 2   82.5      81.0      163.5                    137.4
+u_buffer.write_gray 3   82.5      80.1      162.6                    136.5
 =================== === ========= ========= ======================== =============
 
 The spread and the longest delays of each bus are given below.
@@ -61,22 +61,22 @@ The spread and the longest delays of each bus are given below.
 =================== ====== ==== ================= ==================
 Bus                 Spread Skew Longest pin delay Longest port delay
 =================== ====== ==== ================= ==================
-u_buffer.write_gray 70.8   11.8 247.9             332.2
+u_buffer.write_gray 28.3   2.7  81.0              163.5
 =================== ====== ==== ================= ==================
 
 2.2 FF corner
 -------------
 
-The session read build/rc_lane/6_final.v, build/rc_lane/6_final.spef, and wrote its report at 2026-12-25 10:43 UTC.
+The session read build/rc_lane/6_final.v, build/rc_lane/6_final.spef, and wrote its report at 2026-12-25 13:33 UTC.
 The table gives each bit.
 
 =================== === ========= ========= ======================== =============
 Bus                 Bit Insertion Pin delay Port delay, late arrival Early arrival
 =================== === ========= ========= ======================== =============
-u_buffer.write_gray 0   49.1      122.0     171.1                    146.5
-u_buffer.write_gray 1   49.3      125.6     174.9                    149.8
-u_buffer.write_gray 2   49.7      127.4     177.1                    151.6
-u_buffer.write_gray 3   49.5      125.3     174.8                    149.6
+u_buffer.write_gray 0   47.7      41.5      89.2                     76.2
+u_buffer.write_gray 1   47.3      40.9      88.2                     75.2
+u_buffer.write_gray 2   48.2      41.6      89.8                     76.8
+u_buffer.write_gray 3   48.2      41.3      89.5                     76.3
 =================== === ========= ========= ======================== =============
 
 The spread and the longest delays of each bus are given below.
@@ -84,7 +84,7 @@ The spread and the longest delays of each bus are given below.
 =================== ====== ==== ================= ==================
 Bus                 Spread Skew Longest pin delay Longest port delay
 =================== ====== ==== ================= ==================
-u_buffer.write_gray 30.6   6.1  127.4             177.1
+u_buffer.write_gray 14.6   1.7  41.6              89.8
 =================== ====== ==== ================= ==================
 
 3 Flat top alunite_rc
@@ -93,44 +93,44 @@ u_buffer.write_gray 30.6   6.1  127.4             177.1
 3.1 SS corner
 -------------
 
-The session read build/rc_lane/6_final.v, build/alunite_rc/6_final.v, build/alunite_rc/6_final.spef, build/rc_lane/6_final.spef, and wrote its report at 2026-12-25 10:44 UTC.
+The session read build/rc_lane/6_final.v, build/alunite_rc/6_final.v, build/alunite_rc/6_final.spef, build/rc_lane/6_final.spef, and wrote its report at 2026-12-25 13:34 UTC.
 The table gives each bit.
 
 =========================== === ========= ========= ======================== =============
 Bus                         Bit Insertion Pin delay Port delay, late arrival Early arrival
 =========================== === ========= ========= ======================== =============
-u_lane0/u_buffer.write_gray 0   190.0     236.6     426.6                    354.8
-u_lane0/u_buffer.write_gray 1   190.2     244.3     434.5                    359.1
-u_lane0/u_buffer.write_gray 2   190.5     247.9     438.4                    364.3
-u_lane0/u_buffer.write_gray 3   190.4     243.5     433.9                    358.5
-u_lane1/u_buffer.write_gray 0   189.7     236.6     426.3                    354.5
-u_lane1/u_buffer.write_gray 1   189.9     244.3     434.1                    358.8
-u_lane1/u_buffer.write_gray 2   190.2     247.9     438.1                    364.0
-u_lane1/u_buffer.write_gray 3   190.0     243.5     433.6                    358.2
-u_lane2/u_buffer.write_gray 0   191.0     236.6     427.6                    355.7
-u_lane2/u_buffer.write_gray 1   191.2     244.3     435.4                    360.0
-u_lane2/u_buffer.write_gray 2   191.5     247.9     439.4                    365.1
-u_lane2/u_buffer.write_gray 3   191.4     243.5     434.9                    359.4
-u_lane3/u_buffer.write_gray 0   192.5     236.6     429.1                    357.0
-u_lane3/u_buffer.write_gray 1   192.7     244.3     437.0                    361.3
-u_lane3/u_buffer.write_gray 2   193.0     247.9     440.9                    366.5
-u_lane3/u_buffer.write_gray 3   192.9     243.5     436.4                    360.8
-u_lane4/u_buffer.write_gray 0   225.9     236.6     462.5                    386.8
-u_lane4/u_buffer.write_gray 1   226.1     244.3     470.4                    391.1
-u_lane4/u_buffer.write_gray 2   226.5     247.9     474.3                    396.3
-u_lane4/u_buffer.write_gray 3   226.3     243.5     469.8                    390.5
-u_lane5/u_buffer.write_gray 0   227.0     236.6     463.6                    387.8
-u_lane5/u_buffer.write_gray 1   227.2     244.3     471.5                    392.1
-u_lane5/u_buffer.write_gray 2   227.5     247.9     475.4                    397.3
-u_lane5/u_buffer.write_gray 3   227.4     243.5     470.9                    391.6
-u_lane6/u_buffer.write_gray 0   228.1     236.6     464.7                    388.8
-u_lane6/u_buffer.write_gray 1   228.3     244.3     472.5                    393.1
-u_lane6/u_buffer.write_gray 2   228.6     247.9     476.5                    398.3
-u_lane6/u_buffer.write_gray 3   228.5     243.5     472.0                    392.5
-u_lane7/u_buffer.write_gray 0   227.2     236.6     463.8                    387.9
-u_lane7/u_buffer.write_gray 1   227.4     244.3     471.6                    392.2
-u_lane7/u_buffer.write_gray 2   227.7     247.9     475.6                    397.4
-u_lane7/u_buffer.write_gray 3   227.6     243.5     471.1                    391.6
+u_lane0/u_buffer.write_gray 0   198.6     80.8      279.4                    239.3
+u_lane0/u_buffer.write_gray 1   198.2     79.1      277.3                    237.6
+u_lane0/u_buffer.write_gray 2   199.0     81.0      280.0                    239.8
+u_lane0/u_buffer.write_gray 3   199.0     80.1      279.1                    239.0
+u_lane1/u_buffer.write_gray 0   198.9     80.8      279.7                    239.6
+u_lane1/u_buffer.write_gray 1   198.5     79.1      277.6                    237.9
+u_lane1/u_buffer.write_gray 2   199.3     81.0      280.3                    240.1
+u_lane1/u_buffer.write_gray 3   199.3     80.1      279.4                    239.2
+u_lane2/u_buffer.write_gray 0   198.1     80.8      278.8                    238.8
+u_lane2/u_buffer.write_gray 1   197.7     79.1      276.8                    237.1
+u_lane2/u_buffer.write_gray 2   198.5     81.0      279.5                    239.4
+u_lane2/u_buffer.write_gray 3   198.5     80.1      278.6                    238.5
+u_lane3/u_buffer.write_gray 0   195.0     80.8      275.8                    236.1
+u_lane3/u_buffer.write_gray 1   194.7     79.1      273.8                    234.4
+u_lane3/u_buffer.write_gray 2   195.5     81.0      276.4                    236.6
+u_lane3/u_buffer.write_gray 3   195.4     80.1      275.5                    235.8
+u_lane4/u_buffer.write_gray 0   235.5     80.8      316.3                    272.2
+u_lane4/u_buffer.write_gray 1   235.1     79.1      314.2                    270.5
+u_lane4/u_buffer.write_gray 2   235.9     81.0      316.9                    272.7
+u_lane4/u_buffer.write_gray 3   235.9     80.1      316.0                    271.9
+u_lane5/u_buffer.write_gray 0   229.6     80.8      310.4                    266.9
+u_lane5/u_buffer.write_gray 1   229.3     79.1      308.4                    265.2
+u_lane5/u_buffer.write_gray 2   230.1     81.0      311.0                    267.4
+u_lane5/u_buffer.write_gray 3   230.0     80.1      310.1                    266.6
+u_lane6/u_buffer.write_gray 0   227.7     80.8      308.5                    265.2
+u_lane6/u_buffer.write_gray 1   227.4     79.1      306.5                    263.5
+u_lane6/u_buffer.write_gray 2   228.2     81.0      309.2                    265.8
+u_lane6/u_buffer.write_gray 3   228.2     80.1      308.3                    264.9
+u_lane7/u_buffer.write_gray 0   233.2     80.8      314.0                    270.2
+u_lane7/u_buffer.write_gray 1   232.8     79.1      312.0                    268.5
+u_lane7/u_buffer.write_gray 2   233.6     81.0      314.6                    270.7
+u_lane7/u_buffer.write_gray 3   233.6     80.1      313.7                    269.8
 =========================== === ========= ========= ======================== =============
 
 The spread and the longest delays of each bus are given below.
@@ -138,57 +138,57 @@ The spread and the longest delays of each bus are given below.
 =========================== ====== ==== ================= ==================
 Bus                         Spread Skew Longest pin delay Longest port delay
 =========================== ====== ==== ================= ==================
-u_lane0/u_buffer.write_gray 83.6   11.8 247.9             438.4
-u_lane1/u_buffer.write_gray 83.6   11.8 247.9             438.1
-u_lane2/u_buffer.write_gray 83.7   11.8 247.9             439.4
-u_lane3/u_buffer.write_gray 83.9   11.8 247.9             440.9
-u_lane4/u_buffer.write_gray 87.5   11.8 247.9             474.3
-u_lane5/u_buffer.write_gray 87.6   11.8 247.9             475.4
-u_lane6/u_buffer.write_gray 87.7   11.8 247.9             476.5
-u_lane7/u_buffer.write_gray 87.7   11.8 247.9             475.6
+u_lane0/u_buffer.write_gray 42.4   2.7  81.0              280.0
+u_lane1/u_buffer.write_gray 42.4   2.7  81.0              280.3
+u_lane2/u_buffer.write_gray 42.4   2.7  81.0              279.5
+u_lane3/u_buffer.write_gray 42.1   2.7  81.0              276.4
+u_lane4/u_buffer.write_gray 46.4   2.7  81.0              316.9
+u_lane5/u_buffer.write_gray 45.8   2.7  81.0              311.0
+u_lane6/u_buffer.write_gray 45.6   2.7  81.0              309.2
+u_lane7/u_buffer.write_gray 46.2   2.7  81.0              314.6
 =========================== ====== ==== ================= ==================
 
 3.2 FF corner
 -------------
 
-The session read build/rc_lane/6_final.v, build/alunite_rc/6_final.v, build/alunite_rc/6_final.spef, build/rc_lane/6_final.spef, and wrote its report at 2026-12-25 10:44 UTC.
+The session read build/rc_lane/6_final.v, build/alunite_rc/6_final.v, build/alunite_rc/6_final.spef, build/rc_lane/6_final.spef, and wrote its report at 2026-12-25 13:34 UTC.
 The table gives each bit.
 
 =========================== === ========= ========= ======================== =============
 Bus                         Bit Insertion Pin delay Port delay, late arrival Early arrival
 =========================== === ========= ========= ======================== =============
-u_lane0/u_buffer.write_gray 0   110.3     122.0     232.3                    200.3
-u_lane0/u_buffer.write_gray 1   110.6     125.6     236.2                    203.5
-u_lane0/u_buffer.write_gray 2   110.9     127.4     238.4                    205.3
-u_lane0/u_buffer.write_gray 3   110.8     125.3     236.1                    203.3
-u_lane1/u_buffer.write_gray 0   110.1     122.0     232.1                    200.1
-u_lane1/u_buffer.write_gray 1   110.3     125.6     235.9                    203.3
-u_lane1/u_buffer.write_gray 2   110.7     127.4     238.1                    205.1
-u_lane1/u_buffer.write_gray 3   110.5     125.3     235.8                    203.1
-u_lane2/u_buffer.write_gray 0   110.7     122.0     232.7                    200.6
-u_lane2/u_buffer.write_gray 1   110.9     125.6     236.5                    203.9
-u_lane2/u_buffer.write_gray 2   111.3     127.4     238.7                    205.6
-u_lane2/u_buffer.write_gray 3   111.1     125.3     236.4                    203.7
-u_lane3/u_buffer.write_gray 0   111.5     122.0     233.4                    201.3
-u_lane3/u_buffer.write_gray 1   111.7     125.6     237.3                    204.6
-u_lane3/u_buffer.write_gray 2   112.1     127.4     239.5                    206.4
-u_lane3/u_buffer.write_gray 3   111.9     125.3     237.2                    204.4
-u_lane4/u_buffer.write_gray 0   132.6     122.0     254.5                    220.1
-u_lane4/u_buffer.write_gray 1   132.8     125.6     258.4                    223.4
-u_lane4/u_buffer.write_gray 2   133.2     127.4     260.6                    225.2
-u_lane4/u_buffer.write_gray 3   133.0     125.3     258.3                    223.2
-u_lane5/u_buffer.write_gray 0   133.2     122.0     255.2                    220.7
-u_lane5/u_buffer.write_gray 1   133.5     125.6     259.1                    224.0
-u_lane5/u_buffer.write_gray 2   133.9     127.4     261.3                    225.8
-u_lane5/u_buffer.write_gray 3   133.7     125.3     259.0                    223.8
-u_lane6/u_buffer.write_gray 0   133.8     122.0     255.8                    221.2
-u_lane6/u_buffer.write_gray 1   134.0     125.6     259.6                    224.5
-u_lane6/u_buffer.write_gray 2   134.4     127.4     261.8                    226.3
-u_lane6/u_buffer.write_gray 3   134.2     125.3     259.5                    224.3
-u_lane7/u_buffer.write_gray 0   134.0     122.0     256.0                    221.3
-u_lane7/u_buffer.write_gray 1   134.2     125.6     259.8                    224.6
-u_lane7/u_buffer.write_gray 2   134.6     127.4     262.0                    226.4
-u_lane7/u_buffer.write_gray 3   134.4     125.3     259.7                    224.4
+u_lane0/u_buffer.write_gray 0   108.5     41.5      150.0                    129.5
+u_lane0/u_buffer.write_gray 1   108.1     40.9      148.9                    128.4
+u_lane0/u_buffer.write_gray 2   109.0     41.6      150.6                    130.0
+u_lane0/u_buffer.write_gray 3   108.9     41.3      150.2                    129.5
+u_lane1/u_buffer.write_gray 0   108.6     41.5      150.1                    129.6
+u_lane1/u_buffer.write_gray 1   108.2     40.9      149.1                    128.6
+u_lane1/u_buffer.write_gray 2   109.1     41.6      150.7                    130.1
+u_lane1/u_buffer.write_gray 3   109.1     41.3      150.4                    129.7
+u_lane2/u_buffer.write_gray 0   108.2     41.5      149.7                    129.2
+u_lane2/u_buffer.write_gray 1   107.8     40.9      148.7                    128.2
+u_lane2/u_buffer.write_gray 2   108.7     41.6      150.3                    129.7
+u_lane2/u_buffer.write_gray 3   108.7     41.3      149.9                    129.3
+u_lane3/u_buffer.write_gray 0   107.0     41.5      148.5                    128.2
+u_lane3/u_buffer.write_gray 1   106.6     40.9      147.5                    127.1
+u_lane3/u_buffer.write_gray 2   107.5     41.6      149.1                    128.7
+u_lane3/u_buffer.write_gray 3   107.5     41.3      148.8                    128.2
+u_lane4/u_buffer.write_gray 0   131.1     41.5      172.6                    149.7
+u_lane4/u_buffer.write_gray 1   130.7     40.9      171.6                    148.6
+u_lane4/u_buffer.write_gray 2   131.6     41.6      173.2                    150.2
+u_lane4/u_buffer.write_gray 3   131.6     41.3      172.9                    149.7
+u_lane5/u_buffer.write_gray 0   128.7     41.5      170.2                    147.5
+u_lane5/u_buffer.write_gray 1   128.3     40.9      169.2                    146.4
+u_lane5/u_buffer.write_gray 2   129.2     41.6      170.8                    148.0
+u_lane5/u_buffer.write_gray 3   129.2     41.3      170.4                    147.5
+u_lane6/u_buffer.write_gray 0   128.0     41.5      169.5                    146.9
+u_lane6/u_buffer.write_gray 1   127.6     40.9      168.4                    145.8
+u_lane6/u_buffer.write_gray 2   128.5     41.6      170.1                    147.4
+u_lane6/u_buffer.write_gray 3   128.4     41.3      169.7                    146.9
+u_lane7/u_buffer.write_gray 0   130.5     41.5      172.0                    149.1
+u_lane7/u_buffer.write_gray 1   130.1     40.9      171.0                    148.1
+u_lane7/u_buffer.write_gray 2   131.0     41.6      172.6                    149.6
+u_lane7/u_buffer.write_gray 3   131.0     41.3      172.3                    149.2
 =========================== === ========= ========= ======================== =============
 
 The spread and the longest delays of each bus are given below.
@@ -196,14 +196,14 @@ The spread and the longest delays of each bus are given below.
 =========================== ====== ==== ================= ==================
 Bus                         Spread Skew Longest pin delay Longest port delay
 =========================== ====== ==== ================= ==================
-u_lane0/u_buffer.write_gray 38.1   6.1  127.4             238.4
-u_lane1/u_buffer.write_gray 38.1   6.1  127.4             238.1
-u_lane2/u_buffer.write_gray 38.1   6.1  127.4             238.7
-u_lane3/u_buffer.write_gray 38.2   6.1  127.4             239.5
-u_lane4/u_buffer.write_gray 40.5   6.1  127.4             260.6
-u_lane5/u_buffer.write_gray 40.6   6.1  127.4             261.3
-u_lane6/u_buffer.write_gray 40.6   6.1  127.4             261.8
-u_lane7/u_buffer.write_gray 40.7   6.1  127.4             262.0
+u_lane0/u_buffer.write_gray 22.2   1.7  41.6              150.6
+u_lane1/u_buffer.write_gray 22.2   1.7  41.6              150.7
+u_lane2/u_buffer.write_gray 22.1   1.7  41.6              150.3
+u_lane3/u_buffer.write_gray 22.0   1.7  41.6              149.1
+u_lane4/u_buffer.write_gray 24.6   1.7  41.6              173.2
+u_lane5/u_buffer.write_gray 24.4   1.7  41.6              170.8
+u_lane6/u_buffer.write_gray 24.3   1.7  41.6              170.1
+u_lane7/u_buffer.write_gray 24.6   1.7  41.6              172.6
 =========================== ====== ==== ================= ==================
 
 4 Result
