@@ -9,5 +9,7 @@
 HANDOFF_SDC_ALLOW   := STA-3792 STA-3793
 
 # The partition's shift views hold no arc from scan_en, which shift ties,
-# so only the first of the two meets the top's shift views.
-HANDOFF_VIEWS_ALLOW := STA-3792
+# so only the first of the two meets the top's shift views. A view leaves
+# out the exceptions that end on inner registers (LPN-0006), as the
+# functional views do: the partition's shift-mode crossings reach no port.
+HANDOFF_VIEWS_ALLOW := STA-3792 LPN-0006
