@@ -113,8 +113,8 @@ LEVEL_SETTINGS   += SCAN_FIRST_CHAIN SCAN_CHAINS
 # --------------------------------------------------------------------------
 PLACE_TCL        := flow/top_place.tcl
 PLACE_EXTRA      := flow/top_scan_stitch.tcl $(LANE_VIEW_FILES)
-PLACE_DENSITY    ?= 0.60
-REPAIR_SETUP     ?= 1
+PLACE_DENSITY    := 0.60
+REPAIR_SETUP     := 1
 
 # Units whose registers are held in the margins, after the floorplan
 NORTH_MARGIN_UNITS := u_history_write u_gap_record
