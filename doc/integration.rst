@@ -77,6 +77,7 @@ LEVEL_slow.lib                 timing view, functional mode                  SS,
 LEVEL_typical.lib              timing view, functional mode                  TT, 0.70 V, 25 C
 LEVEL_fast.lib                 timing view, functional mode                  FF, 0.77 V, 0 C
 LEVEL_shift_slow.lib           timing view, shift mode                       SS
+LEVEL_shift_typical.lib        timing view, shift mode                       TT
 LEVEL_shift_fast.lib           timing view, shift mode                       FF
 LEVEL.v                        final netlist with the scan chains (the
                                top's instantiates ``rc_lane`` and the
@@ -85,6 +86,8 @@ LEVEL.spef                     parasitics of the final layout                SS 
                                                                              rules
 LEVEL_func.sdc                 constraints, written out by the timing tool   functional mode
 LEVEL_shift.sdc                constraints, written out by the timing tool   shift mode
+readback_MODE.rpt              read-back of the SDC of each mode in a
+                               session of its own, against sign-off's slack
 MANIFEST.txt                   list of the hand-off files
 ============================== ============================================= ==========================
 
