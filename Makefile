@@ -3,10 +3,13 @@
 # Implementation flow of the partition and the top
 # ==========================================================================
 
-LEVEL     ?= rc_lane
-LEVEL_MK  ?= flow/$(LEVEL).mk
-BUILD_ROOT ?= build
-BUILD     := $(BUILD_ROOT)/$(LEVEL)
+include flow/grade.mk
+
+LEVEL      ?= rc_lane
+LEVEL_MK   ?= flow/$(LEVEL).mk
+BUILD_ROOT ?= $(GRADE_ROOT)
+BUILD      := $(BUILD_ROOT)/$(LEVEL)
+CONFIG     := signoff/$(LEVEL)$(GRADE_SUFFIX).toml
 
 # Hooks that a level may set: its own stage scripts, the further files that
 # its scripts source, and the names of its own settings, which enter the
@@ -42,13 +45,13 @@ MACRO_FAST_LIBS     ?= $(MACRO_LIBS)
 MACRO_TYPICAL_LIBS  ?= $(MACRO_LIBS)
 
 .DELETE_ON_ERROR:
-.PHONY: ci all signoff level-signoff scan-flush-levels own-checks-bad help synth floorplan place cts grt route finish gds views equivalence check-floorplan \
+.PHONY: ci all signoff grade-signoff level-signoff scan-flush-levels own-checks-bad help synth floorplan place cts grt route finish gds views equivalence check-floorplan \
         check-floorplan-bad early image image-route ir-estimate ci-flow clean FORCE
 
 export BUILD DESIGN RTL_FILES RTL_BLACKBOXES SDC_FUNC SDC_SHIFT
 export TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS TYPICAL_LIBS MACRO_LIBS MACRO_FAST_LIBS MACRO_TYPICAL_LIBS
 export SET_RC_TCL MAKE_TRACKS_TCL RCX_RULES
-export DONT_USE_CELLS TIE_HIGH TIE_LOW SYNTH_THREADS SYNTH_MARGIN SIGNOFF_SDC_DIR
+export DONT_USE_CELLS SYNTH_DONT_USE TIE_HIGH TIE_LOW SYNTH_THREADS SYNTH_MARGIN SIGNOFF_SDC_DIR
 export SITE TAP_CELL TAP_DISTANCE PINS_TCL PDN_TCL MACROS_TCL MIN_LAYER MAX_LAYER MIN_CLOCK_LAYER
 export SCAN_CLOCKS SCAN_SKIP SCAN_BUFFER MAX_FANOUT PNR_THREADS PLACE_SEED PLACE_DENSITY PORT_BUFFER REPAIR_SETUP
 export CLOCK_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW SETUP_MARGIN HOLD_MARGIN ROUTE_ADJUSTMENT
@@ -76,7 +79,7 @@ endef
 # Synthesis
 # --------------------------------------------------------------------------
 SYNTH_INPUTS   = $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk
-SYNTH_SETTINGS = DESIGN RTL_BLACKBOXES SLOW_LIBS MACRO_LIBS DONT_USE_CELLS SYNTH_MARGIN TIE_HIGH TIE_LOW TOOL_VERSIONS
+SYNTH_SETTINGS = CLOCK_PERIOD DESIGN RTL_BLACKBOXES SLOW_LIBS MACRO_LIBS DONT_USE_CELLS SYNTH_DONT_USE SYNTH_MARGIN TIE_HIGH TIE_LOW TOOL_VERSIONS
 
 synth: $(BUILD)/1_synth.v
 
@@ -94,7 +97,7 @@ $(BUILD)/1_synth.v: $(BUILD)/stamps/synth.sum
 FLOORPLAN_INPUTS   = $(BUILD)/1_synth.v $(SDC_FUNC) flow/floorplan.py flow/floorplan.tcl flow/pins.tcl \
                      $(PINS_TCL) $(PDN_TCL) $(MACROS_TCL) $(FLOORPLAN_SIZE_TCL) $(FLOORPLAN_EXTRA) \
                      flow/scan_swap.tcl flow/supply_check.tcl tools/tools.mk tools/hooks/stage.tcl
-FLOORPLAN_SETTINGS = ASPECT UTILIZATION CORE_MARGIN_X CORE_MARGIN_Y TAP_CELL TAP_DISTANCE MIN_LAYER \
+FLOORPLAN_SETTINGS = CLOCK_PERIOD ASPECT UTILIZATION DIE_SIZE CORE_MARGIN_X CORE_MARGIN_Y TAP_CELL TAP_DISTANCE MIN_LAYER \
                      MAX_LAYER MIN_CLOCK_LAYER SCAN_SKIP SLOW_LIBS MACRO_LEFS TOOL_VERSIONS $(LEVEL_SETTINGS)
 
 floorplan: $(BUILD)/2_floorplan.odb
@@ -110,7 +113,8 @@ else
 	  --lef $(CELL_LEFS) $(MACRO_LEFS) --aspect $(ASPECT) --utilization $(UTILIZATION) \
 	  --margin-x $(CORE_MARGIN_X) --margin-y $(CORE_MARGIN_Y) \
 	  --tap-cell $(TAP_CELL) --tap-distance $(TAP_DISTANCE) \
-	  --scan-skip $(foreach pattern,$(SCAN_SKIP),'$(pattern)') --tcl $(BUILD)/2_floorplan_size.tcl
+	  --scan-skip $(foreach pattern,$(SCAN_SKIP),'$(pattern)') $(if $(DIE_SIZE),--die $(DIE_SIZE)) \
+	  --tcl $(BUILD)/2_floorplan_size.tcl
 endif
 	$(call run_stage,2_floorplan,$(call router,2_floorplan,$(FLOORPLAN_CHECKS),flow/floorplan.tcl))
 
@@ -120,7 +124,7 @@ endif
 PLACE_INPUTS   = $(BUILD)/2_floorplan.odb $(SDC_FUNC) $(PLACE_TCL) $(PLACE_EXTRA) flow/scan_stitch.tcl \
                  flow/timing_check.tcl flow/supply_check.tcl flow/report.tcl tools/tools.mk tools/hooks/stage.tcl \
                  tools/hooks/repair_settings.tcl tools/hooks/estimates.tcl flow/test_mode_tree.tcl
-PLACE_SETTINGS = PLACE_DENSITY PLACE_SEED REPAIR_SETUP PORT_BUFFER SCAN_BUFFER MAX_FANOUT SCAN_CLOCKS \
+PLACE_SETTINGS = CLOCK_PERIOD PLACE_DENSITY PLACE_SEED REPAIR_SETUP PORT_BUFFER SCAN_BUFFER MAX_FANOUT SCAN_CLOCKS \
                  DONT_USE_CELLS SLOW_LIBS MACRO_LIBS TOOL_VERSIONS $(LEVEL_SETTINGS)
 
 place: $(BUILD)/3_place.odb
@@ -141,7 +145,7 @@ $(BUILD)/3_place.def $(BUILD)/3_place.v: $(BUILD)/3_place.odb
 LATE_SCRIPTS   = flow/scenes.tcl flow/timing_check.tcl flow/supply_check.tcl flow/clock_report.tcl \
                  flow/report.tcl tools/tools.mk tools/hooks/stage.tcl tools/hooks/estimates.tcl \
                  tools/hooks/routed_repair.tcl $(LATE_EXTRA)
-LATE_SETTINGS  = SLOW_LIBS FAST_LIBS MACRO_LIBS MACRO_FAST_LIBS DONT_USE_CELLS MAX_FANOUT SETUP_MARGIN \
+LATE_SETTINGS  = CLOCK_PERIOD SLOW_LIBS FAST_LIBS MACRO_LIBS MACRO_FAST_LIBS DONT_USE_CELLS MAX_FANOUT SETUP_MARGIN \
                  HOLD_MARGIN TOOL_VERSIONS $(LEVEL_SETTINGS)
 CTS_INPUTS     = $(BUILD)/3_place.odb $(SDC_FUNC) $(SDC_SHIFT) $(CTS_TCL) $(LATE_SCRIPTS)
 CTS_SETTINGS   = CLOCK_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW $(LATE_SETTINGS)
@@ -229,7 +233,7 @@ VIEW_CORNERS   := slow typical fast
 VIEW_LIBS       = $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(DESIGN)_$(corner).lib)
 VIEWS_INPUTS    = $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(SDC_FUNC) $(VIEWS_TCL) tools/tools.mk \
                   tools/hooks/stage.tcl
-VIEWS_SETTINGS  = SLOW_LIBS TYPICAL_LIBS FAST_LIBS MACRO_LIBS MACRO_TYPICAL_LIBS MACRO_FAST_LIBS RCX_RULES TOOL_VERSIONS
+VIEWS_SETTINGS  = CLOCK_PERIOD SLOW_LIBS TYPICAL_LIBS FAST_LIBS MACRO_LIBS MACRO_TYPICAL_LIBS MACRO_FAST_LIBS RCX_RULES TOOL_VERSIONS
 
 views: $(BUILD)/$(DESIGN).lef $(VIEW_LIBS)
 
@@ -274,19 +278,20 @@ check-floorplan-bad:
 	  test $$status -eq 1 && echo "$$report" | grep -q "^check_floorplan: [0-9]* checks failed"
 
 early: $(EARLY_INPUT)
-	$(SIGNOFF) run signoff/$(LEVEL).toml --early $<
+	$(SIGNOFF) run $(CONFIG) --early $<
 
 # The sign-off run of one level, on its GDS and views. SIGNOFF_RECORD =
 # --record renews runs/signoff.csv after a change that moves the figures.
 level-signoff: all
-	$(SIGNOFF) run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/$(LEVEL)
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD_ROOT)/signoff/$(LEVEL)
 
 # --------------------------------------------------------------------------
 # Whole sign-off
 # --------------------------------------------------------------------------
-# Both levels from their sources to GDS and views, the partition's sign-off
-# run and then the top's, and then the project's own checks. Every step runs
-# even after a miss, and the target fails at the end if any step missed.
+# At each grade, both levels from their sources to GDS and views, the
+# partition's sign-off run and then the top's, and then the project's own
+# checks. Every step runs even after a miss, and the target fails at the end
+# if any step missed.
 OWN_CHECKS    ?= scan-flush-levels reset-x flat-timing clock-report lane-pin-timing sdc-figures gray-report \
                  reset-report check-final own-checks-bad
 
@@ -307,7 +312,7 @@ own-checks-bad:
 	$(MAKE) --no-print-directory sdc-figures-bad
 	$(MAKE) --no-print-directory reset-report-bad
 
-signoff:
+grade-signoff:
 	@missed=""; \
 	for level in rc_lane alunite_rc; do \
 	  $(MAKE) --no-print-directory LEVEL=$$level level-signoff || missed="$$missed $$level"; \
@@ -315,8 +320,16 @@ signoff:
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || missed="$$missed $$check"; \
 	done; \
-	if [ -n "$$missed" ]; then echo "signoff: missed:$$missed"; exit 1; fi; \
-	echo "signoff: every level and every own check passed"
+	if [ -n "$$missed" ]; then echo "signoff: missed at $(GRADE) MHz:$$missed"; exit 1; fi; \
+	echo "signoff: every level and every own check passed at $(GRADE) MHz"
+
+signoff:
+	@missed=""; \
+	for grade in $(GRADES); do \
+	  $(MAKE) --no-print-directory GRADE=$$grade grade-signoff || missed="$$missed $$grade"; \
+	done; \
+	if [ -n "$$missed" ]; then echo "signoff: missed at grades:$$missed"; exit 1; fi; \
+	echo "signoff: both grades signed off"
 
 image: $(BUILD)/3_place.def
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=runs/$(LEVEL)_place.png \

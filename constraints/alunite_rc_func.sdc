@@ -9,13 +9,16 @@ source /opt/signoff/sdc.tcl
 # --------------------------------------------------------------------------
 # Clocks
 # --------------------------------------------------------------------------
-create_clock -name core_clk -period 1000 [get_ports core_clk]
+# The speed grade sets the period of core_clk and the lane clocks.
+set period $::env(CLOCK_PERIOD)
+
+create_clock -name core_clk -period $period [get_ports core_clk]
 foreach lane {0 1 2 3 4 5 6 7} {
-  create_clock -name lane${lane}_clk -period 1000 [get_ports lane${lane}_clk]
+  create_clock -name lane${lane}_clk -period $period [get_ports lane${lane}_clk]
 }
 
 # The cfg_clk gate passes every second core_clk pulse, so cfg_clk is high
-# for 500 ps of every 2000 ps and rises with core_clk.
+# for half a core period of every two and rises with core_clk.
 set cfg_gate u_clock_reset.u_cfg_gate.u_gate
 create_generated_clock -name cfg_clk -source [get_pins $cfg_gate/CLK] -master_clock core_clk \
   -edges {1 2 5} [get_pins $cfg_gate/GCLK]
@@ -78,7 +81,7 @@ foreach lane {0 1 2 3 4 5 6 7} {
   set_input_delay -clock lane${lane}_clk -reference_pin $capture -max [expr {450 + $lane_insertion}] $ports
   set_input_delay -clock lane${lane}_clk -min 0 $ports
   set outside [at_mean_arrival lane${lane}_clk]
-  set_output_delay {*}$outside -max 100 $scan_out
+  set_output_delay {*}$outside -max [expr {0.1 * $period}] $scan_out
   set_output_delay {*}$outside -min 0 $scan_out
 }
 
@@ -120,7 +123,7 @@ set_output_delay {*}$outside -min 0 [get_ports {out_valid[*] out_data[*]}]
 # functional mode, since they only shift in test.
 set core_scan_out [get_ports {scan_out[1] scan_out[3] scan_out[5] scan_out[7] scan_out[9]
   scan_out[11] scan_out[13] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19]}]
-set_output_delay {*}$outside -max 300 $core_scan_out
+set_output_delay {*}$outside -max [expr {0.3 * $period}] $core_scan_out
 set_output_delay {*}$outside -min 0 $core_scan_out
 
 # --------------------------------------------------------------------------
@@ -160,5 +163,5 @@ set_false_path -hold -from $resets
 # functional clocks. It is timed as a slow test pin, which keeps the port
 # from being unconstrained.
 set outside [at_mean_arrival core_clk]
-set_input_delay {*}$outside -max 300 [get_ports scan_clk]
+set_input_delay {*}$outside -max [expr {0.3 * $period}] [get_ports scan_clk]
 set_input_delay {*}$outside -min 0 [get_ports scan_clk]

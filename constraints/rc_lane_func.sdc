@@ -9,8 +9,11 @@ source /opt/signoff/sdc.tcl
 # --------------------------------------------------------------------------
 # Clocks
 # --------------------------------------------------------------------------
-create_clock -name core_clk -period 1000 [get_ports core_clk]
-create_clock -name lane_clk -period 1000 [get_ports lane_clk]
+# The speed grade sets the period of core_clk and lane_clk.
+set period $::env(CLOCK_PERIOD)
+
+create_clock -name core_clk -period $period [get_ports core_clk]
+create_clock -name lane_clk -period $period [get_ports lane_clk]
 
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -setup 40 [get_clocks lane_clk]
@@ -34,9 +37,10 @@ set_load 10 [all_outputs]
 # --------------------------------------------------------------------------
 # core_clk interface
 # --------------------------------------------------------------------------
-# Every port is registered at its pin on both sides. Of the 970 ps left
-# after uncertainty, an input leaves 370 ps and an output 270 ps to the
-# partition, the rest to the top's spine wiring.
+# Every port is registered at its pin on both sides. The top's spine wiring
+# takes 60% of the period to an input pin and 70% from an output pin, and the
+# partition keeps the rest less uncertainty: at 1.0 GHz 370 ps for an input
+# and 270 ps for an output.
 set core_inputs [get_ports {core_rst_n win_data[*] win_valid[*] probe_data[*] probe_valid
   probe_dump lms_enable lms_mu[*] tap_clear tap_select[*] deskew_delay[*] deskew_load
   deskew_drop scan_in[1]}]
@@ -45,22 +49,23 @@ set core_outputs [get_ports {tap_value[*] marker_position[*] marker_valid aligne
   out_valid scan_out[1]}]
 
 set outside [at_mean_arrival core_clk]
-set_input_delay {*}$outside -max 600 $core_inputs
+set_input_delay {*}$outside -max [expr {0.6 * $period}] $core_inputs
 set_input_delay {*}$outside -min 0 $core_inputs
-set_output_delay {*}$outside -max 700 $core_outputs
+set_output_delay {*}$outside -max [expr {0.7 * $period}] $core_outputs
 set_output_delay {*}$outside -min 0 $core_outputs
 
 # --------------------------------------------------------------------------
 # lane_clk interface
 # --------------------------------------------------------------------------
 # Lane data reach the pins 450 ps after the lane clock at the top's pins,
-# plus up to 350 ps of the top's channel wiring to this partition.
+# and the top's channel wiring to this partition takes them to 80% of the
+# period (350 ps of wiring at 1.0 GHz).
 set lane_inputs [get_ports {lane_data[*] lane_mark[*] scan_in[0]}]
 
 set outside [at_mean_arrival lane_clk]
-set_input_delay {*}$outside -max 800 $lane_inputs
+set_input_delay {*}$outside -max [expr {0.8 * $period}] $lane_inputs
 set_input_delay {*}$outside -min 0 $lane_inputs
-set_output_delay {*}$outside -max 700 [get_ports {scan_out[0]}]
+set_output_delay {*}$outside -max [expr {0.7 * $period}] [get_ports {scan_out[0]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[0]}]
 
 # --------------------------------------------------------------------------

@@ -24,7 +24,7 @@ EARLY_INPUT       = $(BUILD)/3_place.def
 # --------------------------------------------------------------------------
 # The clock wrappers instantiate RVT cells, so RVT is read too; mapping and
 # repair keep to LVT.
-VT_FLAVORS       := L R
+VT_FLAVORS       := L R $(GRADE_VT)
 DONT_USE_CELLS   += *_ASAP7_75t_R
 
 # The fill follows the flavors, since a gap beside an RVT cell takes RVT
@@ -182,10 +182,10 @@ $(BUMP_SOURCES): $(BUILD)/2_floorplan.odb flow/top_bumps.tcl flow/alunite_rc.mk
 .PHONY: bumps bumps-check top-image top-image-route
 
 bumps: $(BUMP_SOURCES)
-	$(PYTHON) flow/top_bumps.py --sources $< --config signoff/$(LEVEL).toml
+	$(PYTHON) flow/top_bumps.py --sources $< --config signoff/$(LEVEL)_shared.toml
 
 bumps-check: $(BUMP_SOURCES)
-	$(PYTHON) flow/top_bumps.py --sources $< --config signoff/$(LEVEL).toml --check
+	$(PYTHON) flow/top_bumps.py --sources $< --config signoff/$(LEVEL)_shared.toml --check
 
 # --------------------------------------------------------------------------
 # Pictures

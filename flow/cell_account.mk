@@ -13,7 +13,7 @@
 # records go to build/LEVEL whatever BUILD_ROOT is. Neither target builds or
 # stamps a stage, so a missing database fails the account.
 CELL_ACCOUNT_DB     := $(BUILD)
-CELL_ACCOUNT_DIR    ?= build/$(LEVEL)
+CELL_ACCOUNT_DIR    ?= $(BUILD_ROOT)/$(LEVEL)
 CELL_ACCOUNT_STAGES := 2_floorplan 3_place 4_cts 5_1_grt 5_route 6_final
 
 # $(1) folder of the databases, $(2) output folder. Every database is read
@@ -46,7 +46,7 @@ cell-account:
 # The account must fail on a folder whose floorplan database is not a
 # database and whose later databases are missing, and name each of them.
 CELL_ACCOUNT_BAD      := tests/cases/cell_account_bad
-CELL_ACCOUNT_BAD_DIR  := build/checks/cell_account_bad
+CELL_ACCOUNT_BAD_DIR  := $(BUILD_ROOT)/checks/cell_account_bad
 CELL_ACCOUNT_FINDINGS := 'cannot read $(CELL_ACCOUNT_BAD)/2_floorplan.odb' \
                          'no database $(CELL_ACCOUNT_BAD)/3_place.odb' \
                          'no database $(CELL_ACCOUNT_BAD)/6_final.odb' \

@@ -17,7 +17,7 @@ RCX_RULES        := $(PLATFORM_DIR)/rcx_patterns.rules
 KLAYOUT_TECH     := $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 # LVT carries the design, and SLVT is allowed up to 28% of the cells.
-VT_FLAVORS       ?= L
+VT_FLAVORS       ?= L $(GRADE_VT)
 
 vt_name           = $(if $(filter SL,$(1)),SLVT,$(if $(filter L,$(1)),LVT,RVT))
 corner_libs       = $(foreach vt,$(VT_FLAVORS),\

@@ -86,6 +86,7 @@ def main():
     parser.add_argument("--tap-cell", required=True)
     parser.add_argument("--tap-distance", type=float, required=True)
     parser.add_argument("--scan-skip", nargs="*", default=[])
+    parser.add_argument("--die", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--tcl", required=True)
     args = parser.parse_args()
 
@@ -116,7 +117,7 @@ def main():
     tap_width, tap_height = sizes[args.tap_cell]
     logic_area = cell_area + scan_area
     core_area = logic_area / args.utilization
-    for _ in range(20):
+    for _ in range(0 if args.die else 20):
         a = args.aspect
         b = -2 * (args.margin_x + a * args.margin_y)
         c = 4 * args.margin_x * args.margin_y - core_area
@@ -130,6 +131,15 @@ def main():
         if needed <= core_width * core_height:
             break
         core_area = needed
+
+    # A frozen outline takes the place of the sizing above.
+    if args.die:
+        die_width, die_height = args.die
+        core_width = die_width - 2 * args.margin_x
+        core_height = die_height - 2 * args.margin_y
+        rows = round(core_height / tap_height)
+        taps_per_row = math.ceil(core_width / args.tap_distance) + 2
+        tap_area = rows * taps_per_row * tap_width * tap_height
 
     die_width = core_width + 2 * args.margin_x
     die_height = core_height + 2 * args.margin_y

@@ -21,7 +21,7 @@ HANDOFF_CORNERS   := slow typical fast
 
 # The sign-off run of each level, whose figures the read-back meets.
 # SIGNOFF_ROOT moves the folders of both levels at once.
-SIGNOFF_ROOT      ?= build/signoff
+SIGNOFF_ROOT      ?= $(BUILD_ROOT)/signoff
 SIGNOFF_FIGURES   ?= $(SIGNOFF_ROOT)/$(LEVEL)
 
 # The command of the run, for the manifest, as the outer make was called
