@@ -11,19 +11,19 @@
 # --------------------------------------------------------------------------
 # The routed and extracted partition and top, read flat. Neither is built
 # from here, so a check never starts a stage of the flow.
-FLAT_DIR         := build/checks/flat
+FLAT_DIR         := $(BUILD_ROOT)/checks/flat
 FLAT_BAD_DIR     := $(FLAT_DIR)_bad
-FLAT_LOCK        := build/checks/flat_sessions.lock
-FLAT_LANE_BUILD  := build/rc_lane
-FLAT_TOP_BUILD   := build/alunite_rc
+FLAT_LOCK        := $(BUILD_ROOT)/checks/flat_sessions.lock
+FLAT_LANE_BUILD  := $(BUILD_ROOT)/rc_lane
+FLAT_TOP_BUILD   := $(BUILD_ROOT)/alunite_rc
 FLAT_THREADS     := 4
 
 # Both flavors that the top reads, whichever level is set, and the SRAMs'
 # one view at either corner. The loop variable stands in for the level's
 # VT_FLAVORS while corner_libs expands.
 FLAT_SRAM_LIBS   := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram_256x128.lib
-FLAT_SS_LIBS      = $(foreach VT_FLAVORS,L R,$(call corner_libs,SS)) $(FLAT_SRAM_LIBS)
-FLAT_FF_LIBS      = $(foreach VT_FLAVORS,L R,$(call corner_libs,FF)) $(FLAT_SRAM_LIBS)
+FLAT_SS_LIBS      = $(foreach VT_FLAVORS,L R $(GRADE_VT),$(call corner_libs,SS)) $(FLAT_SRAM_LIBS)
+FLAT_FF_LIBS      = $(foreach VT_FLAVORS,L R $(GRADE_VT),$(call corner_libs,FF)) $(FLAT_SRAM_LIBS)
 
 FLAT_SDCS        := constraints/alunite_rc_func.sdc constraints/alunite_rc_shift.sdc \
                     constraints/rc_lane_func.sdc constraints/rc_lane_shift.sdc

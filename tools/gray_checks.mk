@@ -10,8 +10,8 @@
 # --------------------------------------------------------------------------
 # These targets read the final results of both levels, whatever LEVEL is,
 # and never start a stage of the flow. A missing result fails the check.
-CHECK_LANE       := build/rc_lane
-CHECK_TOP        := build/alunite_rc
+CHECK_LANE       := $(BUILD_ROOT)/rc_lane
+CHECK_TOP        := $(BUILD_ROOT)/alunite_rc
 CHECK_SRAMS      := fakeram_256x64 fakeram_256x128
 CHECK_LEFS        = $(TECH_LEF) $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                     $(foreach sram,$(CHECK_SRAMS),$(LEF_DIR)/$(sram).lef)
@@ -19,7 +19,7 @@ CHECK_LEFS        = $(TECH_LEF) $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(
 # --------------------------------------------------------------------------
 # Gray pointer buses
 # --------------------------------------------------------------------------
-GRAY_DIR         := build/checks/gray
+GRAY_DIR         := $(BUILD_ROOT)/checks/gray
 GRAY_CORNERS     := slow fast
 GRAY_LANES       := u_lane0 u_lane1 u_lane2 u_lane3 u_lane4 u_lane5 u_lane6 u_lane7
 GRAY_BUS         := u_buffer.write_gray
@@ -30,7 +30,7 @@ GRAY_TITLES      := 'rc_lane=Partition rc_lane' 'alunite_rc=Flat top alunite_rc'
 # session. A session times one corner on two threads, and the router keeps
 # its run record in the report folder. The target has no prerequisites, so
 # BUILD is set for the run record alone.
-gray-report: VT_FLAVORS  := L R
+gray-report: VT_FLAVORS  := L R $(GRADE_VT)
 gray-report: PNR_THREADS := 2
 gray-report: BUILD       := $(GRAY_DIR)
 
@@ -78,7 +78,7 @@ gray-report-bad:
 # --------------------------------------------------------------------------
 # Final layouts
 # --------------------------------------------------------------------------
-FINAL_DIR        := build/checks/final
+FINAL_DIR        := $(BUILD_ROOT)/checks/final
 
 check-final:
 	$(PYTHON) flow/check_final.py --lane-def $(CHECK_LANE)/6_final.def --top-def $(CHECK_TOP)/6_final.def \

@@ -11,7 +11,7 @@
 # The RTL and the testbench as the design file lists them, with the kit
 # cells that the clock wrappers instantiate and the SRAM models. The cells
 # run without their specify blocks, so the clocks see no cell delay.
-REPORT_DIR       := build/checks/reset_report
+REPORT_DIR       := $(BUILD_ROOT)/checks/reset_report
 REPORT_LOG       := $(REPORT_DIR)/phase.log
 REPORT_RST       := runs/reset_report.rst
 REPORT_DESIGN    := designs/alunite_rc.json

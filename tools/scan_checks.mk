@@ -17,8 +17,8 @@ CHECK_MEMORIES            := sim/fakeram_256x64.sv sim/fakeram_256x128.sv
 # --------------------------------------------------------------------------
 # Scan flush
 # --------------------------------------------------------------------------
-SCAN_CHECK_DIR            := build/checks/scan
-SCAN_PARTITION            := build/rc_lane/6_final.v
+SCAN_CHECK_DIR            := $(BUILD_ROOT)/checks/scan
+SCAN_PARTITION            := $(BUILD_ROOT)/rc_lane/6_final.v
 SCAN_TIMEOUT              ?= 1800
 SCAN_BENCH_rc_lane        := scan_lane_tb
 SCAN_BENCH_alunite_rc     := scan_top_tb
@@ -26,7 +26,7 @@ SCAN_MEMORIES_rc_lane     :=
 SCAN_MEMORIES_alunite_rc  := $(CHECK_MEMORIES)
 
 # $(1) level, $(2) output folder, $(3) further options
-scan_flush = $(PYTHON) flow/scan_flush.py --level $(1) --netlist build/$(1)/6_final.v \
+scan_flush = $(PYTHON) flow/scan_flush.py --level $(1) --netlist $(BUILD_ROOT)/$(1)/6_final.v \
                --partition $(SCAN_PARTITION) --cells $(CHECK_CELLS) --memories $(SCAN_MEMORIES_$(1)) \
                --testbench tests/scan/scan_stream.sv tests/scan/$(SCAN_BENCH_$(1)).sv \
                --bench-top $(SCAN_BENCH_$(1)) --simulate '$(CHECK_SIMULATE)' \
@@ -61,12 +61,12 @@ scan-flush-bad:
 # since the gates cannot clear it on the unknown state that the RTL clears
 # it on. The second netlist view therefore resets twice and judges the
 # second reset, which starts from a running design.
-RESET_CHECK_DIR           := build/checks/reset
+RESET_CHECK_DIR           := $(BUILD_ROOT)/checks/reset
 RESET_TIMEOUT             ?= 600
 RESET_VIEWS               ?= rtl netlist netlist_second_reset
 RESET_RTL                 := rtl/alunite_pkg.sv $(filter-out rtl/alunite_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 RESET_RTL_CELLS            = $(foreach group,INVBUF AO SEQ,$(wildcard $(CHECK_CELLS)/asap7sc7p5t_$(group)_RVT_*.v))
-RESET_NETLISTS            := build/rc_lane/6_final.v build/alunite_rc/6_final.v
+RESET_NETLISTS            := $(BUILD_ROOT)/rc_lane/6_final.v $(BUILD_ROOT)/alunite_rc/6_final.v
 
 # Options of each view
 RESET_OPTIONS_rtl                  = --sources $(RESET_RTL) $(RESET_RTL_CELLS) $(CHECK_MEMORIES)

@@ -20,7 +20,7 @@ foreach lef [concat $env(CELL_LEFS) $env(MACRO_LEFS)] {
 }
 flow_source $env(SET_RC_TCL)
 
-set_dont_use $env(DONT_USE_CELLS)
+set_dont_use [concat $env(DONT_USE_CELLS) $env(SYNTH_DONT_USE)]
 set_tie_cells -high $env(TIE_HIGH) -low $env(TIE_LOW) -per_port
 set_thread_count $env(SYNTH_THREADS)
 
