@@ -65,6 +65,9 @@ set_false_path -hold -from [get_ports lane_rst_n]
 # values reach no chain. In shift they keep the bound of the functional
 # mode and have no hold relation. The scan flush shows every chain intact
 # while these registers shift.
+# make shift-proof proves both exceptions on the final netlist, with
+# test_mode and scan_en high: every read_word register loads its scan input,
+# and no scanned register or scan output depends on the pointer stages.
 set gray_pointer [get_cells {u_buffer.write_gray[*]*}]
 set pointer_sync [get_cells {u_buffer.u_pointer_sync.stage1[*]*}]
 # Gray write pointer into its synchronizer, bounded as in functional mode
