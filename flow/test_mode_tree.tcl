@@ -10,9 +10,19 @@
 # the extraction rules, and then kept as it is.
 source $::env(ESTIMATES_TCL)
 estimate_parasitics -placement
+# The tree is static and takes no SLVT cell. Offered SLVT, repair chose
+# small inverters that met the slew on estimated wires and drove 340 ps once
+# routed.
+set slvt_cells [get_lib_cells -quiet *_ASAP7_75t_SL]
+if {[llength $slvt_cells]} {
+  set_dont_use $slvt_cells
+}
 unset_case_analysis [get_ports test_mode]
 repair_design
 set_case_analysis 0 [get_ports test_mode]
+if {[llength $slvt_cells]} {
+  unset_dont_use $slvt_cells
+}
 
 set tree_cells {}
 set pending [list [[[ord::get_db_block] findBTerm test_mode] getNet]]
