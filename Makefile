@@ -38,6 +38,7 @@ include $(LEVEL_MK)
 include tools/tools.mk
 include flow/cell_account.mk
 include flow/handoff.mk
+include flow/shift_proof.mk
 
 # A level whose macros have fast and typical views names them; else the
 # slow ones serve.
@@ -293,7 +294,7 @@ level-signoff: all
 # checks. Every step runs even after a miss, and the target fails at the end
 # if any step missed.
 OWN_CHECKS    ?= scan-flush-levels reset-x flat-timing clock-report lane-pin-timing sdc-figures gray-report \
-                 reset-report check-final own-checks-bad
+                 reset-report check-final shift-proof own-checks-bad
 
 scan-flush-levels:
 	$(MAKE) --no-print-directory LEVEL=rc_lane scan-flush
@@ -311,6 +312,7 @@ own-checks-bad:
 	$(MAKE) --no-print-directory lane-pin-timing-bad
 	$(MAKE) --no-print-directory sdc-figures-bad
 	$(MAKE) --no-print-directory reset-report-bad
+	$(MAKE) --no-print-directory shift-proof-bad
 
 grade-signoff:
 	@missed=""; \
@@ -366,7 +368,7 @@ CI_LANE_JOBS     ?= 3
 CI_FLOW_THREADS  ?= 2
 
 CI_STEPS         := ci-top-bench ci-lane-bench ci-lane-place ci-lane-equivalence ci-lane-early \
-                    ci-lane-layout ci-top-early ci-bad
+                    ci-lane-layout ci-top-early ci-bad ci-grade-bench ci-grade-lane-early ci-grade-top-early
 
 # Each step runs its make serially, so that its thread count holds.
 CI_MAKE           = $(MAKE) -j1 --no-print-directory PNR_THREADS=$(CI_FLOW_THREADS) \
@@ -384,6 +386,17 @@ ci-lane-layout:      CI_COMMAND = $(CI_MAKE) LEVEL=rc_lane all
 ci-top-early:        CI_COMMAND = $(CI_MAKE) LEVEL=alunite_rc early
 ci-bad:              CI_COMMAND = $(CI_MAKE) -k $(CI_BAD_CHECKS)
 
+# The 1.1 GHz grade has its own limits and layout but the same RTL and
+# bench, so its bench run repeats the 1.0 GHz one without coverage and
+# mutants. Its partition is placed and laid out in its own folder, and both
+# levels get the early sign-off.
+CI_GRADE_CHECKS  := lock,design,bench
+ci-grade-bench:      CI_COMMAND = $(SIGNOFF) run signoff/alunite_rc_1100.toml --only $(CI_GRADE_CHECKS) \
+                                    -j $(CI_LANE_JOBS) --out $(CI_DIR)/grade_bench
+ci-grade-lane-early: CI_COMMAND = $(CI_MAKE) GRADE=1100 LEVEL=rc_lane place early
+ci-grade-top-early:  CI_COMMAND = $(CI_MAKE) GRADE=1100 LEVEL=rc_lane all && \
+                                    $(CI_MAKE) GRADE=1100 LEVEL=alunite_rc early
+
 # Every make that reaches a stage rewrites its stamp, and two at once can
 # garble it. The steps beside the layout therefore take the placed
 # partition as it is (-o) and leave the stamps to the layout.
@@ -393,6 +406,7 @@ ci-lane-early:       CI_COMMAND = $(CI_MAKE) LEVEL=rc_lane -o $(CI_LANE_BUILD)/3
 # Order
 ci-lane-equivalence ci-lane-early ci-lane-layout: ci-lane-place
 ci-top-early ci-bad: ci-lane-layout
+ci-grade-top-early: ci-grade-lane-early
 
 $(CI_STEPS):
 	@mkdir -p $(CI_DIR)
@@ -434,13 +448,16 @@ help:
 	@echo "make LEVEL=rc_lane check-floorplan  placed design against the floorplan targets"
 	@echo "make LEVEL=rc_lane early            early sign-off of constraints and taps"
 	@echo "make LEVEL=rc_lane level-signoff    the sign-off run of the level"
-	@echo "make signoff                        both levels, their sign-off runs and the own checks"
+	@echo "make signoff                        both grades: both levels, their sign-off runs and the own checks"
+	@echo "make GRADE=1100 grade-signoff       one grade: both levels, their sign-off runs and the own checks"
 	@echo "make LEVEL=rc_lane ir-estimate      supply drop at an assumed activity"
 	@echo "make LEVEL=rc_lane image            picture of the placed design in runs/"
 	@echo "make LEVEL=rc_lane image-route      picture of the routed design in runs/"
 	@echo "make check-floorplan-bad            the floorplan check on a bad design, which must fail"
 	@echo "make sdc-figures                    the top's SDC figures against the partition's views"
 	@echo "make reset-report                   phase run of the bench and runs/reset_report.rst"
+	@echo "make shift-proof                    the partition's shift-mode false paths, proved on its final netlist"
+	@echo "make shift-proof-bad                the shift proof on a broken netlist, which must fail"
 	@echo "make LEVEL=rc_lane cell-account     cells that the layout flow adds, by stage, kind and class"
 	@echo "make handoff                        each level's package for the chip top, read back, in build/handoff/"
 	@echo "make handoff-bad                    the hand-off checks on bad constraints, which must fail"
