@@ -60,8 +60,9 @@ set_load 10 [all_outputs]
 # The lane data are captured inside the partitions, which the top sees by
 # their timing views, so the mean arrival at the capture registers is taken
 # as the arrival at the driver of the partition's lane_clk pin plus the
-# partition's own lane_clk insertion at SS, which make sdc-figures holds to
-# the partition's current view.
+# partition's own lane_clk insertion at SS. Each grade has its own
+# partition layout and entry, which make sdc-figures holds to that
+# partition's view.
 # The driver is named, not the pin, since a flat reading sees the pin as a
 # module's. The hold budget
 # counts from the edge at the laneK_clk pin, since the PHY may change the
@@ -71,7 +72,7 @@ set_load 10 [all_outputs]
 # it only shifts in test. A lane chain ends in its partition up to 330 um
 # from the test pins on the south edge, so its output takes 10% of the
 # period.
-set lane_insertion 76
+set lane_insertion [dict get {1000 76 909 76} $period]
 
 foreach lane {0 1 2 3 4 5 6 7} {
   set ports [get_ports [list lane${lane}_data[*] lane${lane}_mark[*]]]
@@ -102,14 +103,14 @@ set_false_path -hold -from $scan_static
 # which a bound that ignores clock latency should keep. The bound to its
 # pins, as the view counts it, is 800 ps less the partition's delay from its
 # pin plus its worst arc, at SS: 800 - 287 + 190 = 702 ps for the 1.0 GHz
-# partition and 800 - 270 + 179 = 709 ps for the 1.1 GHz one. The figure
-# follows the partition's layout, not the period, and 706 ps lies within
-# the 5 ps that make sdc-figures allows of either grade's view. A flat
+# partition. The figure follows each grade's partition layout, and make
+# sdc-figures holds the grade's entry to that partition's view. A flat
 # reading sees the pins as a module's and times the whole path against the
 # 800 ps bound instead.
+set scan_en_bound [dict get {1000 702 909 694} $period]
 set lane_scan_en [get_pins -quiet u_lane*/scan_en -filter "is_hierarchical == false"]
 if {[llength $lane_scan_en]} {
-  set_max_delay 706 -ignore_clock_latency -from [get_ports scan_en] -to $lane_scan_en
+  set_max_delay $scan_en_bound -ignore_clock_latency -from [get_ports scan_en] -to $lane_scan_en
 }
 
 # --------------------------------------------------------------------------

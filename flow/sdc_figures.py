@@ -26,29 +26,63 @@ NUMBER = r"-?\d+(\.\d+)?"
 # --------------------------------------------------------------------------
 # Top constraints
 # --------------------------------------------------------------------------
-# Each figure stands on one line of its own, outside comments.
+# Each figure stands on one line of its own, outside comments. A figure
+# that follows the partition's layout may be given for each grade, as
+# [dict get {PERIOD N ...} $period], or held in a variable set so.
 SDC_LINES = {
-    "lane_insertion": (r"set\s+lane_insertion\s+(\S+)", "set lane_insertion N"),
+    "lane_insertion": (r"set\s+lane_insertion\s+(.+)", "set lane_insertion N"),
     "scan_en_bound": (r"set_max_delay\s+(\S+)\s+-ignore_clock_latency\s+-from\s+\[get_ports scan_en\]"
                       r"\s+-to\s+\$lane_scan_en", "set_max_delay N ... -to $lane_scan_en"),
     "static_bound": (r"set_max_delay\s+(\S+)\s+-ignore_clock_latency\s+-from\s+\$scan_static",
                      "set_max_delay N ... -from $scan_static"),
 }
+VARIABLE = r"set\s+(\w+)\s+(.+)"
+BY_GRADE = r"\[dict get \{([-\d.\s]+)\} \$period\]"
 
 
-def read_sdc(path):
+def grade_value(path, number, text, variables, period):
+    """A figure as written, a variable set before, or its entry for the grade's period."""
+    if text.startswith("$"):
+        name = text[1:]
+        if name not in variables:
+            fail(f"{path}:{number}: ${name} is not set before its use")
+            return None
+        number, text = variables[name]
+    match = re.fullmatch(BY_GRADE, text)
+    if match:
+        fields = match.group(1).split()
+        table = dict(zip(fields[0::2], fields[1::2]))
+        if len(fields) % 2 or not all(re.fullmatch(NUMBER, f) for f in fields):
+            fail(f"{path}:{number}: '{text}' is no table of periods and figures")
+            return None
+        entry = table.get(f"{period:g}")
+        if entry is None:
+            fail(f"{path}:{number}: '{text}' has no figure for the period of {period:g} ps")
+            return None
+        return float(entry)
+    if not re.fullmatch(NUMBER, text):
+        fail(f"{path}:{number}: '{text}' is no number")
+        return None
+    return float(text)
+
+
+def read_sdc(path, period):
     if not path.is_file():
         fail(f"{path}: missing constraints")
         return {}
     found = {name: [] for name in SDC_LINES}
+    variables = {}
     for number, line in enumerate(path.read_text().splitlines(), start=1):
         text = line.strip()
         if text.startswith("#"):
             continue
+        match = re.fullmatch(VARIABLE, text)
+        if match:
+            variables[match.group(1)] = (number, match.group(2).strip())
         for name, (pattern, _) in SDC_LINES.items():
             match = re.fullmatch(pattern, text)
             if match:
-                found[name].append((number, match.group(1)))
+                found[name].append((number, match.group(1).strip()))
     figures = {}
     for name, (_, form) in SDC_LINES.items():
         lines = found[name]
@@ -56,10 +90,10 @@ def read_sdc(path):
             fail(f"{path}: no line {form}")
         elif len(lines) > 1:
             fail(f"{path}: {len(lines)} lines {form}, at {', '.join(str(n) for n, _ in lines)}")
-        elif not re.fullmatch(NUMBER, lines[0][1]):
-            fail(f"{path}:{lines[0][0]}: '{lines[0][1]}' is no number in {form}")
         else:
-            figures[name] = float(lines[0][1])
+            figure = grade_value(path, lines[0][0], lines[0][1], variables, period)
+            if figure is not None:
+                figures[name] = figure
     return figures
 
 
@@ -181,17 +215,19 @@ def main():
     parser.add_argument("--tolerance", type=float, required=True)
     parser.add_argument("--view-tolerance", type=float, required=True)
     parser.add_argument("--summary", required=True)
+    parser.add_argument("--period", type=float, required=True)
     args = parser.parse_args()
 
     sdc_path = pathlib.Path(args.sdc)
     report_path = pathlib.Path(args.report)
     view_path = pathlib.Path(args.view)
-    sdc = read_sdc(sdc_path)
+    sdc = read_sdc(sdc_path, args.period)
     rows = read_report(report_path)
     view = read_view(view_path, args.cell)
 
     lines = ["Partition figures in the top's functional constraints, against the final partition at SS.",
-             f"Constraints {sdc_path}, partition session {report_path}, timing view {view_path}.", ""]
+             f"Constraints {sdc_path} at the period of {args.period:g} ps, partition session {report_path}, "
+             f"timing view {view_path}.", ""]
 
     # Session against view
     # The session must form the view's arcs at ideal slews, or the view was
