@@ -206,7 +206,7 @@ SDC_FIGURES_VIEW_MATCH := 0.5
 # $(1) top constraints, $(2) summary, $(3) timing view if not the partition's
 sdc_figures = $(PYTHON) flow/sdc_figures.py --sdc $(1) --report $(FLAT_DIR)/sdc_figures_ss.rpt \
                 --view $(or $(3),$(SDC_FIGURES_VIEW)) --tolerance $(SDC_FIGURES_TOLERANCE) \
-                --view-tolerance $(SDC_FIGURES_VIEW_MATCH) --summary $(2)
+                --view-tolerance $(SDC_FIGURES_VIEW_MATCH) --period $(CLOCK_PERIOD) --summary $(2)
 
 # One session on the partition alone, which takes a few seconds
 sdc-figures-run:
@@ -221,7 +221,8 @@ sdc-figures: sdc-figures-run
 
 # The check must fail on a copy of the top's constraints with a lane_clk
 # insertion of 96 ps and a scan_en bound of 600 ps, on one that lacks both
-# lines, and on a view whose scan_en arc against core_clk is 10 ps off.
+# lines, on a view whose scan_en arc against core_clk is 10 ps off, and at
+# a period for which the constraints give no figures.
 sdc-figures-bad:
 	@$(MAKE) --no-print-directory FLAT_DIR=$(FLAT_DIR) sdc-figures-run
 	@rm -rf $(FLAT_DIR)/bad/sdc_figures && mkdir -p $(FLAT_DIR)/bad/sdc_figures
@@ -235,3 +236,6 @@ sdc-figures-bad:
 	  no.line.set.lane_insertion no.line.set_max_delay.N.....-to)
 	$(call flat_expect_failure,$(call sdc_figures,$(SDC_FIGURES_TOP_SDC),$(FLAT_DIR)/bad/sdc_figures/view_summary.rpt,\
 	  tests/cases/sdc_figures_bad_view.lib),$(FLAT_DIR)/bad/sdc_figures/view.out,scan_en.setup.arc.against.core_clk)
+	$(call flat_expect_failure,$(subst --period $(CLOCK_PERIOD),--period 800,$(call sdc_figures,$(SDC_FIGURES_TOP_SDC),\
+	  $(FLAT_DIR)/bad/sdc_figures/period_summary.rpt)),$(FLAT_DIR)/bad/sdc_figures/period.out,\
+	  no.figure.for.the.period.of.800.ps)
