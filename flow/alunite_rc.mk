@@ -123,6 +123,14 @@ SOUTH_MARGIN_UNITS := u_axi_regs u_profile_store
 export NORTH_MARGIN_UNITS SOUTH_MARGIN_UNITS
 LEVEL_SETTINGS   += NORTH_MARGIN_UNITS SOUTH_MARGIN_UNITS
 
+# The test_mode tree spans the die from the south test pins to the clock
+# muxes on the west and north edges. At 1.1 GHz its routed nets reached
+# 333 ps of slew at the muxes against 320 ps, 4% over the estimate it was
+# built on, so that grade builds it with a margin of 20%. The 1.0 GHz grade
+# keeps the tree that release 1.0 signed off, whose worst routed slew was
+# 265 ps.
+TEST_MODE_SLEW_MARGIN := $(if $(filter 1100,$(GRADE)),20,0)
+
 # --------------------------------------------------------------------------
 # Clock tree
 # --------------------------------------------------------------------------

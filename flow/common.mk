@@ -62,6 +62,10 @@ PORT_BUFFER      := BUFx4_ASAP7_75t_L
 SCAN_BUFFER      := BUFx4_ASAP7_75t_L
 MAX_FANOUT       := 24
 
+# Slew margin of the test_mode tree, in percent, which is repaired on
+# estimated wires and then kept as it is
+TEST_MODE_SLEW_MARGIN ?= 0
+
 # --------------------------------------------------------------------------
 # Clock tree
 # --------------------------------------------------------------------------

@@ -18,7 +18,11 @@ if {[llength $slvt_cells]} {
   set_dont_use $slvt_cells
 }
 unset_case_analysis [get_ports test_mode]
-repair_design
+if {$::env(TEST_MODE_SLEW_MARGIN) > 0} {
+  repair_design -slew_margin $::env(TEST_MODE_SLEW_MARGIN)
+} else {
+  repair_design
+}
 set_case_analysis 0 [get_ports test_mode]
 if {[llength $slvt_cells]} {
   unset_dont_use $slvt_cells
