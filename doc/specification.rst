@@ -21,10 +21,10 @@ Each lane adapts its own taps by sign-error LMS. One more history copy, the
 probe, sweeps the delays, and the reflection magnitude at each symbol delay
 is kept in a delay-profile store that software reads to place the windows.
 
-The block is built in ASAP7 at 1.0 GHz and signed off at SS (0.63 V, 100 C)
-and FF. It is hierarchical: one lane partition, ``rc_lane``, placed eight
-times, and the top, ``alunite_rc``, which holds the SRAMs, the shared logic
-and the partitions. Ports and registers are given in the Alunite-RC
+The block is built in ASAP7 at 1.0 GHz, with a 1.1 GHz grade (section 10),
+and signed off at SS (0.63 V, 100 C) and FF. It is hierarchical: one lane
+partition, ``rc_lane``, placed eight times, and the top, ``alunite_rc``,
+which holds the SRAMs, the shared logic and the partitions. Ports and registers are given in the Alunite-RC
 interface document. This document gives the function, the arithmetic and the
 timing that the reference model and the testbench follow.
 
@@ -477,3 +477,47 @@ other              136        241
 The counts of this table are the cells that the flow added and kept.
 Timing repair also removes and remaps cells of synthesis, so the sum of a
 column exceeds the net addition of the table above.
+
+10 The 1.1 GHz grade
+====================
+
+The block has a second speed grade at 1.1 GHz. Its RTL, function, outline
+and latency in cycles are those of the 1.0 GHz grade, and only the clocks
+and the layout differ. The grade is built with ``make GRADE=1100`` in a
+folder of its own and signed off by its own configurations. The clocks of
+the grade are given below.
+
+============== ========== ==========================================
+Clock          Period     Note
+============== ========== ==========================================
+core_clk       909 ps     1.1 GHz
+lane_clk k     909 ps     frequency-locked to core_clk, any phase
+cfg_clk        1,818 ps   core_clk divided by 2
+axi_aclk       1,818 ps   cfg_clk forwarded
+scan_clk       10 ns      unchanged
+============== ========== ==========================================
+
+The clock uncertainties, the port budgets in ps (lane data 450, transmit
+symbols 500, canceled output 550, AXI4-Lite 900 in and out), the Gray
+pointer bounds of 800 ps delay and 200 ps spread, and the shares of static
+drop (1% in a partition, 2% in the top) are those of the 1.0 GHz grade. So
+are the clock targets in ps (core_clk insertion 600, skew 100 over the
+block and 80 inside a partition, lane clock insertion 350 and skew 80),
+the SLVT limit of 28% of cells, the partition's outline and the channels of
+at most 10 um. Budgets that the constraints give as a share of the period,
+such as those of the partition's core_clk ports and the scan outputs,
+shrink with it.
+
+The SRAMs are assumed to draw power in proportion to the clock, as shown
+below.
+
+================== =========== ===========
+SRAM               1.0 GHz     1.1 GHz
+================== =========== ===========
+fakeram_256x64     4.0 mW      4.4 mW
+fakeram_256x128    7.0 mW      7.7 mW
+================== =========== ===========
+
+The latency is 13 to 14 core cycles, as in section 6, which is 11.8 to
+12.7 ns at 909 ps. The LMS loop stays at 10 cycles and the tap accumulate
+at one cycle.
