@@ -17,3 +17,8 @@ vars = { CLOCK_PERIOD = "909" }
 [[mode]]
 name = "shift"
 sdc  = ["constraints/rc_lane_shift.sdc"]
+
+# ---------------------------------------------------------------- power
+# The workload that gives the activity runs at the grade's period.
+[power]
+workload = "test=workload +period_ns=0.909"
