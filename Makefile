@@ -334,11 +334,11 @@ signoff:
 	echo "signoff: both grades signed off"
 
 image: $(BUILD)/3_place.def
-	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=runs/$(LEVEL)_place.png \
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=runs/$(LEVEL)$(GRADE_SUFFIX)_place.png \
 	  $(OPENROAD) -no_init -no_splash -exit flow/image.tcl > $(BUILD)/logs/image.log 2>&1
 
 image-route: $(BUILD)/6_final.def
-	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=runs/$(LEVEL)_route.png \
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=runs/$(LEVEL)$(GRADE_SUFFIX)_route.png \
 	  $(OPENROAD) -no_init -no_splash -exit flow/image.tcl > $(BUILD)/logs/image_route.log 2>&1
 
 # --------------------------------------------------------------------------

@@ -200,9 +200,9 @@ bumps-check: $(BUMP_SOURCES)
 # --------------------------------------------------------------------------
 # The top's pictures leave out its power mesh, which hides the cells.
 top-image: $(BUILD)/3_place.def
-	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=runs/$(LEVEL)_place.png \
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=runs/$(LEVEL)$(GRADE_SUFFIX)_place.png \
 	  $(OPENROAD) -no_init -no_splash -exit flow/top_image.tcl > $(BUILD)/logs/image.log 2>&1
 
 top-image-route: $(BUILD)/6_final.def
-	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=runs/$(LEVEL)_route.png \
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=runs/$(LEVEL)$(GRADE_SUFFIX)_route.png \
 	  $(OPENROAD) -no_init -no_splash -exit flow/top_image.tcl > $(BUILD)/logs/image_route.log 2>&1
