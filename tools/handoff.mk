@@ -1,7 +1,14 @@
 # ==========================================================================
 # handoff.mk
-# Messages let pass in the hand-off sessions
+# laypnr sessions of the hand-off and their messages
 # ==========================================================================
+
+# A hand-off session keeps its log and run record in the package's work
+# folder, not in the build folder. $(1) name, $(2) script, $(3) messages let
+# pass.
+handoff_router      = STAGE_CHECKS='' STAGE_ALLOW='$(3)' STAGE_SCRIPT=$(2) \
+                      laypnr --no-guess --run-record $(HANDOFF_WORK)/logs/$(1).run.json \
+                        -no_init -no_splash -threads $(HANDOFF_THREADS) -exit tools/hooks/stage.tcl
 
 # At the top one clock drives both clock pins of each partition in shift
 # mode. Its model holds no path between them (STA-3792) nor the gates that
