@@ -13,7 +13,9 @@ Alunite-RC integration
 Alunite-RC removes the reflection of the transceiver's own transmit signal
 from eight lanes of ADC samples (Alunite-RC specification, section 1). It
 is handed to the chip top as one hard block, ``alunite_rc``, built in ASAP7
-for 1.0 GHz. The block contains eight copies of the lane partition
+in two speed grades, 1.0 GHz and 1.1 GHz (Alunite-RC specification, section
+10). The figures of this datasheet are those of the 1.0 GHz grade. The
+block contains eight copies of the lane partition
 ``rc_lane`` and twelve SRAMs, and the chip top sees only the ports of
 ``alunite_rc`` (Alunite-RC interface, section 2). The partition's files are
 handed off as well, because the top's layout, netlist and parasitics refer
@@ -57,14 +59,19 @@ sign-off 9169875   both levels' sign-off runs, made with          runs/2026-12-2
                    project's own flat timing, clock, lane pin,
                    SDC figure, Gray and final layout checks on
                    the same databases
+hand-off 1.0       ``make handoff`` at 1.0 GHz on the databases   runs/2026-12-25-handoff-spef.rst
+                   and sign-off runs of release 1.0, whose
+                   figures equal those of sign-off 9169875
 ================== ============================================== =====================================
 
 2 Hand-off files
 ================
 
-``make handoff`` writes the files of each level into
-build/handoff/LEVEL/, where LEVEL is ``alunite_rc`` or ``rc_lane``. The
-table lists them.
+``make handoff`` writes a package for each level at each grade, into
+build/handoff/LEVEL/ for 1.0 GHz and build/1100/handoff/LEVEL/ for
+1.1 GHz, where LEVEL is ``alunite_rc`` or ``rc_lane``. ``make GRADE=1100
+handoff`` writes the packages of one grade. The table lists the files of a
+package.
 
 ============================== ============================================= ==========================
 File                           Content                                       Corner or mode
@@ -82,20 +89,62 @@ LEVEL_shift_fast.lib           timing view, shift mode                       FF
 LEVEL.v                        final netlist with the scan chains (the
                                top's instantiates ``rc_lane`` and the
                                SRAMs as cells)
-LEVEL.spef                     parasitics of the final layout                SS and FF, one set of RC
-                                                                             rules
+LEVEL_slow.spef                parasitics of the final layout, as sign-off   SS
+                               extracted and timed them
+LEVEL_typical.spef             the same, for the typical corner              TT
+LEVEL_fast.spef                the same, for the fast corner                 FF
 LEVEL_func.sdc                 constraints, written out by the timing tool   functional mode
 LEVEL_shift.sdc                constraints, written out by the timing tool   shift mode
 readback_MODE.rpt              read-back of the SDC of each mode in a
                                session of its own, against sign-off's slack
-MANIFEST.txt                   list of the hand-off files
+MANIFEST.txt                   grade, clock period, commit, and the size,
+                               checksum and source of every file
 ============================== ============================================= ==========================
 
 The two SDC files of a level are written by the timing tool once the
-project's constraints have been read on the final layout. They stand alone
-and need none of the project's scripts.
+project's constraints have been read on the final layout and the SS
+parasitics. They stand alone and need none of the project's scripts.
 
-Two reports go with the files. Their results are given below.
+The parasitics are copied from the level's sign-off run, one file for each
+corner. They come from sign-off's own extraction (OpenROAD's RC extraction
+with the kit's rules and with the via resistances that sign-off sets on the
+cut layers V1 to V9, 6.3 to 17.2 ohm). The kit has one set of RC rules, so
+the three files hold the same values. The Liberty views were written on the
+flow's own extraction, and the top's sign-off run read the partition's
+views as they are. On the 24,373 nets of the top that both extractions
+hold, sign-off's has 5.6% less wire capacitance, and the top's two worst
+data paths are 7.3 and 13.0 ps faster at SS on it (hand-off 1.0).
+
+Each SDC is read back alone on the package's netlist and SS parasitics, and
+its worst slack must lie within 2% of the period of the slack of the
+grade's sign-off run. The read-back of the 1.0 GHz packages is given below,
+with sign-off's slack in brackets.
+
+=============== ====== ====================== ====================== ==================
+Level           Mode   Setup at SS (ps)       Hold at SS (ps)        Run
+=============== ====== ====================== ====================== ==================
+``rc_lane``     func   +52.73 (+52.74)        +28.43 (+28.43)        hand-off 1.0
+``rc_lane``     shift  +599.78 (+599.78)      +28.43 (+28.43)        hand-off 1.0
+``alunite_rc``  func   +99.35 (+104.39)       +25.65 (+25.64)        hand-off 1.0
+``alunite_rc``  shift  +435.19 (+435.19)      +19.95 (+19.98)        hand-off 1.0
+=============== ====== ====================== ====================== ==================
+
+The top's functional setup reads back 5.0 ps under sign-off's. The
+core_clk path that sets sign-off's figure reads back at +104.39 ps as well,
+and the difference lies in the lane inputs. Their maximum input delay
+counts from the clock arrival at the driver of the partition's lane_clk pin
+(section 4), which the read-back adds, 144.8 ps for lane 5 at SS. The
+sign-off run reports the same paths from the clock edge at the port, with
+no network delay. The read-back's worst path is then ``lane5_data[8]`` into
+``u_lane5`` at +99.35 ps, which the sign-off run reports at +244.2 ps. A
+timer that drops the reference pin of these input delays finds more setup
+slack on the lane inputs than the SDC gives, by the clock arrival at that
+pin.
+
+Two reports go with the files. The Gray bus report is made for each grade,
+and a package holds the one of its grade (runs/gray_report_1100.rst at
+1.1 GHz). The 20-reset report and this datasheet serve both grades. Their
+results at 1.0 GHz are given below.
 
 ================== ================================================ ============================ ==================
 Report             Content                                          Result                       Run
@@ -382,8 +431,8 @@ SRAM timing                typical-only views of both SRAMs, read at SS and FF w
 SRAM power                 the figures of section 7, which the top's power and drop
                            rest on
 SRAM layout                none in the kit, and the SRAMs are empty cells in the GDS
-parasitics                 one set of RC rules for both corners, and one SPEF for SS
-                           and FF
+parasitics                 one set of RC rules for all corners, so the three SPEF
+                           files of a package hold the same extraction
 DRC                        on the windows that sign-off draws, 36 of 88 in the          sign-off 9169875
                            partition and 236 of 1,176 in the top
 antenna                    not checked, since the kit's technology LEF has no antenna

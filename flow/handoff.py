@@ -321,6 +321,22 @@ def check_command(line, words, path):
     return name
 
 
+def check_period(commands, clock, period, path):
+    """The clock is declared once, with the grade's period."""
+    periods = []
+    for line, words in commands:
+        if not isinstance(words, list) or not words or words[0] != ("text", "create_clock"):
+            continue
+        options = [word[1] if word[0] == "text" else "" for word in words]
+        named = options.index("-name") + 1 if "-name" in options else None
+        if named and named < len(options) and options[named] == clock and "-period" in options[:-1]:
+            periods.append((line, options[options.index("-period") + 1]))
+    if len(periods) != 1:
+        fail(f"{path}: {len(periods)} create_clock commands of {clock}, not one")
+    elif not is_number(("text", periods[0][1])) or abs(float(periods[0][1]) - period) > 0.001:
+        fail(f"{path}:{periods[0][0]}: {clock} has the period {periods[0][1]}, not the grade's {period:g}")
+
+
 def command_sdc(arguments):
     path = pathlib.Path(arguments.sdc)
     if not path.is_file():
@@ -344,6 +360,8 @@ def command_sdc(arguments):
     for needed in ["create_clock", "set_input_delay", "set_output_delay"]:
         if not counts.get(needed):
             fail(f"{path}: no {needed}")
+    if arguments.clock:
+        check_period(commands, arguments.clock, arguments.period, path)
     if not failures:
         summary = ", ".join(f"{count} {name}" for name, count in sorted(counts.items()))
         passed(f"{path.name} stands alone: {summary}")
@@ -429,9 +447,9 @@ def check_setup(lines, allowed, where):
             passed(f"{where}: {count} {kind}, each let pass: {' '.join(names)}")
 
 
-def signoff_figures(folder, level, mode, signed):
+def signoff_figures(folder, level, mode, signed, period):
     """Worst setup and hold slack of the mode at SS in ps, from a sign-off run that read the same
-    layout, constraints and views."""
+    layout, constraints and views at the grade's period."""
     path = pathlib.Path(folder) / "report.json"
     if not path.is_file():
         fail(f"{path}: no sign-off figures")
@@ -454,6 +472,12 @@ def signoff_figures(folder, level, mode, signed):
             fail(f"{name}: missing")
         elif sha256(name) != inputs[key]:
             fail(f"{path}: {name} differs from the {key} that the sign-off run read")
+    signed_period = report.get("figures", {}).get("period_core_clk_ns")
+    if not isinstance(signed_period, (int, float)):
+        fail(f"{path}: no figure period_core_clk_ns")
+    elif abs(signed_period * 1000 - period) > 0.001:
+        fail(f"{path}: a sign-off run at a core_clk period of {signed_period * 1000:g} ps, "
+             f"not the grade's {period:g} ps")
     figures = {}
     for check in ["setup", "hold"]:
         name = f"{check}_slack_{mode}_SS_ns"
@@ -484,7 +508,9 @@ def command_readback(arguments):
             slack[match.group(1)] = float(match.group(2))
         else:
             fail(f"{report}: unparsed slack line '{line}'")
-    signoff = signoff_figures(arguments.figures, arguments.level, arguments.mode, arguments.signed)
+    signoff = signoff_figures(arguments.figures, arguments.level, arguments.mode, arguments.signed,
+                              arguments.period)
+    tolerance = arguments.period * arguments.tolerance_percent / 100
 
     rows = []
     for check in ["setup", "hold"]:
@@ -496,10 +522,10 @@ def command_readback(arguments):
             rows.append((check, ours, theirs, None, "FAIL"))
             continue
         difference = ours - theirs
-        verdict = "pass" if abs(difference) <= arguments.tolerance else "FAIL"
+        verdict = "pass" if abs(difference) <= tolerance else "FAIL"
         rows.append((check, ours, theirs, difference, verdict))
         message = (f"{label} {check} slack at SS {ours:.2f} ps, sign-off {theirs:.2f} ps, "
-                   f"{difference:+.2f} ps, tolerance {arguments.tolerance:g} ps")
+                   f"{difference:+.2f} ps, tolerance {tolerance:g} ps")
         if verdict == "pass":
             passed(message)
         else:
@@ -512,11 +538,12 @@ def command_readback(arguments):
     with summary.open("w") as out:
         out.write(f"Read-back {arguments.session} of {pathlib.Path(arguments.sdc).name}, mode {arguments.mode}, "
                   f"at SS, against the sign-off run in {arguments.figures}\n")
+        out.write(f"core_clk period {arguments.period:g} ps, tolerance {arguments.tolerance_percent:g}% of it\n")
         out.write(f"{'check':<6} {'handoff_ps':>11} {'signoff_ps':>11} {'difference_ps':>14} "
                   f"{'tolerance_ps':>13} verdict\n")
         for check, ours, theirs, difference, verdict in rows:
             out.write(f"{check:<6} {shown(ours, '11.2f')} {shown(theirs, '11.2f')} "
-                      f"{shown(difference, '+14.2f')} {arguments.tolerance:13g} {verdict}\n")
+                      f"{shown(difference, '+14.2f')} {tolerance:13g} {verdict}\n")
         out.write(f"checks failed: {len(failures)}\n")
         for message in failures:
             out.write(f"  {message}\n")
@@ -569,7 +596,8 @@ def command_manifest(arguments):
 
     now = datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M:%S UTC")
     lines = [
-        f"Hand-off package of {arguments.level}",
+        f"Hand-off package of {arguments.level}, {arguments.grade} MHz grade",
+        f"grade             {arguments.grade} MHz, core_clk period {arguments.period:g} ps",
         f"commit            {commit()}",
         f"run               {now}, {arguments.command}",
         f"sign-off figures  {arguments.figures}",
@@ -594,6 +622,8 @@ def main():
     sdc = commands.add_parser("sdc")
     sdc.add_argument("sdc")
     sdc.add_argument("--design", required=True)
+    sdc.add_argument("--clock")
+    sdc.add_argument("--period", type=float)
 
     readback = commands.add_parser("readback")
     readback.add_argument("--level", required=True)
@@ -605,7 +635,8 @@ def main():
     readback.add_argument("--log", required=True)
     readback.add_argument("--figures", required=True)
     readback.add_argument("--signed", nargs="+", required=True)
-    readback.add_argument("--tolerance", type=float, required=True)
+    readback.add_argument("--period", type=float, required=True)
+    readback.add_argument("--tolerance-percent", type=float, required=True)
     readback.add_argument("--allow-message", nargs="*", default=[])
     readback.add_argument("--allow-finding", nargs="*", default=[])
     readback.add_argument("--summary", required=True)
@@ -613,6 +644,8 @@ def main():
     manifest = commands.add_parser("manifest")
     manifest.add_argument("--folder", required=True)
     manifest.add_argument("--level", required=True)
+    manifest.add_argument("--grade", required=True)
+    manifest.add_argument("--period", type=float, required=True)
     manifest.add_argument("--command", required=True)
     manifest.add_argument("--figures", required=True)
     manifest.add_argument("--output", default="MANIFEST.txt")
@@ -621,6 +654,8 @@ def main():
     manifest.add_argument("--comparisons", nargs="+", required=True)
 
     arguments = parser.parse_args()
+    if arguments.action == "sdc" and bool(arguments.clock) != (arguments.period is not None):
+        parser.error("--clock and --period go together")
     if arguments.action == "sdc":
         return command_sdc(arguments)
     if arguments.action == "readback":

@@ -14,9 +14,10 @@ foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
 # --------------------------------------------------------------------------
 # Constraints on the extracted tree
 # --------------------------------------------------------------------------
-# The parasitics go in first, because the port budgets take their reference
-# register from the clock arrivals at SS, the corner of the read-back.
-read_spef $build/6_final.spef
+# The package's SS parasitics go in first, because the port budgets take
+# their reference register from the clock arrivals at SS, the corner of the
+# read-back.
+read_spef $::env(HANDOFF_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_MODE_SDC)
 

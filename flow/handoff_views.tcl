@@ -4,6 +4,7 @@
 # ==========================================================================
 
 set build $::env(BUILD)
+set work $::env(HANDOFF_WORK)
 set design $::env(DESIGN)
 set corner $::env(VIEW_CORNER)
 set_thread_count $::env(PNR_THREADS)
@@ -47,7 +48,7 @@ foreach line [split $text "\n"] {
   }
 }
 
-set copy [open $build/views/${design}_shift_$corner.sdc w]
+set copy [open $work/${design}_shift_$corner.sdc w]
 set several_ports {^create_clock\s+(.*-name\s+(\S+).*)\s+\[get_ports\s+\{([^\}]*)\}\]$}
 set siblings {}
 foreach command $commands {
@@ -79,10 +80,9 @@ close $copy
 
 set ::clock_tree_built 1
 read_spef $build/6_final.spef
-read_sdc $build/views/${design}_shift_$corner.sdc
+read_sdc $work/${design}_shift_$corner.sdc
 
 # --------------------------------------------------------------------------
 # Liberty view
 # --------------------------------------------------------------------------
-write_timing_model -library_name ${design}_shift_$corner -cell_name $design \
-  $build/${design}_shift_$corner.lib
+write_timing_model -library_name ${design}_shift_$corner -cell_name $design $::env(SHIFT_VIEW)
