@@ -231,9 +231,10 @@ define readback_session
 endef
 
 # $(1) name, $(2) SDC, $(3) mode, $(4) libraries, $(5) summary, $(6) folder
-# of the sign-off figures
-readback_judge = $(PYTHON) flow/handoff.py readback --level $(LEVEL) --session $(1) --mode $(3) --sdc $(2) \
-                   --libs $(4) --report $(HANDOFF_WORK)/readback_$(1).rpt \
+# of the sign-off figures. The run bears the name of the grade's sign-off
+# configuration.
+readback_judge = $(PYTHON) flow/handoff.py readback --level $(LEVEL) --run $(basename $(notdir $(CONFIG))) \
+                   --session $(1) --mode $(3) --sdc $(2) --libs $(4) --report $(HANDOFF_WORK)/readback_$(1).rpt \
                    --log $(HANDOFF_WORK)/logs/8_readback_$(1).log --figures $(6) \
                    --signed $(BUILD)/6_final.def $(call handoff_mode_sdc,$(3)) $(READBACK_SIGNED) \
                    --period $(CLOCK_PERIOD) --tolerance-percent $(READBACK_TOLERANCE) \

@@ -447,7 +447,7 @@ def check_setup(lines, allowed, where):
             passed(f"{where}: {count} {kind}, each let pass: {' '.join(names)}")
 
 
-def signoff_figures(folder, level, mode, signed, period):
+def signoff_figures(folder, run, mode, signed, period):
     """Worst setup and hold slack of the mode at SS in ps, from a sign-off run that read the same
     layout, constraints and views at the grade's period."""
     path = pathlib.Path(folder) / "report.json"
@@ -459,8 +459,8 @@ def signoff_figures(folder, level, mode, signed, period):
     except json.JSONDecodeError as problem:
         fail(f"{path}: unreadable ({problem})")
         return None
-    if report.get("name") != level:
-        fail(f"{path}: a sign-off run of {report.get('name')}, not {level}")
+    if report.get("name") != run:
+        fail(f"{path}: a sign-off run of {report.get('name')}, not {run}")
 
     # An input is known by its folder and name, since the build folder may lie elsewhere.
     inputs = {"/".join(pathlib.Path(key).parts[-2:]): value for key, value in report.get("inputs", {}).items()}
@@ -508,7 +508,7 @@ def command_readback(arguments):
             slack[match.group(1)] = float(match.group(2))
         else:
             fail(f"{report}: unparsed slack line '{line}'")
-    signoff = signoff_figures(arguments.figures, arguments.level, arguments.mode, arguments.signed,
+    signoff = signoff_figures(arguments.figures, arguments.run, arguments.mode, arguments.signed,
                               arguments.period)
     tolerance = arguments.period * arguments.tolerance_percent / 100
 
@@ -627,6 +627,7 @@ def main():
 
     readback = commands.add_parser("readback")
     readback.add_argument("--level", required=True)
+    readback.add_argument("--run", required=True)
     readback.add_argument("--mode", required=True)
     readback.add_argument("--session", required=True)
     readback.add_argument("--sdc", required=True)

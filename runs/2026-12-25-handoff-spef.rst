@@ -74,7 +74,7 @@ run left no parasitics is not built.
 
 ``make handoff-level`` at 1.0 GHz on the databases and sign-off runs of
 release 1.0 (build/release) built both packages into a folder of its own
-and read them back in 77 s, 34 s for the partition and 43 s for the top.
+and read them back in 76 s, 33 s for the partition and 43 s for the top.
 The table gives the read-back's slack at SS, with sign-off's in brackets,
 before and after the change.
 
