@@ -75,6 +75,9 @@ run left no parasitics is not built.
 ``make handoff-level`` at 1.0 GHz on the databases and sign-off runs of
 release 1.0 (build/release) built both packages into a folder of its own
 and read them back in 76 s, 33 s for the partition and 43 s for the top.
+It ran in a checkout of this change with the constraints of release 1.0,
+since the read-back holds the constraints to those that the sign-off run
+read, and the constraints now take the period from the grade.
 The table gives the read-back's slack at SS, with sign-off's in brackets,
 before and after the change.
 
@@ -109,14 +112,15 @@ arrival, 144.8 ps, and sign-off's report starts the path at the clock edge
 with no network delay. The effective constraints of the sign-off run
 (timing/func/SS/effective.sdc) hold the 256 lane input delays without a
 reference pin, and keep it on the 684 that name a register's clock pin.
-OpenROAD 26Q2, read on sign-off's database with the release SDC in a
-separate session, wrote it back the same way. The hand-off SDC, written by
+OpenROAD 26Q2, reading the top's functional constraints of release 1.0 on
+sign-off's database in a separate session, wrote them back the same way. The hand-off SDC, written by
 the router, keeps the reference pins.
 
 Writing the SDC on sign-off's SS file moves the reference register of the
 top's core_clk budgets (from ``u_output_stage.out_data[72]`` to
-``u_history_write.pair_word[53]``), and a read-back of the release SDC on
-sign-off's parasitics gave the same slack to the last digit.
+``u_history_write.pair_word[53]``). The hand-off SDC of release 1.0,
+written on the flow's SPEF, read back on sign-off's parasitics with the
+same slack to the last digit.
 
 ``make handoff-bad-level`` on the same build showed each read-back check
 failing in 10 s, among them the new comparison with a sign-off run of
@@ -126,11 +130,40 @@ another period:
 
     FAIL  tests/cases/handoff_bad_figures/report.json: a sign-off run at a core_clk period of 500 ps, not the grade's 1000 ps
 
+The same run at 1.1 GHz, on the grade's build (build/1100) and its first
+sign-off runs of both levels, whose verdict was FAIL, read back as the table
+shows, with sign-off's slack in brackets. Both packages stopped at their Gray report, which is not yet
+written:
+
+::
+
+    handoff: runs/gray_report_1100.rst is missing, and the package needs it
+
+The other files were made with ``make -k``, in 30 s for the partition and
+52 s for the top.
+
+=============== ====== ====================== ====================== ===============
+Level           Mode   Setup at SS (ps)       Hold at SS (ps)        Tolerance (ps)
+=============== ====== ====================== ====================== ===============
+``rc_lane``     func   42.99 (42.99)          26.71 (26.71)          18.18
+``rc_lane``     shift  602.04 (602.04)        26.71 (26.71)          18.18
+``alunite_rc``  func   6.83 (11.56)           25.24 (25.24)          18.18
+``alunite_rc``  shift  510.74 (510.74)        25.24 (25.24)          18.18
+=============== ====== ====================== ====================== ===============
+
+Sign-off's worst path of the top, ``axi_awaddr[2]`` into a cfg_clk
+register, reads back at +11.56 ps. The read-back's worst is again a lane
+input, ``lane1_data[2]`` into ``u_lane1`` at +6.83 ps, then
+``lane5_data[19]`` at +7.59 ps.
+
 4 Not checked
 =============
 
 The three SPEF files of a package hold one extraction, since the kit has
-one set of RC rules. The read-back compares slack at SS only. The loop of
-``make handoff`` over both grades ran as a dry run only, since the build
-folders of the current checkout were being rebuilt, and the release build
-was read level by level with its files held as they are.
+one set of RC rules. The read-back compares slack at SS only. The loops of
+``make handoff`` and ``make handoff-bad`` over both grades ran as dry runs
+only, since the build folders of the current checkout were being rebuilt.
+Both grades' builds were read level by level (``make handoff-level`` and
+``make handoff-bad-level``), with every build file held as it was (``-o``).
+No 1.1 GHz package is complete, since its Gray report is missing, and its
+figures come from sign-off runs that did not pass.
