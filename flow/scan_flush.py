@@ -30,8 +30,12 @@ def fail(message):
 # --------------------------------------------------------------------------
 # Cell models
 # --------------------------------------------------------------------------
-# The kit's models carry the RVT names only. The LVT cells of the netlists
-# have the same function, so a copy under the LVT names is made at run time.
+# The kit's models carry the RVT names only. The LVT and SLVT cells of the
+# netlists have the same function, so copies under their names are made at
+# run time.
+FLAVORS = {"LVT": "L", "SLVT": "SL"}
+
+
 def cell_models(kit_folder, out):
     originals = sorted(glob.glob(os.path.join(kit_folder, "asap7sc7p5t_*_RVT_*.v")))
     if len(originals) < 5:
@@ -40,11 +44,13 @@ def cell_models(kit_folder, out):
     os.makedirs(folder, exist_ok=True)
     models = []
     for original in originals:
-        copy = os.path.join(folder, os.path.basename(original).replace("_RVT_", "_LVT_"))
         text = open(original).read()
-        with open(copy, "w") as handle:
-            handle.write(re.sub(r"_ASAP7_75t_R\b", "_ASAP7_75t_L", text))
-        models.extend([original, copy])
+        models.append(original)
+        for flavor, suffix in FLAVORS.items():
+            copy = os.path.join(folder, os.path.basename(original).replace("_RVT_", f"_{flavor}_"))
+            with open(copy, "w") as handle:
+                handle.write(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{suffix}", text))
+            models.append(copy)
     return models
 
 
