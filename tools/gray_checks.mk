@@ -57,7 +57,7 @@ gray-report:
 	$(foreach corner,$(GRAY_CORNERS),$(call gray_session,alunite_rc,$(corner),$(CHECK_LANE)/6_final.v \
 	  $(CHECK_TOP)/6_final.v,$(CHECK_TOP)/6_final.spef,$(GRAY_LANES)))
 	$(PYTHON) flow/gray_check.py --reports $(GRAY_DIR) --corners $(GRAY_CORNERS) --expect $(GRAY_EXPECT) \
-	  --titles $(GRAY_TITLES) --rst $(GRAY_DIR)/gray_report.rst
+	  --titles $(GRAY_TITLES) --rst $(GRAY_DIR)/gray_report.rst --period $(CLOCK_PERIOD)
 
 # The check must fail on reports with a delay and a spread over the limits,
 # a line it cannot read, a bit captured by another register, a bus of three
@@ -69,7 +69,8 @@ GRAY_BAD_FINDINGS := 'takes [0-9.]* ps from the clock pin, over 800' 'spread ove
 
 gray-report-bad:
 	@report=$$($(PYTHON) flow/gray_check.py --reports tests/cases/gray_bad --corners $(GRAY_CORNERS) \
-	  --expect $(GRAY_EXPECT) --titles $(GRAY_TITLES) --rst $(GRAY_DIR)/bad/gray_report.rst); status=$$?; \
+	  --expect $(GRAY_EXPECT) --titles $(GRAY_TITLES) --rst $(GRAY_DIR)/bad/gray_report.rst \
+	  --period $(CLOCK_PERIOD)); status=$$?; \
 	  echo "$$report"; test $$status -eq 1 || exit 1; \
 	  for finding in $(GRAY_BAD_FINDINGS); do \
 	    echo "$$report" | grep -q "$$finding" || { echo "gray-report-bad: no finding '$$finding'"; exit 1; }; \
