@@ -174,7 +174,7 @@ def heading(text, mark):
     return f"{text}\n{mark * len(text)}"
 
 
-def write_rst(path, designs, reports, results):
+def write_rst(path, designs, reports, results, period):
     name = os.path.basename(path)
     out = [
         ".. " + "=" * 74,
@@ -196,7 +196,8 @@ def write_rst(path, designs, reports, results):
         "clocks, one corner a session. The flat top reads the partition's netlist",
         "and parasitics under each of its eight instances. The capture of each",
         "bit is the one D pin in the fanout of its write_gray flop, and is held",
-        "to be the first stage of the same bit.",
+        "to be the first stage of the same bit. The layout is that of the grade",
+        f"whose core and lane clocks have a period of {period:g} ps.",
         "",
         "Times are in ps and count from the rising edge of the launch clock at",
         "its port, so they include the launch clock's insertion. The insertion is",
@@ -269,6 +270,7 @@ def main():
     parser.add_argument("--expect", nargs="+", required=True, metavar="DESIGN=BUSES")
     parser.add_argument("--titles", nargs="+", default=[], metavar="DESIGN=TITLE")
     parser.add_argument("--rst", required=True)
+    parser.add_argument("--period", type=float, required=True)
     args = parser.parse_args()
 
     titles = dict(item.split("=", 1) for item in args.titles)
@@ -296,7 +298,7 @@ def main():
             results[(design, corner)] = check_design(design, corner, report, buses)
 
     designs = [(design, titles.get(design, design)) for design in expected]
-    write_rst(args.rst, designs, reports, results)
+    write_rst(args.rst, designs, reports, results, args.period)
     if failures:
         print(f"gray_check: {len(failures)} checks failed, see {args.rst}")
         sys.exit(1)

@@ -18,7 +18,8 @@ extracted parasitics, with the functional constraints and propagated
 clocks, one corner a session. The flat top reads the partition's netlist
 and parasitics under each of its eight instances. The capture of each
 bit is the one D pin in the fanout of its write_gray flop, and is held
-to be the first stage of the same bit.
+to be the first stage of the same bit. The layout is that of the grade
+whose core and lane clocks have a period of 1000 ps.
 
 Times are in ps and count from the rising edge of the launch clock at
 its port, so they include the launch clock's insertion. The insertion is
@@ -44,7 +45,7 @@ not reported here. Their delay is bounded by set_max_delay.
 2.1 SS corner
 -------------
 
-The session read build/rc_lane/6_final.v, build/rc_lane/6_final.spef, and wrote its report at 2026-12-25 13:33 UTC.
+The session read build/rc_lane/6_final.v, build/rc_lane/6_final.spef, and wrote its report at 2026-12-25 20:38 UTC.
 The table gives each bit.
 
 =================== === ========= ========= ======================== =============
@@ -67,7 +68,7 @@ u_buffer.write_gray 28.3   2.7  81.0              163.5
 2.2 FF corner
 -------------
 
-The session read build/rc_lane/6_final.v, build/rc_lane/6_final.spef, and wrote its report at 2026-12-25 13:33 UTC.
+The session read build/rc_lane/6_final.v, build/rc_lane/6_final.spef, and wrote its report at 2026-12-25 20:38 UTC.
 The table gives each bit.
 
 =================== === ========= ========= ======================== =============
@@ -93,7 +94,7 @@ u_buffer.write_gray 14.6   1.7  41.6              89.8
 3.1 SS corner
 -------------
 
-The session read build/rc_lane/6_final.v, build/alunite_rc/6_final.v, build/alunite_rc/6_final.spef, build/rc_lane/6_final.spef, and wrote its report at 2026-12-25 13:34 UTC.
+The session read build/rc_lane/6_final.v, build/alunite_rc/6_final.v, build/alunite_rc/6_final.spef, build/rc_lane/6_final.spef, and wrote its report at 2026-12-25 20:38 UTC.
 The table gives each bit.
 
 =========================== === ========= ========= ======================== =============
@@ -151,7 +152,7 @@ u_lane7/u_buffer.write_gray 46.2   2.7  81.0              314.6
 3.2 FF corner
 -------------
 
-The session read build/rc_lane/6_final.v, build/alunite_rc/6_final.v, build/alunite_rc/6_final.spef, build/rc_lane/6_final.spef, and wrote its report at 2026-12-25 13:34 UTC.
+The session read build/rc_lane/6_final.v, build/alunite_rc/6_final.v, build/alunite_rc/6_final.spef, build/rc_lane/6_final.spef, and wrote its report at 2026-12-25 20:39 UTC.
 The table gives each bit.
 
 =========================== === ========= ========= ======================== =============
