@@ -130,17 +130,17 @@ another period:
 
     FAIL  tests/cases/handoff_bad_figures/report.json: a sign-off run at a core_clk period of 500 ps, not the grade's 1000 ps
 
-The same run at 1.1 GHz, on the grade's build (build/1100) and its first
-sign-off runs of both levels, whose verdict was FAIL, read back as the table
-shows, with sign-off's slack in brackets. Both packages stopped at their Gray report, which is not yet
-written:
+The same run at 1.1 GHz, on the grade's build (build/1100), first stopped
+at the grade's Gray report, which was not yet committed:
 
 ::
 
     handoff: runs/gray_report_1100.rst is missing, and the package needs it
 
-The other files were made with ``make -k``, in 30 s for the partition and
-52 s for the top.
+With the report as it stood in the working tree, both packages were built
+and read back in 87 s, 37 s for the partition and 50 s for the top, against
+the partition's sign-off run (SIGNOFF PASS) and the top's (FAIL). The table
+gives the read-back's slack, with sign-off's in brackets.
 
 =============== ====== ====================== ====================== ===============
 Level           Mode   Setup at SS (ps)       Hold at SS (ps)        Tolerance (ps)
@@ -165,5 +165,5 @@ one set of RC rules. The read-back compares slack at SS only. The loops of
 only, since the build folders of the current checkout were being rebuilt.
 Both grades' builds were read level by level (``make handoff-level`` and
 ``make handoff-bad-level``), with every build file held as it was (``-o``).
-No 1.1 GHz package is complete, since its Gray report is missing, and its
-figures come from sign-off runs that did not pass.
+The 1.1 GHz packages hold a Gray report that was not committed, and the
+top's figures come from a sign-off run that did not pass.
