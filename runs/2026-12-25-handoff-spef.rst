@@ -137,7 +137,7 @@ at the grade's Gray report, which was not yet committed:
 
     handoff: runs/gray_report_1100.rst is missing, and the package needs it
 
-With the report as it stood in the working tree, both packages were built
+With the report that commit ac84416 holds, both packages were built
 and read back in 87 s, 37 s for the partition and 50 s for the top, against
 the partition's sign-off run (SIGNOFF PASS) and the top's (FAIL). The table
 gives the read-back's slack, with sign-off's in brackets.
@@ -165,5 +165,4 @@ one set of RC rules. The read-back compares slack at SS only. The loops of
 only, since the build folders of the current checkout were being rebuilt.
 Both grades' builds were read level by level (``make handoff-level`` and
 ``make handoff-bad-level``), with every build file held as it was (``-o``).
-The 1.1 GHz packages hold a Gray report that was not committed, and the
-top's figures come from a sign-off run that did not pass.
+The top's figures at 1.1 GHz come from a sign-off run that did not pass.
