@@ -293,8 +293,10 @@ level-signoff: all
 # partition's sign-off run and then the top's, and then the project's own
 # checks. Every step runs even after a miss, and the target fails at the end
 # if any step missed.
+# The 20-reset report runs the bench on the RTL, which both grades share, so
+# it runs with the 1.0 GHz grade alone.
 OWN_CHECKS    ?= scan-flush-levels reset-x flat-timing clock-report lane-pin-timing sdc-figures gray-report \
-                 reset-report check-final shift-proof own-checks-bad
+                 $(if $(GRADE_SUFFIX),,reset-report) check-final shift-proof own-checks-bad
 
 scan-flush-levels:
 	$(MAKE) --no-print-directory LEVEL=rc_lane scan-flush
@@ -408,6 +410,10 @@ ci-lane-equivalence ci-lane-early ci-lane-layout: ci-lane-place
 ci-top-early ci-bad: ci-lane-layout
 ci-grade-top-early: ci-grade-lane-early
 
+# The hand-off checks on bad inputs read both grades' partitions, and the
+# 1.1 GHz one is laid out by its own step.
+ci-bad: ci-grade-top-early
+
 $(CI_STEPS):
 	@mkdir -p $(CI_DIR)
 	@echo "ci: $@ started"
@@ -459,7 +465,7 @@ help:
 	@echo "make shift-proof                    the partition's shift-mode false paths, proved on its final netlist"
 	@echo "make shift-proof-bad                the shift proof on a broken netlist, which must fail"
 	@echo "make LEVEL=rc_lane cell-account     cells that the layout flow adds, by stage, kind and class"
-	@echo "make handoff                        each level's package for the chip top, read back, in build/handoff/"
+	@echo "make handoff                        each level's package at each grade, read back, in build/handoff/, build/1100/handoff/"
 	@echo "make handoff-bad                    the hand-off checks on bad constraints, which must fail"
 	@echo "make ci-flow                        the partition through placement, checked"
 	@echo "A stage runs again when the content of its inputs or settings changes."
