@@ -439,13 +439,17 @@ antenna                    not checked, since the kit's technology LEF has no an
                            rule
 top timing                 sign-off times the top through the partition's views, and
                            the flat timing of section 4 is the project's own check
-lane input budget          sign-off counts it from the capture registers, with the      sign-off 9169875
-                           partition's lane_clk insertion at SS taken into the top's
-                           SDC as 76 ps, which measures 74.8 ps
-``scan_en`` bound          the top bounds ``scan_en`` at 702 ps to the partitions'      sign-off 9169875
-                           pins, which is 800 ps less the 287 ps that the partition
-                           takes from its pin to a register with its setup, plus
-                           that register's 190 ps arc against lane_clk
+lane input budget          the top's SDC counts it from the clock arrival at the driver flow, flat timing
+                           of the partition's lane_clk pin, plus the partition's        and read-back at
+                           lane_clk insertion at SS (76 ps at both grades, measured     both grades
+                           74.8 and 77.0 ps); sign-off's run drops that reference pin
+                           and reports these paths about 145 ps optimistic, so their
+                           setup is judged by the flow's timer, flat timing, make
+                           lane-pin-timing and the read-back, which all pass
+``scan_en`` bound          the top bounds ``scan_en`` to the partitions' pins at 800 ps sdc-figures at
+                           less the partition's delay from its pin to a register with   each grade
+                           its setup, plus that register's arc: 702 ps at 1.0 GHz (800
+                           less 287 plus 190) and 694 ps at 1.1 GHz
 ========================== ============================================================ ==================
 
 ``make sdc-figures`` holds the two SDC figures taken from the partition to
