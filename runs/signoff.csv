@@ -15,6 +15,21 @@ alunite_rc,setup_slack_ns,0.104393
 alunite_rc,synth_cells,14322
 alunite_rc,timed_endpoints,28077
 alunite_rc,wire_length_um,418343
+alunite_rc_1100,bench_latency_cycles,13
+alunite_rc_1100,bench_latency_spread_cycles,0
+alunite_rc_1100,bench_samples_per_cycle,32
+alunite_rc_1100,cell_area_um2,3156.02
+alunite_rc_1100,core_area_um2,116430
+alunite_rc_1100,die_area_um2,116942
+alunite_rc_1100,excepted_endpoints,8746
+alunite_rc_1100,exceptions,9
+alunite_rc_1100,hold_slack_ns,0.007307
+alunite_rc_1100,max_delays_ns,0.8
+alunite_rc_1100,period_ns,0.909
+alunite_rc_1100,setup_slack_ns,0.011556
+alunite_rc_1100,synth_cells,14561
+alunite_rc_1100,timed_endpoints,28077
+alunite_rc_1100,wire_length_um,423927
 rc_lane,bench_latency_cycles,13
 rc_lane,bench_latency_spread_cycles,0
 rc_lane,bench_samples_per_cycle,32
@@ -31,3 +46,19 @@ rc_lane,setup_slack_ns,0.052736
 rc_lane,synth_cells,28488
 rc_lane,timed_endpoints,31069
 rc_lane,wire_length_um,150773
+rc_lane_1100,bench_latency_cycles,13
+rc_lane_1100,bench_latency_spread_cycles,0
+rc_lane_1100,bench_samples_per_cycle,32
+rc_lane_1100,cell_area_um2,4907.35
+rc_lane_1100,core_area_um2,7548.24
+rc_lane_1100,die_area_um2,7967.68
+rc_lane_1100,excepted_endpoints,12488
+rc_lane_1100,exceptions,19
+rc_lane_1100,hold_slack_ns,0.009525
+rc_lane_1100,max_delays_ns,0.8
+rc_lane_1100,period_ns,0.909
+rc_lane_1100,power_mw,21.984
+rc_lane_1100,setup_slack_ns,0.042989
+rc_lane_1100,synth_cells,29178
+rc_lane_1100,timed_endpoints,31069
+rc_lane_1100,wire_length_um,147640
