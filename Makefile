@@ -46,7 +46,7 @@ MACRO_FAST_LIBS     ?= $(MACRO_LIBS)
 MACRO_TYPICAL_LIBS  ?= $(MACRO_LIBS)
 
 .DELETE_ON_ERROR:
-.PHONY: ci all signoff grade-signoff level-signoff scan-flush-levels own-checks-bad help synth floorplan place cts grt route finish gds views equivalence check-floorplan \
+.PHONY: ci all signoff grade-signoff level-signoff power-stand-in scan-flush-levels own-checks-bad help synth floorplan place cts grt route finish gds views equivalence check-floorplan \
         check-floorplan-bad early image image-route ir-estimate ci-flow clean FORCE
 
 export BUILD DESIGN RTL_FILES RTL_BLACKBOXES SDC_FUNC SDC_SHIFT
@@ -286,6 +286,15 @@ early: $(EARLY_INPUT)
 level-signoff: all
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD_ROOT)/signoff/$(LEVEL)
 
+# The 1.1 GHz top's power and drop stay open (signoff/pending): the bench
+# runs scan_clk at ten core periods, faster than sign-off allows at 909 ps.
+# In their place sign-off's own power and drop checks run on the grade's
+# layout with the 1.0 GHz configuration and workload. The drop scales with
+# the clock, so 1.1 times the figure is the estimate at 1.1 GHz.
+power-stand-in:
+	$(SIGNOFF) run signoff/alunite_rc.toml -D build=$(BUILD_ROOT) --only power,ir -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD_ROOT)/signoff/alunite_rc_power_stand_in
+
 # --------------------------------------------------------------------------
 # Whole sign-off
 # --------------------------------------------------------------------------
@@ -296,7 +305,8 @@ level-signoff: all
 # The 20-reset report runs the bench on the RTL, which both grades share, so
 # it runs with the 1.0 GHz grade alone.
 OWN_CHECKS    ?= scan-flush-levels reset-x flat-timing clock-report lane-pin-timing sdc-figures gray-report \
-                 $(if $(GRADE_SUFFIX),,reset-report) check-final shift-proof own-checks-bad
+                 $(if $(GRADE_SUFFIX),,reset-report) check-final shift-proof \
+                 $(if $(GRADE_SUFFIX),power-stand-in) own-checks-bad
 
 scan-flush-levels:
 	$(MAKE) --no-print-directory LEVEL=rc_lane scan-flush
@@ -325,7 +335,7 @@ grade-signoff:
 	  $(MAKE) --no-print-directory $$check || missed="$$missed $$check"; \
 	done; \
 	if [ -n "$$missed" ]; then echo "signoff: missed at $(GRADE) MHz:$$missed"; exit 1; fi; \
-	echo "signoff: every level and every own check passed at $(GRADE) MHz"
+	echo "signoff: at $(GRADE) MHz every sign-off run ended in PASS, or OPEN on signoff/pending, and every own check passed"
 
 signoff:
 	@missed=""; \
@@ -333,7 +343,7 @@ signoff:
 	  $(MAKE) --no-print-directory GRADE=$$grade grade-signoff || missed="$$missed $$grade"; \
 	done; \
 	if [ -n "$$missed" ]; then echo "signoff: missed at grades:$$missed"; exit 1; fi; \
-	echo "signoff: both grades signed off"
+	echo "signoff: both grades ran through; each level's last line gives its verdict"
 
 image: $(BUILD)/3_place.def
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=runs/$(LEVEL)$(GRADE_SUFFIX)_place.png \
@@ -462,6 +472,7 @@ help:
 	@echo "make check-floorplan-bad            the floorplan check on a bad design, which must fail"
 	@echo "make sdc-figures                    the top's SDC figures against the partition's views"
 	@echo "make reset-report                   phase run of the bench and runs/reset_report.rst"
+	@echo "make GRADE=1100 power-stand-in      the 1.1 GHz top's power and drop at the 1.0 GHz workload"
 	@echo "make shift-proof                    the partition's shift-mode false paths, proved on its final netlist"
 	@echo "make shift-proof-bad                the shift proof on a broken netlist, which must fail"
 	@echo "make LEVEL=rc_lane cell-account     cells that the layout flow adds, by stage, kind and class"
