@@ -250,3 +250,9 @@ Level           Die (um)               Die area (um2)
 ``rc_lane``     109.296 x 72.900       7,967.7
 ``alunite_rc``  279.072 x 419.040      116,942.3
 =============== ====================== ===============
+
+Every grade keeps this outline. The partition's settings give it as
+DIE_SIZE, which flow/floorplan.py takes in place of its sizing, and which
+gives the floorplan of section 2.1 unchanged at 1.0 GHz. The 1.1 GHz
+netlist is 29,178 cells and 4,247.7 um2, which with the scan swap and taps
+fill 62.9% of the same core.
