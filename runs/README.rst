@@ -66,6 +66,36 @@ Record                         Level    Stage          WNS (ps) TNS (ps) Hold   
 2026-12-25-release             rc_lane  sign-off       +52.7    0        +9.7     0          pass    4,916.3    31,620
 2026-12-25-release             top      sign-off       +104.4   0        +7.4     0          pass    3,110.9    21,784
 2026-12-25-release             top      flat timing    +55.8    0        +3.1     0          not run not read   not read
+2026-12-25-1100-misses         rc_lane  sign-off       -26.1    -444.7   +9.7     0          not run 4,916.3    31,620
+  (release layout at 909 ps)
+2026-12-25-1100-misses         top      sign-off       -76.0    -80.2    +7.4     0          not run 3,110.9    21,784
+  (release layout at 909 ps)
+2026-12-25-1100-misses         top      flat timing    -89.2    -10,646  +9.9     0          not run not read   not read
+  (release layout at 909 ps)
+2026-12-25-1100-closure        rc_lane  global route   +42.5    0        +8.7     0          not run 4,905.7    31,621
+  (1.1 GHz)
+2026-12-25-1100-closure        rc_lane  detailed route +41.6    0        +10.0    0          0       4,907.4    31,642
+  (1.1 GHz)
+2026-12-25-1100-closure        top      global route   -13.1    -76.7    +1.6     0          not run not read   22,444
+  (1.1 GHz)
+2026-12-25-1100-closure        top      detailed route +3.3     0        +10.1    0          0       not read   22,491
+  (1.1 GHz)
+2026-12-25-1100-closure        top      flat timing    +3.3     0        +10.0    0          not run not read   not read
+  (1.1 GHz)
+2026-12-25-1100-closure        rc_lane  sign-off       +43.0    0        +9.5     0          pass    4,907.4    31,642
+  (1.1 GHz)
+2026-12-25-1100-closure        top      sign-off       +11.6    0        +7.3     0          pass    3,156.0    22,471
+  (1.1 GHz, power open)
+2026-12-25-release-1.1         rc_lane  sign-off       +52.7    0        +9.7     0          pass    4,916.3    31,620
+  (1.0 GHz, clean checkout)
+2026-12-25-release-1.1         top      sign-off       +104.4   0        +7.4     0          pass    3,110.9    21,784
+  (1.0 GHz, clean checkout)
+2026-12-25-release-1.1         rc_lane  sign-off       +43.0    0        +9.5     0          pass    4,907.4    31,642
+  (1.1 GHz, clean checkout)
+2026-12-25-release-1.1         top      sign-off       +11.6    0        +7.3     0          pass    3,156.0    22,471
+  (1.1 GHz, clean checkout)
+2026-12-25-release-1.1         top      flat timing    +3.3     0        +10.0    0          not run not read   not read
+  (1.1 GHz, clean checkout)
 ============================== ======== ============== ======== ======== ======== ========== ======= ========== =======
 
 2 Pictures
@@ -95,3 +125,14 @@ partition rows.
 
 .. image:: alunite_rc_route.png
    :width: 600
+
+The pictures below are of the 1.1 GHz grade's routed partition and top
+(``make GRADE=1100 LEVEL=rc_lane image-route`` and ``make GRADE=1100
+LEVEL=alunite_rc top-image-route``), on the same outline and floorplan.
+
+.. image:: rc_lane_1100_route.png
+   :width: 600
+
+.. image:: alunite_rc_1100_route.png
+   :width: 600
+
