@@ -167,6 +167,7 @@ module alunite_rc_tb;
   int unsigned  random_state;
   int unsigned  salt;
   real          period;
+  real          scan_period;
   bit           clocks_on;
 
   int           cycle;
@@ -415,11 +416,13 @@ module alunite_rc_tb;
     end
   end
 
+  // scan_clk keeps its own 100 MHz whatever the core period, since every
+  // grade shifts at the same rate.
   initial begin : scan_clock
     scan_clk = 0;
     wait (clocks_on);
     forever begin
-      #(5.0 * period);
+      #(0.5 * scan_period);
       scan_clk = ~scan_clk;
     end
   end
@@ -2185,6 +2188,8 @@ module alunite_rc_tb;
       seed = 1;
     if (!$value$plusargs("period_ns=%f", period))
       period = 1.0;
+    if (!$value$plusargs("scan_period_ns=%f", scan_period))
+      scan_period = 10.0;
     random_state = seed * 32'h27D4EB2D + 32'h165667B1;
     salt = mix(seed);
 
