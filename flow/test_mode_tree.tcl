@@ -24,8 +24,11 @@ if {$::env(TEST_MODE_SLEW_MARGIN) > 0} {
   repair_design
 }
 set_case_analysis 0 [get_ports test_mode]
+# Lifting the bar on SLVT also lifted it on the cells that the dont-use list
+# bars in every threshold voltage, so the list is applied again.
 if {[llength $slvt_cells]} {
   unset_dont_use $slvt_cells
+  set_dont_use $::env(DONT_USE_CELLS)
 }
 
 set tree_cells {}
