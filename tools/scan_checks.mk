@@ -64,7 +64,8 @@ scan-flush-bad:
 RESET_CHECK_DIR           := $(BUILD_ROOT)/checks/reset
 RESET_TIMEOUT             ?= 600
 RESET_VIEWS               ?= rtl netlist netlist_second_reset
-RESET_RTL                 := rtl/alunite_pkg.sv $(filter-out rtl/alunite_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RESET_RTL                 := $(patsubst rtl/%,$(RTL_DIR)/%,rtl/alunite_pkg.sv \
+                             $(filter-out rtl/alunite_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 RESET_RTL_CELLS            = $(foreach group,INVBUF AO SEQ,$(wildcard $(CHECK_CELLS)/asap7sc7p5t_$(group)_RVT_*.v))
 RESET_NETLISTS            := $(BUILD_ROOT)/rc_lane/6_final.v $(BUILD_ROOT)/alunite_rc/6_final.v
 
