@@ -39,6 +39,8 @@ include tools/tools.mk
 include flow/cell_account.mk
 include flow/handoff.mk
 include flow/shift_proof.mk
+include tools/eco.mk
+include flow/eco.mk
 
 # A level whose macros have fast and typical views names them; else the
 # slow ones serve.
@@ -46,7 +48,7 @@ MACRO_FAST_LIBS     ?= $(MACRO_LIBS)
 MACRO_TYPICAL_LIBS  ?= $(MACRO_LIBS)
 
 .DELETE_ON_ERROR:
-.PHONY: ci all signoff grade-signoff level-signoff power-stand-in scan-flush-levels own-checks-bad help synth floorplan place cts grt route finish gds views equivalence check-floorplan \
+.PHONY: ci all signoff grade-signoff eco eco-sources eco-designs eco-equivalence eco-equivalence-levels eco-test eco-test-bad level-signoff scan-flush-levels own-checks-bad help synth floorplan place cts grt route finish gds views equivalence check-floorplan \
         check-floorplan-bad early image image-route ir-estimate ci-flow clean FORCE
 
 export BUILD DESIGN RTL_FILES RTL_BLACKBOXES SDC_FUNC SDC_SHIFT
@@ -200,12 +202,15 @@ GDS_SETTINGS    = GDS_ALLOW_EMPTY FLOW_HOME
 finish: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
+# An ECO build makes its final database by the ECO stage (flow/eco.mk).
+ifeq ($(ECO),)
 $(BUILD)/stamps/finish.sum: $(BUILD)/5_route.odb FORCE
 	$(call signature,$(FINISH_INPUTS),$(FINISH_SETTINGS))
 
 $(BUILD)/6_final.odb: $(BUILD)/stamps/finish.sum
 	$(call run_stage,6_final,$(call router,6_final,$(FINISH_CHECKS),$(FINISH_TCL),$(ROUTE_ALLOW)))
 	@cat $(BUILD)/reports/6_final_summary.rpt
+endif
 
 $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef: $(BUILD)/6_final.odb
 
@@ -286,15 +291,6 @@ early: $(EARLY_INPUT)
 level-signoff: all
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD_ROOT)/signoff/$(LEVEL)
 
-# The 1.1 GHz top's power and drop stay open (signoff/pending): the bench
-# runs scan_clk at ten core periods, faster than sign-off allows at 909 ps.
-# In their place sign-off's own power and drop checks run on the grade's
-# layout with the 1.0 GHz configuration and workload. The drop scales with
-# the clock, so 1.1 times the figure is the estimate at 1.1 GHz.
-power-stand-in:
-	$(SIGNOFF) run signoff/alunite_rc.toml -D build=$(BUILD_ROOT) --only power,ir -j $(SIGNOFF_JOBS) \
-	  --out $(BUILD_ROOT)/signoff/alunite_rc_power_stand_in
-
 # --------------------------------------------------------------------------
 # Whole sign-off
 # --------------------------------------------------------------------------
@@ -305,8 +301,8 @@ power-stand-in:
 # The 20-reset report runs the bench on the RTL, which both grades share, so
 # it runs with the 1.0 GHz grade alone.
 OWN_CHECKS    ?= scan-flush-levels reset-x flat-timing clock-report lane-pin-timing sdc-figures gray-report \
-                 $(if $(GRADE_SUFFIX),,reset-report) check-final shift-proof \
-                 $(if $(GRADE_SUFFIX),power-stand-in) own-checks-bad
+                 $(if $(GRADE_SUFFIX),,reset-report) check-final shift-proof own-checks-bad \
+                 $(if $(ECO),eco-equivalence-levels eco-test eco-test-bad)
 
 scan-flush-levels:
 	$(MAKE) --no-print-directory LEVEL=rc_lane scan-flush
@@ -326,6 +322,9 @@ own-checks-bad:
 	$(MAKE) --no-print-directory reset-report-bad
 	$(MAKE) --no-print-directory shift-proof-bad
 
+# One build: the 1.0 or 1.1 GHz grade, or an ECO on the 1.0 GHz release
+BUILD_NAME     = $(if $(ECO),ECO $(ECO),$(GRADE) MHz)
+
 grade-signoff:
 	@missed=""; \
 	for level in rc_lane alunite_rc; do \
@@ -334,16 +333,19 @@ grade-signoff:
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || missed="$$missed $$check"; \
 	done; \
-	if [ -n "$$missed" ]; then echo "signoff: missed at $(GRADE) MHz:$$missed"; exit 1; fi; \
-	echo "signoff: at $(GRADE) MHz every sign-off run ended in PASS, or OPEN on signoff/pending, and every own check passed"
+	if [ -n "$$missed" ]; then echo "signoff: missed at $(BUILD_NAME):$$missed"; exit 1; fi; \
+	echo "signoff: at $(BUILD_NAME) every sign-off run ended in PASS, or OPEN on signoff/pending, and every own check passed"
+
+# The release layouts first, then the ECO on them, then the 1.1 GHz grade
+SIGNOFF_BUILDS := GRADE=1000 ECO=1 GRADE=1100
 
 signoff:
 	@missed=""; \
-	for grade in $(GRADES); do \
-	  $(MAKE) --no-print-directory GRADE=$$grade grade-signoff || missed="$$missed $$grade"; \
+	for build in $(SIGNOFF_BUILDS); do \
+	  $(MAKE) --no-print-directory $$build grade-signoff || missed="$$missed $$build"; \
 	done; \
-	if [ -n "$$missed" ]; then echo "signoff: missed at grades:$$missed"; exit 1; fi; \
-	echo "signoff: both grades ran through; each level's last line gives its verdict"
+	if [ -n "$$missed" ]; then echo "signoff: missed at$$missed"; exit 1; fi; \
+	echo "signoff: every build ran through; each level's last line gives its verdict"
 
 image: $(BUILD)/3_place.def
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=runs/$(LEVEL)$(GRADE_SUFFIX)_place.png \
@@ -380,7 +382,8 @@ CI_LANE_JOBS     ?= 3
 CI_FLOW_THREADS  ?= 2
 
 CI_STEPS         := ci-top-bench ci-lane-bench ci-lane-place ci-lane-equivalence ci-lane-early \
-                    ci-lane-layout ci-top-early ci-bad ci-grade-bench ci-grade-lane-early ci-grade-top-early
+                    ci-lane-layout ci-top-early ci-bad ci-grade-bench ci-grade-lane-early ci-grade-top-early \
+                    ci-eco-bench
 
 # Each step runs its make serially, so that its thread count holds.
 CI_MAKE           = $(MAKE) -j1 --no-print-directory PNR_THREADS=$(CI_FLOW_THREADS) \
@@ -408,6 +411,13 @@ ci-grade-bench:      CI_COMMAND = $(SIGNOFF) run signoff/alunite_rc_1100.toml --
 ci-grade-lane-early: CI_COMMAND = $(CI_MAKE) GRADE=1100 LEVEL=rc_lane place early
 ci-grade-top-early:  CI_COMMAND = $(CI_MAKE) GRADE=1100 LEVEL=rc_lane all && \
                                     $(CI_MAKE) GRADE=1100 LEVEL=alunite_rc early
+
+# ECO 1's bench runs on its patched copy, with its directed test on the
+# patched and the released RTL. Its layout starts from the routed release,
+# which only make signoff builds.
+ci-eco-bench:        CI_COMMAND = $(CI_MAKE) ECO=1 eco-designs eco-test eco-test-bad && \
+                                    $(SIGNOFF) run signoff/alunite_rc_eco1.toml --only $(CI_GRADE_CHECKS) \
+                                    -j $(CI_LANE_JOBS) --out $(CI_DIR)/eco_bench
 
 # Every make that reaches a stage rewrites its stamp, and two at once can
 # garble it. The steps beside the layout therefore take the placed
@@ -464,15 +474,17 @@ help:
 	@echo "make LEVEL=rc_lane check-floorplan  placed design against the floorplan targets"
 	@echo "make LEVEL=rc_lane early            early sign-off of constraints and taps"
 	@echo "make LEVEL=rc_lane level-signoff    the sign-off run of the level"
-	@echo "make signoff                        both grades: both levels, their sign-off runs and the own checks"
+	@echo "make signoff                        1.0 GHz, ECO 1 and 1.1 GHz: both levels, sign-off runs and own checks"
 	@echo "make GRADE=1100 grade-signoff       one grade: both levels, their sign-off runs and the own checks"
+	@echo "make ECO=1 LEVEL=rc_lane eco        ECO 1 on the level's routed 1.0 GHz release, in build/eco1/"
+	@echo "make ECO=1 grade-signoff            ECO 1 at both levels, their sign-off runs and the own checks"
+	@echo "make ECO=1 eco-test-bad             the ECO's directed test on the released RTL, which must fail"
 	@echo "make LEVEL=rc_lane ir-estimate      supply drop at an assumed activity"
 	@echo "make LEVEL=rc_lane image            picture of the placed design in runs/"
 	@echo "make LEVEL=rc_lane image-route      picture of the routed design in runs/"
 	@echo "make check-floorplan-bad            the floorplan check on a bad design, which must fail"
 	@echo "make sdc-figures                    the top's SDC figures against the partition's views"
 	@echo "make reset-report                   phase run of the bench and runs/reset_report.rst"
-	@echo "make GRADE=1100 power-stand-in      the 1.1 GHz top's power and drop at the 1.0 GHz workload"
 	@echo "make shift-proof                    the partition's shift-mode false paths, proved on its final netlist"
 	@echo "make shift-proof-bad                the shift proof on a broken netlist, which must fail"
 	@echo "make LEVEL=rc_lane cell-account     cells that the layout flow adds, by stage, kind and class"

@@ -7,8 +7,9 @@
 # Design
 # --------------------------------------------------------------------------
 DESIGN           := alunite_rc
-RTL_FILES        := rtl/alunite_pkg.sv $(sort $(wildcard rtl/cell_*.sv) $(wildcard rtl/lane_*.sv)) \
-                    rtl/rc_lane.sv $(sort $(wildcard rtl/sram_*.sv) $(wildcard rtl/top_*.sv)) rtl/alunite_rc.sv
+RTL_FILES        := $(patsubst rtl/%,$(RTL_DIR)/%,rtl/alunite_pkg.sv $(sort $(wildcard rtl/cell_*.sv) \
+                      $(wildcard rtl/lane_*.sv)) rtl/rc_lane.sv $(sort $(wildcard rtl/sram_*.sv) \
+                      $(wildcard rtl/top_*.sv)) rtl/alunite_rc.sv)
 SDC_FUNC         := constraints/alunite_rc_func.sdc
 SDC_SHIFT        := constraints/alunite_rc_shift.sdc
 CLOCK_PORTS      := core_clk lane0_clk lane1_clk lane2_clk lane3_clk lane4_clk lane5_clk lane6_clk lane7_clk

@@ -28,4 +28,24 @@ endif
 
 GRADES           := 1000 1100
 
+# --------------------------------------------------------------------------
+# ECO builds
+# --------------------------------------------------------------------------
+# ECO=1 builds revision 0x02 on the 1.0 GHz release layouts, in a folder of
+# its own, from a patched copy of the sources. The release layouts stay in
+# the 1.0 GHz folder, which is where the ECO starts.
+ECO              ?=
+RTL_DIR          := rtl
+RELEASE_ROOT     := build
+
+ifneq ($(ECO),)
+ifneq ($(GRADE),1000)
+$(error ECO $(ECO) is built on the 1.0 GHz grade only)
+endif
+GRADE_ROOT       := build/eco$(ECO)
+GRADE_SUFFIX     := _eco$(ECO)
+ECO_SOURCES      := $(GRADE_ROOT)/src
+RTL_DIR          := $(ECO_SOURCES)/rtl
+endif
+
 export CLOCK_PERIOD

@@ -63,26 +63,32 @@ handoff_mode_sdc   = $(if $(filter func,$(1)),$(SDC_FUNC),$(SDC_SHIFT))
 # --------------------------------------------------------------------------
 # Grades
 # --------------------------------------------------------------------------
-# Every grade in turn, or the one that GRADE names. A folder given on the
-# command line belongs to one grade, so it needs GRADE too.
-HANDOFF_GRADES     = $(if $(filter command line environment,$(origin GRADE)),$(GRADE),$(GRADES))
+# Every build in turn (both grades and the ECO), or the one that GRADE or
+# ECO names. A folder given on the command line belongs to one build, so it
+# needs GRADE or ECO too.
+given              = $(filter command line environment,$(origin $(1)))
+HANDOFF_GRADES     = $(if $(call given,ECO),ECO=$(ECO),$(if $(call given,GRADE),GRADE=$(GRADE),$(SIGNOFF_BUILDS)))
+
+# The read-back checks on bad input are the same code at every build and
+# run at both grades, whose partitions CI lays out.
+HANDOFF_BAD_GRADES = $(if $(call given,GRADE),GRADE=$(GRADE),$(foreach grade,$(GRADES),GRADE=$(grade)))
 HANDOFF_FIXED      = $(foreach name,BUILD_ROOT HANDOFF_DIR SIGNOFF_ROOT SIGNOFF_FIGURES,\
                        $(if $(filter command line environment,$(origin $(name))),$(name)))
 
-# $(1) target of one grade, $(2) name of the run, $(3) its closing words
+# $(1) target of one build, $(2) name of the run, $(3) its closing words, $(4) builds
 define handoff_grades
-	+@if [ -n "$(word 2,$(HANDOFF_GRADES))" ] && [ -n "$(strip $(HANDOFF_FIXED))" ]; then \
-	  echo "$(2): $(strip $(HANDOFF_FIXED)) names the folders of one grade, so give GRADE too"; exit 1; fi; \
+	+@if [ -n "$(word 2,$(4))" ] && [ -n "$(strip $(HANDOFF_FIXED))" ]; then \
+	  echo "$(2): $(strip $(HANDOFF_FIXED)) names the folders of one build, so give GRADE or ECO too"; exit 1; fi; \
 	missed=""; \
-	for grade in $(HANDOFF_GRADES); do \
-	  $(MAKE) --no-print-directory GRADE=$$grade $(1) || missed="$$missed $$grade"; \
+	for build in $(4); do \
+	  $(MAKE) --no-print-directory $$build $(1) || missed="$$missed $$build"; \
 	done; \
-	if [ -n "$$missed" ]; then echo "$(2): missed at grades:$$missed"; exit 1; fi; \
-	echo "$(2): $(3) at grades $(HANDOFF_GRADES)"
+	if [ -n "$$missed" ]; then echo "$(2): missed at$$missed"; exit 1; fi; \
+	echo "$(2): $(3) at $(4)"
 endef
 
 handoff:
-	$(call handoff_grades,handoff-grade,handoff,both packages built and read back)
+	$(call handoff_grades,handoff-grade,handoff,both packages built and read back,$(HANDOFF_GRADES))
 
 handoff-grade:
 	$(MAKE) --no-print-directory LEVEL=rc_lane handoff-level
@@ -94,7 +100,7 @@ handoff-level: $(foreach pair,$(HANDOFF_DOCS) $(HANDOFF_COPIES),$(PACKAGE)/$(cal
                $(foreach corner,$(HANDOFF_CORNERS),$(PACKAGE)/$(DESIGN)_shift_$(corner).lib) \
                $(foreach mode,$(HANDOFF_MODES),$(PACKAGE)/$(DESIGN)_$(mode).sdc) \
                $(addprefix $(PACKAGE)/,$(HANDOFF_READBACKS))
-	$(PYTHON) flow/handoff.py manifest --folder $(PACKAGE) --level $(LEVEL) --grade $(GRADE) \
+	$(PYTHON) flow/handoff.py manifest --folder $(PACKAGE) --level $(LEVEL) --grade $(GRADE) $(if $(ECO),--eco $(ECO)) \
 	  --period $(CLOCK_PERIOD) --command '$(HANDOFF_COMMAND)' --figures $(SIGNOFF_FIGURES) \
 	  --copied $(HANDOFF_DOCS) $(HANDOFF_COPIES) --written $(HANDOFF_WRITTEN) --comparisons $(HANDOFF_READBACKS)
 
@@ -288,7 +294,7 @@ handoff-bad:
 	  'is.not.a.number' 'argument.expansion' 'is.computed')
 	$(call handoff_expect_failure,$(PYTHON) flow/handoff.py sdc $(HANDOFF_BAD_READBACK) --design rc_lane \
 	  --clock core_clk --period 909,$(HANDOFF_DIR)/bad/period.out,"has.the.period.1000..not.the.grade's.909")
-	$(call handoff_grades,handoff-bad-grade,handoff-bad,every read-back check failed as it must)
+	$(call handoff_grades,handoff-bad-grade,handoff-bad,every read-back check failed as it must,$(HANDOFF_BAD_GRADES))
 
 handoff-bad-grade:
 	$(MAKE) --no-print-directory LEVEL=rc_lane handoff-bad-level

@@ -7,7 +7,8 @@
 # Design
 # --------------------------------------------------------------------------
 DESIGN           := rc_lane
-RTL_FILES        := rtl/alunite_pkg.sv $(sort $(wildcard rtl/cell_*.sv) $(wildcard rtl/lane_*.sv)) rtl/rc_lane.sv
+RTL_FILES        := $(patsubst rtl/%,$(RTL_DIR)/%,rtl/alunite_pkg.sv $(sort $(wildcard rtl/cell_*.sv) \
+                      $(wildcard rtl/lane_*.sv)) rtl/rc_lane.sv)
 RTL_BLACKBOXES   :=
 SDC_FUNC         := constraints/rc_lane_func.sdc
 SDC_SHIFT        := constraints/rc_lane_shift.sdc

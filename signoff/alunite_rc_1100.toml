@@ -4,6 +4,7 @@
 # ==========================================================================
 
 include = ["signoff/alunite_rc_1100.limits.toml", "signoff/alunite_rc_shared.toml"]
+design  = "designs/alunite_rc.json"
 
 [vars]
 build = "build/1100"

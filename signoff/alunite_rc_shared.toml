@@ -3,8 +3,6 @@
 # Sign-off settings of the top at every grade
 # ==========================================================================
 
-design = "designs/alunite_rc.json"
-
 [files]
 synth = "$build/alunite_rc/1_synth.v"
 def   = "$build/alunite_rc/6_final.def"

@@ -3,8 +3,6 @@
 # Sign-off settings of the lane partition at every grade
 # ==========================================================================
 
-design = "designs/rc_lane.json"
-
 [files]
 synth = "$build/rc_lane/1_synth.v"
 def   = "$build/rc_lane/6_final.def"
