@@ -96,8 +96,9 @@ reset-x:
 	if [ $$status -eq 0 ]; then echo "PASS reset_x: $(RESET_VIEWS)"; else echo "FAIL reset_x: see $(RESET_CHECK_DIR)"; fi \
 	  | tee -a $(RESET_CHECK_DIR)/reset_x.rpt; exit $$status
 
-# Each patch of tests/cases breaks one RTL file, which must fail on the
-# output that the patch names.
+# Each patch of tests/cases breaks one file of the released RTL, which must
+# fail on the output that the patch names.
+reset-x-bad: private RESET_RTL := $(filter rtl/%,$(patsubst $(RTL_DIR)/%,rtl/%,$(RESET_RTL)))
 reset-x-bad:
 	@mkdir -p $(RESET_CHECK_DIR)
 	@test -n "$(RESET_CASES)" || { echo "FAIL reset_x: no reset cases in tests/cases"; exit 1; }
