@@ -48,7 +48,7 @@ MACRO_FAST_LIBS     ?= $(MACRO_LIBS)
 MACRO_TYPICAL_LIBS  ?= $(MACRO_LIBS)
 
 .DELETE_ON_ERROR:
-.PHONY: ci all signoff grade-signoff eco eco-sources eco-designs eco-equivalence eco-equivalence-levels eco-test eco-test-bad level-signoff scan-flush-levels own-checks-bad help synth floorplan place cts grt route finish gds views equivalence check-floorplan \
+.PHONY: ci all signoff grade-signoff eco eco-sources eco-designs eco-equivalence eco-equivalence-levels eco-model-test eco-test eco-test-bad level-signoff scan-flush-levels own-checks-bad help synth floorplan place cts grt route finish gds views equivalence check-floorplan \
         check-floorplan-bad early image image-route ir-estimate ci-flow clean FORCE
 
 export BUILD DESIGN RTL_FILES RTL_BLACKBOXES SDC_FUNC SDC_SHIFT
@@ -302,7 +302,7 @@ level-signoff: all
 # it runs with the 1.0 GHz grade alone.
 OWN_CHECKS    ?= scan-flush-levels reset-x flat-timing clock-report lane-pin-timing sdc-figures gray-report \
                  $(if $(GRADE_SUFFIX),,reset-report) check-final shift-proof own-checks-bad \
-                 $(if $(ECO),eco-equivalence-levels eco-test eco-test-bad)
+                 $(if $(ECO),eco-equivalence-levels eco-model-test eco-test eco-test-bad)
 
 scan-flush-levels:
 	$(MAKE) --no-print-directory LEVEL=rc_lane scan-flush

@@ -37,6 +37,14 @@ $(BUILD)/stamps/synth.sum: $(ECO_READY)
 
 eco-sources: $(ECO_READY)
 
+# The patched model's own tests, run in the patched copy
+ECO_MODEL_LOG    = $(abspath $(GRADE_ROOT))/checks/model_test.log
+
+eco-model-test: $(ECO_READY)
+	@mkdir -p $(dir $(ECO_MODEL_LOG))
+	@cd $(ECO_SOURCES) && $(PYTHON) tests/model/run_tests.py > $(ECO_MODEL_LOG) 2>&1; \
+	  status=$$?; tail -1 $(ECO_MODEL_LOG); exit $$status
+
 # Sign-off's design descriptions, with every source in the patched copy and
 # the ECO's own tests added
 ECO_DESIGNS      := $(GRADE_ROOT)/designs
@@ -87,7 +95,9 @@ level-signoff: eco-designs
 # --------------------------------------------------------------------------
 # Equivalence
 # --------------------------------------------------------------------------
-# The ECO's final netlist against the patched RTL
+# The ECO's final netlist against the patched RTL. The checker runs in its
+# own folder, so the partition's view is named by its full path.
+eco-equivalence: private MACRO_LIBS := $(abspath $(MACRO_LIBS))
 eco-equivalence: $(BUILD)/6_final.v
 	$(EQUIVALENCE_RECIPE)
 
