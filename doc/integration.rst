@@ -14,8 +14,25 @@ Alunite-RC removes the reflection of the transceiver's own transmit signal
 from eight lanes of ADC samples (Alunite-RC specification, section 1). It
 is handed to the chip top as one hard block, ``alunite_rc``, built in ASAP7
 in two speed grades, 1.0 GHz and 1.1 GHz (Alunite-RC specification, section
-10). The figures of this datasheet are those of the 1.0 GHz grade. The
-block contains eight copies of the lane partition
+10). The figures of this datasheet are those of the 1.0 GHz grade. Two
+revisions of the function exist (Alunite-RC specification, section 11),
+and the table below gives the build that carries each.
+
+=============== ========= ======================================== ======================
+Build           Revision  Layout                                   Command
+=============== ========= ======================================== ======================
+1.0 GHz         0x01      release 1.0                              ``make``
+ECO 1           0x02      release 1.0 with the ECO's cells         ``make ECO=1``
+1.1 GHz         0x01      release 1.1, re-closed (runs/README)     ``make GRADE=1100``
+=============== ========= ======================================== ======================
+
+ECO 1 keeps the ports, pin shapes and order, outline, macros, power grid,
+clock tree and the place of every kept cell of release 1.0, so a chip top
+built on the release 1.0 abstract takes the ECO's views unchanged in
+placement and routing. Its LEF equals release 1.0's, and its Liberty, GDS,
+netlist and parasitics are new.
+
+The block contains eight copies of the lane partition
 ``rc_lane`` and twelve SRAMs, and the chip top sees only the ports of
 ``alunite_rc`` (Alunite-RC interface, section 2). The partition's files are
 handed off as well, because the top's layout, netlist and parasitics refer
@@ -67,10 +84,11 @@ hand-off 1.0       ``make handoff`` at 1.0 GHz on the databases   runs/2026-12-2
 2 Hand-off files
 ================
 
-``make handoff`` writes a package for each level at each grade, into
-build/handoff/LEVEL/ for 1.0 GHz and build/1100/handoff/LEVEL/ for
-1.1 GHz, where LEVEL is ``alunite_rc`` or ``rc_lane``. ``make GRADE=1100
-handoff`` writes the packages of one grade. The table lists the files of a
+``make handoff`` writes a package for each level of each build, into
+build/handoff/LEVEL/ for 1.0 GHz, build/eco1/handoff/LEVEL/ for ECO 1 and
+build/1100/handoff/LEVEL/ for 1.1 GHz, where LEVEL is ``alunite_rc`` or
+``rc_lane``. ``make GRADE=1100 handoff`` or ``make ECO=1 handoff`` writes
+the packages of one build. The table lists the files of a
 package.
 
 ============================== ============================================= ==========================
@@ -143,7 +161,9 @@ pin.
 
 Two reports go with the files. The Gray bus report is made for each grade,
 and a package holds the one of its grade (runs/gray_report_1100.rst at
-1.1 GHz). The 20-reset report and this datasheet serve both grades. Their
+1.1 GHz, runs/gray_report_eco1.rst for ECO 1). The 20-reset report and this
+datasheet serve every build. The report was run on revision 0x01, and
+revision 0x02 changes no latency, alignment or reset behaviour. Their
 results at 1.0 GHz are given below.
 
 ================== ================================================ ============================ ==================

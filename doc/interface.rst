@@ -93,7 +93,10 @@ Port            Dir   Width Description
 =============== ===== ===== =========================================================
 
 Both are launched by one register stage on core_clk, on the east edge. A lane
-whose ``out_valid`` bit is low gives zero in all its 36 bits.
+whose ``out_valid`` bit is low gives zero in all its 36 bits. Each sample is
+two's complement, from -256 to 255 in revision 0x01 and from -255 to 255 in
+revision 0x02, which never gives 9'h100 (Alunite-RC specification, section
+11). The ID register names the revision.
 
 2.4 Configuration port
 ----------------------
@@ -209,7 +212,7 @@ to read-only fields are ignored with OKAY. Reserved bits read zero.
 ========= ================ ===== =============================================================
 Offset    Name             Type  Fields
 ========= ================ ===== =============================================================
-0x0000    ID               RO    [31:16] 0x414C, [15:8] WINDOWS, [7:0] revision 0x01
+0x0000    ID               RO    [31:16] 0x414C, [15:8] WINDOWS, [7:0] revision 0x01 or 0x02
 0x0004    CTRL             RW    [0] LMS_EN, [1] TAP_CLEAR, [2] REALIGN
 0x0008    MU               RW    [3:0] step size shift
 0x000C    STATUS           RO    [7:0] lane aligned, [15:8] lane active, [23:16] alignment error

@@ -91,7 +91,8 @@ For sample j of output word t:
 
     e_j   = sat9( floor((64 * x_j - est_j + 8) / 16) )
 
-where x_j is the received 7-bit sample, sat9 clamps to -256 to 255, and the
+where x_j is the received 7-bit sample, sat9 clamps to -256 to 255 in
+revision 0x01 and to -255 to 255 in revision 0x02 (section 11), and the
 coefficients are those in force for word t (3.3). 64 x_j is the sample
 scaled to the 9-bit output and given 4 fractional bits. ``out_data`` carries
 e_j when the lane is aligned, else zero.
@@ -521,3 +522,28 @@ fakeram_256x128    7.0 mW      7.7 mW
 The latency is 13 to 14 core cycles, as in section 6, which is 11.8 to
 12.7 ns at 909 ps. The LMS loop stays at 10 cycles and the tap accumulate
 at one cycle.
+
+11 Revisions
+============
+
+Two revisions of the function exist. Revision 0x02 differs from 0x01 in the
+two points below and in nothing else, so its latency, throughput, clocks
+and port timing are those of sections 6 and 7.
+
+=========================== ===================== =====================
+Item                        Revision 0x01         Revision 0x02
+=========================== ===================== =====================
+sat9 of e_j (3.2)           -256 to 255           -255 to 255
+``out_data`` sample codes   9'h100 to 9'h0FF      9'h101 to 9'h0FF
+ID register at WINDOWS = 4  0x414C0401            0x414C0402
+=========================== ===================== =====================
+
+In revision 0x02 the canceled output is symmetric and never carries 9'h100.
+The LMS reads the same register, and its update uses only the sign of e_j
+and whether it is zero, which the narrower clamp leaves as they were, so
+the taps follow the same values in both revisions.
+
+Revision 0x02 is built as ECO 1 on the layouts of release 1.0 at 1.0 GHz
+(``make ECO=1``), from the released RTL with the patch of the ECO applied
+to a copy. The 1.1 GHz grade stays at revision 0x01.
+
