@@ -132,6 +132,12 @@ LEVEL_SETTINGS   += NORTH_MARGIN_UNITS SOUTH_MARGIN_UNITS
 # 265 ps.
 TEST_MODE_SLEW_MARGIN := $(if $(filter 1100,$(GRADE)),20,0)
 
+# A VSS strap at the east end of the centre strip's rows, at 1.1 GHz only
+# (flow/top_pdn.tcl). The 1.0 GHz grade keeps the grid of release 1.0.
+TOP_EDGE_STRAP   := $(if $(filter 1100,$(GRADE)),1,0)
+export TOP_EDGE_STRAP
+LEVEL_SETTINGS   += TOP_EDGE_STRAP
+
 # --------------------------------------------------------------------------
 # Clock tree
 # --------------------------------------------------------------------------

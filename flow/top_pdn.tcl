@@ -101,6 +101,24 @@ define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.120 -spacing 0.072 -pitch  5.400 -offset 0.300
+
+# The rows of the spine's centre strip end at the halo of the east SRAM
+# column, and the regular strap pair there falls on the halo, beyond the
+# rails' ends. At 1.1 GHz the clock root buffers at those row ends dropped
+# 2.2% on VSS through 5 um of rail, so that grade adds a strap pair just
+# inside the rows' east end.
+if {$::env(TOP_EDGE_STRAP)} {
+  set strip_east [$core xMax]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] < $centre_x && [$box xMax] > $centre_x && [$box xMax] < $strip_east} {
+      set strip_east [$box xMax]
+    }
+  }
+  set edge_offset [expr {($strip_east - [$core xMin]) / double($units) - 0.500}]
+  add_pdn_stripe -grid top -layer M5 -width 0.120 -spacing 0.072 -nets {VDD VSS} -pitch 5.400 \
+    -number_of_straps 1 -offset $edge_offset
+}
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch  5.400 -offset 1.500
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.320 -pitch  5.400 -offset 2.700
 add_pdn_stripe -grid top -layer M8 -width 1.800 -spacing 2.200 -pitch  8.000 -offset 1.200
