@@ -9,7 +9,8 @@ import re
 # Cell classes of the kit
 # --------------------------------------------------------------------------
 BUFFER = re.compile(r"^(BUFx\w+|HB\dxp67)_ASAP7_75t_\w+$")
-INVERTER = re.compile(r"^INVx\w+_ASAP7_75t_\w+$")
+# Timing repair also inverts with the clock inverter CKINVDC on data nets.
+INVERTER = re.compile(r"^(INVx|CKINVDCx)\w+_ASAP7_75t_\w+$")
 SCAN_FLOP = re.compile(r"^SDF[HL]x\w+_ASAP7_75t_\w+$")
 REGISTER = re.compile(r"^(SDF[HL]|DFF\w*|DHL|DLL)x?\w*_ASAP7_75t_\w+$")
 LATCH = re.compile(r"^(DHL|DLL)x\w+_ASAP7_75t_\w+$")
