@@ -96,6 +96,28 @@ Record                         Level    Stage          WNS (ps) TNS (ps) Hold   
   (1.1 GHz, clean checkout)
 2026-12-25-release-1.1         top      flat timing    +3.3     0        +10.0    0          not run not read   not read
   (1.1 GHz, clean checkout)
+2026-12-26-1100-dont-use       rc_lane  detailed route +41.0    0        +10.1    0          0       4,945.7    31,754
+  (1.1 GHz, list held)
+2026-12-26-1100-dont-use       rc_lane  sign-off       +42.2    0        +9.7     0          pass    4,945.7    31,754
+  (1.1 GHz, list held)
+2026-12-26-1100-dont-use       top      sign-off       +13.2    0        +7.4     0          pass    3,172.7    22,525
+  (1.1 GHz, drop 2.245%)
+2026-12-26-1100-dont-use       top      detailed route +11.0    0        +10.1    0          0       not read   22,444
+  (1.1 GHz, strap pair)
+2026-12-26-1100-dont-use       top      sign-off       +19.9    0        +4.7     0          pass    3,162.3    22,424
+  (1.1 GHz, strap pair)
+2026-12-26-1100-dont-use       top      flat timing    +10.9    0        +8.4     0          not run not read   not read
+  (1.1 GHz, strap pair)
+2026-12-26-eco1                rc_lane  ECO stage      +23.9    0        +10.0    0          0       4,935.6    31,802
+  (ECO 1)
+2026-12-26-eco1                rc_lane  sign-off       +39.0    0        +9.7     0          pass    4,935.6    31,802
+  (ECO 1)
+2026-12-26-eco1                top      ECO stage      +91.4    0        +10.1    0          0       not read   21,908
+  (ECO 1)
+2026-12-26-eco1                top      sign-off       +104.8   0        +7.4     0          pass    3,118.6    21,888
+  (ECO 1)
+2026-12-26-eco1                top      flat timing    +23.9    0        +3.1     0          not run not read   not read
+  (ECO 1)
 ============================== ======== ============== ======== ======== ======== ========== ======= ========== =======
 
 2 Pictures
@@ -128,11 +150,23 @@ partition rows.
 
 The pictures below are of the 1.1 GHz grade's routed partition and top
 (``make GRADE=1100 LEVEL=rc_lane image-route`` and ``make GRADE=1100
-LEVEL=alunite_rc top-image-route``), on the same outline and floorplan.
+LEVEL=alunite_rc top-image-route``), on the same outline and floorplan,
+from the layouts of runs/2026-12-26-1100-dont-use.rst.
 
 .. image:: rc_lane_1100_route.png
    :width: 600
 
 .. image:: alunite_rc_1100_route.png
+   :width: 600
+
+The pictures below are of ECO 1's routed partition and top (``make ECO=1
+LEVEL=rc_lane image-route`` and ``make ECO=1 LEVEL=alunite_rc
+top-image-route``). At this scale they match the release's, since the ECO
+adds 191 and 147 cells in free sites and moves none.
+
+.. image:: rc_lane_eco1_route.png
+   :width: 600
+
+.. image:: alunite_rc_eco1_route.png
    :width: 600
 

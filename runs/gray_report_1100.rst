@@ -45,16 +45,16 @@ not reported here. Their delay is bounded by set_max_delay.
 2.1 SS corner
 -------------
 
-The session read build/1100/rc_lane/6_final.v, build/1100/rc_lane/6_final.spef, and wrote its report at 2026-12-25 20:37 UTC.
+The session read build/1100/rc_lane/6_final.v, build/1100/rc_lane/6_final.spef, and wrote its report at 2026-12-26 02:07 UTC.
 The table gives each bit.
 
 =================== === ========= ========= ======================== =============
 Bus                 Bit Insertion Pin delay Port delay, late arrival Early arrival
 =================== === ========= ========= ======================== =============
-u_buffer.write_gray 0   82.8      79.6      162.4                    136.5
-u_buffer.write_gray 1   84.2      81.6      165.8                    139.2
-u_buffer.write_gray 2   82.8      79.6      162.4                    136.5
-u_buffer.write_gray 3   82.8      89.0      171.8                    144.9
+u_buffer.write_gray 0   83.2      80.4      163.6                    137.5
+u_buffer.write_gray 1   83.1      81.3      164.5                    138.3
+u_buffer.write_gray 2   83.1      79.0      162.2                    136.2
+u_buffer.write_gray 3   83.0      89.1      172.1                    145.2
 =================== === ========= ========= ======================== =============
 
 The spread and the longest delays of each bus are given below.
@@ -62,22 +62,22 @@ The spread and the longest delays of each bus are given below.
 =================== ====== ==== ================= ==================
 Bus                 Spread Skew Longest pin delay Longest port delay
 =================== ====== ==== ================= ==================
-u_buffer.write_gray 35.3   9.4  89.0              171.8
+u_buffer.write_gray 35.9   10.0 89.1              172.1
 =================== ====== ==== ================= ==================
 
 2.2 FF corner
 -------------
 
-The session read build/1100/rc_lane/6_final.v, build/1100/rc_lane/6_final.spef, and wrote its report at 2026-12-25 20:37 UTC.
+The session read build/1100/rc_lane/6_final.v, build/1100/rc_lane/6_final.spef, and wrote its report at 2026-12-26 02:07 UTC.
 The table gives each bit.
 
 =================== === ========= ========= ======================== =============
 Bus                 Bit Insertion Pin delay Port delay, late arrival Early arrival
 =================== === ========= ========= ======================== =============
-u_buffer.write_gray 0   47.7      41.1      88.8                     75.8
-u_buffer.write_gray 1   49.3      41.9      91.1                     77.9
-u_buffer.write_gray 2   47.7      41.0      88.7                     75.7
-u_buffer.write_gray 3   47.7      44.9      92.6                     79.9
+u_buffer.write_gray 0   48.7      41.4      90.1                     76.9
+u_buffer.write_gray 1   48.2      41.7      90.0                     76.9
+u_buffer.write_gray 2   48.7      40.8      89.4                     76.2
+u_buffer.write_gray 3   48.6      45.0      93.5                     80.6
 =================== === ========= ========= ======================== =============
 
 The spread and the longest delays of each bus are given below.
@@ -85,7 +85,7 @@ The spread and the longest delays of each bus are given below.
 =================== ====== ==== ================= ==================
 Bus                 Spread Skew Longest pin delay Longest port delay
 =================== ====== ==== ================= ==================
-u_buffer.write_gray 16.9   3.9  44.9              92.6
+u_buffer.write_gray 17.3   4.1  45.0              93.5
 =================== ====== ==== ================= ==================
 
 3 Flat top alunite_rc
@@ -94,44 +94,44 @@ u_buffer.write_gray 16.9   3.9  44.9              92.6
 3.1 SS corner
 -------------
 
-The session read build/1100/rc_lane/6_final.v, build/1100/alunite_rc/6_final.v, build/1100/alunite_rc/6_final.spef, build/1100/rc_lane/6_final.spef, and wrote its report at 2026-12-25 20:37 UTC.
+The session read build/1100/rc_lane/6_final.v, build/1100/alunite_rc/6_final.v, build/1100/alunite_rc/6_final.spef, build/1100/rc_lane/6_final.spef, and wrote its report at 2026-12-26 02:07 UTC.
 The table gives each bit.
 
 =========================== === ========= ========= ======================== =============
 Bus                         Bit Insertion Pin delay Port delay, late arrival Early arrival
 =========================== === ========= ========= ======================== =============
-u_lane0/u_buffer.write_gray 0   195.6     79.6      275.2                    235.5
-u_lane0/u_buffer.write_gray 1   196.9     81.6      278.6                    238.3
-u_lane0/u_buffer.write_gray 2   195.6     79.6      275.2                    235.6
-u_lane0/u_buffer.write_gray 3   195.5     89.0      284.6                    244.0
-u_lane1/u_buffer.write_gray 0   196.6     79.6      276.2                    236.5
-u_lane1/u_buffer.write_gray 1   198.0     81.6      279.6                    239.3
-u_lane1/u_buffer.write_gray 2   196.6     79.6      276.2                    236.5
-u_lane1/u_buffer.write_gray 3   196.6     89.0      285.6                    244.9
-u_lane2/u_buffer.write_gray 0   198.9     79.6      278.5                    238.5
-u_lane2/u_buffer.write_gray 1   200.2     81.6      281.8                    241.3
-u_lane2/u_buffer.write_gray 2   198.8     79.6      278.5                    238.5
-u_lane2/u_buffer.write_gray 3   198.8     89.0      287.9                    247.0
-u_lane3/u_buffer.write_gray 0   198.4     79.6      278.0                    238.1
-u_lane3/u_buffer.write_gray 1   199.7     81.6      281.3                    240.8
-u_lane3/u_buffer.write_gray 2   198.3     79.6      278.0                    238.1
-u_lane3/u_buffer.write_gray 3   198.3     89.0      287.3                    246.5
-u_lane4/u_buffer.write_gray 0   231.9     79.6      311.5                    267.9
-u_lane4/u_buffer.write_gray 1   233.3     81.6      314.9                    270.7
-u_lane4/u_buffer.write_gray 2   231.9     79.6      311.5                    267.9
-u_lane4/u_buffer.write_gray 3   231.9     89.0      320.9                    276.4
-u_lane5/u_buffer.write_gray 0   232.3     79.6      312.0                    268.3
-u_lane5/u_buffer.write_gray 1   233.7     81.6      315.3                    271.1
-u_lane5/u_buffer.write_gray 2   232.3     79.6      311.9                    268.3
-u_lane5/u_buffer.write_gray 3   232.3     89.0      321.3                    276.8
-u_lane6/u_buffer.write_gray 0   234.6     79.6      314.2                    270.4
-u_lane6/u_buffer.write_gray 1   236.0     81.6      317.6                    273.1
-u_lane6/u_buffer.write_gray 2   234.6     79.6      314.2                    270.4
-u_lane6/u_buffer.write_gray 3   234.6     89.0      323.6                    278.8
-u_lane7/u_buffer.write_gray 0   231.6     79.6      311.2                    267.6
-u_lane7/u_buffer.write_gray 1   232.9     81.6      314.6                    270.4
-u_lane7/u_buffer.write_gray 2   231.6     79.6      311.2                    267.6
-u_lane7/u_buffer.write_gray 3   231.5     89.0      320.6                    276.1
+u_lane0/u_buffer.write_gray 0   195.8     80.4      276.3                    236.4
+u_lane0/u_buffer.write_gray 1   195.8     81.3      277.1                    237.2
+u_lane0/u_buffer.write_gray 2   195.8     79.0      274.8                    235.2
+u_lane0/u_buffer.write_gray 3   195.7     89.1      284.8                    244.2
+u_lane1/u_buffer.write_gray 0   195.2     80.4      275.6                    235.9
+u_lane1/u_buffer.write_gray 1   195.2     81.3      276.5                    236.7
+u_lane1/u_buffer.write_gray 2   195.2     79.0      274.2                    234.6
+u_lane1/u_buffer.write_gray 3   195.1     89.1      284.2                    243.6
+u_lane2/u_buffer.write_gray 0   193.6     80.4      274.0                    234.4
+u_lane2/u_buffer.write_gray 1   193.5     81.3      274.9                    235.2
+u_lane2/u_buffer.write_gray 2   193.5     79.0      272.5                    233.2
+u_lane2/u_buffer.write_gray 3   193.4     89.1      282.5                    242.2
+u_lane3/u_buffer.write_gray 0   195.2     80.4      275.7                    235.9
+u_lane3/u_buffer.write_gray 1   195.2     81.3      276.5                    236.7
+u_lane3/u_buffer.write_gray 2   195.2     79.0      274.2                    234.7
+u_lane3/u_buffer.write_gray 3   195.1     89.1      284.2                    243.7
+u_lane4/u_buffer.write_gray 0   234.3     80.4      314.8                    270.8
+u_lane4/u_buffer.write_gray 1   234.3     81.3      315.6                    271.6
+u_lane4/u_buffer.write_gray 2   234.3     79.0      313.3                    269.5
+u_lane4/u_buffer.write_gray 3   234.2     89.1      323.3                    278.5
+u_lane5/u_buffer.write_gray 0   231.8     80.4      312.3                    268.5
+u_lane5/u_buffer.write_gray 1   231.8     81.3      313.1                    269.3
+u_lane5/u_buffer.write_gray 2   231.8     79.0      310.8                    267.3
+u_lane5/u_buffer.write_gray 3   231.7     89.1      320.8                    276.3
+u_lane6/u_buffer.write_gray 0   229.1     80.4      309.5                    266.0
+u_lane6/u_buffer.write_gray 1   229.0     81.3      310.3                    266.8
+u_lane6/u_buffer.write_gray 2   229.0     79.0      308.0                    264.8
+u_lane6/u_buffer.write_gray 3   228.9     89.1      318.0                    273.8
+u_lane7/u_buffer.write_gray 0   231.3     80.4      311.7                    268.0
+u_lane7/u_buffer.write_gray 1   231.3     81.3      312.6                    268.9
+u_lane7/u_buffer.write_gray 2   231.3     79.0      310.3                    266.8
+u_lane7/u_buffer.write_gray 3   231.2     89.1      320.3                    275.8
 =========================== === ========= ========= ======================== =============
 
 The spread and the longest delays of each bus are given below.
@@ -139,57 +139,57 @@ The spread and the longest delays of each bus are given below.
 =========================== ====== ==== ================= ==================
 Bus                         Spread Skew Longest pin delay Longest port delay
 =========================== ====== ==== ================= ==================
-u_lane0/u_buffer.write_gray 49.0   9.4  89.0              284.6
-u_lane1/u_buffer.write_gray 49.1   9.4  89.0              285.6
-u_lane2/u_buffer.write_gray 49.4   9.4  89.0              287.9
-u_lane3/u_buffer.write_gray 49.3   9.4  89.0              287.3
-u_lane4/u_buffer.write_gray 53.0   9.4  89.0              320.9
-u_lane5/u_buffer.write_gray 53.0   9.4  89.0              321.3
-u_lane6/u_buffer.write_gray 53.2   9.4  89.0              323.6
-u_lane7/u_buffer.write_gray 52.9   9.4  89.0              320.6
+u_lane0/u_buffer.write_gray 49.6   10.0 89.1              284.8
+u_lane1/u_buffer.write_gray 49.5   10.0 89.1              284.2
+u_lane2/u_buffer.write_gray 49.4   10.0 89.1              282.5
+u_lane3/u_buffer.write_gray 49.5   10.0 89.1              284.2
+u_lane4/u_buffer.write_gray 53.7   10.0 89.1              323.3
+u_lane5/u_buffer.write_gray 53.5   10.0 89.1              320.8
+u_lane6/u_buffer.write_gray 53.2   10.0 89.1              318.0
+u_lane7/u_buffer.write_gray 53.4   10.0 89.1              320.3
 =========================== ====== ==== ================= ==================
 
 3.2 FF corner
 -------------
 
-The session read build/1100/rc_lane/6_final.v, build/1100/alunite_rc/6_final.v, build/1100/alunite_rc/6_final.spef, build/1100/rc_lane/6_final.spef, and wrote its report at 2026-12-25 20:38 UTC.
+The session read build/1100/rc_lane/6_final.v, build/1100/alunite_rc/6_final.v, build/1100/alunite_rc/6_final.spef, build/1100/rc_lane/6_final.spef, and wrote its report at 2026-12-26 02:08 UTC.
 The table gives each bit.
 
 =========================== === ========= ========= ======================== =============
 Bus                         Bit Insertion Pin delay Port delay, late arrival Early arrival
 =========================== === ========= ========= ======================== =============
-u_lane0/u_buffer.write_gray 0   107.0     41.1      148.0                    127.7
-u_lane0/u_buffer.write_gray 1   108.5     41.9      150.4                    129.8
-u_lane0/u_buffer.write_gray 2   107.0     41.0      148.0                    127.6
-u_lane0/u_buffer.write_gray 3   106.9     44.9      151.9                    131.8
-u_lane1/u_buffer.write_gray 0   107.3     41.1      148.4                    128.0
-u_lane1/u_buffer.write_gray 1   108.9     41.9      150.8                    130.1
-u_lane1/u_buffer.write_gray 2   107.3     41.0      148.3                    127.9
-u_lane1/u_buffer.write_gray 3   107.3     44.9      152.2                    132.1
-u_lane2/u_buffer.write_gray 0   108.4     41.1      149.4                    129.0
-u_lane2/u_buffer.write_gray 1   109.9     41.9      151.8                    131.1
-u_lane2/u_buffer.write_gray 2   108.4     41.0      149.4                    128.9
-u_lane2/u_buffer.write_gray 3   108.3     44.9      153.3                    133.1
-u_lane3/u_buffer.write_gray 0   108.3     41.1      149.4                    128.9
-u_lane3/u_buffer.write_gray 1   109.9     41.9      151.7                    131.1
-u_lane3/u_buffer.write_gray 2   108.3     41.0      149.3                    128.9
-u_lane3/u_buffer.write_gray 3   108.3     44.9      153.2                    133.0
-u_lane4/u_buffer.write_gray 0   129.4     41.1      170.4                    147.6
-u_lane4/u_buffer.write_gray 1   130.9     41.9      172.8                    149.7
-u_lane4/u_buffer.write_gray 2   129.3     41.0      170.3                    147.5
-u_lane4/u_buffer.write_gray 3   129.3     44.9      174.3                    151.7
-u_lane5/u_buffer.write_gray 0   129.6     41.1      170.7                    147.9
-u_lane5/u_buffer.write_gray 1   131.2     41.9      173.1                    150.0
-u_lane5/u_buffer.write_gray 2   129.6     41.0      170.6                    147.8
-u_lane5/u_buffer.write_gray 3   129.6     44.9      174.5                    152.0
-u_lane6/u_buffer.write_gray 0   131.1     41.1      172.2                    149.2
-u_lane6/u_buffer.write_gray 1   132.7     41.9      174.5                    151.3
-u_lane6/u_buffer.write_gray 2   131.1     41.0      172.1                    149.1
-u_lane6/u_buffer.write_gray 3   131.1     44.9      176.0                    153.3
-u_lane7/u_buffer.write_gray 0   129.7     41.1      170.8                    147.9
-u_lane7/u_buffer.write_gray 1   131.3     41.9      173.1                    150.1
-u_lane7/u_buffer.write_gray 2   129.7     41.0      170.7                    147.9
-u_lane7/u_buffer.write_gray 3   129.7     44.9      174.6                    152.0
+u_lane0/u_buffer.write_gray 0   107.9     41.4      149.3                    128.8
+u_lane0/u_buffer.write_gray 1   107.4     41.7      149.1                    128.7
+u_lane0/u_buffer.write_gray 2   107.8     40.8      148.6                    128.1
+u_lane0/u_buffer.write_gray 3   107.7     45.0      152.7                    132.5
+u_lane1/u_buffer.write_gray 0   107.5     41.4      148.9                    128.4
+u_lane1/u_buffer.write_gray 1   107.0     41.7      148.8                    128.4
+u_lane1/u_buffer.write_gray 2   107.5     40.8      148.2                    127.7
+u_lane1/u_buffer.write_gray 3   107.4     45.0      152.3                    132.1
+u_lane2/u_buffer.write_gray 0   106.8     41.4      148.2                    127.8
+u_lane2/u_buffer.write_gray 1   106.3     41.7      148.0                    127.7
+u_lane2/u_buffer.write_gray 2   106.7     40.8      147.5                    127.1
+u_lane2/u_buffer.write_gray 3   106.6     45.0      151.6                    131.5
+u_lane3/u_buffer.write_gray 0   107.6     41.4      149.0                    128.6
+u_lane3/u_buffer.write_gray 1   107.2     41.7      148.9                    128.5
+u_lane3/u_buffer.write_gray 2   107.6     40.8      148.4                    127.9
+u_lane3/u_buffer.write_gray 3   107.5     45.0      152.4                    132.3
+u_lane4/u_buffer.write_gray 0   132.1     41.4      173.4                    150.4
+u_lane4/u_buffer.write_gray 1   131.6     41.7      173.3                    150.3
+u_lane4/u_buffer.write_gray 2   132.0     40.8      172.8                    149.7
+u_lane4/u_buffer.write_gray 3   131.9     45.0      176.9                    154.0
+u_lane5/u_buffer.write_gray 0   130.1     41.4      171.5                    148.6
+u_lane5/u_buffer.write_gray 1   129.6     41.7      171.3                    148.5
+u_lane5/u_buffer.write_gray 2   130.0     40.8      170.8                    147.9
+u_lane5/u_buffer.write_gray 3   129.9     45.0      174.9                    152.3
+u_lane6/u_buffer.write_gray 0   129.6     41.4      171.0                    148.1
+u_lane6/u_buffer.write_gray 1   129.1     41.7      170.8                    148.1
+u_lane6/u_buffer.write_gray 2   129.5     40.8      170.3                    147.4
+u_lane6/u_buffer.write_gray 3   129.4     45.0      174.4                    151.8
+u_lane7/u_buffer.write_gray 0   130.6     41.4      171.9                    149.0
+u_lane7/u_buffer.write_gray 1   130.1     41.7      171.8                    148.9
+u_lane7/u_buffer.write_gray 2   130.5     40.8      171.3                    148.3
+u_lane7/u_buffer.write_gray 3   130.4     45.0      175.4                    152.7
 =========================== === ========= ========= ======================== =============
 
 The spread and the longest delays of each bus are given below.
@@ -197,14 +197,14 @@ The spread and the longest delays of each bus are given below.
 =========================== ====== ==== ================= ==================
 Bus                         Spread Skew Longest pin delay Longest port delay
 =========================== ====== ==== ================= ==================
-u_lane0/u_buffer.write_gray 24.2   3.9  44.9              151.9
-u_lane1/u_buffer.write_gray 24.3   3.9  44.9              152.2
-u_lane2/u_buffer.write_gray 24.3   3.9  44.9              153.3
-u_lane3/u_buffer.write_gray 24.3   3.9  44.9              153.2
-u_lane4/u_buffer.write_gray 26.7   3.9  44.9              174.3
-u_lane5/u_buffer.write_gray 26.7   3.9  44.9              174.5
-u_lane6/u_buffer.write_gray 26.9   3.9  44.9              176.0
-u_lane7/u_buffer.write_gray 26.7   3.9  44.9              174.6
+u_lane0/u_buffer.write_gray 24.6   4.1  45.0              152.7
+u_lane1/u_buffer.write_gray 24.6   4.1  45.0              152.3
+u_lane2/u_buffer.write_gray 24.5   4.1  45.0              151.6
+u_lane3/u_buffer.write_gray 24.6   4.1  45.0              152.4
+u_lane4/u_buffer.write_gray 27.2   4.1  45.0              176.9
+u_lane5/u_buffer.write_gray 27.0   4.1  45.0              174.9
+u_lane6/u_buffer.write_gray 27.0   4.1  45.0              174.4
+u_lane7/u_buffer.write_gray 27.1   4.1  45.0              175.4
 =========================== ====== ==== ================= ==================
 
 4 Result

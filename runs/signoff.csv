@@ -18,18 +18,35 @@ alunite_rc,wire_length_um,418343
 alunite_rc_1100,bench_latency_cycles,13
 alunite_rc_1100,bench_latency_spread_cycles,0
 alunite_rc_1100,bench_samples_per_cycle,32
-alunite_rc_1100,cell_area_um2,3156.02
+alunite_rc_1100,cell_area_um2,3162.31
 alunite_rc_1100,core_area_um2,116430
 alunite_rc_1100,die_area_um2,116942
 alunite_rc_1100,excepted_endpoints,8746
 alunite_rc_1100,exceptions,9
-alunite_rc_1100,hold_slack_ns,0.007307
+alunite_rc_1100,hold_slack_ns,0.004691
 alunite_rc_1100,max_delays_ns,0.8
 alunite_rc_1100,period_ns,0.909
-alunite_rc_1100,setup_slack_ns,0.011556
-alunite_rc_1100,synth_cells,14561
+alunite_rc_1100,power_mw,295.482
+alunite_rc_1100,setup_slack_ns,0.019921
+alunite_rc_1100,synth_cells,14582
 alunite_rc_1100,timed_endpoints,28077
-alunite_rc_1100,wire_length_um,423927
+alunite_rc_1100,wire_length_um,424744
+alunite_rc_eco1,bench_latency_cycles,13
+alunite_rc_eco1,bench_latency_spread_cycles,0
+alunite_rc_eco1,bench_samples_per_cycle,32
+alunite_rc_eco1,cell_area_um2,3118.62
+alunite_rc_eco1,core_area_um2,116430
+alunite_rc_eco1,die_area_um2,116942
+alunite_rc_eco1,excepted_endpoints,8746
+alunite_rc_eco1,exceptions,9
+alunite_rc_eco1,hold_slack_ns,0.007367
+alunite_rc_eco1,max_delays_ns,0.8
+alunite_rc_eco1,period_ns,1
+alunite_rc_eco1,power_mw,272.354
+alunite_rc_eco1,setup_slack_ns,0.104841
+alunite_rc_eco1,synth_cells,14299
+alunite_rc_eco1,timed_endpoints,28077
+alunite_rc_eco1,wire_length_um,421517
 rc_lane,bench_latency_cycles,13
 rc_lane,bench_latency_spread_cycles,0
 rc_lane,bench_samples_per_cycle,32
@@ -49,16 +66,32 @@ rc_lane,wire_length_um,150773
 rc_lane_1100,bench_latency_cycles,13
 rc_lane_1100,bench_latency_spread_cycles,0
 rc_lane_1100,bench_samples_per_cycle,32
-rc_lane_1100,cell_area_um2,4907.35
+rc_lane_1100,cell_area_um2,4945.73
 rc_lane_1100,core_area_um2,7548.24
 rc_lane_1100,die_area_um2,7967.68
 rc_lane_1100,excepted_endpoints,12488
 rc_lane_1100,exceptions,19
-rc_lane_1100,hold_slack_ns,0.009525
+rc_lane_1100,hold_slack_ns,0.009713
 rc_lane_1100,max_delays_ns,0.8
 rc_lane_1100,period_ns,0.909
-rc_lane_1100,power_mw,21.984
-rc_lane_1100,setup_slack_ns,0.042989
+rc_lane_1100,power_mw,22.5926
+rc_lane_1100,setup_slack_ns,0.042224
 rc_lane_1100,synth_cells,29178
 rc_lane_1100,timed_endpoints,31069
-rc_lane_1100,wire_length_um,147640
+rc_lane_1100,wire_length_um,148254
+rc_lane_eco1,bench_latency_cycles,13
+rc_lane_eco1,bench_latency_spread_cycles,0
+rc_lane_eco1,bench_samples_per_cycle,32
+rc_lane_eco1,cell_area_um2,4935.58
+rc_lane_eco1,core_area_um2,7548.24
+rc_lane_eco1,die_area_um2,7967.68
+rc_lane_eco1,excepted_endpoints,12488
+rc_lane_eco1,exceptions,19
+rc_lane_eco1,hold_slack_ns,0.009729
+rc_lane_eco1,max_delays_ns,0.8
+rc_lane_eco1,period_ns,1
+rc_lane_eco1,power_mw,21.003
+rc_lane_eco1,setup_slack_ns,0.039038
+rc_lane_eco1,synth_cells,28363
+rc_lane_eco1,timed_endpoints,31069
+rc_lane_eco1,wire_length_um,151682
