@@ -462,16 +462,32 @@ def signoff_figures(folder, run, mode, signed, period):
     if report.get("name") != run:
         fail(f"{path}: a sign-off run of {report.get('name')}, not {run}")
 
-    # An input is known by its folder and name, since the build folder may lie elsewhere.
-    inputs = {"/".join(pathlib.Path(key).parts[-2:]): value for key, value in report.get("inputs", {}).items()}
+    # An input is known by the longest tail of its path that the run names,
+    # at least its folder and name, since the build folder may lie
+    # elsewhere. An ECO's run reads the release's files of the same name too.
+    inputs = report.get("inputs", {})
     for name in signed:
-        key = "/".join(pathlib.Path(name).parts[-2:])
-        if key not in inputs:
-            fail(f"{path}: the sign-off run names no {key}")
+        parts = pathlib.Path(name).parts
+        best = 0
+        matches = []
+        for key, value in inputs.items():
+            key_parts = pathlib.Path(key).parts
+            tail = 0
+            while tail < min(len(parts), len(key_parts)) and parts[-1 - tail] == key_parts[-1 - tail]:
+                tail += 1
+            if tail >= 2 and tail > best:
+                best, matches = tail, [(key, value)]
+            elif tail >= 2 and tail == best:
+                matches.append((key, value))
+        shown = "/".join(parts[-2:])
+        if not matches:
+            fail(f"{path}: the sign-off run names no {shown}")
+        elif len(matches) > 1:
+            fail(f"{path}: {name} matches several inputs of the run: {', '.join(key for key, _ in matches)}")
         elif not pathlib.Path(name).is_file():
             fail(f"{name}: missing")
-        elif sha256(name) != inputs[key]:
-            fail(f"{path}: {name} differs from the {key} that the sign-off run read")
+        elif sha256(name) != matches[0][1]:
+            fail(f"{path}: {name} differs from the {matches[0][0]} that the sign-off run read")
     signed_period = report.get("figures", {}).get("period_core_clk_ns")
     if not isinstance(signed_period, (int, float)):
         fail(f"{path}: no figure period_core_clk_ns")
