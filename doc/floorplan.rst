@@ -202,6 +202,14 @@ partitions. Feed points along the pieces brought it to 15.4 mV, and M7 at
 the M6 pitch with M8 and M9 at 1.8 um to 10.9 mV (1.56%), the worst now in
 the spine (runs/2026-12-25-alunite_rc-ir.rst).
 
+The rows of the spine's centre strip end at the halo of the east SRAM
+column, where the regular M5 pair lies on the halo, beyond the rails' ends.
+At 1.1 GHz a clock root buffer there dropped 2.245% on VSS, so that grade
+adds an M5 pair (VDD, then VSS, 0.120 um wide, 0.072 um apart) whose VDD
+strap is centred 0.5 um inside the rows' east end; the top's drop is then
+1.53% (runs/2026-12-26-1100-dont-use.rst). The 1.0 GHz grade keeps the grid
+of the table, on which it drops 1.51%.
+
 2 Lane partition
 ================
 
