@@ -237,12 +237,12 @@ define readback_session
 endef
 
 # $(1) name, $(2) SDC, $(3) mode, $(4) libraries, $(5) summary, $(6) folder
-# of the sign-off figures, $(7) further files that must be those the run
-# read. The run bears the name of the grade's sign-off configuration.
+# of the sign-off figures. The run bears the name of the grade's sign-off
+# configuration.
 readback_judge = $(PYTHON) flow/handoff.py readback --level $(LEVEL) --run $(basename $(notdir $(CONFIG))) \
                    --session $(1) --mode $(3) --sdc $(2) --libs $(4) --report $(HANDOFF_WORK)/readback_$(1).rpt \
                    --log $(HANDOFF_WORK)/logs/8_readback_$(1).log --figures $(6) \
-                   --signed $(BUILD)/6_final.def $(call handoff_mode_sdc,$(3)) $(READBACK_SIGNED) $(7) \
+                   --signed $(BUILD)/6_final.def $(call handoff_mode_sdc,$(3)) $(READBACK_SIGNED) \
                    --period $(CLOCK_PERIOD) --tolerance-percent $(READBACK_TOLERANCE) \
                    --allow-message $(READBACK_ALLOW) \
                    $(if $(filter shift,$(3)),--allow-finding $(READBACK_FINDINGS)) --summary $(5)
@@ -269,12 +269,14 @@ $(PACKAGE)/readback_shift_view.rpt: $(PACKAGE)/$(DESIGN)_shift.sdc $(HANDOFF_DIR
 # keep a variable and compute a value, and on a core_clk of another grade's
 # period. The read-back must fail, at every grade, on constraints without
 # lane_clk and with a port that matches nothing, on a folder without
-# sign-off figures and on figures of another period. It reads the
+# sign-off figures, on figures of another period and on a run that read
+# another DEF than the one handed off. It reads the
 # partition's final netlist and the flow's parasitics, which need no
 # sign-off run.
 HANDOFF_BAD_SDC      := tests/cases/handoff_bad_standalone.sdc
 HANDOFF_BAD_READBACK := tests/cases/handoff_bad_rc_lane_func.sdc
 HANDOFF_BAD_FIGURES  := tests/cases/handoff_bad_figures
+HANDOFF_BAD_INPUTS   := tests/cases/handoff_bad_inputs
 HANDOFF_BAD_DIR       = $(HANDOFF_WORK)/bad
 
 # $(1) command, $(2) its output, $(3) findings that the output must hold
@@ -308,11 +310,8 @@ handoff-bad-level: $(BUILD)/6_final.v $(BUILD)/6_final.spef $(READBACK_KIT_LIBS)
 	  "port.'probe_dumped'.not.found" 'unconstrained.endpoints' 'unclocked.register')
 	$(call handoff_expect_failure,$(call readback_judge,bad,$(HANDOFF_BAD_READBACK),func,$(READBACK_KIT_LIBS),\
 	  $(HANDOFF_BAD_DIR)/figures.rpt,tests/cases),$(HANDOFF_BAD_DIR)/figures.out,'no.sign-off.figures')
-	@mkdir -p $(HANDOFF_BAD_DIR)/changed/$(LEVEL)
-	@sed '$$a # changed after sign-off' $(BUILD)/6_final.def > $(HANDOFF_BAD_DIR)/changed/$(LEVEL)/6_final.def
 	$(call handoff_expect_failure,$(call readback_judge,bad,$(HANDOFF_BAD_READBACK),func,$(READBACK_KIT_LIBS),\
-	  $(HANDOFF_BAD_DIR)/changed.rpt,$(SIGNOFF_FIGURES),$(HANDOFF_BAD_DIR)/changed/$(LEVEL)/6_final.def),\
-	  $(HANDOFF_BAD_DIR)/changed.out,'differs.from.the')
+	  $(HANDOFF_BAD_DIR)/changed.rpt,$(HANDOFF_BAD_INPUTS)),$(HANDOFF_BAD_DIR)/changed.out,'differs.from.the')
 	$(call handoff_expect_failure,$(call readback_judge,bad,$(HANDOFF_BAD_READBACK),func,$(READBACK_KIT_LIBS),\
 	  $(HANDOFF_BAD_DIR)/period.rpt,$(HANDOFF_BAD_FIGURES)),$(HANDOFF_BAD_DIR)/period.out,\
 	  "core_clk.period.of.500.ps..not.the.grade's.$(CLOCK_PERIOD).ps")
