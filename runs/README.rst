@@ -118,6 +118,18 @@ Record                         Level    Stage          WNS (ps) TNS (ps) Hold   
   (ECO 1)
 2026-12-26-eco1                top      flat timing    +23.9    0        +3.1     0          not run not read   not read
   (ECO 1)
+2026-12-26-release-1.2         rc_lane  sign-off       +52.7    0        +9.7     0          pass    4,916.3    31,620
+  (1.0 GHz, clean checkout)
+2026-12-26-release-1.2         top      sign-off       +104.4   0        +7.4     0          pass    3,110.9    21,784
+  (1.0 GHz, clean checkout)
+2026-12-26-release-1.2         rc_lane  sign-off       +39.0    0        +9.7     0          pass    4,935.6    31,802
+  (ECO 1, clean checkout)
+2026-12-26-release-1.2         top      sign-off       +104.8   0        +7.4     0          pass    3,118.6    21,888
+  (ECO 1, clean checkout)
+2026-12-26-release-1.2         rc_lane  sign-off       +42.2    0        +9.7     0          pass    4,945.7    31,754
+  (1.1 GHz, clean checkout)
+2026-12-26-release-1.2         top      sign-off       +19.9    0        +4.7     0          pass    3,162.3    22,424
+  (1.1 GHz, clean checkout)
 ============================== ======== ============== ======== ======== ======== ========== ======= ========== =======
 
 2 Pictures
