@@ -124,6 +124,11 @@ SOUTH_MARGIN_UNITS := u_axi_regs u_profile_store
 export NORTH_MARGIN_UNITS SOUTH_MARGIN_UNITS
 LEVEL_SETTINGS   += NORTH_MARGIN_UNITS SOUTH_MARGIN_UNITS
 
+# Spare groups on a 3 x 6 grid over the top's cells and beside the AXI
+# registers, the configuration synchronizers and the lane status.
+SPARE_GRID       := 3 6
+SPARE_UNITS      := u_axi_regs 4 u_config_sync 2 u_lane_status 2
+
 # The test_mode tree spans the die from the south test pins to the clock
 # muxes on the west and north edges. At 1.1 GHz its routed nets reached
 # 333 ps of slew at the muxes against 320 ps, 4% over the estimate it was
@@ -132,9 +137,10 @@ LEVEL_SETTINGS   += NORTH_MARGIN_UNITS SOUTH_MARGIN_UNITS
 # 265 ps.
 TEST_MODE_SLEW_MARGIN := $(if $(filter 1100,$(GRADE)),20,0)
 
-# A VSS strap at the east end of the centre strip's rows, at 1.1 GHz only
-# (flow/top_pdn.tcl). The 1.0 GHz grade keeps the grid of release 1.0.
-TOP_EDGE_STRAP   := $(if $(filter 1100,$(GRADE)),1,0)
+# A strap pair at the east end of the centre strip's rows (flow/top_pdn.tcl),
+# at 1.1 GHz and from the revision 0x02 base on. Release 1.0 and ECO 1 keep
+# the grid that release 1.0 signed off.
+TOP_EDGE_STRAP   := $(if $(filter 1100,$(GRADE))$(SPARES),1,0)
 export TOP_EDGE_STRAP
 LEVEL_SETTINGS   += TOP_EDGE_STRAP
 

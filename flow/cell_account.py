@@ -17,11 +17,14 @@ STAGES = ["1_synth", "2_floorplan", "3_place", "4_cts", "5_1_grt", "5_route", "6
 # --------------------------------------------------------------------------
 # Kinds
 # --------------------------------------------------------------------------
-KINDS = ["repeater", "hold buffer", "clock tree", "scan_en tree", "port buffer", "tie cell", "other"]
+KINDS = ["repeater", "hold buffer", "clock tree", "scan_en tree", "port buffer", "tie cell", "spare", "other"]
 
 REPEATER_NAMES = ["rebuffer*", "load_slew*", "max_length*", "split*", "wire*", "fanout*"]
 HOLD_NAMES     = ["hold*"]
 PORT_NAMES     = ["input[0-9]*", "output[0-9]*"]
+
+# Spare groups for metal-only changes (flow/spares.tcl), their tie cells too
+SPARE_NAMES    = ["spare_*"]
 
 # The tree builder's cells, and those that the top's clock tree script
 # builds by hand: trunk, H-tree, register root and its delay chain, lane
@@ -483,6 +486,8 @@ class Account:
 
     def kind(self, cell, driver, loads):
         master, role = self.design.cells[cell]
+        if matches(SPARE_NAMES, cell):
+            return "spare", ""
         if role == "tie":
             return "tie cell", ""
         if matches(HOLD_NAMES, cell):
@@ -626,6 +631,11 @@ def write_rst(path, design, database_folder, stage_rows, records, level, others,
     rows.append(["total"] + [count(sum(1 for entry in records.values() if entry["added"] == stage)) for stage in stages]
                 + [count(len(records) - len(final)), count(len(final))])
     out += rst_table(["Kind"] + stages + ["Removed", "Final"], rows)
+    spares = sum(1 for entry in final if entry["kind"] == "spare")
+    if spares:
+        out += [f"The {spares:,} spare cells carry no logic of the design. They stand in groups for metal-only "
+                "changes, with inputs tied low and outputs open, and are kept from repair (floorplan document, "
+                "section 3).", ""]
 
     out += ["3. Net classes", "--------------", "", "The table gives the added cells of each net class in the same "
             "way.", ""]
@@ -641,7 +651,7 @@ def write_rst(path, design, database_folder, stage_rows, records, level, others,
     out += ["4. Kinds by net class", "---------------------", "", "The table gives the added cells of the final "
             "database by kind and net class.", ""]
     short = {"repeater": "Repeater", "hold buffer": "Hold", "clock tree": "Clock", "scan_en tree": "scan_en",
-             "port buffer": "Port", "tie cell": "Tie", "other": "Other"}
+             "port buffer": "Port", "tie cell": "Tie", "spare": "Spare", "other": "Other"}
     rows = []
     for key, title in classes:
         values = [sum(1 for entry in final if entry["class"] == key and entry["kind"] == kind) for kind in KINDS]

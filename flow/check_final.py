@@ -5,10 +5,11 @@
 # ==========================================================================
 
 import argparse
+import fnmatch
 import os
 import sys
 
-from check_floorplan import TARGETS, read_def, read_lef
+from check_floorplan import SPARE_CELLS, TARGETS, read_def, read_lef
 
 # --------------------------------------------------------------------------
 # Targets
@@ -57,7 +58,8 @@ def note(message):
 # the SLVT share, which is taken over the cells that carry logic.
 def count_cells(name, design, masters):
     units = design["units"]
-    figures = {"area": 0.0, "macros": 0.0, "logic": 0, "slvt": 0, "unplaced": [], "unknown": []}
+    figures = {"area": 0.0, "macros": 0.0, "logic": 0, "slvt": 0, "spares": 0, "spare_area": 0.0,
+               "unplaced": [], "unknown": []}
     for instance, component in design["components"].items():
         master = masters.get(component["master"])
         if master is None:
@@ -72,6 +74,9 @@ def count_cells(name, design, masters):
             figures["unplaced"].append(instance)
         width, height = master["size"]
         figures["area"] += width * height
+        if fnmatch.fnmatchcase(instance, SPARE_CELLS):
+            figures["spares"] += 1
+            figures["spare_area"] += width * height
         if kind.startswith("CORE WELLTAP"):
             continue
         figures["logic"] += 1
@@ -95,6 +100,10 @@ def check_utilization(lane):
     utilization = lane["area"] / lane["core"]
     text = (f"{PARTITION} cells and taps fill {100 * utilization:.1f}% of the core "
             f"({lane['area']:.1f} of {lane['core']:.1f} um2), sized for {100 * LANE['utilization']:.0f}%")
+    if lane["spares"]:
+        without = (lane["area"] - lane["spare_area"]) / lane["core"]
+        text += (f", {100 * without:.1f}% without its {lane['spares']} spare cells "
+                 f"({lane['spare_area']:.1f} um2)")
     if not low <= utilization <= high:
         fail(f"utilization: {text}, outside {100 * low:.0f} to {100 * high:.0f}%")
     else:
@@ -219,6 +228,9 @@ def main():
             note(f"utilization: top cells, taps and macros fill {100 * filled:.1f}% of the span of its rows "
                  f"({top_cells['area']:.1f} and {top_cells['macros']:.1f} of {top_cells['core']:.1f} um2), "
                  f"reported and not held")
+            if top_cells["spares"]:
+                note(f"spares: the top holds {top_cells['spares']} spare cells ({top_cells['spare_area']:.1f} um2), "
+                     f"counted in the figure above")
             check_channels(top_design, boxes)
             check_slvt(lane, top_cells, len(boxes))
             check_mirroring(top_design, boxes)

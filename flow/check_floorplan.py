@@ -58,6 +58,9 @@ TARGETS = {
 ASPECT_TOLERANCE = 0.02
 SCAN_FANOUT_LIMIT = 32
 
+# Spare groups of flow/spares.tcl. Their flops stay off the chains.
+SPARE_CELLS = "spare_*"
+
 failures = []
 
 
@@ -467,11 +470,14 @@ def check_chains(targets, design, masters, settings):
     scan_flops = {name for name, component in components.items() if component["master"].startswith("SDF")}
     plain_flops = {name for name, component in components.items()
                    if re.match(r"(DFF|ASYNC)", component["master"]) and name not in scan_flops}
+    spare_flops = {name for name in plain_flops if matches(name, [SPARE_CELLS])}
+    plain_flops -= spare_flops
     unscanned = sorted(name for name in plain_flops if not matches(name, skip))
     if unscanned:
         fail(f"chains: {len(unscanned)} flops are on no chain and no synchronizer stage, such as {unscanned[:3]}")
     else:
-        passed(f"chains: every flop but {len(plain_flops)} synchronizer stages is a scan flop")
+        passed(f"chains: every flop but {len(plain_flops)} synchronizer stages and {len(spare_flops)} spare flops "
+               "is a scan flop")
 
     on_chain = set()
     first = targets.get("first_chain")

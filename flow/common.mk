@@ -66,6 +66,13 @@ MAX_FANOUT       := 24
 # estimated wires and then kept as it is
 TEST_MODE_SLEW_MARGIN ?= 0
 
+# Spare cells of revision 0x02 and later, in groups of one of each cell
+# and a tie cell (flow/spares.tcl). A spare flop joins the clock of the
+# nearest register on a clock net of at least SPARE_CLOCK_SINKS sinks.
+SPARE_GROUP      := INVx2 INVx2 BUFx2 NAND2x1 NOR2x1 AND2x2 OR2x2 AOI21x1 OAI21x1 AO22x1 XOR2x1 DFFHQNx1
+SPARE_CELLS      := $(if $(SPARES),$(foreach cell,$(SPARE_GROUP),$(cell)_ASAP7_75t_L))
+SPARE_CLOCK_SINKS := 100
+
 # --------------------------------------------------------------------------
 # Clock tree
 # --------------------------------------------------------------------------

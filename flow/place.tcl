@@ -24,6 +24,11 @@ source $::env(REPAIR_SETTINGS_TCL)
 global_placement -timing_driven -density $::env(PLACE_DENSITY) \
   -random_seed $::env(PLACE_SEED)
 
+# Spare cells
+if {$::env(SPARE_CELLS) ne ""} {
+  source flow/spares.tcl
+}
+
 source flow/scan_stitch.tcl
 
 global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY) \

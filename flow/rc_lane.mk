@@ -47,6 +47,11 @@ SCAN_SKIP        := *.stage1* *.stage2* *.stage?0?* *.stage?1?*
 PLACE_DENSITY    := 0.70
 REPAIR_SETUP     := 1
 
+# Spare groups on a 4 x 4 grid and beside the control and status logic:
+# the configuration capture, the status registers and the LMS controls.
+SPARE_GRID       := 4 4
+SPARE_UNITS      := u_bus_capture 3 u_status 3 u_lms 2
+
 # --------------------------------------------------------------------------
 # Clock tree
 # --------------------------------------------------------------------------

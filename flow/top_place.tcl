@@ -153,6 +153,11 @@ margin_region south_margin $::env(SOUTH_MARGIN_UNITS) [list $west \
 global_placement -timing_driven -density $::env(PLACE_DENSITY) \
   -random_seed $::env(PLACE_SEED)
 
+# Spare cells
+if {$::env(SPARE_CELLS) ne ""} {
+  source flow/spares.tcl
+}
+
 source flow/top_scan_stitch.tcl
 
 global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY) \
