@@ -48,7 +48,7 @@ MACRO_FAST_LIBS     ?= $(MACRO_LIBS)
 MACRO_TYPICAL_LIBS  ?= $(MACRO_LIBS)
 
 .DELETE_ON_ERROR:
-.PHONY: ci all signoff grade-signoff eco eco-sources eco-designs eco-equivalence eco-equivalence-levels eco-model-test eco-test eco-test-bad level-signoff scan-flush-levels own-checks-bad help synth floorplan place cts grt route finish gds views equivalence check-floorplan \
+.PHONY: ci all signoff grade-signoff model-test eco eco-sources eco-designs eco-equivalence eco-equivalence-levels eco-model-test eco-test eco-test-bad level-signoff scan-flush-levels own-checks-bad help synth floorplan place cts grt route finish gds views equivalence check-floorplan \
         check-floorplan-bad early image image-route ir-estimate ci-flow clean FORCE
 
 export BUILD DESIGN RTL_FILES RTL_BLACKBOXES SDC_FUNC SDC_SHIFT
@@ -58,13 +58,15 @@ export DONT_USE_CELLS SYNTH_DONT_USE TIE_HIGH TIE_LOW SYNTH_THREADS SYNTH_MARGIN
 export SITE TAP_CELL TAP_DISTANCE PINS_TCL PDN_TCL MACROS_TCL MIN_LAYER MAX_LAYER MIN_CLOCK_LAYER
 export SCAN_CLOCKS SCAN_SKIP SCAN_BUFFER MAX_FANOUT TEST_MODE_SLEW_MARGIN PNR_THREADS PLACE_SEED PLACE_DENSITY PORT_BUFFER REPAIR_SETUP
 export CLOCK_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW SETUP_MARGIN HOLD_MARGIN ROUTE_ADJUSTMENT
-export ROUTE_SEED FILL_CELLS IR_ACTIVITY TYPICAL_VOLTAGE
+export ROUTE_SEED FILL_CELLS IR_ACTIVITY TYPICAL_VOLTAGE SPARE_CELLS SPARE_GRID SPARE_UNITS SPARE_CLOCK_SINKS
 
 # --------------------------------------------------------------------------
 # Content stamps
 # --------------------------------------------------------------------------
 # $(1) files, $(2) names of settings. The stamp is rewritten only when the
-# hash changes, so a newer date alone reruns nothing.
+# hash changes, so a newer date alone reruns nothing. Every stage hashes the
+# Liberty and LEF views that it reads, the partition's among them, so that a
+# new view reruns the stages that read it.
 define signature
 	@mkdir -p $(@D)
 	@( $(foreach name,$(2),printf '%s=%s\n' '$(name)' '$(subst ','"'"',$($(name)))';) sha256sum $(1) ) > $@.new
@@ -81,7 +83,7 @@ endef
 # --------------------------------------------------------------------------
 # Synthesis
 # --------------------------------------------------------------------------
-SYNTH_INPUTS   = $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk
+SYNTH_INPUTS   = $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk $(SLOW_LIBS) $(MACRO_LIBS)
 SYNTH_SETTINGS = CLOCK_PERIOD DESIGN RTL_BLACKBOXES SLOW_LIBS MACRO_LIBS DONT_USE_CELLS SYNTH_DONT_USE SYNTH_MARGIN TIE_HIGH TIE_LOW TOOL_VERSIONS
 
 synth: $(BUILD)/1_synth.v
@@ -99,7 +101,8 @@ $(BUILD)/1_synth.v: $(BUILD)/stamps/synth.sum
 # --------------------------------------------------------------------------
 FLOORPLAN_INPUTS   = $(BUILD)/1_synth.v $(SDC_FUNC) flow/floorplan.py flow/floorplan.tcl flow/pins.tcl \
                      $(PINS_TCL) $(PDN_TCL) $(MACROS_TCL) $(FLOORPLAN_SIZE_TCL) $(FLOORPLAN_EXTRA) \
-                     flow/scan_swap.tcl flow/supply_check.tcl tools/tools.mk tools/hooks/stage.tcl
+                     flow/scan_swap.tcl flow/supply_check.tcl tools/tools.mk tools/hooks/stage.tcl \
+                     $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(SLOW_LIBS)
 FLOORPLAN_SETTINGS = CLOCK_PERIOD ASPECT UTILIZATION DIE_SIZE CORE_MARGIN_X CORE_MARGIN_Y TAP_CELL TAP_DISTANCE MIN_LAYER \
                      MAX_LAYER MIN_CLOCK_LAYER SCAN_SKIP SLOW_LIBS MACRO_LEFS TOOL_VERSIONS $(LEVEL_SETTINGS)
 
@@ -126,9 +129,11 @@ endif
 # --------------------------------------------------------------------------
 PLACE_INPUTS   = $(BUILD)/2_floorplan.odb $(SDC_FUNC) $(PLACE_TCL) $(PLACE_EXTRA) flow/scan_stitch.tcl \
                  flow/timing_check.tcl flow/supply_check.tcl flow/report.tcl tools/tools.mk tools/hooks/stage.tcl \
-                 tools/hooks/repair_settings.tcl tools/hooks/estimates.tcl flow/test_mode_tree.tcl
+                 tools/hooks/repair_settings.tcl tools/hooks/estimates.tcl flow/test_mode_tree.tcl flow/spares.tcl \
+                 $(SLOW_LIBS) $(MACRO_LIBS)
 PLACE_SETTINGS = CLOCK_PERIOD PLACE_DENSITY PLACE_SEED REPAIR_SETUP PORT_BUFFER SCAN_BUFFER MAX_FANOUT TEST_MODE_SLEW_MARGIN SCAN_CLOCKS \
-                 DONT_USE_CELLS SLOW_LIBS MACRO_LIBS TOOL_VERSIONS $(LEVEL_SETTINGS)
+                 DONT_USE_CELLS SLOW_LIBS MACRO_LIBS SPARE_CELLS SPARE_GRID SPARE_UNITS SPARE_CLOCK_SINKS TOOL_VERSIONS \
+                 $(LEVEL_SETTINGS)
 
 place: $(BUILD)/3_place.odb
 
@@ -147,7 +152,8 @@ $(BUILD)/3_place.def $(BUILD)/3_place.v: $(BUILD)/3_place.odb
 # Every stage after placement times both modes at the slow and fast corner.
 LATE_SCRIPTS   = flow/scenes.tcl flow/timing_check.tcl flow/supply_check.tcl flow/clock_report.tcl \
                  flow/report.tcl tools/tools.mk tools/hooks/stage.tcl tools/hooks/estimates.tcl \
-                 tools/hooks/routed_repair.tcl $(LATE_EXTRA)
+                 tools/hooks/routed_repair.tcl $(LATE_EXTRA) $(LATE_VIEWS)
+LATE_VIEWS     = $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS) $(MACRO_FAST_LIBS)
 LATE_SETTINGS  = CLOCK_PERIOD SLOW_LIBS FAST_LIBS MACRO_LIBS MACRO_FAST_LIBS DONT_USE_CELLS MAX_FANOUT SETUP_MARGIN \
                  HOLD_MARGIN TOOL_VERSIONS $(LEVEL_SETTINGS)
 CTS_INPUTS     = $(BUILD)/3_place.odb $(SDC_FUNC) $(SDC_SHIFT) $(CTS_TCL) $(LATE_SCRIPTS)
@@ -238,7 +244,8 @@ $(BUILD)/6_final.gds: $(BUILD)/stamps/gds.sum
 VIEW_CORNERS   := slow typical fast
 VIEW_LIBS       = $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(DESIGN)_$(corner).lib)
 VIEWS_INPUTS    = $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(SDC_FUNC) $(VIEWS_TCL) tools/tools.mk \
-                  tools/hooks/stage.tcl
+                  tools/hooks/stage.tcl $(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS) $(MACRO_LIBS) \
+                  $(MACRO_TYPICAL_LIBS) $(MACRO_FAST_LIBS)
 VIEWS_SETTINGS  = CLOCK_PERIOD SLOW_LIBS TYPICAL_LIBS FAST_LIBS MACRO_LIBS MACRO_TYPICAL_LIBS MACRO_FAST_LIBS RCX_RULES TOOL_VERSIONS
 
 views: $(BUILD)/$(DESIGN).lef $(VIEW_LIBS)
@@ -302,11 +309,20 @@ level-signoff: all
 # it runs with the 1.0 GHz grade alone.
 OWN_CHECKS    ?= scan-flush-levels reset-x flat-timing clock-report lane-pin-timing sdc-figures gray-report \
                  $(if $(GRADE_SUFFIX),,reset-report) check-final shift-proof own-checks-bad \
-                 $(if $(ECO),eco-equivalence-levels eco-model-test eco-test eco-test-bad)
+                 $(if $(SOURCE_PATCHES),eco-model-test,model-test) \
+                 $(if $(ECO),eco-equivalence-levels eco-test eco-test-bad)
 
 scan-flush-levels:
 	$(MAKE) --no-print-directory LEVEL=rc_lane scan-flush
 	$(MAKE) --no-print-directory LEVEL=alunite_rc scan-flush
+
+# The released model's own tests. Those of a patched copy run there
+# (eco-model-test).
+MODEL_TEST_LOG  = $(BUILD_ROOT)/checks/model_test.log
+
+model-test:
+	@mkdir -p $(dir $(MODEL_TEST_LOG))
+	@$(PYTHON) tests/model/run_tests.py > $(MODEL_TEST_LOG) 2>&1; status=$$?; tail -1 $(MODEL_TEST_LOG); exit $$status
 
 # Each own check on its bad input, which it must reject
 own-checks-bad:
@@ -322,8 +338,8 @@ own-checks-bad:
 	$(MAKE) --no-print-directory reset-report-bad
 	$(MAKE) --no-print-directory shift-proof-bad
 
-# One build: the 1.0 or 1.1 GHz grade, or an ECO on the 1.0 GHz release
-BUILD_NAME     = $(if $(ECO),ECO $(ECO),$(GRADE) MHz)
+# One build: the 1.0 or 1.1 GHz grade, the revision 0x02 base or an ECO
+BUILD_NAME     = $(if $(BUILD_TITLE),$(BUILD_TITLE),$(GRADE) MHz)
 
 grade-signoff:
 	@missed=""; \
@@ -336,8 +352,9 @@ grade-signoff:
 	if [ -n "$$missed" ]; then echo "signoff: missed at $(BUILD_NAME):$$missed"; exit 1; fi; \
 	echo "signoff: at $(BUILD_NAME) every sign-off run ended in PASS, or OPEN on signoff/pending, and every own check passed"
 
-# The release layouts first, then the ECO on them, then the 1.1 GHz grade
-SIGNOFF_BUILDS := GRADE=1000 ECO=1 GRADE=1100
+# The release layouts first, then ECO 1 on them, the 1.1 GHz grade, the
+# revision 0x02 base and ECO 2 on it
+SIGNOFF_BUILDS := GRADE=1000 ECO=1 GRADE=1100 REV=2 ECO=2
 
 signoff:
 	@missed=""; \
@@ -383,7 +400,7 @@ CI_FLOW_THREADS  ?= 2
 
 CI_STEPS         := ci-top-bench ci-lane-bench ci-lane-place ci-lane-equivalence ci-lane-early \
                     ci-lane-layout ci-top-early ci-bad ci-grade-bench ci-grade-lane-early ci-grade-top-early \
-                    ci-eco-bench
+                    ci-eco-bench ci-rev2-bench ci-rev2-lane-place ci-eco2-bench ci-model-test
 
 # Each step runs its make serially, so that its thread count holds.
 CI_MAKE           = $(MAKE) -j1 --no-print-directory PNR_THREADS=$(CI_FLOW_THREADS) \
@@ -419,6 +436,22 @@ ci-eco-bench:        CI_COMMAND = $(CI_MAKE) ECO=1 eco-designs eco-test eco-test
                                     $(SIGNOFF) run signoff/alunite_rc_eco1.toml --only $(CI_GRADE_CHECKS) \
                                     -j $(CI_LANE_JOBS) --out $(CI_DIR)/eco_bench
 
+# The revision 0x02 base has the bench of ECO 1's copy with its own lock and
+# design, and its partition is placed with the spare cells and checked. ECO
+# 2's bench runs on its patched copy, with its directed test on revision
+# 0x03 and on revision 0x02. Both ECOs' layouts start from routed bases,
+# which only make signoff builds.
+ci-rev2-bench:       CI_COMMAND = $(CI_MAKE) REV=2 eco-designs && \
+                                    $(SIGNOFF) run signoff/alunite_rc_rev2.toml --only $(CI_GRADE_CHECKS) \
+                                    -j $(CI_LANE_JOBS) --out $(CI_DIR)/rev2_bench
+ci-rev2-lane-place:  CI_COMMAND = $(CI_MAKE) REV=2 LEVEL=rc_lane place check-floorplan early
+ci-eco2-bench:       CI_COMMAND = $(CI_MAKE) ECO=2 eco-designs eco-test eco-test-bad && \
+                                    $(SIGNOFF) run signoff/alunite_rc_eco2.toml --only $(CI_GRADE_CHECKS) \
+                                    -j $(CI_LANE_JOBS) --out $(CI_DIR)/eco2_bench
+
+# The released model's own tests
+ci-model-test:       CI_COMMAND = $(CI_MAKE) model-test
+
 # Every make that reaches a stage rewrites its stamp, and two at once can
 # garble it. The steps beside the layout therefore take the placed
 # partition as it is (-o) and leave the stamps to the layout.
@@ -429,6 +462,7 @@ ci-lane-early:       CI_COMMAND = $(CI_MAKE) LEVEL=rc_lane -o $(CI_LANE_BUILD)/3
 ci-lane-equivalence ci-lane-early ci-lane-layout: ci-lane-place
 ci-top-early ci-bad: ci-lane-layout
 ci-grade-top-early: ci-grade-lane-early
+ci-rev2-lane-place ci-eco2-bench: ci-rev2-bench
 
 # The hand-off checks on bad inputs read both grades' partitions, and the
 # 1.1 GHz one is laid out by its own step.

@@ -1,30 +1,29 @@
 # ==========================================================================
 # eco.mk
-# ECO builds on the 1.0 GHz release layouts
+# Patched sources of later revisions, and the ECO stages
 # ==========================================================================
 
-ifneq ($(ECO),)
+ifneq ($(SOURCE_PATCHES),)
 
 # --------------------------------------------------------------------------
 # Patched sources
 # --------------------------------------------------------------------------
-# rtl/, tb/, model/ and tests/cases/ stay as released. The ECO's patches
-# apply to a copy, and the patched model writes the workload vectors there.
-ECO_PATCHES      := $(sort $(wildcard eco/*.patch))
+# rtl/, tb/, model/ and tests/cases/ stay as released. The patches apply to
+# a copy, in order, and the patched model writes the workload vectors there.
 ECO_SOURCE_FILES  = $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(wildcard model/*.py) \
-                    $(wildcard tests/cases/workload_*.hex) $(wildcard tests/model/*.py) $(ECO_PATCHES) \
+                    $(wildcard tests/cases/workload_*.hex) $(wildcard tests/model/*.py) $(SOURCE_PATCHES) \
                     flow/eco.mk
 ECO_READY        := $(ECO_SOURCES)/ready
 
 $(GRADE_ROOT)/stamps/sources.sum: FORCE
-	$(call signature,$(ECO_SOURCE_FILES),ECO)
+	$(call signature,$(ECO_SOURCE_FILES),ECO REV)
 
 $(ECO_READY): $(GRADE_ROOT)/stamps/sources.sum
 	@echo "eco sources: $(ECO_SOURCES)"
 	@rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)/tests
 	@cp -r rtl tb model $(ECO_SOURCES)/
 	@cp -r tests/cases tests/model $(ECO_SOURCES)/tests/
-	@for patch in $(ECO_PATCHES); do \
+	@for patch in $(SOURCE_PATCHES); do \
 	  patch -p1 --no-backup-if-mismatch -s -d $(ECO_SOURCES) < $$patch || exit 1; \
 	done
 	@$(PYTHON) $(ECO_SOURCES)/model/alunite_rc_model.py vectors $(ECO_SOURCES)/tests/cases \
@@ -46,9 +45,9 @@ eco-model-test: $(ECO_READY)
 	  status=$$?; tail -1 $(ECO_MODEL_LOG); exit $$status
 
 # Sign-off's design descriptions, with every source in the patched copy and
-# the ECO's own tests added
+# the directed tests of each ECO so far added
 ECO_DESIGNS      := $(GRADE_ROOT)/designs
-ECO_TESTS        := +test=negative_rail +seed=8
+ECO_TESTS        := +test=negative_rail +seed=8$(if $(filter 2,$(ECO)),;+test=step_clamp +seed=9)
 
 $(ECO_DESIGNS)/%.json: designs/%.json flow/eco_design.py $(ECO_READY)
 	@mkdir -p $(@D)
@@ -57,28 +56,41 @@ $(ECO_DESIGNS)/%.json: designs/%.json flow/eco_design.py $(ECO_READY)
 
 eco-designs: $(ECO_DESIGNS)/rc_lane.json $(ECO_DESIGNS)/alunite_rc.json
 
+level-signoff: eco-designs
+
+endif
+
+ifneq ($(ECO),)
+
 # --------------------------------------------------------------------------
 # ECO stage
 # --------------------------------------------------------------------------
-# The start is the level's routed release database, which the frozen
-# scripts rebuild in the 1.0 GHz folder. The stage takes the patched
-# netlist's changed cones into it and ends where the finish stage ends.
+# The start is the level's routed database of the base that the ECO names,
+# which its own scripts rebuild in the base's folder. The stage ends where
+# the finish stage ends. The top's base is built on the partition's base
+# views, which the partition's ECO build has made first.
 RELEASE_BUILD    := $(RELEASE_ROOT)/$(LEVEL)
 
-# The top's release is built on the partition's release views, which the
-# partition's ECO build has made first.
 $(RELEASE_BUILD)/6_final.odb: FORCE
-	@$(MAKE) --no-print-directory ECO= LEVEL=$(LEVEL) finish
+	@$(MAKE) --no-print-directory ECO= $(RELEASE_FLAGS) LEVEL=$(LEVEL) finish
 
-ECO_INPUTS       = $(RELEASE_BUILD)/6_final.odb $(BUILD)/1_synth.v $(RELEASE_BUILD)/1_synth.v $(SDC_FUNC) \
-                   $(SDC_SHIFT) flow/eco.tcl flow/eco_cones.py tools/eco.mk tools/hooks/eco_points.py \
-                   $(LATE_SCRIPTS)
-ECO_SETTINGS     = FILL_CELLS ROUTE_SEED RCX_RULES $(LATE_SETTINGS)
+$(RELEASE_BUILD)/6_final.v $(RELEASE_BUILD)/6_final.def: $(RELEASE_BUILD)/6_final.odb
 
 eco: $(BUILD)/6_final.odb
 
 $(BUILD)/stamps/eco.sum: $(RELEASE_BUILD)/6_final.odb $(BUILD)/1_synth.v $(SRAM_FAST_LIBS) FORCE
 	$(call signature,$(ECO_INPUTS),$(ECO_SETTINGS))
+
+endif
+
+ifeq ($(ECO),1)
+
+# ECO 1 takes the patched netlist's changed cones into the release layout
+# and places and repairs the new cells.
+ECO_INPUTS       = $(RELEASE_BUILD)/6_final.odb $(BUILD)/1_synth.v $(RELEASE_BUILD)/1_synth.v $(SDC_FUNC) \
+                   $(SDC_SHIFT) flow/eco.tcl flow/eco_cones.py tools/eco.mk tools/hooks/eco_points.py \
+                   $(LATE_SCRIPTS)
+ECO_SETTINGS     = FILL_CELLS ROUTE_SEED RCX_RULES $(LATE_SETTINGS)
 
 $(BUILD)/6_final.odb: $(BUILD)/stamps/eco.sum
 	@mkdir -p $(BUILD)/reports
@@ -90,7 +102,31 @@ $(BUILD)/6_final.odb: $(BUILD)/stamps/eco.sum
 	  $(call router,6_eco,$(FINISH_CHECKS),flow/eco.tcl,$(ROUTE_ALLOW)))
 	@cat $(BUILD)/reports/6_eco_summary.rpt
 
-level-signoff: eco-designs
+endif
+
+ifeq ($(ECO),2)
+
+# ECO 2 is metal-only. The changed registers' new functions are mapped onto
+# the base's spare cells and nets (flow/eco_spares.py), and the stage only
+# moves pins and reroutes the nets that changed.
+ECO_INPUTS       = $(RELEASE_BUILD)/6_final.odb $(RELEASE_BUILD)/6_final.v $(RELEASE_BUILD)/6_final.def \
+                   $(BUILD)/1_synth.v $(RELEASE_BUILD)/1_synth.v $(SDC_FUNC) $(SDC_SHIFT) flow/eco_metal.tcl \
+                   flow/eco_spares.py tools/eco.mk tools/hooks/eco_points.py $(LATE_SCRIPTS)
+ECO_SETTINGS     = ROUTE_SEED RCX_RULES $(LATE_SETTINGS)
+
+$(BUILD)/6_final.odb: $(BUILD)/stamps/eco.sum
+	@mkdir -p $(BUILD)/reports
+	$(ECO_POINTS_RECIPE)
+	@$(PYTHON) flow/eco_spares.py --base $(RELEASE_BUILD)/6_final.v --patched $(BUILD)/1_synth.v \
+	  --top $(DESIGN) --registers $(BUILD)/eco_registers.txt --liberty $(SLOW_LIBS) \
+	  --def $(RELEASE_BUILD)/6_final.def --tcl $(BUILD)/eco_edits.tcl --report $(BUILD)/reports/6_eco_spares.rpt
+	$(call run_stage,6_eco,START=$(RELEASE_BUILD)/6_final.odb \
+	  $(call router,6_eco,$(FINISH_CHECKS),flow/eco_metal.tcl,$(ROUTE_ALLOW)))
+	@cat $(BUILD)/reports/6_eco_summary.rpt
+
+endif
+
+ifneq ($(ECO),)
 
 # --------------------------------------------------------------------------
 # Equivalence

@@ -29,21 +29,58 @@ endif
 GRADES           := 1000 1100
 
 # --------------------------------------------------------------------------
-# ECO builds
+# Revisions and ECO builds
 # --------------------------------------------------------------------------
-# ECO=1 builds revision 0x02 on the 1.0 GHz release layouts, in a folder of
-# its own, from a patched copy of the sources. The release layouts stay in
-# the 1.0 GHz folder, which is where the ECO starts.
+# rtl/, tb/ and model/ hold revision 0x01. A later revision is built from a
+# copy of them with the patches of eco/ applied in order, in a folder of its
+# own.
+#   ECO=1  revision 0x02 as a change of the 1.0 GHz release layouts
+#   REV=2  revision 0x02 by the whole flow, with spare cells, at 1.0 GHz
+#   ECO=2  revision 0x03 as a metal-only change of the REV=2 layouts
 ECO              ?=
+REV              ?=
 RTL_DIR          := rtl
 RELEASE_ROOT     := build
+RELEASE_FLAGS    :=
+SOURCE_PATCHES   :=
+SPARES           :=
 
-ifneq ($(ECO),)
+ifneq ($(ECO)$(REV),)
 ifneq ($(GRADE),1000)
-$(error ECO $(ECO) is built on the 1.0 GHz grade only)
+$(error revisions and ECOs are built on the 1.0 GHz grade only)
 endif
-GRADE_ROOT       := build/eco$(ECO)
-GRADE_SUFFIX     := _eco$(ECO)
+endif
+
+ifneq ($(REV),)
+ifneq ($(REV)$(ECO),2)
+$(error REV is 2, and an ECO names its own base)
+endif
+GRADE_ROOT       := build/rev2
+GRADE_SUFFIX     := _rev2
+SOURCE_PATCHES   := $(sort $(wildcard eco/eco1/*.patch))
+SPARES           := 1
+endif
+
+ifeq ($(ECO),1)
+GRADE_ROOT       := build/eco1
+GRADE_SUFFIX     := _eco1
+SOURCE_PATCHES   := $(sort $(wildcard eco/eco1/*.patch))
+else ifeq ($(ECO),2)
+GRADE_ROOT       := build/eco2
+GRADE_SUFFIX     := _eco2
+RELEASE_ROOT     := build/rev2
+RELEASE_FLAGS    := REV=2
+SOURCE_PATCHES   := $(sort $(wildcard eco/eco1/*.patch)) $(sort $(wildcard eco/eco2/*.patch))
+SPARES           := 1
+else ifneq ($(ECO),)
+$(error ECO is 1 or 2, not $(ECO))
+endif
+
+# Name of the build in reports and hand-off manifests
+BUILD_TITLE      := $(if $(filter 1,$(ECO)),ECO 1 on the release 1.0 layout,$(if $(filter 2,$(ECO)),ECO 2 on the \
+                    revision 0x02 base layout,$(if $(REV),revision 0x02 base)))
+
+ifneq ($(SOURCE_PATCHES),)
 ECO_SOURCES      := $(GRADE_ROOT)/src
 RTL_DIR          := $(ECO_SOURCES)/rtl
 endif

@@ -63,11 +63,12 @@ handoff_mode_sdc   = $(if $(filter func,$(1)),$(SDC_FUNC),$(SDC_SHIFT))
 # --------------------------------------------------------------------------
 # Grades
 # --------------------------------------------------------------------------
-# Every build in turn (both grades and the ECO), or the one that GRADE or
-# ECO names. A folder given on the command line belongs to one build, so it
-# needs GRADE or ECO too.
+# Every build in turn (both grades, the revision 0x02 base and the ECOs), or
+# the one that GRADE, REV or ECO names. A folder given on the command line
+# belongs to one build, so it needs GRADE, REV or ECO too.
 given              = $(filter command line environment,$(origin $(1)))
-HANDOFF_GRADES     = $(if $(call given,ECO),ECO=$(ECO),$(if $(call given,GRADE),GRADE=$(GRADE),$(SIGNOFF_BUILDS)))
+HANDOFF_GRADES     = $(if $(call given,ECO),ECO=$(ECO),$(if $(call given,REV),REV=$(REV),\
+                       $(if $(call given,GRADE),GRADE=$(GRADE),$(SIGNOFF_BUILDS))))
 
 # The read-back checks on bad input are the same code at every build and
 # run at both grades, whose partitions CI lays out.
@@ -78,7 +79,7 @@ HANDOFF_FIXED      = $(foreach name,BUILD_ROOT HANDOFF_DIR SIGNOFF_ROOT SIGNOFF_
 # $(1) target of one build, $(2) name of the run, $(3) its closing words, $(4) builds
 define handoff_grades
 	+@if [ -n "$(word 2,$(4))" ] && [ -n "$(strip $(HANDOFF_FIXED))" ]; then \
-	  echo "$(2): $(strip $(HANDOFF_FIXED)) names the folders of one build, so give GRADE or ECO too"; exit 1; fi; \
+	  echo "$(2): $(strip $(HANDOFF_FIXED)) names the folders of one build, so give GRADE, REV or ECO too"; exit 1; fi; \
 	missed=""; \
 	for build in $(4); do \
 	  $(MAKE) --no-print-directory $$build $(1) || missed="$$missed $$build"; \
@@ -100,7 +101,7 @@ handoff-level: $(foreach pair,$(HANDOFF_DOCS) $(HANDOFF_COPIES),$(PACKAGE)/$(cal
                $(foreach corner,$(HANDOFF_CORNERS),$(PACKAGE)/$(DESIGN)_shift_$(corner).lib) \
                $(foreach mode,$(HANDOFF_MODES),$(PACKAGE)/$(DESIGN)_$(mode).sdc) \
                $(addprefix $(PACKAGE)/,$(HANDOFF_READBACKS))
-	$(PYTHON) flow/handoff.py manifest --folder $(PACKAGE) --level $(LEVEL) --grade $(GRADE) $(if $(ECO),--eco $(ECO)) \
+	$(PYTHON) flow/handoff.py manifest --folder $(PACKAGE) --level $(LEVEL) --grade $(GRADE) --build '$(BUILD_TITLE)' \
 	  --period $(CLOCK_PERIOD) --command '$(HANDOFF_COMMAND)' --figures $(SIGNOFF_FIGURES) \
 	  --copied $(HANDOFF_DOCS) $(HANDOFF_COPIES) --written $(HANDOFF_WRITTEN) --comparisons $(HANDOFF_READBACKS)
 

@@ -613,7 +613,7 @@ def command_manifest(arguments):
     now = datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M:%S UTC")
     lines = [
         f"Hand-off package of {arguments.level}, {arguments.grade} MHz grade"
-        + (f", ECO {arguments.eco} on the release layout" if arguments.eco else ""),
+        + (f", {arguments.build}" if arguments.build else ""),
         f"grade             {arguments.grade} MHz, core_clk period {arguments.period:g} ps",
         f"commit            {commit()}",
         f"run               {now}, {arguments.command}",
@@ -663,7 +663,7 @@ def main():
     manifest.add_argument("--folder", required=True)
     manifest.add_argument("--level", required=True)
     manifest.add_argument("--grade", required=True)
-    manifest.add_argument("--eco", default="")
+    manifest.add_argument("--build", default="")
     manifest.add_argument("--period", type=float, required=True)
     manifest.add_argument("--command", required=True)
     manifest.add_argument("--figures", required=True)

@@ -1,0 +1,52 @@
+# ==========================================================================
+# rc_lane_eco2.toml
+# Sign-off configuration of the lane partition's ECO 2
+# ==========================================================================
+
+include = ["signoff/rc_lane_eco2.limits.toml", "signoff/rc_lane_shared.toml"]
+design  = "$build/designs/rc_lane.json"
+
+[vars]
+build = "build/eco2"
+
+# ---------------------------------------------------------------- modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/rc_lane_func.sdc"]
+vars = { CLOCK_PERIOD = "1000" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rc_lane_shift.sdc"]
+
+# ---------------------------------------------------------------- ECO
+# A metal-only change of the routed base: pins of spare cells and of the
+# changed registers move to other nets, and only those nets are routed again.
+[frozen]
+start  = "build/rev2/rc_lane/6_final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
+reason = "ECO 2 clamps the LMS step shift and raises the revision, on the base's spare cells"
+
+# ---------------------------------------------------------------- goals
+# No cell is added, removed, moved or resized. The plan's count of rerouted
+# nets is the new nets, the nets that gain or lose a pin and the tie nets of
+# the groups used, about ten, and the bound leaves room for twice that.
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 20
