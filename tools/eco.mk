@@ -28,17 +28,34 @@ endef
 # --------------------------------------------------------------------------
 # Directed test of the ECO (poppy)
 # --------------------------------------------------------------------------
-# The patched bench's negative_rail run passes on the patched RTL and fails
-# on the released RTL, where it sees -256 at the output. The bench prints its
-# verdict, which decides, since the simulator's exit status does not follow
-# the bench's failures.
+# The patched bench's directed run passes on the patched RTL and fails on
+# the RTL that the ECO starts from: ECO 1's negative_rail sees -256 at the
+# output of revision 0x01, and ECO 2's step_clamp sees taps and an ID that
+# differ on revision 0x02. The bench prints its verdict, which decides,
+# since the simulator's exit status does not follow the bench's failures.
 ECO_TEST_DIR      = $(GRADE_ROOT)/checks/eco_test
-ECO_TEST_PLUSARGS = +test=negative_rail +seed=8 +cases=$(ECO_SOURCES)/tests/cases
+ECO_TEST_NAME     = $(if $(filter 2,$(ECO)),step_clamp,negative_rail)
+ECO_TEST_SEED     = $(if $(filter 2,$(ECO)),9,8)
+ECO_TEST_PLUSARGS = +test=$(ECO_TEST_NAME) +seed=$(ECO_TEST_SEED) +cases=$(ECO_SOURCES)/tests/cases
 ECO_TEST_TIMEOUT ?= 300
 ECO_TEST_CELLS    = $(foreach group,INVBUF AO SEQ,$(wildcard $(CHECK_CELLS)/asap7sc7p5t_$(group)_RVT_*.v))
 ECO_TEST_BENCH    = $(ECO_SOURCES)/tb/alunite_rc_scoreboard.sv $(ECO_SOURCES)/tb/alunite_rc_tb.sv
 ECO_TEST_FROZEN   = $(shell $(PYTHON) -c 'import json; print(*json.load(open("designs/alunite_rc.json"))["files"])')
 ECO_TEST_PATCHED  = $(patsubst rtl/%,$(ECO_SOURCES)/rtl/%,$(ECO_TEST_FROZEN))
+
+# The RTL that the ECO starts from, and what the run must report on it
+ifeq ($(ECO),2)
+ECO_TEST_START    = $(patsubst rtl/%,$(RELEASE_ROOT)/src/rtl/%,$(ECO_TEST_FROZEN))
+ECO_TEST_MISS     = test step_clamp: [0-9]* words checked, [1-9][0-9]* errors
+ECO_START_READY   = $(RELEASE_ROOT)/src/ready
+
+$(ECO_START_READY): FORCE
+	@$(MAKE) --no-print-directory ECO= $(RELEASE_FLAGS) eco-sources
+else
+ECO_TEST_START    = $(ECO_TEST_FROZEN)
+ECO_TEST_MISS     = carries -256
+ECO_START_READY   =
+endif
 
 # $(1) name, $(2) RTL files
 define eco_test_run
@@ -54,14 +71,14 @@ endef
 eco-test: $(ECO_READY)
 	$(call eco_test_run,patched,$(ECO_TEST_PATCHED))
 	@grep -q "^BENCH PASS" $(ECO_TEST_DIR)/patched.log && grep -q "^exit status 0" $(ECO_TEST_DIR)/patched.log || \
-	  { tail -20 $(ECO_TEST_DIR)/patched.log; echo "FAIL eco_test: negative_rail on the patched RTL"; exit 1; }
-	@echo "PASS eco_test: negative_rail passes on the patched RTL"
+	  { tail -20 $(ECO_TEST_DIR)/patched.log; echo "FAIL eco_test: $(ECO_TEST_NAME) on the patched RTL"; exit 1; }
+	@echo "PASS eco_test: $(ECO_TEST_NAME) passes on the patched RTL"
 
-eco-test-bad: $(ECO_READY)
-	$(call eco_test_run,released,$(ECO_TEST_FROZEN))
-	@! grep -q "^BENCH PASS" $(ECO_TEST_DIR)/released.log && \
-	  grep -q "carries -256" $(ECO_TEST_DIR)/released.log || \
-	  { tail -20 $(ECO_TEST_DIR)/released.log; echo "FAIL eco_test: negative_rail did not reject the released RTL"; exit 1; }
-	@echo "PASS eco_test: negative_rail rejects the released RTL, which gives -256"
+eco-test-bad: $(ECO_READY) $(ECO_START_READY)
+	$(call eco_test_run,start,$(ECO_TEST_START))
+	@! grep -q "^BENCH PASS" $(ECO_TEST_DIR)/start.log && \
+	  grep -q "$(ECO_TEST_MISS)" $(ECO_TEST_DIR)/start.log || \
+	  { tail -20 $(ECO_TEST_DIR)/start.log; echo "FAIL eco_test: $(ECO_TEST_NAME) did not reject the RTL the ECO starts from"; exit 1; }
+	@echo "PASS eco_test: $(ECO_TEST_NAME) rejects the RTL the ECO starts from ($(ECO_TEST_MISS))"
 
 endif
