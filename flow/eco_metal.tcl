@@ -137,3 +137,18 @@ read_spef $build/6_final.spef
 
 source flow/clock_report.tcl
 source flow/report.tcl
+
+# --------------------------------------------------------------------------
+# Changed endpoints
+# --------------------------------------------------------------------------
+# Setup and hold of every register whose data pin moved, on the extracted
+# wires, since no spare can win back a miss there.
+set endpoint_report [open $build/reports/6_eco_endpoints.rpt w]
+close $endpoint_report
+foreach edit $eco_connects {
+  lassign $edit inst_name pin_name
+  if {$pin_name eq "D"} {
+    report_checks -to [get_pins [string map {[ \\[ ] \\]} $inst_name]/D] -path_delay min_max \
+      -format full_clock_expanded -fields {slew cap} -digits 1 >> $build/reports/6_eco_endpoints.rpt
+  }
+}

@@ -64,8 +64,10 @@ for {set row 0} {$row < $rows} {incr row} {
   }
 }
 
-# Units: each unit's registers are sorted along x and cut into as many runs
-# as it gets groups, and each group stands at the median of one run.
+# Units: each unit's registers are sorted along the longer side of their
+# bounding box and cut into as many runs as it gets groups, and each group
+# stands at the median of one run. Along x alone, a unit that runs up the
+# spine got all its groups in one row.
 foreach {unit count} $::env(SPARE_UNITS) {
   set members {}
   foreach inst $registers {
@@ -76,7 +78,11 @@ foreach {unit count} $::env(SPARE_UNITS) {
   if {[llength $members] < $count} {
     error "spares: $unit has [llength $members] registers for $count groups"
   }
-  set members [lsort -integer -index 0 $members]
+  set along_x [lmap member $members { lindex $member 0 }]
+  set along_y [lmap member $members { lindex $member 1 }]
+  set width  [expr {[tcl::mathfunc::max {*}$along_x] - [tcl::mathfunc::min {*}$along_x]}]
+  set height [expr {[tcl::mathfunc::max {*}$along_y] - [tcl::mathfunc::min {*}$along_y]}]
+  set members [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $members]
   set run [expr {[llength $members] / $count}]
   for {set index 0} {$index < $count} {incr index} {
     set slice [lrange $members [expr {$index * $run}] [expr {($index + 1) * $run - 1}]]
@@ -195,7 +201,7 @@ foreach place $places {
   lassign $place origin x y
   set prefix [format "spare_%02d" $group]
 
-  set tie_net [odb::dbNet_create $block ${prefix}_tie]
+  set tie_net [odb::dbNet_create $block ${prefix}_low]
   set tie [odb::dbInst_create $block [$db findMaster $spare_tie_master] ${prefix}_tie]
   [$tie findITerm $spare_tie_pin] connect $tie_net
   set members [list $tie]
