@@ -90,7 +90,50 @@ S5   transmit code not        Gray against binary decoding leaves 36%   medium  
                                                                                  the order in time
 ==== ======================== ========================================= ======== ============================================= ============================
 
-4 Checked and found sound
+4 Findings on the spare cells and ECO 2
+=======================================
+
+The spare-cell plan and ECO 2's method (Alunite-RC floorplan, section 3,
+and specification, sections 11 and 12) were reviewed the same way, on the
+placed and routed revision 0x02 base and the synthesized revision 0x03
+netlists, before ECO 2 was made. Delays in the table are estimates from the
+kit's delay tables, not timing runs.
+
+==== ======================== ========================================= ======== ============================================= ============================
+#    Finding                  Failing case                              Severity Fix                                           Test or run
+==== ======================== ========================================= ======== ============================================= ============================
+P1   uniform random vectors   the top's change sets ``axi_rdata[0]``    high     vectors drawn in segments of set density, so  the mapping step on the
+     cannot see the top's     only on an accepted read of index 0, a             that wide decodes are met; every changed data ECO 2 top; the stage's
+     change                   14-bit zero decode that 4,096 uniform              input of the edited base proved equal to the  check of a given edit list
+                              vectors never hit, so an edit that                 patched one on decision diagrams before the   fails on one that leaves the
+                              changes nothing passes the check                   stage edits anything                          register unchanged
+P2   one group per register   both changed partition registers are      medium   the changed registers of a level are mapped   ECO 2 partition: one AOI21
+                              nearest group 13, which holds one AOI21,           together, with both polarities of reused      and one AO22 of group 13
+                              and the next AOI21 is 19 um further                nets and shared terms, from one group where   (runs/2026-12-26-eco2.rst)
+                                                                                 one covers them
+P3   reach counts the group   the reused MU2 and MU3 nets lie 52 and    low      the plan states 22 um as a register-to-group  mapping report, distance from
+     only                     43 um from group 13, so the new wire is            figure; the mapping report gives the distance each spare pin to its net's
+                              near 95 um and one inverter's slew                 from each spare pin to its net's driver       driver; sign-off slew limits
+                              rises to about 143 ps at SS
+P4   no spare wins back setup ``axi_rdata[0]`` keeps 78 ps of setup;    medium   the stage reports setup and hold of every     reports/6_eco_endpoints.rpt
+                              a group 20 to 30 um away would leave -5            changed endpoint on extracted wires; a miss   of both levels; sign-off
+                              to -28 ps                                          there is a miss of the metal-only goal        timing
+P5   do-not-touch spares      the database refuses to move a pin of a   medium   the stage clears the mark on the spares it    ECO 2 stage of both levels
+     refuse the pin moves     do-not-touch instance (ODB-0370)                   takes and their tie nets, moves the pins and
+                                                                                 sets the tie nets' mark again
+P6   top unit groups in one   both u_lane_status groups stood at        medium   a unit's registers are cut along the longer   placement log of the rev2
+     row                      y = 130.4 um while its registers span 82           side of their bounding box                    top; reach in the floorplan
+                              to 327 um                                                                                        document, section 3.1
+P7   no spare pins on the     a new partition status bit cannot reach   medium   none in revision 0x02: such a bit is not a    floorplan document, section
+     partition                the AXI registers, and the spare flop              metal-only change. The plan gives the cells   3, states it
+                              has only QN, no reset and no scan                  a top-level status bit needs
+P8   reused net ahead of      ``axi_araddr[11]`` passes four hold       low      none in the mapping step, which takes the     hold of every changed
+     hold padding             buffers, about 66 ps at FF, and a group's          nearest net of the function. Every ECO 2 path endpoint at FF in
+                              buffer and inverter pair gives about               is slower than the one it replaces, so hold   reports/6_eco_endpoints.rpt
+                              21 ps                                              only gains there
+==== ======================== ========================================= ======== ============================================= ============================
+
+5 Checked and found sound
 =========================
 
 The widths and counts agree: 8 bits per symbol period, 512 words of 8

@@ -264,3 +264,111 @@ DIE_SIZE, which flow/floorplan.py takes in place of its sizing, and which
 gives the floorplan of section 2.1 unchanged at 1.0 GHz. The 1.1 GHz
 netlist is 29,178 cells and 4,247.7 um2, which with the scan swap and taps
 fill 62.9% of the same core.
+
+3 Spare cells
+=============
+
+From the revision 0x02 base on, both levels carry spare cells, so that a
+late fix can be made in the metal layers alone. The spares stand in groups,
+each one row long, and every group holds the same mix. The mix is sized from
+the fixes that this design is likely to need late: a changed decode or read
+value in the AXI registers, a changed condition or limit in a partition's
+control and status logic (such as a clamp of a register field), a new status
+bit, and hold padding on a rewired net. The table gives one group.
+
+=========== ======= =====================================================
+Cell        Count   Use in a fix
+=========== ======= =====================================================
+INVx2       2       polarity of a reused net, or an inverter pair for hold
+BUFx2       1       hold padding or a split of a rewired net
+NAND2x1     1       decode term, gating of a condition
+NOR2x1      1       decode term, gating of a condition
+AND2x2      1       enable or qualified bit
+OR2x2       1       merged condition, forced bit of a read value
+AOI21x1     1       select or priority term
+OAI21x1     1       select or priority term
+AO22x1      1       two-way select of a read value or a field
+XOR2x1      1       compare or inversion under control
+DFFHQNx1    1       new status bit or pipeline stage
+TIELOx1     1       holds every input of the group low
+=========== ======= =====================================================
+
+A group is 13 cells. A fix of one field, such as the step shift clamp of
+ECO 2 (specification, section 11), takes two or three gates, so one group
+serves one such fix with room for polarity and hold. A new status bit of
+the top takes the flop, its input gate, a gate that clears it in reset, an
+inverter for its QN and a read term beside the read data registers, five
+or six cells from one or two groups. A new status bit of the partition is
+not a metal-only change, because the partition has no spare pins to carry
+it to the top. The counts are derived below from the cells of
+release 1.0 (specification, section 9), at about 1% of each level's cells.
+
+=============== ============= ============ ========= ========= ============
+Level           Cells,        Grid groups  Unit      Cells     Share
+                release 1.0                groups
+=============== ============= ============ ========= ========= ============
+``rc_lane``     31,620        16           8         312       0.99%
+``alunite_rc``  21,784        10           8         234       1.07%
+=============== ============= ============ ========= ========= ============
+
+3.1 Where the groups stand
+--------------------------
+
+After the first global placement, flow/spares.tcl divides the core into a
+grid of bins (4 x 4 in the partition, 3 x 6 at the top) and places a group
+at the median place of the standard cells in each bin that holds more than
+a tenth of a bin's even share of them. The partition's cells fill its core,
+so every bin gets a group and no cell is more than about 22 um from one, or
+half a bin each way. This reach is counted from a group to the register
+that a fix changes. The new wire also runs to the nets that the fix reuses,
+which can lie further away. At the top the bins over the spine and the output band
+qualify, and those over the partitions do not. Further groups stand beside
+the units whose logic a late fix most likely touches. Each unit's registers
+are sorted along the longer side of their bounding box and cut into as many
+runs as the unit gets groups, and a group stands at the median place of
+each run. The partition's units are wider than tall. At the top
+u_config_sync and u_lane_status run up the spine, and sorted from west to
+east their groups stood in one row (Alunite-RC design review, finding P6).
+
+=============== ====================== =======
+Level           Unit                   Groups
+=============== ====================== =======
+``rc_lane``     u_bus_capture          3
+``rc_lane``     u_status               3
+``rc_lane``     u_lms                  2
+``alunite_rc``  u_axi_regs             4
+``alunite_rc``  u_config_sync          2
+``alunite_rc``  u_lane_status          2
+=============== ====================== =======
+
+A group is placed fixed in the row nearest its place, in the first free
+run of sites beside it, before the incremental placement that follows scan
+stitching, so that the logic is placed around it. Inserted after that
+placement, the groups displaced the FIR's adder trees and cost the
+partition 7 ps of setup (runs/2026-12-26-rev2.rst).
+
+3.2 Connections
+---------------
+
+Every input of a group is tied low by the group's TIELOx1, on the net
+spare_NN_low, and every output is left open. A spare flop's clock pin is connected, at insertion, to the
+clock net of the nearest register whose clock net has at least 100 sinks,
+which in the partition is core_clk or lane_clk and at the top the core clock
+or cfg_clk. Gated and synchronizer clocks are left out that way. The spare
+flops are then sinks of the tree that the clock tree stage builds, balanced
+with the registers around them, and in shift mode they are clocked by
+scan_clk through the same muxes. Their data pins are constant, so no timing
+path ends at them in either mode and none is left unconstrained. They are
+not scan flops and stand on no chain.
+
+3.3 Flow
+--------
+
+The combinational spares, the tie cells and the tie nets are marked
+do-not-touch, so repair neither sizes, buffers nor removes them. Spare
+flops are left free, since the tree builder refuses a do-not-touch sink,
+and repair has no path through them to act on. Scan stitching runs before
+the groups exist. Fill is placed around them. The floorplan check lists
+spare flops as their own kind, off the chains, and the cell account counts
+spares as a kind of their own. check-final gives the partition's
+utilization with and without them.

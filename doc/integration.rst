@@ -14,7 +14,7 @@ Alunite-RC removes the reflection of the transceiver's own transmit signal
 from eight lanes of ADC samples (Alunite-RC specification, section 1). It
 is handed to the chip top as one hard block, ``alunite_rc``, built in ASAP7
 in two speed grades, 1.0 GHz and 1.1 GHz (Alunite-RC specification, section
-10). The figures of this datasheet are those of the 1.0 GHz grade. Two
+10). The figures of this datasheet are those of the 1.0 GHz grade. Three
 revisions of the function exist (Alunite-RC specification, section 11),
 and the table below gives the build that carries each.
 
@@ -24,6 +24,8 @@ Build           Revision  Layout                                   Command
 1.0 GHz         0x01      release 1.0                              ``make``
 ECO 1           0x02      release 1.0 with the ECO's cells         ``make ECO=1``
 1.1 GHz         0x01      release 1.1, re-closed (runs/README)     ``make GRADE=1100``
+base 0x02       0x02      full flow at 1.0 GHz, with spare cells   ``make REV=2``
+ECO 2           0x03      base 0x02, metal layers only             ``make ECO=2``
 =============== ========= ======================================== ======================
 
 ECO 1 keeps the ports, pin shapes and order, outline, macros, power grid,
@@ -31,6 +33,14 @@ clock tree and the place of every kept cell of release 1.0, so a chip top
 built on the release 1.0 abstract takes the ECO's views unchanged in
 placement and routing. Its LEF equals release 1.0's, and its Liberty, GDS,
 netlist and parasitics are new.
+
+The revision 0x02 base is a new layout in the outline, pins, SRAM places
+and clock structure of release 1.0. It carries spare cells in groups at both
+levels (Alunite-RC floorplan, section 3), 312 in each partition and 234 in
+the top's own logic, over the standard-cell area and beside the
+configuration, status and AXI register logic. ECO 2 rewires some of them
+and changes no cell, fill or pin, so the base's LEF serves it and only its
+Liberty, GDS, netlist and parasitics are new.
 
 The block contains eight copies of the lane partition
 ``rc_lane`` and twelve SRAMs, and the chip top sees only the ports of
@@ -85,10 +95,11 @@ hand-off 1.0       ``make handoff`` at 1.0 GHz on the databases   runs/2026-12-2
 ================
 
 ``make handoff`` writes a package for each level of each build, into
-build/handoff/LEVEL/ for 1.0 GHz, build/eco1/handoff/LEVEL/ for ECO 1 and
-build/1100/handoff/LEVEL/ for 1.1 GHz, where LEVEL is ``alunite_rc`` or
-``rc_lane``. ``make GRADE=1100 handoff`` or ``make ECO=1 handoff`` writes
-the packages of one build. The table lists the files of a
+build/handoff/LEVEL/ for 1.0 GHz, build/eco1/handoff/LEVEL/ for ECO 1,
+build/1100/handoff/LEVEL/ for 1.1 GHz, build/rev2/handoff/LEVEL/ for the
+revision 0x02 base and build/eco2/handoff/LEVEL/ for ECO 2, where LEVEL is
+``alunite_rc`` or ``rc_lane``. ``make GRADE=1100 handoff``, ``make REV=2
+handoff`` or ``make ECO=2 handoff`` writes the packages of one build. The table lists the files of a
 package.
 
 ============================== ============================================= ==========================
@@ -163,7 +174,7 @@ Two reports go with the files. The Gray bus report is made for each grade,
 and a package holds the one of its grade (runs/gray_report_1100.rst at
 1.1 GHz, runs/gray_report_eco1.rst for ECO 1). The 20-reset report and this
 datasheet serve every build. The report was run on revision 0x01, and
-revision 0x02 changes no latency, alignment or reset behaviour. Their
+revisions 0x02 and 0x03 change no latency, alignment or reset behaviour. Their
 results at 1.0 GHz are given below.
 
 ================== ================================================ ============================ ==================

@@ -95,8 +95,8 @@ Port            Dir   Width Description
 Both are launched by one register stage on core_clk, on the east edge. A lane
 whose ``out_valid`` bit is low gives zero in all its 36 bits. Each sample is
 two's complement, from -256 to 255 in revision 0x01 and from -255 to 255 in
-revision 0x02, which never gives 9'h100 (Alunite-RC specification, section
-11). The ID register names the revision.
+revisions 0x02 and 0x03, which never give 9'h100 (Alunite-RC specification,
+section 11). The ID register names the revision.
 
 2.4 Configuration port
 ----------------------
@@ -212,7 +212,7 @@ to read-only fields are ignored with OKAY. Reserved bits read zero.
 ========= ================ ===== =============================================================
 Offset    Name             Type  Fields
 ========= ================ ===== =============================================================
-0x0000    ID               RO    [31:16] 0x414C, [15:8] WINDOWS, [7:0] revision 0x01 or 0x02
+0x0000    ID               RO    [31:16] 0x414C, [15:8] WINDOWS, [7:0] revision 0x01 to 0x03
 0x0004    CTRL             RW    [0] LMS_EN, [1] TAP_CLEAR, [2] REALIGN
 0x0008    MU               RW    [3:0] step size shift
 0x000C    STATUS           RO    [7:0] lane aligned, [15:8] lane active, [23:16] alignment error
@@ -230,7 +230,8 @@ Offset    Name             Type  Fields
 
 All RW fields reset to zero. TAP_CLEAR, REALIGN and GO are write-one
 pulses that read as zero. DWELL_LOG2 values above 12 act as 12, and values
-below 4 act as 4.
+below 4 act as 4. In revision 0x03 MU values above 12 act as 12 in the LMS
+update and read back as written.
 
 4.2 When a write takes effect
 -----------------------------

@@ -526,24 +526,81 @@ at one cycle.
 11 Revisions
 ============
 
-Two revisions of the function exist. Revision 0x02 differs from 0x01 in the
-two points below and in nothing else, so its latency, throughput, clocks
-and port timing are those of sections 6 and 7.
+Three revisions of the function exist. Each differs from the one before in
+the points below and in nothing else, so latency, throughput, clocks and
+port timing are those of sections 6 and 7 in all three.
 
-=========================== ===================== =====================
-Item                        Revision 0x01         Revision 0x02
-=========================== ===================== =====================
-sat9 of e_j (3.2)           -256 to 255           -255 to 255
-``out_data`` sample codes   9'h100 to 9'h0FF      9'h101 to 9'h0FF
-ID register at WINDOWS = 4  0x414C0401            0x414C0402
-=========================== ===================== =====================
+=========================== ================= ================= =================
+Item                        Revision 0x01     Revision 0x02     Revision 0x03
+=========================== ================= ================= =================
+sat9 of e_j (3.2)           -256 to 255       -255 to 255       -255 to 255
+``out_data`` sample codes   9'h100 to 9'h0FF  9'h101 to 9'h0FF  9'h101 to 9'h0FF
+step shift of the LMS (3.3) MU                MU                min(MU, 12)
+ID register at WINDOWS = 4  0x414C0401        0x414C0402        0x414C0403
+=========================== ================= ================= =================
 
 In revision 0x02 the canceled output is symmetric and never carries 9'h100.
 The LMS reads the same register, and its update uses only the sign of e_j
 and whether it is zero, which the narrower clamp leaves as they were, so
-the taps follow the same values in both revisions.
+the taps follow the same values in revisions 0x01 and 0x02.
 
-Revision 0x02 is built as ECO 1 on the layouts of release 1.0 at 1.0 GHz
-(``make ECO=1``), from the released RTL with the patch of the ECO applied
-to a copy. The 1.1 GHz grade stays at revision 0x01.
+In revision 0x03 the LMS update of section 3.3 reads a <- sat28(a + g *
+2^min(MU, 12)). With a shift above 12 one update can move a coefficient
+(a >> 16) by more than one step, so the taps dither by more than the
+estimate's resolution. MU reads back as written, and a MU write takes
+effect on the same word as before. The clamp acts where MU enters the
+LMS's control delay line.
 
+The builds and the revision that each carries are given below.
+
+=============== ========== ============================================= ================
+Build           Revision   Layout                                        make
+=============== ========== ============================================= ================
+release 1.0     0x01       1.0 GHz, full flow                            (default)
+release 1.1     0x01       1.1 GHz, full flow                            ``GRADE=1100``
+ECO 1           0x02       release 1.0 layout, new cells placed          ``ECO=1``
+base 0x02       0x02       1.0 GHz, full flow, with spare cells          ``REV=2``
+ECO 2           0x03       base 0x02 layout, metal layers only           ``ECO=2``
+=============== ========== ============================================= ================
+
+Every later revision is built from the released RTL with the patches of
+eco/ applied in order to a copy. The revision 0x02 base has the outline,
+pins, SRAM places, power grid and clock structure of release 1.0, and adds
+the spare cells of section 12 and a strap pair at the east ends of the
+spine's centre strip (floorplan document, section 1.5).
+
+12 Spare cells and metal-only changes
+=====================================
+
+The revision 0x02 base carries groups of spare cells at both levels, 312
+cells in the partition and 234 at the top, about 1% of each level's cells.
+Their mix, places, connections and flow are given in the floorplan document,
+section 3. A change that the spares can carry is made on the routed base as
+a metal-only ECO, in which no cell is added, removed, moved or resized.
+
+ECO 2 is made that way, in a scripted stage on each level's routed base.
+
+1. The registers whose next state the change alters are found by proving
+   the synthesized netlists of the two revisions equal register by register.
+   In the partition these are bits 0 and 1 of the first stage of the MU
+   delay line, and at the top bit 0 of the AXI read data.
+2. The new next-state function of each such register is simulated on
+   random values of the registers and ports that both netlists share, and
+   so is every net of the base. Nets of the base that already compute a
+   part of the function, in either polarity, are reused.
+3. What remains is mapped onto one or two spare cells, of the kinds that
+   one group holds, taken from the group nearest the register. The change
+   is checked by simulating the edited base before any edit is made.
+4. The stage moves only pins: the spares' inputs from their tie net to
+   the reused nets, and each register's data pin to its spare's output. The
+   nets that gain or lose a pin lose their wires and are routed again,
+   incrementally. Fill and every cell stay in place, and no timing repair
+   runs. Where a rewired net missed hold or setup, only spare buffers and
+   inverters could serve.
+5. The equivalence checker proves each final netlist equal to the revision
+   0x03 RTL, and sign-off holds the ECO's layout to the base's ports, pins,
+   outline, clock tree, placement and base layers.
+
+The top's ECO reads the partition's ECO views. A function that the spares
+within reach cannot carry is a miss of the metal-only goal, recorded with
+the change, and no cell is added for it.

@@ -112,7 +112,11 @@ ifeq ($(ECO),2)
 ECO_INPUTS       = $(RELEASE_BUILD)/6_final.odb $(RELEASE_BUILD)/6_final.v $(RELEASE_BUILD)/6_final.def \
                    $(BUILD)/1_synth.v $(RELEASE_BUILD)/1_synth.v $(SDC_FUNC) $(SDC_SHIFT) flow/eco_metal.tcl \
                    flow/eco_spares.py tools/eco.mk tools/hooks/eco_points.py $(LATE_SCRIPTS)
-ECO_SETTINGS     = ROUTE_SEED RCX_RULES $(LATE_SETTINGS)
+ECO_SETTINGS     = ROUTE_SEED RCX_RULES ECO_HOLD_ROUNDS $(LATE_SETTINGS)
+
+# Rounds of hold repair with spare buffers on the changed registers
+ECO_HOLD_ROUNDS  := 8
+export ECO_HOLD_ROUNDS
 
 $(BUILD)/6_final.odb: $(BUILD)/stamps/eco.sum
 	@mkdir -p $(BUILD)/reports
