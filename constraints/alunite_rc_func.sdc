@@ -103,11 +103,13 @@ set_false_path -hold -from $scan_static
 # which a bound that ignores clock latency should keep. The bound to its
 # pins, as the view counts it, is 800 ps less the partition's delay from its
 # pin plus its worst arc, at SS: 800 - 287 + 190 = 702 ps for the 1.0 GHz
-# partition. The figure follows each grade's partition layout, and make
-# sdc-figures holds the grade's entry to that partition's view. A flat
-# reading sees the pins as a module's and times the whole path against the
-# 800 ps bound instead.
-set scan_en_bound [dict get {1000 702 909 694} $period]
+# partition. The figure follows each partition layout, that of release 1.0
+# at both grades and ECO 1, and that of the revision 0x02 base and ECO 2
+# (LANE_LAYOUT rev2), and make sdc-figures holds each entry to that
+# partition's view. A flat reading sees the pins as a module's and times the
+# whole path against the 800 ps bound instead.
+set lane_layout [expr {[info exists ::env(LANE_LAYOUT)] ? $::env(LANE_LAYOUT) : "release"}]
+set scan_en_bound [dict get {release,1000 702 release,909 694 rev2,1000 675} $lane_layout,$period]
 set lane_scan_en [get_pins -quiet u_lane*/scan_en -filter "is_hierarchical == false"]
 if {[llength $lane_scan_en]} {
   set_max_delay $scan_en_bound -ignore_clock_latency -from [get_ports scan_en] -to $lane_scan_en

@@ -127,10 +127,12 @@ P6   top unit groups in one   both u_lane_status groups stood at        medium  
 P7   no spare pins on the     a new partition status bit cannot reach   medium   none in revision 0x02: such a bit is not a    floorplan document, section
      partition                the AXI registers, and the spare flop              metal-only change. The plan gives the cells   3, states it
                               has only QN, no reset and no scan                  a top-level status bit needs
-P8   reused net ahead of      ``axi_araddr[11]`` passes four hold       low      none in the mapping step, which takes the     hold of every changed
-     hold padding             buffers, about 66 ps at FF, and a group's          nearest net of the function. Every ECO 2 path endpoint at FF in
-                              buffer and inverter pair gives about               is slower than the one it replaces, so hold   reports/6_eco_endpoints.rpt
-                              21 ps                                              only gains there
+P8   reused net ahead of      ``axi_araddr[11]`` passes four hold       medium   the stage times hold of every changed         reports/6_eco_endpoints.rpt
+     hold padding             buffers, about 66 ps at FF, and a group's          register on extracted wires and puts spare    and the stage log of the
+                              buffer and inverter pair gives about               buffers or inverter pairs in front of the     ECO 2 top; sign-off timing
+                              21 ps. ECO 2's top fix took the read               spare input on the short path, one stage a
+                              accept net ahead of the padding, and               round, until the margin is met (7 cells at
+                              shift hold fell to -78.8 ps                        the top, +10.4 ps)
 ==== ======================== ========================================= ======== ============================================= ============================
 
 5 Checked and found sound

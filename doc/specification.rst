@@ -585,19 +585,28 @@ ECO 2 is made that way, in a scripted stage on each level's routed base.
    In the partition these are bits 0 and 1 of the first stage of the MU
    delay line, and at the top bit 0 of the AXI read data.
 2. The new next-state function of each such register is simulated on
-   random values of the registers and ports that both netlists share, and
-   so is every net of the base. Nets of the base that already compute a
-   part of the function, in either polarity, are reused.
+   values of the registers and ports that both netlists share, and so is
+   every net of the base. The values are drawn in segments of set bit
+   density, because uniform values never meet a wide decode such as the
+   read of address index 0 (Alunite-RC design review, finding P1). Nets of
+   the base that already compute a part of the function, or its difference
+   from the present one, are reused in either polarity.
 3. What remains is mapped onto one or two spare cells, of the kinds that
-   one group holds, taken from the group nearest the register. The change
-   is checked by simulating the edited base before any edit is made.
+   one group holds, from the nearest group that covers all changed
+   registers of the level together. Before any edit is made, each changed
+   data input of the edited base is proved equal to the patched one on
+   decision diagrams, and a difference found there joins the values and the
+   mapping runs again.
 4. The stage moves only pins: the spares' inputs from their tie net to
    the reused nets, and each register's data pin to its spare's output. The
    nets that gain or lose a pin lose their wires and are routed again,
-   incrementally. Fill and every cell stay in place, and no timing repair
-   runs. Where a rewired net missed hold or setup, only spare buffers and
-   inverters could serve.
-5. The equivalence checker proves each final netlist equal to the revision
+   incrementally. Fill and every cell stay in place.
+5. Hold of each changed register is timed on extracted wires. Where a
+   reused net arrives ahead of the base's hold padding, free spare buffers,
+   or pairs of spare inverters, are put in front of the spare input on the
+   short path, one stage a round, until the margin of 10 ps is met. No
+   other repair runs, and a setup miss would stay a miss.
+6. The equivalence checker proves each final netlist equal to the revision
    0x03 RTL, and sign-off holds the ECO's layout to the base's ports, pins,
    outline, clock tree, placement and base layers.
 

@@ -85,4 +85,8 @@ ECO_SOURCES      := $(GRADE_ROOT)/src
 RTL_DIR          := $(ECO_SOURCES)/rtl
 endif
 
-export CLOCK_PERIOD
+# The top's constraints hold figures of the partition layout that it reads
+# (constraints/alunite_rc_func.sdc).
+LANE_LAYOUT      := $(if $(SPARES),rev2,release)
+
+export CLOCK_PERIOD LANE_LAYOUT

@@ -356,7 +356,8 @@ def main():
     on_chain = {name for chain in chains for name in chain.flops}
     off_chain = sorted(name for name in every if name not in on_chain)
     stages = [name for name in off_chain if scan_netlist.SYNCHRONIZER_STAGE.search(name)]
-    stray = [name for name in off_chain if name not in stages]
+    spares = [name for name in off_chain if scan_netlist.SPARE_FLOP.search(name)]
+    stray = [name for name in off_chain if name not in stages and name not in spares]
     latches = [name for name in on_chain if scan_netlist.LATCH.match(every.get(name, ""))]
     clock_gates = scan_netlist.count_cells(module, scan_netlist.CLOCK_GATE)
     if partition:
@@ -368,6 +369,7 @@ def main():
     lines.append(f"in the netlist                     {len(every):<5}")
     lines.append(f"on a chain                         {len(on_chain):<5}")
     lines.append(f"synchronizer stages off the chains {len(stages):<5}")
+    lines.append(f"spare flops off the chains         {len(spares):<5}")
     lines.append(f"other registers off the chains     {len(stray):<5}  {'FAIL' if stray else 'PASS'}")
     for name in stray[:20]:
         lines.append(f"       {name}")

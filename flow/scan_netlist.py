@@ -21,6 +21,10 @@ CLOCK_GATE = re.compile(r"^ICGx\w+_ASAP7_75t_\w+$")
 # the chains.
 SYNCHRONIZER_STAGE = re.compile(r"_sync\.stage(1|2|\[[01]\])?(\[\d+\])?\$")
 
+# Spare flops of the spare cell groups (flow/spares.tcl) stand off the chains
+# too.
+SPARE_FLOP = re.compile(r"(^|/)spare_\d+_\d+$")
+
 
 class NetlistError(Exception):
     pass

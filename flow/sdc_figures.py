@@ -28,7 +28,9 @@ NUMBER = r"-?\d+(\.\d+)?"
 # --------------------------------------------------------------------------
 # Each figure stands on one line of its own, outside comments. A figure
 # that follows the partition's layout may be given for each grade, as
-# [dict get {PERIOD N ...} $period], or held in a variable set so.
+# [dict get {PERIOD N ...} $period], for each layout and grade, as
+# [dict get {LAYOUT,PERIOD N ...} $lane_layout,$period], or held in a
+# variable set so.
 SDC_LINES = {
     "lane_insertion": (r"set\s+lane_insertion\s+(.+)", "set lane_insertion N"),
     "scan_en_bound": (r"set_max_delay\s+(\S+)\s+-ignore_clock_latency\s+-from\s+\[get_ports scan_en\]"
@@ -38,16 +40,29 @@ SDC_LINES = {
 }
 VARIABLE = r"set\s+(\w+)\s+(.+)"
 BY_GRADE = r"\[dict get \{([-\d.\s]+)\} \$period\]"
+BY_LAYOUT = r"\[dict get \{([-\w.,\s]+)\} \$lane_layout,\$period\]"
 
 
-def grade_value(path, number, text, variables, period):
-    """A figure as written, a variable set before, or its entry for the grade's period."""
+def grade_value(path, number, text, variables, period, layout):
+    """A figure as written, a variable set before, or its entry for the layout and grade."""
     if text.startswith("$"):
         name = text[1:]
         if name not in variables:
             fail(f"{path}:{number}: ${name} is not set before its use")
             return None
         number, text = variables[name]
+    match = re.fullmatch(BY_LAYOUT, text)
+    if match:
+        fields = match.group(1).split()
+        table = dict(zip(fields[0::2], fields[1::2]))
+        if len(fields) % 2 or not all(re.fullmatch(NUMBER, f) for f in fields[1::2]):
+            fail(f"{path}:{number}: '{text}' is no table of layouts, periods and figures")
+            return None
+        entry = table.get(f"{layout},{period:g}")
+        if entry is None:
+            fail(f"{path}:{number}: '{text}' has no figure for layout {layout} at {period:g} ps")
+            return None
+        return float(entry)
     match = re.fullmatch(BY_GRADE, text)
     if match:
         fields = match.group(1).split()
@@ -66,7 +81,7 @@ def grade_value(path, number, text, variables, period):
     return float(text)
 
 
-def read_sdc(path, period):
+def read_sdc(path, period, layout):
     if not path.is_file():
         fail(f"{path}: missing constraints")
         return {}
@@ -91,7 +106,7 @@ def read_sdc(path, period):
         elif len(lines) > 1:
             fail(f"{path}: {len(lines)} lines {form}, at {', '.join(str(n) for n, _ in lines)}")
         else:
-            figure = grade_value(path, lines[0][0], lines[0][1], variables, period)
+            figure = grade_value(path, lines[0][0], lines[0][1], variables, period, layout)
             if figure is not None:
                 figures[name] = figure
     return figures
@@ -216,17 +231,18 @@ def main():
     parser.add_argument("--view-tolerance", type=float, required=True)
     parser.add_argument("--summary", required=True)
     parser.add_argument("--period", type=float, required=True)
+    parser.add_argument("--layout", default="release")
     args = parser.parse_args()
 
     sdc_path = pathlib.Path(args.sdc)
     report_path = pathlib.Path(args.report)
     view_path = pathlib.Path(args.view)
-    sdc = read_sdc(sdc_path, args.period)
+    sdc = read_sdc(sdc_path, args.period, args.layout)
     rows = read_report(report_path)
     view = read_view(view_path, args.cell)
 
     lines = ["Partition figures in the top's functional constraints, against the final partition at SS.",
-             f"Constraints {sdc_path} at the period of {args.period:g} ps, partition session {report_path}, "
+             f"Constraints {sdc_path} at the period of {args.period:g} ps, layout {args.layout}, partition session {report_path}, "
              f"timing view {view_path}.", ""]
 
     # Session against view

@@ -16,15 +16,20 @@ the ID register (Alunite-RC specification, section 11). The change is held
 in three patches, which ``make ECO=1`` applies to a copy of the sources in
 build/eco1/src. rtl/, tb/, model/ and tests/ stay as released.
 
-================ =====================================================================
-Patch            Content
-================ =====================================================================
-eco/rtl.patch    lane_cancel.sv: the low clamp LOWEST becomes -255; top_axi_regs.sv:
-                 the revision field of ID_VALUE becomes 0x02
-eco/model.patch  the reference model clamps to -255..255, and its self-test expects it
-eco/tb.patch     the scoreboard expects -255..+255; the bench expects ID 0x414C0402,
-                 flags any valid 9'h100 in every run, and adds the run negative_rail
-================ =====================================================================
+====================== ===============================================================
+Patch                  Content
+====================== ===============================================================
+eco/eco1/rtl.patch     lane_cancel.sv: the low clamp LOWEST becomes -255;
+                       top_axi_regs.sv: the revision field of ID_VALUE becomes 0x02
+eco/eco1/model.patch   the reference model clamps to -255..255, and its self-test
+                       expects it
+eco/eco1/tb.patch      the scoreboard expects -255..+255; the bench expects ID
+                       0x414C0402, flags any valid 9'h100 in every run, and adds the
+                       run negative_rail
+====================== ===============================================================
+
+The patches stood in eco/ at the time of this record and were moved to
+eco/eco1/ when ECO 2 was added.
 
 negative_rail drives all lanes at -64 with zero taps (a difference of half
 a code below -255) and then against converged taps with all symbols at +3

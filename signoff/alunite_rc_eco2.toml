@@ -13,7 +13,7 @@ build = "build/eco2"
 [[mode]]
 name = "func"
 sdc  = ["constraints/alunite_rc_func.sdc"]
-vars = { CLOCK_PERIOD = "1000" }
+vars = { CLOCK_PERIOD = "1000", LANE_LAYOUT = "rev2" }
 
 [[mode]]
 name = "shift"
