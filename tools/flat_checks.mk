@@ -206,7 +206,8 @@ SDC_FIGURES_VIEW_MATCH := 0.5
 # $(1) top constraints, $(2) summary, $(3) timing view if not the partition's
 sdc_figures = $(PYTHON) flow/sdc_figures.py --sdc $(1) --report $(FLAT_DIR)/sdc_figures_ss.rpt \
                 --view $(or $(3),$(SDC_FIGURES_VIEW)) --tolerance $(SDC_FIGURES_TOLERANCE) \
-                --view-tolerance $(SDC_FIGURES_VIEW_MATCH) --period $(CLOCK_PERIOD) --summary $(2)
+                --view-tolerance $(SDC_FIGURES_VIEW_MATCH) --period $(CLOCK_PERIOD) --layout $(LANE_LAYOUT) \
+                --summary $(2)
 
 # One session on the partition alone, which takes a few seconds
 sdc-figures-run:
