@@ -150,3 +150,13 @@ The output budget was questioned with the clock's full insertion counted
 against 550 ps. Port budgets count from the mean clock arrival at the port
 registers, so insertion cancels, and the output stage is placed at the mean
 of core_clk.
+
+For the spare cells, the counts were recomputed as 312 and 234 cells, 0.99%
+and 1.07% of release 1.0's cells, and no partition cell lies more than
+19.2 um from a group. A simulation of the base against the revision 0x03
+netlist found only the two MU delay bits in the partition and bit 0 of the
+read data at the top to differ. Each tie net drives 24 pins within the
+electrical limits, the kit has no antenna rule or diode cell, so antenna
+repair cannot add a cell, and the groups are fixed and bordered by fill,
+which a metal-only route need not move. The step bound of revision 0x03
+holds: 12 x 2^12 is below 2^16 and 12 x 2^13 above it.

@@ -84,3 +84,47 @@ ECO 1        +99.35 ps     +104.84 ps    20 ps
 
 CI is not part of this run; a clean clone of commit a331d42 passed it in
 558 s. The handoff's bad cases ran in that CI run.
+
+4 Figures of the three builds
+=============================
+
+The table gives the targets against the measured figures of the three
+builds of release 1.2, as the project's README gave them at commit 2be4269.
+The 1.0 GHz figures come from the layout of release 1.0, the ECO 1 figures
+from the ECO's layouts of commit 0145d01 and the 1.1 GHz figures from the
+layout of commit a846364, all rebuilt to the same DEF by the clean run of
+section 1. At 1.1 GHz the clock targets in ps are those of 1.0 GHz.
+
+=========================== =================== =================== =================== =================== ==============================
+Target                      Requirement         1.0 GHz, 0x01       ECO 1, 0x02         1.1 GHz, 0x01       Run
+=========================== =================== =================== =================== =================== ==============================
+clock period                1.0 ns; 909 ps      1.0 ns              1.0 ns              909 ps              constraints of both levels
+setup, rc_lane              met at SS and FF    +52.7 ps            +39.0 ps            +42.2 ps            sign-off of rc_lane
+hold, rc_lane               met at SS and FF    +9.7 ps             +9.7 ps             +9.7 ps             sign-off of rc_lane
+setup, alunite_rc           met at SS and FF    +104.4 ps           +104.8 ps           +19.9 ps            sign-off of alunite_rc (views)
+hold, alunite_rc            met at SS and FF    +7.4 ps             +7.4 ps             +4.7 ps             sign-off of alunite_rc (views)
+setup, flat                 met at SS and FF    +55.8 ps            +23.9 ps            +10.9 ps            make flat-timing, both modes
+hold, flat                  met at SS and FF    +3.1 ps             +3.1 ps             +8.4 ps             make flat-timing, both modes
+static drop, rc_lane        1% (of 3% in all)   0.37%               0.37%               0.36%               sign-off of rc_lane
+static drop, alunite_rc     2% (of 3% in all)   1.51%               1.51%               1.53%               sign-off of alunite_rc
+power, alunite_rc                               271.6 mW            272.4 mW            295.5 mW            sign-off, workload, estimate
+coverage, lines, branches   90%, 90%            98.9%, 98.0%        98.9%, 98.0%        98.9%, 98.0%        sign-off of rc_lane
+mutants caught, all, ctrl   26 of 30, 14 of 20  29 of 30, 19 of 20  29 of 30, 19 of 20  29 of 30, 19 of 20  sign-off of rc_lane
+core_clk insertion          600 ps or less      469 SS, 274 FF      469 SS, 275 FF      464 SS, 270 FF      make clock-report, flat
+core_clk skew, flat         100 ps or less      39 SS, 26 FF        39 SS, 26 FF        26 SS, 18 FF        make clock-report, flat
+core_clk skew, partition    80 ps or less       12.4 ps SS          12.4 ps SS          12.0 ps SS          make clock-report, flat
+lane clock insertion        350 ps or less      222 ps SS           222 ps SS           220 ps SS           make clock-report
+lane clock skew             80 ps or less       3.5 ps FF           3.5 ps FF           2.7 ps FF           make clock-report
+Gray bus spread, delay      200 ps, 800 ps      46 ps, 81 ps SS     46 ps, 81 ps SS     54 ps, 89 ps SS     make gray-report
+lane pins, hold             met, 0 to 450 ps    +28 SS, +10 FF      +28 SS, +10 FF      +26 SS, +11 FF      make lane-pin-timing, flat
+cells, placed               about 224,000       274,744             276,304             276,456             make check-final
+cells, synthesized                              242,226             241,203             247,985             8 x partition + top
+SRAMs                       12                  12                  12                  12                  top floorplan
+throughput                  32 samples a cycle  32                  32                  32                  bench, run workload
+latency, lane pin to output 22 cycles or less   13                  13                  13                  bench, run workload
+latency spread over resets  1 cycle or less     0                   0                   0                   bench, run phase
+partition utilization       62%                 61.9% floorplan,    61.9% floorplan,    62.9% floorplan,    make check-final
+                                                65.5% routed        65.8% routed        65.9% routed
+channels                    10 um or less       9.18 um             9.18 um             9.18 um             make check-final
+SLVT share                  28% or less         0%                  0%                  0.92%               make check-final
+=========================== =================== =================== =================== =================== ==============================

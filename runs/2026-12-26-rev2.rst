@@ -1,0 +1,108 @@
+.. ==========================================================================
+.. 2026-12-26-rev2.rst
+.. Revision 0x02 base with spare cells at 1.0 GHz
+.. ==========================================================================
+
+==============================================
+Revision 0x02 base with spare cells at 1.0 GHz
+==============================================
+
+1 Build
+=======
+
+The revision 0x02 base is built by the whole flow (``make REV=2``) from
+the released RTL with ECO 1's patches applied to a copy in build/rev2/src.
+It keeps release 1.0's outline, pins, SRAM places, power grid and clock
+structure, and adds two things: spare cell groups at both levels
+(Alunite-RC floorplan, section 3), and the strap pair at the east row ends
+of the spine's centre strip that the 1.1 GHz grade has. Its clamp of the
+canceled output is synthesized with the rest of the cancel stage, where
+ECO 1 had copied the whole cone of each changed register into the release
+layout.
+
+2 Where the spares go in
+========================
+
+The first run inserted the groups after the incremental global placement
+that follows scan stitching, placed and left to detailed placement. The
+partition's setup at the finish stage fell to +44.5 ps, on the FIR's adder
+trees (``u_fir.window_symbols[66]`` to ``node_sum[2][14]``, 775 ps of
+logic), against +51.5 ps for the same netlist built without spares. The
+groups had been legalized into rows that the adder trees already filled.
+The groups now go in fixed, in free runs of their rows, right after the
+first global placement, so that the incremental placement places the logic
+around them. The table gives the partition's figures at the finish stage
+(flow timer, SS and FF, both modes).
+
+=================================== ============ ============ ==============
+Build                               Setup (ps)   Hold (ps)    Worst group
+=================================== ============ ============ ==============
+no spares                           +51.5        +10.1        core_clk
+spares after incremental placement  +44.5        +10.0        core_clk
+spares fixed before it (kept)       +53.4        +10.1        lane_clk
+release 1.0, for reference          +52.7        +10.0        lane_clk
+=================================== ============ ============ ==============
+
+So the partition's margin returns to release 1.0's: ECO 1 had cost it
+13.7 ps at sign-off (+52.7 to +39.0 ps).
+
+3 Failures on the way
+=====================
+
+The first sign-off run of the partition failed gatesim, equiv, rtl,
+structure, crossings, power, ir and parasitics. Each group's tie cell and
+its net were both named spare_NN_tie, and the netlist reader stopped:
+
+    ERROR: Cannot add cell `\spare_00_tie' because a signal with the same
+    name was already created
+
+The parasitics check found the 24 tie nets without parasitics for the same
+reason. The nets are now spare_NN_low, and the run passed.
+
+At the top, both groups of u_lane_status stood at y = 130.4 um while its
+registers run from 82 to 327 um up the spine, since the registers were cut
+into runs from west to east (design review, finding P6). They are now cut
+along the longer side of their bounding box, which moves the groups of
+u_config_sync and u_lane_status and leaves the partition's unchanged.
+
+The top's own check sdc-figures then failed: the scan_en bound to the
+partition pins stood at 702 ps in the constraints and the new partition's
+view gives 675.43 ps. The constraints now hold the figure for each
+partition layout (LANE_LAYOUT release or rev2), 675 ps for the base, and
+sdc-figures reads the entry of the layout built. The scan flush failed on
+the spare flops, which stand on no chain by plan (24 in the partition, 210
+in the flat top); it now counts them apart.
+
+The first sign-off of ECO 2's top failed electrical on the base's test_mode
+tree, which the ECO does not touch:
+
+    fail slew/func/SS: 3 pins over; worst rebuffer11/A 0.4658 ns (at most
+    0.32), u_lane6/test_mode 0.4357 ns (at most 0.3172)
+
+The tree is repaired at placement on estimated wires and then kept. In the
+base an INVx1 of it (rebuffer14, at 167.1, 126.6 um) drove u_lane6's pin
+and the next inverter 128 um up the east column. The 1.1 GHz grade met the
+same tree's routed slew with a repair margin of 20%, and the base now takes
+that margin too. Release 1.0 and ECO 1 keep their tree. With the new tree
+the base's top setup at the finish stage reads +23.2 ps on an AXI write
+address path through 20 hold buffers (``axi_awaddr[4]`` to
+``u_axi_regs.sweep_shift[0]``), against +88.8 ps before; the paths into the
+AXI registers carry the hold padding that the inputs' least delay of 0 ps
+needs in shift mode.
+
+4 Drop
+======
+
+At release 1.0 the top dropped 1.51%, worst at a clock root buffer at the
+east row ends of the centre strip, where the regular M5 pair lies on the
+SRAM halo beyond the rails. With the strap pair inside the row ends the
+base's worst drop is 1.37% on VDD and 1.21% on VSS, at u_lane1, and the row
+ends no longer set it (sign-off of alunite_rc_rev2 on the layout before the
+scan_en bound was corrected, whose grid is the same).
+
+5 Not run
+=========
+
+The top's working sign-off ran on the layout before the correction of the
+scan_en bound. The layout of the closing commit was signed off only in the
+clean run of release 2.0 (runs/2026-12-26-release-2.0.rst).
