@@ -134,10 +134,11 @@ SPARE_UNITS      := u_axi_regs 4 u_config_sync 2 u_lane_status 2
 # 333 ps of slew at the muxes against 320 ps, 4% over the estimate it was
 # built on, so that grade builds it with a margin of 20%. In the revision
 # 0x02 base an INVx1 of the tree drove 128 um up the east column to the
-# next inverter and u_lane6's pin, at 466 ps, so the base takes the margin
-# too. Release 1.0 and ECO 1 keep the tree that release 1.0 signed off,
-# whose worst routed slew was 265 ps.
-TEST_MODE_SLEW_MARGIN := $(if $(filter 1100,$(GRADE))$(SPARES),20,0)
+# next inverter and u_lane6's pin, at 466 ps routed, and at 409 ps with the
+# margin of 20%, so the base builds it with a margin of 40%. Release 1.0
+# and ECO 1 keep the tree that release 1.0 signed off, whose worst routed
+# slew was 265 ps.
+TEST_MODE_SLEW_MARGIN := $(if $(SPARES),40,$(if $(filter 1100,$(GRADE)),20,0))
 
 # A strap pair at the east end of the centre strip's rows (flow/top_pdn.tcl),
 # at 1.1 GHz and from the revision 0x02 base on. Release 1.0 and ECO 1 keep

@@ -82,13 +82,14 @@ tree, which the ECO does not touch:
 The tree is repaired at placement on estimated wires and then kept. In the
 base an INVx1 of it (rebuffer14, at 167.1, 126.6 um) drove u_lane6's pin
 and the next inverter 128 um up the east column. The 1.1 GHz grade met the
-same tree's routed slew with a repair margin of 20%, and the base now takes
-that margin too. Release 1.0 and ECO 1 keep their tree. With the new tree
-the base's top setup at the finish stage reads +23.2 ps on an AXI write
-address path through 20 hold buffers (``axi_awaddr[4]`` to
-``u_axi_regs.sweep_shift[0]``), against +88.8 ps before; the paths into the
-AXI registers carry the hold padding that the inputs' least delay of 0 ps
-needs in shift mode.
+same tree's routed slew with a repair margin of 20%. With that margin the
+base still read 409 ps at rebuffer11/A (``--only timing,layout``), so the
+routed slew ran at about 1.6 times the estimate there, and the base now
+builds the tree with a margin of 40%. Its worst slew is then 289.5 ps at
+SS (``--only electrical``), and the top's setup at the finish stage +92.1
+ps. At 20% it had read +23.2 ps, on an AXI write address path through 20
+hold buffers (``axi_awaddr[4]`` to ``u_axi_regs.sweep_shift[0]``). Release
+1.0 and ECO 1 keep their tree.
 
 4 Drop
 ======
