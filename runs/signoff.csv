@@ -47,6 +47,38 @@ alunite_rc_eco1,setup_slack_ns,0.104841
 alunite_rc_eco1,synth_cells,14299
 alunite_rc_eco1,timed_endpoints,28077
 alunite_rc_eco1,wire_length_um,421517
+alunite_rc_eco2,bench_latency_cycles,13
+alunite_rc_eco2,bench_latency_spread_cycles,0
+alunite_rc_eco2,bench_samples_per_cycle,32
+alunite_rc_eco2,cell_area_um2,3160.8
+alunite_rc_eco2,core_area_um2,116430
+alunite_rc_eco2,die_area_um2,116942
+alunite_rc_eco2,excepted_endpoints,8746
+alunite_rc_eco2,exceptions,9
+alunite_rc_eco2,hold_slack_ns,0.005716
+alunite_rc_eco2,max_delays_ns,0.8
+alunite_rc_eco2,period_ns,1
+alunite_rc_eco2,power_mw,265.437
+alunite_rc_eco2,setup_slack_ns,0.101728
+alunite_rc_eco2,synth_cells,14373
+alunite_rc_eco2,timed_endpoints,28077
+alunite_rc_eco2,wire_length_um,417652
+alunite_rc_rev2,bench_latency_cycles,13
+alunite_rc_rev2,bench_latency_spread_cycles,0
+alunite_rc_rev2,bench_samples_per_cycle,32
+alunite_rc_rev2,cell_area_um2,3160.8
+alunite_rc_rev2,core_area_um2,116430
+alunite_rc_rev2,die_area_um2,116942
+alunite_rc_rev2,excepted_endpoints,8746
+alunite_rc_rev2,exceptions,9
+alunite_rc_rev2,hold_slack_ns,0.005722
+alunite_rc_rev2,max_delays_ns,0.8
+alunite_rc_rev2,period_ns,1
+alunite_rc_rev2,power_mw,266.236
+alunite_rc_rev2,setup_slack_ns,0.101786
+alunite_rc_rev2,synth_cells,14585
+alunite_rc_rev2,timed_endpoints,28077
+alunite_rc_rev2,wire_length_um,417539
 rc_lane,bench_latency_cycles,13
 rc_lane,bench_latency_spread_cycles,0
 rc_lane,bench_samples_per_cycle,32
@@ -95,3 +127,35 @@ rc_lane_eco1,setup_slack_ns,0.039038
 rc_lane_eco1,synth_cells,28363
 rc_lane_eco1,timed_endpoints,31069
 rc_lane_eco1,wire_length_um,151682
+rc_lane_eco2,bench_latency_cycles,13
+rc_lane_eco2,bench_latency_spread_cycles,0
+rc_lane_eco2,bench_samples_per_cycle,32
+rc_lane_eco2,cell_area_um2,4938.52
+rc_lane_eco2,core_area_um2,7548.24
+rc_lane_eco2,die_area_um2,7967.68
+rc_lane_eco2,excepted_endpoints,12488
+rc_lane_eco2,exceptions,19
+rc_lane_eco2,hold_slack_ns,0.007798
+rc_lane_eco2,max_delays_ns,0.8
+rc_lane_eco2,period_ns,1
+rc_lane_eco2,power_mw,20.1391
+rc_lane_eco2,setup_slack_ns,0.054173
+rc_lane_eco2,synth_cells,28393
+rc_lane_eco2,timed_endpoints,31069
+rc_lane_eco2,wire_length_um,155201
+rc_lane_rev2,bench_latency_cycles,13
+rc_lane_rev2,bench_latency_spread_cycles,0
+rc_lane_rev2,bench_samples_per_cycle,32
+rc_lane_rev2,cell_area_um2,4938.52
+rc_lane_rev2,core_area_um2,7548.24
+rc_lane_rev2,die_area_um2,7967.68
+rc_lane_rev2,excepted_endpoints,12488
+rc_lane_rev2,exceptions,19
+rc_lane_rev2,hold_slack_ns,0.007766
+rc_lane_rev2,max_delays_ns,0.8
+rc_lane_rev2,period_ns,1
+rc_lane_rev2,power_mw,20.2283
+rc_lane_rev2,setup_slack_ns,0.054173
+rc_lane_rev2,synth_cells,28363
+rc_lane_rev2,timed_endpoints,31069
+rc_lane_rev2,wire_length_um,154994
