@@ -207,8 +207,12 @@ column, where the regular M5 pair lies on the halo, beyond the rails' ends.
 At 1.1 GHz a clock root buffer there dropped 2.245% on VSS, so that grade
 adds an M5 pair (VDD, then VSS, 0.120 um wide, 0.072 um apart) whose VDD
 strap is centred 0.5 um inside the rows' east end; the top's drop is then
-1.53% (runs/2026-12-26-1100-dont-use.rst). The 1.0 GHz grade keeps the grid
-of the table, on which it drops 1.51%.
+1.53% (runs/2026-12-26-1100-dont-use.rst). The revision 0x02 base and ECO 2
+carry the same pair at 1.0 GHz. Built without it, the base dropped 1.56% on
+VDD at a clock root buffer at the row ends (146.0, 243.5 um), and with it
+the row ends no longer set the worst drop (runs/2026-12-26-rev2.rst).
+Release 1.0 and ECO 1 keep the grid of the table, on which they drop
+1.51%.
 
 2 Lane partition
 ================
@@ -317,18 +321,15 @@ Level           Cells,        Grid groups  Unit      Cells     Share
 After the first global placement, flow/spares.tcl divides the core into a
 grid of bins (4 x 4 in the partition, 3 x 6 at the top) and places a group
 at the median place of the standard cells in each bin that holds more than
-a tenth of a bin's even share of them. The partition's cells fill its core,
-so every bin gets a group and no cell is more than about 22 um from one, or
-half a bin each way. This reach is counted from a group to the register
-that a fix changes. The new wire also runs to the nets that the fix reuses,
-which can lie further away. At the top the bins over the spine and the output band
-qualify, and those over the partitions do not. Further groups stand beside
-the units whose logic a late fix most likely touches. Each unit's registers
-are sorted along the longer side of their bounding box and cut into as many
-runs as the unit gets groups, and a group stands at the median place of
-each run. The partition's units are wider than tall. At the top
-u_config_sync and u_lane_status run up the spine, and sorted from west to
-east their groups stood in one row (Alunite-RC design review, finding P6).
+a tenth of a bin's even share of them. At the top the bins over the spine
+and the output band qualify, and those over the partitions do not. Further
+groups stand beside the units whose logic a late fix most likely touches.
+Each unit's registers are sorted along the longer side of their bounding
+box and cut into as many runs as the unit gets groups, and a group stands
+at the median place of each run. The partition's units are wider than
+tall. At the top u_config_sync and u_lane_status run up the spine, and
+sorted from west to east their groups stood in one row (Alunite-RC design
+review, finding P6). The table gives the unit groups.
 
 =============== ====================== =======
 Level           Unit                   Groups
@@ -341,6 +342,20 @@ Level           Unit                   Groups
 ``alunite_rc``  u_lane_status          2
 =============== ====================== =======
 
+The reach below is the Manhattan distance from each standard cell to the
+centre of the nearest group, on the base's routed layout. It counts from a
+group to the register that a fix changes. The new wire also runs to the
+nets that the fix reuses, which can lie further away. The farthest top
+cells lie in the lane input bands near the west edge, where a fix takes the
+longer wire.
+
+=============== ========== ========== ========== ==========
+Level           Median     Within 22  Within 44  Farthest
+=============== ========== ========== ========== ==========
+``rc_lane``     9.4 um     100%       100%       22.2 um
+``alunite_rc``  17.6 um    57%        88%        163.7 um
+=============== ========== ========== ========== ==========
+
 A group is placed fixed in the row nearest its place, in the first free
 run of sites beside it, before the incremental placement that follows scan
 stitching, so that the logic is placed around it. Inserted after that
@@ -351,8 +366,9 @@ partition 7 ps of setup (runs/2026-12-26-rev2.rst).
 ---------------
 
 Every input of a group is tied low by the group's TIELOx1, on the net
-spare_NN_low, and every output is left open. A spare flop's clock pin is connected, at insertion, to the
-clock net of the nearest register whose clock net has at least 100 sinks,
+spare_NN_low, and every output is left open. A spare flop's clock pin is
+connected, at insertion, to the clock net of the nearest register whose
+clock net has at least 100 sinks,
 which in the partition is core_clk or lane_clk and at the top the core clock
 or cfg_clk. Gated and synchronizer clocks are left out that way. The spare
 flops are then sinks of the tree that the clock tree stage builds, balanced
