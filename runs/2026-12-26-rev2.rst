@@ -96,14 +96,44 @@ hold buffers (``axi_awaddr[4]`` to ``u_axi_regs.sweep_shift[0]``). Release
 
 At release 1.0 the top dropped 1.51%, worst at a clock root buffer at the
 east row ends of the centre strip, where the regular M5 pair lies on the
-SRAM halo beyond the rails. With the strap pair inside the row ends the
-base's worst drop is 1.37% on VDD and 1.21% on VSS, at u_lane1, and the row
-ends no longer set it (sign-off of alunite_rc_rev2 on the layout before the
-scan_en bound was corrected, whose grid is the same).
+SRAM halo beyond the rails. The base was built once more without the strap
+pair (TOP_EDGE_STRAP=0, in a folder of its own) and its drop read by
+sign-off's bench, power and ir checks with the partition's own power. The
+table gives it beside the base as built.
 
-5 Not run
+=================== ======================================= =======================================
+Rail                without the strap pair                  with it (clean run of release 2.0)
+=================== ======================================= =======================================
+VDD                 1.557%, clkbuf_1_0_0_core_register_root 1.368%, u_lane1 (54.6, 249.2 um)
+                    (146.0, 243.5 um), at the row ends
+VSS                 1.384%, clkbuf_0_core_register_root     1.206%, u_lane1 (54.6, 248.8 um)
+                    (146.0, 203.9 um), at the row ends
+=================== ======================================= =======================================
+
+So the row ends no longer set the worst drop, which now lies at the
+supply pins of u_lane1.
+
+5 Sign-off
+==========
+
+The clean run of release 2.0 signed off the base (runs/2026-12-26-release-2.0.rst).
+
+=============================== ================= =================
+Figure                          rc_lane_rev2      alunite_rc_rev2
+=============================== ================= =================
+setup                           +54.2 ps          +101.8 ps
+hold                            +7.8 ps           +5.7 ps
+static drop                     0.32%             1.37%
+power                           20.2 mW           266.2 mW
+=============================== ================= =================
+
+Flat timing of the base reads +49.9 ps of setup and +10.1 ps of hold, and
+check-final gives the partition's utilization as 65.8%, 65.4% without its
+312 spare cells.
+
+6 Not run
 =========
 
-The top's working sign-off ran on the layout before the correction of the
-scan_en bound. The layout of the closing commit was signed off only in the
-clean run of release 2.0 (runs/2026-12-26-release-2.0.rst).
+The drop without the strap pair was read on a layout built for the
+comparison only, with the bench, power and ir checks and not the whole
+sign-off.

@@ -130,6 +130,30 @@ Record                         Level    Stage          WNS (ps) TNS (ps) Hold   
   (1.1 GHz, clean checkout)
 2026-12-26-release-1.2         top      sign-off       +19.9    0        +4.7     0          pass    3,162.3    22,424
   (1.1 GHz, clean checkout)
+2026-12-26-rev2                rc_lane  finish         +44.5    0        +10.0    0          0       4,927.8    31,549
+  (base, spares after incremental placement)
+2026-12-26-rev2                rc_lane  finish         +53.4    0        +10.1    0          0       4,938.5    31,659
+  (base, spares fixed before it)
+2026-12-26-rev2                top      finish         +23.2    0        +10.1    0          0       not read   not read
+  (base, test_mode tree at 20%)
+2026-12-26-rev2                top      finish         +92.1    0        +10.1    0          0       not read   22,363
+  (base, test_mode tree at 40%)
+2026-12-26-eco2                rc_lane  ECO stage      +53.4    0        +10.1    0          0       4,938.5    31,659
+  (ECO 2, metal only)
+2026-12-26-eco2                top      ECO stage      +92.1    0        +10.1    0          0       not read   22,363
+  (ECO 2, metal only)
+2026-12-26-release-2.0         rc_lane  sign-off       +54.2    0        +7.8     0          pass    4,938.5    31,659
+  (base, clean checkout)
+2026-12-26-release-2.0         top      sign-off       +101.8   0        +5.7     0          pass    3,160.8    22,343
+  (base, clean checkout)
+2026-12-26-release-2.0         top      flat timing    +49.9    0        +10.1    0          not run not read   not read
+  (base, clean checkout)
+2026-12-26-release-2.0         rc_lane  sign-off       +54.2    0        +7.8     0          pass    4,938.5    31,659
+  (ECO 2, clean checkout)
+2026-12-26-release-2.0         top      sign-off       +101.7   0        +5.7     0          pass    3,160.8    22,343
+  (ECO 2, clean checkout)
+2026-12-26-release-2.0         top      flat timing    +49.9    0        +10.1    0          not run not read   not read
+  (ECO 2, clean checkout)
 ============================== ======== ============== ======== ======== ======== ========== ======= ========== =======
 
 2 Pictures
@@ -180,5 +204,31 @@ adds 191 and 147 cells in free sites and moves none.
    :width: 600
 
 .. image:: alunite_rc_eco1_route.png
+   :width: 600
+
+The pictures below are of the revision 0x02 base's routed partition and
+placed and routed top (``make REV=2 LEVEL=rc_lane image-route``, ``make
+REV=2 LEVEL=alunite_rc top-image`` and ``top-image-route``), from the layout
+of the clean run of release 2.0. The spare groups are too small to pick out
+at this scale; the floorplan document, section 3, gives their places.
+
+.. image:: rc_lane_rev2_route.png
+   :width: 600
+
+.. image:: alunite_rc_rev2_place.png
+   :width: 600
+
+.. image:: alunite_rc_rev2_route.png
+   :width: 600
+
+The pictures below are of ECO 2's routed partition and top (``make ECO=2
+LEVEL=rc_lane image-route`` and ``make ECO=2 LEVEL=alunite_rc
+top-image-route``). They match the base's, since the ECO moves pins and
+wires of 10 and 11 nets and no cell.
+
+.. image:: rc_lane_eco2_route.png
+   :width: 600
+
+.. image:: alunite_rc_eco2_route.png
    :width: 600
 

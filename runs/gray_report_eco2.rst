@@ -45,7 +45,7 @@ not reported here. Their delay is bounded by set_max_delay.
 2.1 SS corner
 -------------
 
-The session read build/eco2/rc_lane/6_final.v, build/eco2/rc_lane/6_final.spef, and wrote its report at 2026-12-26 06:59 UTC.
+The session read build/eco2/rc_lane/6_final.v, build/eco2/rc_lane/6_final.spef, and wrote its report at 2026-12-26 11:00 UTC.
 The table gives each bit.
 
 =================== === ========= ========= ======================== =============
@@ -68,7 +68,7 @@ u_buffer.write_gray 29.1   3.0  81.5              165.4
 2.2 FF corner
 -------------
 
-The session read build/eco2/rc_lane/6_final.v, build/eco2/rc_lane/6_final.spef, and wrote its report at 2026-12-26 06:59 UTC.
+The session read build/eco2/rc_lane/6_final.v, build/eco2/rc_lane/6_final.spef, and wrote its report at 2026-12-26 11:00 UTC.
 The table gives each bit.
 
 =================== === ========= ========= ======================== =============
@@ -94,44 +94,44 @@ u_buffer.write_gray 14.8   1.6  41.8              91.2
 3.1 SS corner
 -------------
 
-The session read build/eco2/rc_lane/6_final.v, build/eco2/alunite_rc/6_final.v, build/eco2/alunite_rc/6_final.spef, build/eco2/rc_lane/6_final.spef, and wrote its report at 2026-12-26 06:59 UTC.
+The session read build/eco2/rc_lane/6_final.v, build/eco2/alunite_rc/6_final.v, build/eco2/alunite_rc/6_final.spef, build/eco2/rc_lane/6_final.spef, and wrote its report at 2026-12-26 11:01 UTC.
 The table gives each bit.
 
 =========================== === ========= ========= ======================== =============
 Bus                         Bit Insertion Pin delay Port delay, late arrival Early arrival
 =========================== === ========= ========= ======================== =============
-u_lane0/u_buffer.write_gray 0   190.4     79.4      269.8                    230.5
-u_lane0/u_buffer.write_gray 1   190.4     79.6      270.0                    230.7
-u_lane0/u_buffer.write_gray 2   191.0     78.5      269.5                    230.2
-u_lane0/u_buffer.write_gray 3   190.9     81.5      272.5                    232.8
-u_lane1/u_buffer.write_gray 0   196.5     79.4      275.9                    236.1
-u_lane1/u_buffer.write_gray 1   196.5     79.6      276.1                    236.2
-u_lane1/u_buffer.write_gray 2   197.1     78.5      275.6                    235.8
-u_lane1/u_buffer.write_gray 3   197.1     81.5      278.6                    238.4
-u_lane2/u_buffer.write_gray 0   191.4     79.4      270.8                    231.5
-u_lane2/u_buffer.write_gray 1   191.4     79.6      271.0                    231.6
-u_lane2/u_buffer.write_gray 2   192.0     78.5      270.5                    231.2
-u_lane2/u_buffer.write_gray 3   192.0     81.5      273.5                    233.8
-u_lane3/u_buffer.write_gray 0   193.7     79.4      273.2                    233.6
-u_lane3/u_buffer.write_gray 1   193.8     79.6      273.3                    233.8
-u_lane3/u_buffer.write_gray 2   194.4     78.5      272.8                    233.3
-u_lane3/u_buffer.write_gray 3   194.3     81.5      275.9                    235.9
-u_lane4/u_buffer.write_gray 0   231.3     79.4      310.7                    267.0
-u_lane4/u_buffer.write_gray 1   231.3     79.6      310.9                    267.2
-u_lane4/u_buffer.write_gray 2   231.9     78.5      310.4                    266.7
-u_lane4/u_buffer.write_gray 3   231.8     81.5      313.4                    269.3
-u_lane5/u_buffer.write_gray 0   233.8     79.4      313.2                    269.3
-u_lane5/u_buffer.write_gray 1   233.8     79.6      313.4                    269.5
-u_lane5/u_buffer.write_gray 2   234.4     78.5      312.9                    269.0
-u_lane5/u_buffer.write_gray 3   234.3     81.5      315.9                    271.6
-u_lane6/u_buffer.write_gray 0   227.9     79.4      307.3                    264.0
-u_lane6/u_buffer.write_gray 1   227.9     79.6      307.5                    264.2
-u_lane6/u_buffer.write_gray 2   228.5     78.5      307.0                    263.7
-u_lane6/u_buffer.write_gray 3   228.4     81.5      310.0                    266.3
-u_lane7/u_buffer.write_gray 0   225.4     79.4      304.8                    261.8
-u_lane7/u_buffer.write_gray 1   225.4     79.6      305.0                    261.9
-u_lane7/u_buffer.write_gray 2   226.0     78.5      304.5                    261.5
-u_lane7/u_buffer.write_gray 3   225.9     81.5      307.5                    264.1
+u_lane0/u_buffer.write_gray 0   190.6     79.4      270.0                    230.8
+u_lane0/u_buffer.write_gray 1   190.6     79.6      270.2                    230.9
+u_lane0/u_buffer.write_gray 2   191.2     78.5      269.7                    230.5
+u_lane0/u_buffer.write_gray 3   191.2     81.5      272.7                    233.1
+u_lane1/u_buffer.write_gray 0   198.0     79.4      277.5                    237.5
+u_lane1/u_buffer.write_gray 1   198.0     79.6      277.6                    237.7
+u_lane1/u_buffer.write_gray 2   198.6     78.5      277.1                    237.2
+u_lane1/u_buffer.write_gray 3   198.6     81.5      280.1                    239.8
+u_lane2/u_buffer.write_gray 0   208.0     79.4      287.4                    246.6
+u_lane2/u_buffer.write_gray 1   208.0     79.6      287.6                    246.8
+u_lane2/u_buffer.write_gray 2   208.6     78.5      287.1                    246.3
+u_lane2/u_buffer.write_gray 3   208.5     81.5      290.1                    248.9
+u_lane3/u_buffer.write_gray 0   196.2     79.4      275.6                    235.8
+u_lane3/u_buffer.write_gray 1   196.2     79.6      275.8                    235.9
+u_lane3/u_buffer.write_gray 2   196.8     78.5      275.3                    235.5
+u_lane3/u_buffer.write_gray 3   196.7     81.5      278.3                    238.1
+u_lane4/u_buffer.write_gray 0   233.3     79.4      312.8                    268.9
+u_lane4/u_buffer.write_gray 1   233.4     79.6      312.9                    269.1
+u_lane4/u_buffer.write_gray 2   233.9     78.5      312.4                    268.6
+u_lane4/u_buffer.write_gray 3   233.9     81.5      315.5                    271.2
+u_lane5/u_buffer.write_gray 0   235.3     79.4      314.8                    270.7
+u_lane5/u_buffer.write_gray 1   235.4     79.6      314.9                    270.9
+u_lane5/u_buffer.write_gray 2   235.9     78.5      314.4                    270.4
+u_lane5/u_buffer.write_gray 3   235.9     81.5      317.5                    273.0
+u_lane6/u_buffer.write_gray 0   237.1     79.4      316.5                    272.3
+u_lane6/u_buffer.write_gray 1   237.1     79.6      316.7                    272.5
+u_lane6/u_buffer.write_gray 2   237.7     78.5      316.2                    272.1
+u_lane6/u_buffer.write_gray 3   237.7     81.5      319.2                    274.7
+u_lane7/u_buffer.write_gray 0   232.0     79.4      311.4                    267.8
+u_lane7/u_buffer.write_gray 1   232.0     79.6      311.6                    267.9
+u_lane7/u_buffer.write_gray 2   232.6     78.5      311.1                    267.5
+u_lane7/u_buffer.write_gray 3   232.6     81.5      314.1                    270.1
 =========================== === ========= ========= ======================== =============
 
 The spread and the longest delays of each bus are given below.
@@ -139,57 +139,57 @@ The spread and the longest delays of each bus are given below.
 =========================== ====== ==== ================= ==================
 Bus                         Spread Skew Longest pin delay Longest port delay
 =========================== ====== ==== ================= ==================
-u_lane0/u_buffer.write_gray 42.2   3.0  81.5              272.5
-u_lane1/u_buffer.write_gray 42.8   3.0  81.5              278.6
-u_lane2/u_buffer.write_gray 42.3   3.0  81.5              273.5
-u_lane3/u_buffer.write_gray 42.5   3.0  81.5              275.9
-u_lane4/u_buffer.write_gray 46.6   3.0  81.5              313.4
-u_lane5/u_buffer.write_gray 46.9   3.0  81.5              315.9
-u_lane6/u_buffer.write_gray 46.2   3.0  81.5              310.0
-u_lane7/u_buffer.write_gray 46.0   3.0  81.5              307.5
+u_lane0/u_buffer.write_gray 42.3   3.0  81.5              272.7
+u_lane1/u_buffer.write_gray 42.9   3.0  81.5              280.1
+u_lane2/u_buffer.write_gray 43.7   3.0  81.5              290.1
+u_lane3/u_buffer.write_gray 42.8   3.0  81.5              278.3
+u_lane4/u_buffer.write_gray 46.8   3.0  81.5              315.5
+u_lane5/u_buffer.write_gray 47.0   3.0  81.5              317.5
+u_lane6/u_buffer.write_gray 47.2   3.0  81.5              319.2
+u_lane7/u_buffer.write_gray 46.6   3.0  81.5              314.1
 =========================== ====== ==== ================= ==================
 
 3.2 FF corner
 -------------
 
-The session read build/eco2/rc_lane/6_final.v, build/eco2/alunite_rc/6_final.v, build/eco2/alunite_rc/6_final.spef, build/eco2/rc_lane/6_final.spef, and wrote its report at 2026-12-26 07:00 UTC.
+The session read build/eco2/rc_lane/6_final.v, build/eco2/alunite_rc/6_final.v, build/eco2/alunite_rc/6_final.spef, build/eco2/rc_lane/6_final.spef, and wrote its report at 2026-12-26 11:01 UTC.
 The table gives each bit.
 
 =========================== === ========= ========= ======================== =============
 Bus                         Bit Insertion Pin delay Port delay, late arrival Early arrival
 =========================== === ========= ========= ======================== =============
 u_lane0/u_buffer.write_gray 0   105.5     41.0      146.5                    126.2
-u_lane0/u_buffer.write_gray 1   105.5     41.0      146.5                    126.2
-u_lane0/u_buffer.write_gray 2   106.3     40.6      146.9                    126.4
-u_lane0/u_buffer.write_gray 3   106.2     41.8      148.1                    127.7
-u_lane1/u_buffer.write_gray 0   108.1     41.0      149.1                    128.5
-u_lane1/u_buffer.write_gray 1   108.1     41.0      149.1                    128.6
-u_lane1/u_buffer.write_gray 2   108.9     40.6      149.5                    128.8
-u_lane1/u_buffer.write_gray 3   108.8     41.8      150.6                    130.1
-u_lane2/u_buffer.write_gray 0   105.9     41.0      146.9                    126.5
-u_lane2/u_buffer.write_gray 1   105.9     41.0      146.9                    126.6
-u_lane2/u_buffer.write_gray 2   106.7     40.6      147.3                    126.8
-u_lane2/u_buffer.write_gray 3   106.6     41.8      148.4                    128.1
-u_lane3/u_buffer.write_gray 0   107.2     41.0      148.2                    127.8
-u_lane3/u_buffer.write_gray 1   107.3     41.0      148.3                    127.8
-u_lane3/u_buffer.write_gray 2   108.0     40.6      148.6                    128.0
-u_lane3/u_buffer.write_gray 3   108.0     41.8      149.8                    129.3
-u_lane4/u_buffer.write_gray 0   129.7     41.0      170.6                    147.6
-u_lane4/u_buffer.write_gray 1   129.7     41.0      170.7                    147.7
-u_lane4/u_buffer.write_gray 2   130.4     40.6      171.1                    147.9
-u_lane4/u_buffer.write_gray 3   130.4     41.8      172.2                    149.2
-u_lane5/u_buffer.write_gray 0   131.0     41.0      172.0                    148.9
-u_lane5/u_buffer.write_gray 1   131.0     41.0      172.0                    148.9
-u_lane5/u_buffer.write_gray 2   131.8     40.6      172.4                    149.1
-u_lane5/u_buffer.write_gray 3   131.7     41.8      173.5                    150.4
-u_lane6/u_buffer.write_gray 0   128.4     41.0      169.3                    146.5
-u_lane6/u_buffer.write_gray 1   128.4     41.0      169.4                    146.6
-u_lane6/u_buffer.write_gray 2   129.1     40.6      169.8                    146.8
-u_lane6/u_buffer.write_gray 3   129.1     41.8      170.9                    148.1
-u_lane7/u_buffer.write_gray 0   127.2     41.0      168.2                    145.5
-u_lane7/u_buffer.write_gray 1   127.2     41.0      168.2                    145.6
-u_lane7/u_buffer.write_gray 2   128.0     40.6      168.6                    145.8
-u_lane7/u_buffer.write_gray 3   128.0     41.8      169.8                    147.1
+u_lane0/u_buffer.write_gray 1   105.5     41.0      146.6                    126.3
+u_lane0/u_buffer.write_gray 2   106.3     40.6      146.9                    126.5
+u_lane0/u_buffer.write_gray 3   106.3     41.8      148.1                    127.8
+u_lane1/u_buffer.write_gray 0   108.8     41.0      149.8                    129.2
+u_lane1/u_buffer.write_gray 1   108.8     41.0      149.8                    129.2
+u_lane1/u_buffer.write_gray 2   109.6     40.6      150.2                    129.4
+u_lane1/u_buffer.write_gray 3   109.5     41.8      151.3                    130.7
+u_lane2/u_buffer.write_gray 0   113.1     41.0      154.1                    133.1
+u_lane2/u_buffer.write_gray 1   113.1     41.0      154.1                    133.2
+u_lane2/u_buffer.write_gray 2   113.9     40.6      154.5                    133.4
+u_lane2/u_buffer.write_gray 3   113.8     41.8      155.7                    134.7
+u_lane3/u_buffer.write_gray 0   107.9     41.0      148.8                    128.3
+u_lane3/u_buffer.write_gray 1   107.9     41.0      148.9                    128.3
+u_lane3/u_buffer.write_gray 2   108.7     40.6      149.3                    128.5
+u_lane3/u_buffer.write_gray 3   108.6     41.8      150.4                    129.8
+u_lane4/u_buffer.write_gray 0   130.6     41.0      171.6                    148.5
+u_lane4/u_buffer.write_gray 1   130.6     41.0      171.6                    148.6
+u_lane4/u_buffer.write_gray 2   131.4     40.6      172.0                    148.8
+u_lane4/u_buffer.write_gray 3   131.3     41.8      173.2                    150.1
+u_lane5/u_buffer.write_gray 0   131.6     41.0      172.6                    149.4
+u_lane5/u_buffer.write_gray 1   131.6     41.0      172.7                    149.5
+u_lane5/u_buffer.write_gray 2   132.4     40.6      173.0                    149.7
+u_lane5/u_buffer.write_gray 3   132.4     41.8      174.2                    151.0
+u_lane6/u_buffer.write_gray 0   133.2     41.0      174.2                    150.9
+u_lane6/u_buffer.write_gray 1   133.3     41.0      174.3                    151.0
+u_lane6/u_buffer.write_gray 2   134.0     40.6      174.6                    151.2
+u_lane6/u_buffer.write_gray 3   134.0     41.8      175.8                    152.5
+u_lane7/u_buffer.write_gray 0   130.4     41.0      171.3                    148.3
+u_lane7/u_buffer.write_gray 1   130.4     41.0      171.4                    148.4
+u_lane7/u_buffer.write_gray 2   131.1     40.6      171.8                    148.6
+u_lane7/u_buffer.write_gray 3   131.1     41.8      172.9                    149.9
 =========================== === ========= ========= ======================== =============
 
 The spread and the longest delays of each bus are given below.
@@ -198,13 +198,13 @@ The spread and the longest delays of each bus are given below.
 Bus                         Spread Skew Longest pin delay Longest port delay
 =========================== ====== ==== ================= ==================
 u_lane0/u_buffer.write_gray 21.9   1.6  41.8              148.1
-u_lane1/u_buffer.write_gray 22.2   1.6  41.8              150.6
-u_lane2/u_buffer.write_gray 21.9   1.6  41.8              148.4
-u_lane3/u_buffer.write_gray 22.0   1.6  41.8              149.8
-u_lane4/u_buffer.write_gray 24.6   1.6  41.8              172.2
-u_lane5/u_buffer.write_gray 24.7   1.6  41.8              173.5
-u_lane6/u_buffer.write_gray 24.4   1.6  41.8              170.9
-u_lane7/u_buffer.write_gray 24.3   1.6  41.8              169.8
+u_lane1/u_buffer.write_gray 22.2   1.6  41.8              151.3
+u_lane2/u_buffer.write_gray 22.6   1.6  41.8              155.7
+u_lane3/u_buffer.write_gray 22.2   1.6  41.8              150.4
+u_lane4/u_buffer.write_gray 24.7   1.6  41.8              173.2
+u_lane5/u_buffer.write_gray 24.8   1.6  41.8              174.2
+u_lane6/u_buffer.write_gray 24.9   1.6  41.8              175.8
+u_lane7/u_buffer.write_gray 24.6   1.6  41.8              172.9
 =========================== ====== ==== ================= ==================
 
 4 Result
