@@ -95,11 +95,11 @@ ECO 2        +101.73 ps    +101.73 ps    20 ps
 ============ ============= ============= =============
 
 The base and ECO 2 read back at sign-off's figure, since their worst
-functional path is a top path and not a lane input (section 8 of the
-integration notes). The packages of the base and ECO 2 were written again
-after the Gray bus reports of those builds in runs/ were replaced by this
-run's (``make REV=2 handoff`` and ``make ECO=2 handoff``), and read back
-again.
+functional path is a top path and not a lane input (Alunite-RC
+integration notes, section 8). The packages of the base and ECO 2 were
+written again on commit 65dba9f, after the Gray bus reports of those builds
+in runs/ were replaced by this run's (``make REV=2 handoff`` and ``make
+ECO=2 handoff``, 75 s each), and read back again with every check passing.
 
 4 Not run
 =========
