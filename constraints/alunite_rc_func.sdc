@@ -109,7 +109,7 @@ set_false_path -hold -from $scan_static
 # partition's view. A flat reading sees the pins as a module's and times the
 # whole path against the 800 ps bound instead.
 set lane_layout [expr {[info exists ::env(LANE_LAYOUT)] ? $::env(LANE_LAYOUT) : "release"}]
-set scan_en_bound [dict get {release,1000 702 release,909 694 rev2,1000 675} $lane_layout,$period]
+set scan_en_bound [dict get {release,1000 702 release,909 694 rev2,1000 675 w6,1000 668} $lane_layout,$period]
 set lane_scan_en [get_pins -quiet u_lane*/scan_en -filter "is_hierarchical == false"]
 if {[llength $lane_scan_en]} {
   set_max_delay $scan_en_bound -ignore_clock_latency -from [get_ports scan_en] -to $lane_scan_en

@@ -16,7 +16,7 @@ ECO_SOURCE_FILES  = $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(wildcard model/*.
 ECO_READY        := $(ECO_SOURCES)/ready
 
 $(GRADE_ROOT)/stamps/sources.sum: FORCE
-	$(call signature,$(ECO_SOURCE_FILES),ECO REV)
+	$(call signature,$(ECO_SOURCE_FILES),ECO REV WINDOWS)
 
 $(ECO_READY): $(GRADE_ROOT)/stamps/sources.sum
 	@echo "eco sources: $(ECO_SOURCES)"
@@ -47,7 +47,7 @@ eco-model-test: $(ECO_READY)
 # Sign-off's design descriptions, with every source in the patched copy and
 # the directed tests of each ECO so far added
 ECO_DESIGNS      := $(GRADE_ROOT)/designs
-ECO_TESTS        := +test=negative_rail +seed=8$(if $(filter 2,$(ECO)),;+test=step_clamp +seed=9)
+ECO_TESTS        := +test=negative_rail +seed=8$(if $(filter 2,$(ECO))$(WINDOWS),;+test=step_clamp +seed=9)
 
 $(ECO_DESIGNS)/%.json: designs/%.json flow/eco_design.py $(ECO_READY)
 	@mkdir -p $(@D)

@@ -37,18 +37,32 @@ GRADES           := 1000 1100
 #   ECO=1  revision 0x02 as a change of the 1.0 GHz release layouts
 #   REV=2  revision 0x02 by the whole flow, with spare cells, at 1.0 GHz
 #   ECO=2  revision 0x03 as a metal-only change of the REV=2 layouts
+#   WINDOWS=6  the six-window derivative of revision 0x03 by the whole flow,
+#              with spare cells, at 1.0 GHz
 ECO              ?=
 REV              ?=
+WINDOWS          ?=
 RTL_DIR          := rtl
 RELEASE_ROOT     := build
 RELEASE_FLAGS    :=
 SOURCE_PATCHES   :=
 SPARES           :=
 
-ifneq ($(ECO)$(REV),)
+ifneq ($(ECO)$(REV)$(WINDOWS),)
 ifneq ($(GRADE),1000)
 $(error revisions and ECOs are built on the 1.0 GHz grade only)
 endif
+endif
+
+ifneq ($(WINDOWS),)
+ifneq ($(WINDOWS)$(ECO)$(REV),6)
+$(error WINDOWS is 6, and the derivative is built alone)
+endif
+GRADE_ROOT       := build/w6
+GRADE_SUFFIX     := _w6
+SOURCE_PATCHES   := $(sort $(wildcard eco/eco1/*.patch)) $(sort $(wildcard eco/eco2/*.patch)) \
+                    $(sort $(wildcard eco/w6/*.patch))
+SPARES           := 1
 endif
 
 ifneq ($(REV),)
@@ -78,7 +92,8 @@ endif
 
 # Name of the build in reports and hand-off manifests
 BUILD_TITLE      := $(if $(filter 1,$(ECO)),ECO 1 on the release 1.0 layout,$(if $(filter 2,$(ECO)),ECO 2 on the \
-                    revision 0x02 base layout,$(if $(REV),revision 0x02 base)))
+                    revision 0x02 base layout,$(if $(REV),revision 0x02 base,$(if \
+                    $(WINDOWS),six-window derivative of revision 0x03))))
 
 ifneq ($(SOURCE_PATCHES),)
 ECO_SOURCES      := $(GRADE_ROOT)/src
@@ -87,6 +102,6 @@ endif
 
 # The top's constraints hold figures of the partition layout that it reads
 # (constraints/alunite_rc_func.sdc).
-LANE_LAYOUT      := $(if $(SPARES),rev2,release)
+LANE_LAYOUT      := $(if $(WINDOWS),w6,$(if $(SPARES),rev2,release))
 
 export CLOCK_PERIOD LANE_LAYOUT

@@ -24,8 +24,9 @@ CORE_MARGIN_X    := 1.296
 CORE_MARGIN_Y    := 1.080
 
 # The outline was frozen with the RTL at 62% utilization, and every grade
-# keeps it. Width and height in um
-DIE_SIZE         := 109.296 72.900
+# keeps it. The six-window derivative has its own, derived at 62% in the
+# same way at its first full pass and frozen there. Width and height in um
+DIE_SIZE         := $(if $(WINDOWS),128.304 86.400,109.296 72.900)
 PINS_TCL         := flow/rc_lane_pins.tcl
 PDN_TCL          := flow/pdn_partition.tcl
 MIN_LAYER        := M2
