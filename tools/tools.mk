@@ -124,3 +124,5 @@ include tools/scan_checks.mk
 include tools/flat_checks.mk
 include tools/gray_checks.mk
 include tools/reset_report.mk
+include tools/bench_runs.mk
+include tools/windows_test.mk
