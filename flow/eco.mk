@@ -47,7 +47,8 @@ eco-model-test: $(ECO_READY)
 # Sign-off's design descriptions, with every source in the patched copy and
 # the directed tests of each ECO so far added
 ECO_DESIGNS      := $(GRADE_ROOT)/designs
-ECO_TESTS        := +test=negative_rail +seed=8$(if $(filter 2,$(ECO))$(WINDOWS),;+test=step_clamp +seed=9)
+ECO_TESTS        := +test=negative_rail +seed=8$(if $(filter 2,$(ECO))$(WINDOWS),;+test=step_clamp +seed=9)$(if \
+                    $(WINDOWS),;+test=upper_windows +seed=10)
 
 $(ECO_DESIGNS)/%.json: designs/%.json flow/eco_design.py $(ECO_READY)
 	@mkdir -p $(@D)

@@ -1,0 +1,300 @@
+--- a/tb/alunite_rc_tb.sv
++++ b/tb/alunite_rc_tb.sv
+@@ -215,6 +215,7 @@
+   int           rail_first;
+   int           rail_last;
+   int           rail_seen [LANES];
++  int           delay_in_force [WINDOWS];
+ 
+   logic [31:0]  vector_setup [16];
+   logic [32:0]  vector_tx    [VECTOR_WORDS];
+@@ -1332,11 +1333,13 @@
+   // Register map behaviour
+   // ------------------------------------------------------------------------
+   task automatic check_registers();
+-    logic [15:0] unmapped [12] = '{16'h001C, 16'h0030, 16'h003C, 16'h0050, 16'h00FC, 16'h0120,
++    // Six windows map WIN_DELAY up to 0x0034, so 0x0038 stands for the
++    // unmapped gap of the window block.
++    logic [15:0] unmapped [12] = '{16'h001C, 16'h0038, 16'h003C, 16'h0050, 16'h00FC, 16'h0120,
+                                   16'h0200, 16'h2000, 16'h3FFC, 16'h6000, 16'h8000, 16'hFFFC};
+-    logic [15:0] rw [9] = '{REG_CTRL, REG_MU, REG_TAP_SELECT, REG_WIN_DELAY, REG_WIN_DELAY + 16'd4,
+-                            REG_WIN_DELAY + 16'd8, REG_WIN_DELAY + 16'd12, REG_PROBE_START,
+-                            REG_PROBE_COUNT};
++    logic [15:0] rw [11] = '{REG_CTRL, REG_MU, REG_TAP_SELECT, REG_WIN_DELAY, REG_WIN_DELAY + 16'd4,
++                             REG_WIN_DELAY + 16'd8, REG_WIN_DELAY + 16'd12, REG_WIN_DELAY + 16'd16,
++                             REG_WIN_DELAY + 16'd20, REG_PROBE_START, REG_PROBE_COUNT};
+     logic [31:0] data;
+     logic [1:0]  response;
+     int          accepted;
+@@ -1351,10 +1354,10 @@
+ 
+     // Reserved bits read zero, pulses read zero
+     write(REG_CTRL, 32'hFFFF_FFF9);
+-    for (int i = 1; i < 9; i++)
++    for (int i = 1; i < 11; i++)
+       write(rw[i], 32'hFFFF_FFFF);
+     write(REG_PROBE_CTRL, 32'hFFFF_FFFE);
+-    for (int i = 0; i < 9; i++)
++    for (int i = 0; i < 11; i++)
+       read_shadow(rw[i]);
+     read_expect(REG_PROBE_CTRL, 32'h000F_0F00, '1);
+     write(REG_PROBE_CTRL, 0);
+@@ -1364,7 +1367,7 @@
+     write_strobe(REG_TAP_SELECT, 32'h0000_1502, 4'b0010, accepted);
+     write_strobe(REG_MU, 32'h0000_0003, 4'b1110, accepted);
+     write_strobe(REG_PROBE_COUNT, 32'h0000_0000, 4'b0010, accepted);
+-    for (int i = 0; i < 9; i++)
++    for (int i = 0; i < 11; i++)
+       read_shadow(rw[i]);
+ 
+     // Unmapped addresses
+@@ -1376,7 +1379,7 @@
+       if (response !== SLVERR)
+         fail($sformatf("write to unmapped %h answered %b", unmapped[i], response));
+     end
+-    for (int i = 0; i < 9; i++)
++    for (int i = 0; i < 11; i++)
+       read_shadow(rw[i]);
+ 
+     // A read and a write of one register at the same edge. The read starts
+@@ -1423,10 +1426,10 @@
+         axi_bready = 1;
+       end
+     join
+-    for (int i = 0; i < 9; i++)
++    for (int i = 0; i < 11; i++)
+       read_shadow(rw[i]);
+ 
+-    for (int i = 0; i < 9; i++)
++    for (int i = 0; i < 11; i++)
+       write(rw[i], 0);
+   endtask
+ 
+@@ -2332,6 +2335,219 @@
+   endtask
+ 
+   // ------------------------------------------------------------------------
++  // Run: windows 4 and 5 of six
++  // ------------------------------------------------------------------------
++  // Both reflections lie at the delays of windows 4 and 5, and windows 0 to
++  // 3 sit where no reflection is. LMS is off for the readback and the
++  // WIN_DELAY writes, so that the taps are known exactly and each word
++  // around an outage depends only on the timing of its own window.
++  task automatic run_upper_windows();
++    int          delays [6] = '{90, 760, 1480, 3020, 2210, 3890};
++    int          moved_delay = 3995;
++    int          target;
++    int          accepted;
++    int          aligned_word;
++    int          settled;
++    int          differing;
++    real         start_figure;
++    real         converged_figure;
++    real         moved_figure;
++    real         restored_figure;
++    logic [31:0] data;
++    logic [7:0]  error_lanes;
++
++    if (WINDOWS != 6) begin
++      fail($sformatf("upper_windows runs at six windows, the bench has %0d", WINDOWS));
++      return;
++    end
++    source_mode = SOURCE_REFLECT;
++    set_reflection(0, delays[4], 3);
++    set_reflection(1, delays[5], 3);
++    for (int k = 0; k < lane_count; k++) begin
++      lane_skew[k] = random_range(0, 32);
++      lane_phase[k] = random_real() * period;
++    end
++    power_on();
++    for (int w = 0; w < WINDOWS; w++) begin
++      write(REG_WIN_DELAY + 16'(4 * w), delays[w]);
++      delay_in_force[w] = delays[w];
++    end
++    for (int w = 4; w < WINDOWS; w++)
++      read_expect(REG_WIN_DELAY + 16'(4 * w), delays[w], '1);
++    write(REG_MU, 12);
++    write(REG_CTRL, 1);
++    wait_aligned(8'hFF, 400);
++    check_alignment(1, 0, target, error_lanes);
++
++    // Cancelation by the upper windows alone
++    aligned_word = cycle - r_cycle;
++    residual_figure(aligned_word, aligned_word + 255, start_figure);
++    residual_figure(aligned_word + 1800, aligned_word + 2055, converged_figure);
++    $display("FIGURE upper_windows_start_db %0.1f", start_figure);
++    $display("FIGURE upper_windows_converged_db %0.1f", converged_figure);
++    if (converged_figure - start_figure < 10.0)
++      fail($sformatf("output power fell by %0.1f dB as the taps converged, 10 dB expected",
++                     converged_figure - start_figure));
++
++    // Taps of windows 4 and 5 on every lane, held
++    write_strobe(REG_CTRL, 0, 4'hF, accepted);
++    wait_word(accepted + CONFIG_TO_OUT + LMS_LOOP + LAG + 2);
++    for (int w = 4; w < 6; w++) begin
++      differing = 0;
++      for (int index = 8 * w; index < 8 * w + 8; index++)
++        for (int k = 0; k < lane_count; k++) begin
++          held_readback(k, index, data);
++          if (data !== 32'(score.acc[k][index])) begin
++            differing++;
++            if (differing <= 3)
++              note($sformatf("lane %0d tap %0d reads %0d, the scoreboard holds %0d", k, index,
++                             $signed(data), score.acc[k][index]));
++          end
++        end
++      if (differing != 0)
++        fail($sformatf("window %0d: %0d of %0d tap reads differ from the scoreboard", w,
++                       differing, 8 * lane_count));
++    end
++
++    // One index past the last window reads zero
++    held_readback(3, 48, data);
++    if (data !== 32'h0)
++      fail($sformatf("lane 3 tap 48 reads %h", data));
++
++    // Window 4 rewritten with its own delay, window 5 moved and back
++    delay_write(4, delays[4], settled);
++    delay_write(5, moved_delay, settled);
++    residual_figure(settled, settled + 199, moved_figure);
++    delay_write(5, delays[5], settled);
++    residual_figure(settled, settled + 199, restored_figure);
++    $display("FIGURE upper_windows_moved_db %0.1f", moved_figure);
++    $display("FIGURE upper_windows_restored_db %0.1f", restored_figure);
++    if (moved_figure > converged_figure - 10.0 || restored_figure < converged_figure - 1.0)
++      fail($sformatf("window 5 away and back gives %0.1f and %0.1f dB, converged %0.1f dB",
++                     moved_figure, restored_figure, converged_figure));
++
++    // Window 4 out while LMS runs, so its taps hold and the others adapt
++    write(REG_CTRL, 1);
++    write_strobe(REG_WIN_DELAY + 16'd16, delays[4], 4'hF, accepted);
++    wait_word(accepted + CONFIG_TO_OUT + 32 + 64);
++    tap_readback(6, 37);
++    tap_readback(1, 44);
++    read_expect(REG_ID, 32'h414C_0603, '1);
++  endtask
++
++  // Power of the output below the scaled samples over words first to last.
++  // The figure is taken from out_data itself, since the scoreboard's power
++  // sums hold its own expected errors.
++  task automatic residual_figure(int first, int last, output real figure);
++    longint output_power;
++    longint sample_power;
++    int     e;
++    int     x;
++    output_power = 0;
++    sample_power = 0;
++    for (int word = first; word <= last; word++) begin
++      wait_word(word + 1);
++      for (int k = 0; k < lane_count; k++)
++        for (int j = 0; j < score.sample_count; j++) begin
++          e = score.seen_sample(word, k, j);
++          if (!score.sample_at(k, 4 * word + j - score.offset[k], x))
++            fail($sformatf("word %0d lane %0d: no sample for the residual", word, k));
++          output_power += longint'(e * e);
++          sample_power += longint'(16 * x * x);
++        end
++    end
++    figure = 10.0 * $ln(real'(sample_power) / real'(output_power + 1)) / $ln(10.0);
++  endtask
++
++  // TAP_VALUE 8 cfg_clk cycles after the TAP_SELECT write
++  task automatic held_readback(int lane, int index, output logic [31:0] data);
++    int selected;
++    int accepted;
++    write_strobe(REG_TAP_SELECT, {18'd0, 6'(index), 5'd0, 3'(lane)}, 4'hF, selected);
++    wait_word(selected + 16);
++    read(REG_TAP_VALUE, data, accepted);
++  endtask
++
++  // A WIN_DELAY write with the taps held. The words around the outage must
++  // follow the stated timing, and every timing a word off, or the old delay
++  // kept, must differ from the output in some sample. Otherwise the run
++  // could not tell the two apart.
++  task automatic delay_write(int window, int new_delay, output int settled);
++    int old_delay;
++    int accepted;
++    int outage;
++    int first;
++    int last;
++    int timings;
++    int stated;
++    int off [5];
++    string timing [5] = '{"an outage a word early", "an outage a word late",
++                          "the new delay a word early", "the new delay a word late",
++                          "the old delay kept"};
++
++    old_delay = delay_in_force[window];
++    write_strobe(REG_WIN_DELAY + 16'(4 * window), new_delay, 4'hF, accepted);
++    outage = accepted + CONFIG_TO_OUT;
++    settled = outage + 32;
++    first = outage - 2;
++    last = settled + 1;
++    wait_word(last + 2);
++
++    stated = differing_samples(window, old_delay, new_delay, outage, settled, first, last);
++    if (stated != 0)
++      fail($sformatf("window %0d: %0d samples of words %0d to %0d differ from outage %0d to %0d",
++                     window, stated, first, last, outage, settled - 1));
++    off[0] = differing_samples(window, old_delay, new_delay, outage - 1, settled, first, last);
++    off[1] = differing_samples(window, old_delay, new_delay, outage + 1, settled, first, last);
++    off[2] = differing_samples(window, old_delay, new_delay, outage, settled - 1, first, last);
++    off[3] = differing_samples(window, old_delay, new_delay, outage, settled + 1, first, last);
++    off[4] = differing_samples(window, old_delay, old_delay, outage, settled, first, last);
++    timings = (new_delay == old_delay) ? 4 : 5;
++    for (int i = 0; i < timings; i++)
++      if (off[i] == 0)
++        fail($sformatf("window %0d: the output fits %s", window, timing[i]));
++    note($sformatf("window %0d from delay %0d to %0d: outage words %0d to %0d", window, old_delay,
++                   new_delay, outage, settled - 1));
++    note($sformatf("window %0d: a word off differs in %0d %0d %0d %0d samples, old delay in %0d",
++                   window, off[0], off[1], off[2], off[3], off[4]));
++    delay_in_force[window] = new_delay;
++    read_expect(REG_WIN_DELAY + 16'(4 * window), new_delay, '1);
++  endtask
++
++  // Samples of words first to last that differ from the output when the
++  // window is out from word outage and at new_delay from word settled. The
++  // taps must be held, since the scoreboard's taps stand for every word.
++  function automatic int differing_samples(int window, int old_delay, int new_delay, int outage,
++                                           int settled, int first, int last);
++    int count;
++    int window_delay;
++    int estimate;
++    int x;
++    count = 0;
++    for (int word = first; word <= last; word++)
++      for (int k = 0; k < lane_count; k++)
++        for (int j = 0; j < score.sample_count; j++) begin
++          estimate = 0;
++          for (int w = 0; w < score.window_count; w++) begin
++            window_delay = delay_in_force[w];
++            if (w == window)
++              window_delay = (word >= settled) ? new_delay
++                                               : ((word >= outage) ? DELAY_MAX + 1 : old_delay);
++            if (window_delay > DELAY_MAX)
++              continue;
++            for (int tap = 0; tap < score.tap_rows; tap++)
++              for (int q = 0; q < score.tributary_count; q++)
++                estimate += score.coefficient(score.acc[k][8 * w + 4 * tap + q])
++                            * score.symbol_level(4 * word + j - 128 - window_delay - tap, q);
++          end
++          if (!score.sample_at(k, 4 * word + j - score.offset[k], x)
++              || score.error_sample(x, estimate) != score.seen_sample(word, k, j))
++            count++;
++        end
++    return count;
++  endfunction
++
++  // ------------------------------------------------------------------------
+   // Main
+   // ------------------------------------------------------------------------
+   initial begin : main
+@@ -2409,6 +2625,7 @@
+       "drift":    run_drift();
+       "negative_rail": run_negative_rail();
+       "step_clamp": run_step_clamp();
++      "upper_windows": run_upper_windows();
+       default:    fail($sformatf("unknown test %s", test_name));
+     endcase
+     if (epoch_live)
