@@ -57,11 +57,13 @@ ECO_TEST_MISS     = carries -256
 ECO_START_READY   =
 endif
 
+# The bench sets no timescale, so it goes ahead of the cell models, whose
+# 1ns/10ps would round its delays.
 # $(1) name, $(2) RTL files
 define eco_test_run
 	@mkdir -p $(ECO_TEST_DIR)
 	@test -n "$(ECO_TEST_CELLS)" || { echo "FAIL eco_test: no cell models in $(CHECK_CELLS)"; exit 1; }
-	@printf '%s\n' $(2) $(ECO_TEST_CELLS) $(CHECK_MEMORIES) $(ECO_TEST_BENCH) > $(ECO_TEST_DIR)/$(1).f
+	@printf '%s\n' $(2) $(ECO_TEST_BENCH) $(ECO_TEST_CELLS) $(CHECK_MEMORIES) > $(ECO_TEST_DIR)/$(1).f
 	@rm -f $(ECO_TEST_DIR)/$(1).log
 	@timeout $(ECO_TEST_TIMEOUT) $(SIMULATOR) -f $(ECO_TEST_DIR)/$(1).f --top alunite_rc_tb --seed 1 -nospecify \
 	  --timescale 1ns/1ps --threads 4 --build-threads 4 $(ECO_TEST_PLUSARGS) > $(ECO_TEST_DIR)/$(1).log 2>&1; \

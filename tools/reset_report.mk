@@ -13,9 +13,21 @@
 # run without their specify blocks, so the clocks see no cell delay.
 REPORT_DIR       := $(BUILD_ROOT)/checks/reset_report
 REPORT_LOG       := $(REPORT_DIR)/phase.log
-REPORT_RST       := runs/reset_report.rst
+REPORT_RST       := runs/reset_report$(GRADE_SUFFIX).rst
 REPORT_DESIGN    := designs/alunite_rc.json
 REPORT_PLUSARGS  := +test=phase +seed=1
+REPORT_TITLE     := the RTL of alunite_rc
+REPORT_TARGET    := make reset-report
+
+# The six-window derivative runs its patched copy, with its own vectors.
+ifneq ($(WINDOWS),)
+REPORT_DESIGN    := $(GRADE_ROOT)/designs/alunite_rc.json
+REPORT_PLUSARGS  += +cases=$(ECO_SOURCES)/tests/cases
+REPORT_TITLE     := the RTL of the six-window derivative (revision 0x03, WINDOWS = 6)
+REPORT_TARGET    := make WINDOWS=6 reset-report
+
+reset-report: eco-designs
+endif
 REPORT_TIMEOUT   ?= 600
 REPORT_SOURCES    = $(shell $(PYTHON) -c 'import json; design = json.load(open("$(REPORT_DESIGN)")); \
                       print(*design["files"], *design["bench"]["files"])')
@@ -33,13 +45,20 @@ reset-report:
 	@timeout $(REPORT_TIMEOUT) $(REPORT_SIMULATE) > $(REPORT_LOG) 2>&1; status=$$?; \
 	  test $$status -eq 0 || { tail -20 $(REPORT_LOG); \
 	    echo "FAIL reset_report: the simulation ended with status $$status, see $(REPORT_LOG)"; exit 1; }
-	$(PYTHON) flow/reset_report.py --log $(REPORT_LOG) --rst $(REPORT_RST)
+	$(PYTHON) flow/reset_report.py --log $(REPORT_LOG) --rst $(REPORT_RST) --design '$(REPORT_TITLE)' \
+	  --target '$(REPORT_TARGET)'
 
 # The generator must reject a log with reset 7 missing and lane 5 not
 # aligned in reset 12, and write no report.
 REPORT_BAD_FINDINGS := 'reset 7 is missing' '19 of 20 resets recorded' 'reset 12: lane 5 not aligned' \
                        'reset 12: STATUS shows an alignment error on lane 5' \
                        'reset 12: lane 5 flags alignment error'
+
+# It must also reject the phase log of a run whose testbench counted
+# errors. That log is the phase log that make crossing-runs-bad writes, less
+# its exit status line. Its list puts the kit's cell models ahead of the
+# bench, which compiles the bench at 10 ps.
+REPORT_ERRORS_FINDINGS := 'the testbench counted 2 errors' 'holds BENCH FAIL' 'ends without BENCH PASS'
 
 reset-report-bad:
 	@mkdir -p $(REPORT_DIR)/bad
@@ -53,3 +72,13 @@ reset-report-bad:
 	    echo "$$report" | grep -q "$$finding" || { echo "reset-report-bad: no finding '$$finding'"; exit 1; }; \
 	  done; \
 	  echo "reset-report-bad: the bad log was rejected as expected"
+	@rm -f $(REPORT_DIR)/bad/reset_report_errors.rst
+	@report=$$($(PYTHON) flow/reset_report.py --log tests/cases/reset_log_errors.txt \
+	  --rst $(REPORT_DIR)/bad/reset_report_errors.rst); status=$$?; \
+	  echo "$$report"; \
+	  test $$status -eq 1 || { echo "reset-report-bad: exit status $$status, expected 1"; exit 1; }; \
+	  test ! -e $(REPORT_DIR)/bad/reset_report_errors.rst || { echo "reset-report-bad: a report was written"; exit 1; }; \
+	  for finding in $(REPORT_ERRORS_FINDINGS); do \
+	    echo "$$report" | grep -q "$$finding" || { echo "reset-report-bad: no finding '$$finding'"; exit 1; }; \
+	  done; \
+	  echo "reset-report-bad: the log with testbench errors was rejected as expected"

@@ -28,13 +28,15 @@ WINDOWS_TEST_PATCH    = tests/cases/w6_window5_held.patch
 WINDOWS_TEST_MISS     = window 5: [0-9]* of 64 tap reads differ from the scoreboard
 WINDOWS_TEST_COUNT    = ^test upper_windows: [0-9]* words checked, [1-9][0-9]* errors
 
+# The bench goes ahead of the cell models, whose timescale would round its
+# delays to 10 ps.
 # $(1) name, $(2) folder that holds the rtl/ to run
 define windows_test_run
 	@mkdir -p $(WINDOWS_TEST_DIR)
 	@test -n "$(WINDOWS_TEST_CELLS)" || { echo "FAIL windows_test: no cell models in $(CHECK_CELLS)"; exit 1; }
 	@test -n "$(WINDOWS_TEST_FILES)" || { echo "FAIL windows_test: no RTL files in designs/alunite_rc.json"; exit 1; }
-	@printf '%s\n' $(patsubst rtl/%,$(2)/rtl/%,$(WINDOWS_TEST_FILES)) $(WINDOWS_TEST_CELLS) $(CHECK_MEMORIES) \
-	  $(WINDOWS_TEST_BENCH) > $(WINDOWS_TEST_DIR)/$(1).f
+	@printf '%s\n' $(patsubst rtl/%,$(2)/rtl/%,$(WINDOWS_TEST_FILES)) $(WINDOWS_TEST_BENCH) $(WINDOWS_TEST_CELLS) \
+	  $(CHECK_MEMORIES) > $(WINDOWS_TEST_DIR)/$(1).f
 	@rm -f $(WINDOWS_TEST_DIR)/$(1).log
 	@timeout $(WINDOWS_TEST_TIMEOUT) $(SIMULATOR) -f $(WINDOWS_TEST_DIR)/$(1).f --top alunite_rc_tb --seed 1 \
 	  -nospecify --timescale 1ns/1ps --threads 4 --build-threads 4 $(WINDOWS_TEST_PLUSARGS) \
