@@ -57,8 +57,9 @@ ECO_TEST_MISS     = carries -256
 ECO_START_READY   =
 endif
 
-# The bench sets no timescale, so it goes ahead of the cell models, whose
-# 1ns/10ps would round its delays.
+# The copy is named by its ready file, since flow/eco.mk, which sets
+# ECO_READY, is read after this file. The bench sets no timescale, so it
+# goes ahead of the cell models, whose 1ns/10ps would round its delays.
 # $(1) name, $(2) RTL files
 define eco_test_run
 	@mkdir -p $(ECO_TEST_DIR)
@@ -70,13 +71,13 @@ define eco_test_run
 	  echo "exit status $$?" >> $(ECO_TEST_DIR)/$(1).log
 endef
 
-eco-test: $(ECO_READY)
+eco-test: $(ECO_SOURCES)/ready
 	$(call eco_test_run,patched,$(ECO_TEST_PATCHED))
 	@grep -q "^BENCH PASS" $(ECO_TEST_DIR)/patched.log && grep -q "^exit status 0" $(ECO_TEST_DIR)/patched.log || \
 	  { tail -20 $(ECO_TEST_DIR)/patched.log; echo "FAIL eco_test: $(ECO_TEST_NAME) on the patched RTL"; exit 1; }
 	@echo "PASS eco_test: $(ECO_TEST_NAME) passes on the patched RTL"
 
-eco-test-bad: $(ECO_READY) $(ECO_START_READY)
+eco-test-bad: $(ECO_SOURCES)/ready $(ECO_START_READY)
 	$(call eco_test_run,start,$(ECO_TEST_START))
 	@! grep -q "^BENCH PASS" $(ECO_TEST_DIR)/start.log && \
 	  grep -q "$(ECO_TEST_MISS)" $(ECO_TEST_DIR)/start.log || \
