@@ -41,6 +41,7 @@ include flow/handoff.mk
 include flow/shift_proof.mk
 include tools/eco.mk
 include flow/eco.mk
+include flow/release_defs.mk
 
 # A level whose macros have fast and typical views names them; else the
 # slow ones serve.
@@ -48,7 +49,7 @@ MACRO_FAST_LIBS     ?= $(MACRO_LIBS)
 MACRO_TYPICAL_LIBS  ?= $(MACRO_LIBS)
 
 .DELETE_ON_ERROR:
-.PHONY: ci all signoff grade-signoff model-test eco eco-sources eco-designs eco-equivalence eco-equivalence-levels eco-model-test eco-test eco-test-bad level-signoff scan-flush-levels own-checks-bad help synth floorplan place cts grt route finish gds views equivalence check-floorplan \
+.PHONY: ci all signoff grade-signoff cell-account-levels model-test eco eco-sources eco-designs eco-equivalence eco-equivalence-levels eco-model-test eco-test eco-test-bad level-signoff scan-flush-levels own-checks-bad help synth floorplan place cts grt route finish gds views equivalence check-floorplan \
         check-floorplan-bad early image image-route ir-estimate ci-flow clean FORCE
 
 export BUILD DESIGN RTL_FILES RTL_BLACKBOXES SDC_FUNC SDC_SHIFT
@@ -308,13 +309,18 @@ level-signoff: all
 # The 20-reset report runs the bench on the RTL, which both grades share, so
 # it runs with the 1.0 GHz grade alone.
 OWN_CHECKS    ?= scan-flush-levels reset-x flat-timing clock-report lane-pin-timing sdc-figures gray-report \
-                 $(if $(GRADE_SUFFIX),,reset-report) check-final shift-proof own-checks-bad \
+                 $(if $(GRADE_SUFFIX)$(WINDOWS),,reset-report crossing-runs) check-final shift-proof own-checks-bad \
                  $(if $(SOURCE_PATCHES),eco-model-test,model-test) \
-                 $(if $(ECO),eco-equivalence-levels eco-test eco-test-bad)
+                 $(if $(ECO),eco-equivalence-levels eco-test eco-test-bad) \
+                 $(if $(WINDOWS),windows-test windows-test-bad reset-report crossing-runs cell-account-levels)
 
 scan-flush-levels:
 	$(MAKE) --no-print-directory LEVEL=rc_lane scan-flush
 	$(MAKE) --no-print-directory LEVEL=alunite_rc scan-flush
+
+cell-account-levels:
+	$(MAKE) --no-print-directory LEVEL=rc_lane cell-account
+	$(MAKE) --no-print-directory LEVEL=alunite_rc cell-account
 
 # The released model's own tests. Those of a patched copy run there
 # (eco-model-test).
@@ -337,6 +343,7 @@ own-checks-bad:
 	$(MAKE) --no-print-directory sdc-figures-bad
 	$(MAKE) --no-print-directory reset-report-bad
 	$(MAKE) --no-print-directory shift-proof-bad
+	$(MAKE) --no-print-directory crossing-runs-bad
 
 # One build: the 1.0 or 1.1 GHz grade, the revision 0x02 base or an ECO
 BUILD_NAME     = $(if $(BUILD_TITLE),$(BUILD_TITLE),$(GRADE) MHz)
@@ -352,17 +359,26 @@ grade-signoff:
 	if [ -n "$$missed" ]; then echo "signoff: missed at $(BUILD_NAME):$$missed"; exit 1; fi; \
 	echo "signoff: at $(BUILD_NAME) every sign-off run ended in PASS, or OPEN on signoff/pending, and every own check passed"
 
-# The release layouts first, then ECO 1 on them, the 1.1 GHz grade, the
-# revision 0x02 base and ECO 2 on it
-SIGNOFF_BUILDS := GRADE=1000 ECO=1 GRADE=1100 REV=2 ECO=2
+# Release 3.0 signs off the six-window derivative. The earlier builds were
+# signed off by release 2.0, and their final DEFs are rebuilt beside it and
+# held to that release's (flow/release_defs.mk), so their sign-off stands.
+# SIGNOFF_BUILDS="GRADE=1000 ECO=1 GRADE=1100 REV=2 ECO=2 WINDOWS=6" runs
+# every build's sign-off: the release layouts, ECO 1 on them, the 1.1 GHz
+# grade, the revision 0x02 base, ECO 2 on it and the derivative.
+SIGNOFF_BUILDS ?= WINDOWS=6
+SIGNOFF_DEFS_LOG = $(BUILD_ROOT)/checks/release_defs.log
 
 signoff:
-	@missed=""; \
+	@mkdir -p $(dir $(SIGNOFF_DEFS_LOG))
+	@$(MAKE) --no-print-directory -j1 release-defs > $(SIGNOFF_DEFS_LOG) 2>&1 & defs=$$!; \
+	missed=""; \
 	for build in $(SIGNOFF_BUILDS); do \
 	  $(MAKE) --no-print-directory $$build grade-signoff || missed="$$missed $$build"; \
 	done; \
+	wait $$defs || missed="$$missed release-defs"; \
+	tail -3 $(SIGNOFF_DEFS_LOG); \
 	if [ -n "$$missed" ]; then echo "signoff: missed at$$missed"; exit 1; fi; \
-	echo "signoff: every build ran through; each level's last line gives its verdict"
+	echo "signoff: every build ran through and the earlier final DEFs equal release 2.0's; each level's last line gives its verdict"
 
 image: $(BUILD)/3_place.def
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=runs/$(LEVEL)$(GRADE_SUFFIX)_place.png \
@@ -390,7 +406,7 @@ CI_LANE_BUILD    := $(BUILD_ROOT)/rc_lane
 CI_TOP_CHECKS    := lock,design,bench,coverage,mutants
 CI_LANE_CHECKS   := coverage,mutants
 CI_BAD_CHECKS    ?= reset-x-bad scan-flush-bad gray-report-bad check-final-bad sdc-figures-bad reset-report-bad \
-                    cell-account-bad handoff-bad
+                    cell-account-bad handoff-bad crossing-runs-bad
 
 # Shares of a runner with 15 cores. The top's mutants take longest and get
 # the most, and each early sign-off run takes about three cores of its own.
@@ -400,7 +416,8 @@ CI_FLOW_THREADS  ?= 2
 
 CI_STEPS         := ci-top-bench ci-lane-bench ci-lane-place ci-lane-equivalence ci-lane-early \
                     ci-lane-layout ci-top-early ci-bad ci-grade-bench ci-grade-lane-early ci-grade-top-early \
-                    ci-eco-bench ci-rev2-bench ci-rev2-lane-place ci-eco2-bench ci-model-test
+                    ci-eco-bench ci-rev2-bench ci-rev2-lane-place ci-eco2-bench ci-w6-bench ci-w6-lane-place \
+                    ci-model-test
 
 # Each step runs its make serially, so that its thread count holds.
 CI_MAKE           = $(MAKE) -j1 --no-print-directory PNR_THREADS=$(CI_FLOW_THREADS) \
@@ -449,6 +466,15 @@ ci-eco2-bench:       CI_COMMAND = $(CI_MAKE) ECO=2 eco-designs eco-test eco-test
                                     $(SIGNOFF) run signoff/alunite_rc_eco2.toml --only $(CI_GRADE_CHECKS) \
                                     -j $(CI_LANE_JOBS) --out $(CI_DIR)/eco2_bench
 
+# The six-window derivative has its own lock, design and bench on its
+# patched copy, and its partition is placed with the spare cells and
+# checked. Its top is placed on the routed partition, which only make signoff
+# builds.
+ci-w6-bench:         CI_COMMAND = $(CI_MAKE) WINDOWS=6 eco-designs && \
+                                    $(SIGNOFF) run signoff/alunite_rc_w6.toml --only $(CI_GRADE_CHECKS) \
+                                    -j $(CI_LANE_JOBS) --out $(CI_DIR)/w6_bench
+ci-w6-lane-place:    CI_COMMAND = $(CI_MAKE) WINDOWS=6 LEVEL=rc_lane place check-floorplan early
+
 # The released model's own tests
 ci-model-test:       CI_COMMAND = $(CI_MAKE) model-test
 
@@ -463,6 +489,7 @@ ci-lane-equivalence ci-lane-early ci-lane-layout: ci-lane-place
 ci-top-early ci-bad: ci-lane-layout
 ci-grade-top-early: ci-grade-lane-early
 ci-rev2-lane-place ci-eco2-bench: ci-rev2-bench
+ci-w6-lane-place: ci-w6-bench
 
 # The hand-off checks on bad inputs read both grades' partitions, and the
 # 1.1 GHz one is laid out by its own step.
@@ -508,7 +535,8 @@ help:
 	@echo "make LEVEL=rc_lane check-floorplan  placed design against the floorplan targets"
 	@echo "make LEVEL=rc_lane early            early sign-off of constraints and taps"
 	@echo "make LEVEL=rc_lane level-signoff    the sign-off run of the level"
-	@echo "make signoff                        every build: both levels, sign-off runs and own checks"
+	@echo "make signoff                        the derivative's sign-off and own checks, and the earlier DEFs"
+	@echo "make release-defs                   the earlier builds' final DEFs, held to release 2.0's"
 	@echo "make GRADE=1100 grade-signoff       one grade: both levels, their sign-off runs and the own checks"
 	@echo "make ECO=1 LEVEL=rc_lane eco        ECO 1 on the level's routed 1.0 GHz release, in build/eco1/"
 	@echo "make ECO=1 grade-signoff            ECO 1 at both levels, their sign-off runs and the own checks"
@@ -521,6 +549,11 @@ help:
 	@echo "make check-floorplan-bad            the floorplan check on a bad design, which must fail"
 	@echo "make sdc-figures                    the top's SDC figures against the partition's views"
 	@echo "make reset-report                   phase run of the bench and runs/reset_report.rst"
+	@echo "make crossing-runs                  phase and drift runs in both simulators at four and six windows"
+	@echo "make crossing-runs-bad              the same runs with the bench behind the cell models, which must fail"
+	@echo "make WINDOWS=6 LEVEL=rc_lane        the six-window derivative by the whole flow, in build/w6/"
+	@echo "make WINDOWS=6 windows-test         the derivative's directed test of windows 4 and 5"
+	@echo "make WINDOWS=6 windows-test-bad     the same test on a copy with window 5 held, which must fail"
 	@echo "make shift-proof                    the partition's shift-mode false paths, proved on its final netlist"
 	@echo "make shift-proof-bad                the shift proof on a broken netlist, which must fail"
 	@echo "make LEVEL=rc_lane cell-account     cells that the layout flow adds, by stage, kind and class"
