@@ -344,6 +344,7 @@ own-checks-bad:
 	$(MAKE) --no-print-directory reset-report-bad
 	$(MAKE) --no-print-directory shift-proof-bad
 	$(MAKE) --no-print-directory crossing-runs-bad
+	$(MAKE) --no-print-directory release-defs-check-bad
 
 # One build: the 1.0 or 1.1 GHz grade, the revision 0x02 base or an ECO
 BUILD_NAME     = $(if $(BUILD_TITLE),$(BUILD_TITLE),$(GRADE) MHz)

@@ -125,8 +125,12 @@ export NORTH_MARGIN_UNITS SOUTH_MARGIN_UNITS
 LEVEL_SETTINGS   += NORTH_MARGIN_UNITS SOUTH_MARGIN_UNITS
 
 # Spare groups on a 3 x 6 grid over the top's cells and beside the AXI
-# registers, the configuration synchronizers and the lane status.
-SPARE_GRID       := 3 6
+# registers, the configuration synchronizers and the lane status. On that
+# grid half of the six-window top's own cells stood more than 22 um from a
+# group, most of them in the spine's outer strips, and the farthest 197 um
+# away at the west edge. An 8 x 8 grid gives the outer strips and the lane
+# input channels groups of their own.
+SPARE_GRID       := $(if $(WINDOWS),8 8,3 6)
 SPARE_UNITS      := u_axi_regs 4 u_config_sync 2 u_lane_status 2
 
 # The test_mode tree spans the die from the south test pins to the clock
@@ -146,6 +150,13 @@ TEST_MODE_SLEW_MARGIN := $(if $(SPARES),40,$(if $(filter 1100,$(GRADE)),20,0))
 TOP_EDGE_STRAP   := $(if $(filter 1100,$(GRADE))$(SPARES),1,0)
 export TOP_EDGE_STRAP
 LEVEL_SETTINGS   += TOP_EDGE_STRAP
+
+# At six windows the die is 38 um wider, and the lane inputs of the east
+# column came out of routing at +8.8 ps of setup at SS with +51 ps of hold at
+# FF, padded for hold on estimated wires ahead of the repeaters that the long
+# wire took later. Repair from the tree on therefore keeps a setup margin
+# there.
+SETUP_MARGIN     := $(if $(WINDOWS),30,0)
 
 # --------------------------------------------------------------------------
 # Clock tree

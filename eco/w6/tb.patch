@@ -70,7 +70,17 @@
        write(rw[i], 0);
    endtask
  
-@@ -2332,6 +2335,219 @@
+@@ -2304,7 +2307,8 @@
+       wait_word(accepted + CONFIG_TO_OUT + LAG + 1);
+       start_taps = score.acc;
+       tap_readback(i, 8 * (i % WINDOWS) + i);
+-      tap_readback(7 - i, 8 * ((i + 1) % WINDOWS) + 4 + i);
++      // Six windows have no tap 48, where the fifth read would land
++      tap_readback(7 - i, (8 * ((i + 1) % WINDOWS) + 4 + i) % TAPS);
+       wait_word(accepted + CONFIG_TO_OUT + LAG + 1 + phase_words);
+ 
+       // Every lane moves a coefficient in each phase
+@@ -2332,6 +2336,219 @@
    endtask
  
    // ------------------------------------------------------------------------
@@ -290,7 +300,7 @@
    // Main
    // ------------------------------------------------------------------------
    initial begin : main
-@@ -2409,6 +2625,7 @@
+@@ -2409,6 +2626,7 @@
        "drift":    run_drift();
        "negative_rail": run_negative_rail();
        "step_clamp": run_step_clamp();
