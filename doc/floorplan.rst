@@ -263,7 +263,8 @@ Level           Die (um)               Die area (um2)
 ``alunite_rc``  279.072 x 419.040      116,942.3
 =============== ====================== ===============
 
-Every grade keeps this outline. The partition's settings give it as
+Every grade keeps this outline, and the six-window derivative has its own
+(section 4.1). The partition's settings give it as
 DIE_SIZE, which flow/floorplan.py takes in place of its sizing, and which
 gives the floorplan of section 2.1 unchanged at 1.0 GHz. The 1.1 GHz
 netlist is 29,178 cells and 4,247.7 um2, which with the scan swap and taps
@@ -388,3 +389,185 @@ the groups exist. Fill is placed around them. The floorplan check lists
 spare flops as their own kind, off the chains, and the cell account counts
 spares as a kind of their own. check-final gives the partition's
 utilization with and without them.
+
+4 Six-window derivative
+=======================
+
+The six-window derivative (Alunite-RC specification, section 13) keeps the
+plan of sections 1 to 3 and derives its own outlines by the same rules from
+its larger netlists. Its spine holds 16 SRAMs. The figures below are those
+of the first pass of the derivative.
+
+4.1 Partition outline
+---------------------
+
+The outline follows from the synthesized cell area at 62% utilization and a
+width 1.5 times the height, as in section 2.1. The table gives the figures
+that flow/floorplan.py wrote for the derivative.
+
+=============================== ================== ==================================
+Figure                          Value              Derivation
+=============================== ================== ==================================
+cells of the netlist            40,154             synthesis
+cell area                       5,873.5 um2        synthesis
+scan swap                       +616.3 um2         8,454 flops to SDFH
+tap cells                       +72.8 um2          every 25 um in every row
+area to place                   6,562.6 um2
+core                            125.712 x 84.240   6,562.6 / 0.62 = 10,585 um2, rounded
+                                                   up to 10,590.0 um2 (62.0%)
+core margins                    1.296 and 1.080    west and east, north and south
+die                             128.304 x 86.400   11,085.5 um2, width over height 1.485
+=============================== ================== ==================================
+
+The step of two rows rounds the height for 1.5 (85.95 um) up to 86.40 um,
+and the width takes only the area still needed, which leaves the die 1%
+short of 1.5. The outline is 39% larger than the four-window one of
+109.296 x 72.900 um. The routed partition holds 44,107 cells, which fill
+65.3% of its core.
+
+4.2 Partition pins
+------------------
+
+The pins keep the edges of section 2, and flow/rc_lane_pins.tcl places them
+from the outline. The table gives each group, with positions in um from the
+partition's south-west corner.
+
+====================== ====== ======= ====== ====================== =================
+Group                  Edge   Layer   Pins   Span (um)              Pitch (um)
+====================== ====== ======= ====== ====================== =================
+status, control, test  east   M4      102    y 44.796 to 83.580     0.384, 8 tracks
+core_clk               east   M4      1      y 43.212
+window bus             east   M4      246    y 7.356 to 42.636      0.144, 3 tracks
+lane inputs            north  M3      34     x 116.649 to 126.153   0.288, 8 tracks
+outputs                south  M3      37     x 117.117 to 126.189   0.252, 7 tracks
+====================== ====== ======= ====== ====================== =================
+
+The east edge has 1,800 M4 tracks, and its 349 pins take about one in five.
+The window bus takes every third track of the southern half, against every
+fourth at four windows, and that half would hold about 418 pins at two
+tracks a pin.
+
+4.3 Top outline and spine
+-------------------------
+
+The die is two partitions and the spine wide, and 1.5 times as tall, as in
+section 1.1. The table gives the figures that flow/top_floorplan.tcl wrote.
+
+=============================== ================== ==================================
+Figure                          Value              Derivation
+=============================== ================== ==================================
+partition outline               128.304 x 86.400   rc_lane LEF, 11,085.5 um2
+spine width                     60.480             strips of section 1.2
+die width                       317.088            2 x 128.304 + 60.480
+die height                      475.740            1.5 x 317.088, rounded up to 0.54
+die area                        150,851 um2        height over width 1.500
+core                            316.224 x 475.200  die less 0.432 west and east and
+                                                   one row north and south
+=============================== ================== ==================================
+
+The die is 29% larger than the four-window die, and its centre lies at
+x = 158.544 um. The spine keeps the strips and keep-outs of sections 1.2 and
+1.3, with the west SRAM column at x = 133.704 um, mirrored, and the east one
+at x = 166.664 um. The columns are stacked 0.24 um apart from y = 48.000 um,
+as the table gives.
+
+=========================== ================== =================== =================
+Row                         Banks              Height (um)         y span (um)
+=========================== ================== =================== =================
+window copy 0               256x64, 256x64     42.0                385.680 - 427.680
+window copy 1               256x64, 256x64     42.0                343.440 - 385.440
+window copy 2               256x64, 256x64     42.0                301.200 - 343.200
+window copy 3               256x64, 256x64     42.0                258.960 - 300.960
+window copy 4               256x64, 256x64     42.0                216.720 - 258.720
+window copy 5               256x64, 256x64     42.0                174.480 - 216.480
+probe copy                  256x64, 256x64     42.0                132.240 - 174.240
+profile store               256x128, 256x128   84.0                48.000 - 132.000
+=========================== ================== =================== =================
+
+The columns are 379.68 um tall, 8.16 um more than the partition column of
+371.52 um. Unlike at four windows they reach into the margins, by 4.32 um
+north and 3.84 um south, and take the spine's part of the lane input band
+north of row 0 and of the output band south of row 3. With their keep-out
+they end at y = 429.84 and 45.84 um, short of the margin regions, which
+begin at 432.00 and end at 43.20 um.
+
+4.4 Partition rows, channels and margins
+----------------------------------------
+
+Partition rows are parted by channels of 8.64 um (32 rows), the widest under
+the 10 um limit that makes the row pitch of 95.04 um a multiple of 2.16 um.
+The rows' lower edges lie at y = 336.96, 241.92, 146.88 and 51.84 um, from
+row 0 to row 3, and the mirrored copies stand at x = 188.766 um, 0.018 um
+west of the spine's east edge. The margins are 52.38 um north and 51.84 um
+south, the south one rounded down to 2.16 um.
+
+The top's pins keep the groups and edges of section 1.4. A channel leaves
+7.64 um of M4 at the die edge for the 68 lane input pins of two lanes, and
+as much for their 74 output pins. Both take every second track, the closest
+that the pin plan allows, so the next channel that the pitch allows
+(6.48 um) would hold neither group.
+
+The lane inputs of u_lane4 cross the spine above the SRAM columns, where
+2.16 um of rows remain below the margin region. The top's worst setup path
+of the first pass at SS ran from ``lane4_data[24]`` into u_lane4 with 8.8 ps
+to spare, followed by lanes 5 and 6 at 14.3 and 30.7 ps.
+
+4.5 Power grid and drop
+-----------------------
+
+The grid is that of section 1.5 with the strap pair at the east end of the
+centre strip's rows, whose VDD strap is centred at x = 165.064 um, 0.5 um
+inside the rows' end. The bump grid keeps seven columns and eleven rows, 39
+VDD and 38 VSS bumps, because the larger die holds no further 40 um pitch
+either way. The outer bumps therefore stand 38.5 um from the west and east
+edges and 37.9 um from the north and south edges, against 19.5 and 9.5 um at
+four windows. The SRAMs are assumed to draw 14 x 4.0 + 2 x 7.0 = 70 mW,
+against 54 mW, along columns 84.48 um longer. The drop limits stay 1% in the
+partition and 2% at the top. The drop of the derivative has not yet been
+computed at either level.
+
+4.6 Clock tree
+--------------
+
+The core clock keeps the structure of the Alunite-RC clocking document,
+section 1. The trunk runs 237.6 um from the core clock mux to the centre of
+the partition pins, with three BUFx12 buffers, against about 209 um and two
+buffers at four windows. The H-tree's branches are 95.04 um at level 1 and
+47.52 um at level 2, and 30.24 um at level 3 as before, so the path from the
+mux to a partition pin grows from about 362 um to 410.4 um. The table gives
+the first pass's figures from the flow's clock reports of the final layouts,
+the top's flat one and the partition's own.
+
+=============================== ============ ============== ==============
+Figure                          Target       SS             FF
+=============================== ============ ============== ==============
+core_clk insertion, latest      600 ps       500.8 ps       295.6 ps
+core_clk skew, flat             100 ps       36.5 ps        28.1 ps
+core_clk skew, partition alone  80 ps        36.3 ps        26.0 ps
+=============================== ============ ============== ==============
+
+The lane clocks reach the partition pins by 162.8 ps at SS, and the
+partition adds at most 84.0 ps, within the target of 350 ps. The clock
+report of the clocking document, section 5, has not been run on the
+derivative.
+
+4.7 Spare cells
+---------------
+
+The partition keeps the 4 x 4 grid and the unit groups of section 3.1, 24
+groups of 13 cells. Its 312 spare cells are 0.71% of the first pass's
+44,107 cells, against 0.99% at four windows. The fixes that the mix is sized
+for change a field or a condition in control and status logic, and their
+size does not grow with the window count, so one group still serves one
+such fix.
+
+The top's groups must reach the lane input bands, west and east, as well as
+the spine and the output bands. In the revision 0x02 base 43% of the top's
+own cells lay more than 22 um from a group, the farthest 163.7 um away in a
+west lane input band. The first pass kept the 3 x 6 grid, whose ten grid
+groups stand over the spine and in the east column's bands. None stands in
+the west column, since a west lane input band holds only 77 to 107 of the
+22,819 cells placed at the top, less than a tenth of a bin's share. A grid
+reaches those bands only if each lies whole in a bin small enough for its
+cells to pass that tenth. The reach of the derivative's groups has not been
+measured.

@@ -392,3 +392,25 @@ The top launches the partition's ``core_rst_n`` high at edge 3, counting
 core edges from the release as in the specification (section 3.1). Every
 partition therefore leaves reset in the same cycle, and a partition can keep
 a core cycle count that equals the edge number modulo 32.
+
+7 Values that depend on WINDOWS
+===============================
+
+The register map of section 4.1 follows WINDOWS. The table gives its values
+at four windows and in the six-window derivative (Alunite-RC specification,
+section 13), whose ``win_data`` and ``win_valid`` ports are 240 and 6 bits
+wide.
+
+========================== ============================ ============================
+Item                       WINDOWS = 4                  WINDOWS = 6
+========================== ============================ ============================
+ID in revision 0x03        0x414C0403                   0x414C0603
+WIN_DELAY w                0x0020 to 0x002C, word       0x0020 to 0x0034, word
+                           indices 8 to 11              indices 8 to 13
+unmapped, up to 0x003C     0x0030 to 0x003C             0x0038 and 0x003C
+TAP_SELECT tap index       0 to 31                      0 to 47
+TAP_VALUE zero at index    32 to 63                     48 to 63
+========================== ============================ ============================
+
+At six windows taps 32 to 47 are those of windows 4 and 5, by the index
+8w + 4k + q of the specification, section 3.2.

@@ -551,17 +551,19 @@ estimate's resolution. MU reads back as written, and a MU write takes
 effect on the same word as before. The clamp acts where MU enters the
 LMS's control delay line.
 
-The builds and the revision that each carries are given below.
+The builds are given below with the revision and window count that each
+carries.
 
-=============== ========== ============================================= ================
-Build           Revision   Layout                                        make
-=============== ========== ============================================= ================
-release 1.0     0x01       1.0 GHz, full flow                            (default)
-release 1.1     0x01       1.1 GHz, full flow                            ``GRADE=1100``
-ECO 1           0x02       release 1.0 layout, new cells placed          ``ECO=1``
-base 0x02       0x02       1.0 GHz, full flow, with spare cells          ``REV=2``
-ECO 2           0x03       base 0x02 layout, metal layers only           ``ECO=2``
-=============== ========== ============================================= ================
+=============== ========== ======= ============================================= ================
+Build           Revision   Windows Layout                                        make
+=============== ========== ======= ============================================= ================
+release 1.0     0x01       4       1.0 GHz, full flow                            (default)
+release 1.1     0x01       4       1.1 GHz, full flow                            ``GRADE=1100``
+ECO 1           0x02       4       release 1.0 layout, new cells placed          ``ECO=1``
+base 0x02       0x02       4       1.0 GHz, full flow, with spare cells          ``REV=2``
+ECO 2           0x03       4       base 0x02 layout, metal layers only           ``ECO=2``
+six windows     0x03       6       1.0 GHz, full flow, with spare cells          ``WINDOWS=6``
+=============== ========== ======= ============================================= ================
 
 Every later revision is built from the released RTL with the patches of
 eco/ applied in order to a copy. The revision 0x02 base has the outline,
@@ -613,3 +615,99 @@ ECO 2 is made that way, in a scripted stage on each level's routed base.
 The top's ECO reads the partition's ECO views. A function that the spares
 within reach cannot carry is a miss of the metal-only goal, recorded with
 the change, and no cell is added for it.
+
+13 Six-window derivative
+========================
+
+The six-window derivative is revision 0x03 built at WINDOWS = 6 and
+1.0 GHz, from the released RTL with the patches of ECO 1, ECO 2 and the
+derivative applied in order. The derivative's own patch sets WINDOWS to 6
+in the RTL and the reference model and changes nothing else, so function,
+latency and port timing are those of sections 3 to 7 with six windows. It
+is built in a folder of its own (section 11) and signed off by its own
+configurations. Its outlines are given in the Alunite-RC floorplan, section
+4, and its register addresses in the Alunite-RC interface, section 7.
+
+13.1 Figures
+------------
+
+The figures that change with the window count are given below.
+
+============================ ============ ============ ===================================
+Figure                       4 windows    6 windows    Note
+============================ ============ ============ ===================================
+history copies               5            7            the windows and the probe
+fakeram_256x64               10           14           two banks a copy
+fakeram_256x128              2            2            profile store
+taps a lane                  32           48           8 x WINDOWS
+window bus into a partition  164 bits     246 bits     40 x WINDOWS symbol bits and
+                                                       WINDOWS valid bits
+broadcast with the probe     174 bits     256 bits     WINDOWS x 41 + 10
+ID register, revision 0x03   0x414C0403   0x414C0603
+============================ ============ ============ ===================================
+
+13.2 Tap sum
+------------
+
+The 48 terms of a sample are summed in six adder levels. As at four
+windows, the tree is registered after every second level and after its
+last, and one padding register fills the four stages behind the window
+stage. The table compares the two trees.
+
+=============== ======== =============== ========== =========
+Terms a sample  Levels   Registered      Padding    Sum bits
+                         after levels    registers
+=============== ======== =============== ========== =========
+32              5        2, 4, 5         1          19
+48              6        2, 4, 6         1          20
+=============== ======== =============== ========== =========
+
+The last rank now holds two adder levels instead of one, and no register
+stage is added. The estimate keeps its latency, the LMS loop stays at 10
+cycles and the latency at 13 to 14 cycles against the bound of 22. In the
+first pass of the derivative the routed partition met setup at SS with
+59.7 ps to spare on the last rank and 48.4 ps on its worst path. Had the
+last rank missed, the tree would be registered after levels 2, 4 and 5, with
+level 6 ahead of the padding register, and the FIR would keep its five
+stages. A further stage on the estimate path would lengthen the LMS loop
+beyond its fixed 10 cycles.
+
+13.3 Size
+---------
+
+The cost of a window was measured by synthesis of both window counts. The
+four-window figures are those of the revision 0x02 base, whose function
+differs from revision 0x03 only in the step shift clamp. The table sets the
+cost against the requirements' estimate of a window.
+
+======================== ============ ============ ============ ============
+Figure                   4 windows    6 windows    A window     Estimate
+======================== ============ ============ ============ ============
+rc_lane cells            28,363       40,154       5,896        2,500
+rc_lane registers        6,180        8,466        1,143
+rc_lane area             4,163.3 um2  5,873.5 um2  855.1 um2
+alunite_rc own cells     14,605       17,072       1,234        1,000
+alunite_rc own registers 4,327        5,149        411
+======================== ============ ============ ============ ============
+
+In the partition a window costs 2.4 times the estimate, in eight taps with
+their accumulators and 3c values, 32 terms of the adder trees and a symbol
+delay line in the LMS. At the top it costs about a quarter more.
+
+The planned size rested on the requirements' estimates, 26,000 cells a partition
+and 16,000 for the top's own logic at four windows and 2,500 and 1,000 for
+each further window, and no cells of the layout flow. The table sets it
+against the first pass, counted as in section 9 with the spare cells.
+
+=============== ======= =========== ============ ============= ==========
+Level           Copies  Planned     Synthesized  Placed and    Limit
+                                                 final
+=============== ======= =========== ============ ============= ==========
+rc_lane         8       31,000      40,154       44,107        62,000
+alunite_rc own  1       18,000      17,072       26,943        36,000
+block                   266,000     338,304      379,799
+=============== ======= =========== ============ ============= ==========
+
+The measured figures replace the planned size. The derivative is 43% above
+the plan and 38% above release 1.0, and each level stays a quarter or more
+under its limit.
