@@ -49,7 +49,7 @@ MACRO_FAST_LIBS     ?= $(MACRO_LIBS)
 MACRO_TYPICAL_LIBS  ?= $(MACRO_LIBS)
 
 .DELETE_ON_ERROR:
-.PHONY: ci all signoff grade-signoff cell-account-levels model-test eco eco-sources eco-designs eco-equivalence eco-equivalence-levels eco-model-test eco-test eco-test-bad level-signoff scan-flush-levels own-checks-bad help synth floorplan place cts grt route finish gds views equivalence check-floorplan \
+.PHONY: ci all signoff grade-signoff cell-account-levels spare-reach model-test eco eco-sources eco-designs eco-equivalence eco-equivalence-levels eco-model-test eco-test eco-test-bad level-signoff scan-flush-levels own-checks-bad help synth floorplan place cts grt route finish gds views equivalence check-floorplan \
         check-floorplan-bad early image image-route ir-estimate ci-flow clean FORCE
 
 export BUILD DESIGN RTL_FILES RTL_BLACKBOXES SDC_FUNC SDC_SHIFT
@@ -290,6 +290,12 @@ check-floorplan-bad:
 	  --lef $(TECH_LEF) $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
 	  --settings flow/rc_lane.mk); status=$$?; echo "$$report"; \
 	  test $$status -eq 1 && echo "$$report" | grep -q "^check_floorplan: [0-9]* checks failed"
+
+# Reach of the spare groups on the final layouts of both levels of a build
+# with spares
+spare-reach:
+	$(PYTHON) flow/spare_reach.py --def $(BUILD_ROOT)/rc_lane/6_final.def --level rc_lane
+	$(PYTHON) flow/spare_reach.py --def $(BUILD_ROOT)/alunite_rc/6_final.def --level alunite_rc
 
 early: $(EARLY_INPUT)
 	$(SIGNOFF) run $(CONFIG) --early $<
@@ -558,6 +564,7 @@ help:
 	@echo "make shift-proof                    the partition's shift-mode false paths, proved on its final netlist"
 	@echo "make shift-proof-bad                the shift proof on a broken netlist, which must fail"
 	@echo "make LEVEL=rc_lane cell-account     cells that the layout flow adds, by stage, kind and class"
+	@echo "make WINDOWS=6 spare-reach          distance from each cell to the nearest spare group, both levels"
 	@echo "make handoff                        each level's package of each build, read back, in its folder's handoff/"
 	@echo "make handoff-bad                    the hand-off checks on bad constraints, which must fail"
 	@echo "make ci-flow                        the partition through placement, checked"

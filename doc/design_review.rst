@@ -135,7 +135,65 @@ P8   reused net ahead of      ``axi_araddr[11]`` passes four hold       medium  
                               shift hold fell to -78.8 ps                        the top, +10.4 ps)
 ==== ======================== ========================================= ======== ============================================= ============================
 
-5 Checked and found sound
+5 Findings on the six-window derivative
+=======================================
+
+The plan of the derivative (Alunite-RC specification, section 13,
+floorplan, section 4, and interface, section 7) was reviewed against the
+requirements by working concrete cases through it, on the figures of the
+derivative's first pass. The review read no RTL, scripts or run records.
+The fixes and results in the table are those of the closure pass, which
+rebuilt the top on the same outlines.
+
+==== ======================== ========================================= ======== ============================================= ============================
+#    Finding                  Failing case                              Severity Fix                                           Test or run
+==== ======================== ========================================= ======== ============================================= ============================
+V1   two figures of the top's the plan gave 84.0 ps of lane_clk         medium   the 84.0 ps is the latest late-derated        make WINDOWS=6 sdc-figures
+     constraints taken from   insertion in the partition against the             arrival. The mean at the capture registers,   (0.11 and 0.33 ps apart),
+     the partition's view     constraint's 76 ps, 8 ps apart where 5 ps          which the constraint uses, is 76.11 ps in the and flat timing with func
+                              is allowed, and ``lane4_data[24]`` had             derivative's view. The scan_en bound has an   setup +47.4 ps at SS, hold
+                              8.8 ps of setup. The scan_en bound was             entry of its own, 668 ps against 667.67 ps in +22.9 ps at SS and +9.9 ps
+                              still the revision 0x02 base's 675 ps              the view. Both figures are stated in the      at FF, and shift hold +7.8
+                                                                                 floorplan, section 4.6                        ps at FF
+V2   static drop not          the 7 x 11 grid stays centred on a die    medium   pending the derivative's sign-off IR figure,  sign-off's static IR check
+     computed, and the bump   29% larger. Its outer bumps stand 38.5 um          [IR-TOP] at the top and [IR-LANE] in the      of both levels of the
+     grid no longer covers    from the west and east edges and 37.9 um           partition. If the top exceeds 2% or the       derivative, top at most 2%
+     the die                  from the north and south edges (19.5 and           partition 1%, the grid moves to 8 x 12 bumps  (14 mV) and partition at
+                              9.5 um at four windows), so 18.3% of the           offset by half a pitch (48 VDD, 48 VSS),      most 1%
+                              die lies outside the bump cells, with the          whose outer bumps stand 18.5 um from the west
+                              core clock mux, the transmit logic and             and east edges and 17.9 um from the north and
+                              the AXI logic                                      south edges
+V3   flat clock report not    the plan's clock figures came from the    low      the clock report's figures of the closure     make WINDOWS=6 clock-report,
+     run, and lane clock skew flow's reports. Their derated spread of            pass stand in the floorplan, section 4.6. At  every limit met at SS and FF
+     not measured             36.3 ps in one partition cannot be set             SS and FF the latest core_clk insertion is
+                              against the 12.4 ps of the clock report            499.5 and 296.3 ps, flat skew 25.8 and 20.1
+                              at four windows, and lane clock skew               ps, skew in one partition 9.4 and 11.0 ps,
+                              (target 80 ps) had no figure                       latest lane clock insertion 238.5 and 136.6
+                                                                                 ps and lane clock skew 1.9 and 1.7 ps
+V4   partition ratio 1.485    a core one row pair lower gives a die of  low      none. flow/floorplan.py rounds the core       make check-floorplan, which
+     where an outline nearer  129.168 x 85.860 um (1.504) at 61.94%,             height up to whole row pairs at 62%, and the  holds the ratio to 1.5
+     1.5 exists               against the chosen 128.304 x 86.400 um             1.504 outline would need 9.18 um channels and within 2%, passes at 1.485
+                              (1.485)                                            a top die 1.1% larger. The outline is frozen
+                                                                                 at the first full pass
+V5   top estimate of 1,000    the requirements give a figure for each   low      the specification, section 13.3, cites the    text of the specification,
+     cells a window credited  further window only in the partition               1,000 cells as the specification's limits for section 13.3
+     to the requirements      (2,500 cells), and 16,000 cells for the            the derivative give them, about 18,000 at six
+                              top at four windows                                windows
+V6   no die-area goal for the the locked goals are those of the         low      the derivative's sign-off configurations      the derivative's sign-off
+     derivative               four-window outline (7,967.7 and                   carry goals of their own at the frozen        runs, die area against these
+                              116,942.3 um2), which the derivative's             outline, 11,086 um2 for the partition and     goals, not yet available
+                              dies exceed by 39% and 29%                         150,852 um2 for the top, until the goal joins
+                                                                                 the specification's limits (floorplan,
+                                                                                 section 4)
+V7   windows 4 and 5 live at  software for the four-window part that    low      the interface, section 7, states that         open
+     reset                    sets only WIN_DELAY 0 to 3, with window 0          WIN_DELAY 4 and 5 reset to 0, and that such
+                              at delay 0, leaves three windows on the            software writes them with a delay of 4000 or
+                              same symbols. Their identical updates              more, which makes a window invalid, or reads
+                              move the coefficient at that delay by 3 x          ID[15:8] first
+                              2^(MU-16) and triple its dither
+==== ======================== ========================================= ======== ============================================= ============================
+
+6 Checked and found sound
 =========================
 
 The widths and counts agree: 8 bits per symbol period, 512 words of 8
@@ -160,3 +218,19 @@ electrical limits, the kit has no antenna rule or diode cell, so antenna
 repair cannot add a cell, and the groups are fixed and bordered by fill,
 which a metal-only route need not move. The step bound of revision 0x03
 holds: 12 x 2^12 is below 2^16 and 12 x 2^13 above it.
+
+In the six-window derivative the tap sum of 48 terms needs six adder
+levels and 20 bits. Registered after levels 2, 4 and 6, with one padding
+register, it keeps four stages behind the window stage, so the LMS loop
+stays at 10 cycles and the latency at 13 to 14 cycles of the 22 allowed.
+The window bus of 246 bits and the 103 other pins of the spine-facing
+edge take 349 of its 1,800 M4 tracks. The 8.64 um channels hold 80 pins at
+the die edge, against 68 lane inputs and 74 outputs, and a 6.48 um channel
+would hold too few. The SRAM columns stand 8.16 um taller than the
+partition column and, with their keep-out, end short of the margin regions.
+
+The register map at six windows agrees with the interface: WIN_DELAY 4 and
+5 at 0x0030 and 0x0034, SLVERR at 0x0038 and 0x003C, tap indices 0 to 47,
+and the ID 0x414C0603. The partition uses 71% of its limit of 62,000 cells
+and the top's own logic 75% of its 36,000, and every clock figure that the
+flow had measured met its target.

@@ -395,8 +395,18 @@ utilization with and without them.
 
 The six-window derivative (Alunite-RC specification, section 13) keeps the
 plan of sections 1 to 3 and derives its own outlines by the same rules from
-its larger netlists. Its spine holds 16 SRAMs. The figures below are those
-of the first pass of the derivative.
+its larger netlists. Its spine holds 16 SRAMs. The outlines were frozen at
+the derivative's first full pass, 128.304 x 86.400 um for the partition and
+317.088 x 475.740 um for the top. The locked limits' die-area goals are
+those of the four-window outline (section 2.2), so the derivative's sign-off
+configurations carry goals of their own at the frozen outlines, 11,086 um2
+and 150,852 um2, until a die-area goal of the derivative joins the
+specification's limits.
+
+The outlines, pins and spine below are those of the first pass. The
+closure pass rebuilt the top on them with a setup margin (section 4.4) and
+a finer spare grid (section 4.7), and the timing, clock and spare figures
+are its own.
 
 4.1 Partition outline
 ---------------------
@@ -419,11 +429,15 @@ core margins                    1.296 and 1.080    west and east, north and sout
 die                             128.304 x 86.400   11,085.5 um2, width over height 1.485
 =============================== ================== ==================================
 
-The step of two rows rounds the height for 1.5 (85.95 um) up to 86.40 um,
-and the width takes only the area still needed, which leaves the die 1%
-short of 1.5. The outline is 39% larger than the four-window one of
-109.296 x 72.900 um. The routed partition holds 44,107 cells, which fill
-65.3% of its core.
+flow/floorplan.py rounds the core height up to whole row pairs, so the
+height for 1.5 (85.95 um) becomes 86.40 um, and the width takes only the
+area still needed, which leaves the die 1% short of 1.5. An outline one row
+pair lower, 129.168 x 85.860 um, would lie nearer (1.504) at 61.94%, but it
+needs channels of 9.18 um and a top die of 318.816 x 478.440 um, 1.1%
+larger. The floorplan check holds the ratio to 1.5 within 2% and passes at
+1.485, and the outline is kept. It is 39% larger than the four-window one
+of 109.296 x 72.900 um. The routed partition holds 44,107 cells, which fill
+65.3% of its core, or 65.0% without its spare cells.
 
 4.2 Partition pins
 ------------------
@@ -508,23 +522,37 @@ that the pin plan allows, so the next channel that the pitch allows
 (6.48 um) would hold neither group.
 
 The lane inputs of u_lane4 cross the spine above the SRAM columns, where
-2.16 um of rows remain below the margin region. The top's worst setup path
-of the first pass at SS ran from ``lane4_data[24]`` into u_lane4 with 8.8 ps
-to spare, followed by lanes 5 and 6 at 14.3 and 30.7 ps.
+2.16 um of rows remain below the margin region. In the first pass the
+east column's lane inputs were padded for hold on estimated wires before
+the long wire took its repeaters, and they came out at +8.8 ps of setup at
+SS (``lane4_data[24]`` into u_lane4) with +51.5 ps of hold at FF and
++124 ps at SS. The closure pass therefore keeps a setup margin of 30 ps in
+the top's repair from the clock tree on (SETUP_MARGIN in
+flow/alunite_rc.mk), and its worst setup path at SS, ``lane5_data[15]``
+into u_lane5, has +47.4 ps both in the flow's finish report and in flat
+timing.
 
 4.5 Power grid and drop
 -----------------------
 
 The grid is that of section 1.5 with the strap pair at the east end of the
 centre strip's rows, whose VDD strap is centred at x = 165.064 um, 0.5 um
-inside the rows' end. The bump grid keeps seven columns and eleven rows, 39
-VDD and 38 VSS bumps, because the larger die holds no further 40 um pitch
-either way. The outer bumps therefore stand 38.5 um from the west and east
-edges and 37.9 um from the north and south edges, against 19.5 and 9.5 um at
-four windows. The SRAMs are assumed to draw 14 x 4.0 + 2 x 7.0 = 70 mW,
-against 54 mW, along columns 84.48 um longer. The drop limits stay 1% in the
-partition and 2% at the top. The drop of the derivative has not yet been
-computed at either level.
+inside the rows' end. The bump grid stays centred on the die with seven
+columns and eleven rows, 39 VDD and 38 VSS bumps. Its outer bumps stand
+38.5 um from the west and east edges and 37.9 um from the north and south
+edges, against 19.5 and 9.5 um at four windows, so 18.3% of the die lies
+outside the 40 um bump cells. The part in the north margin holds the core
+clock mux and the transmit logic, and that in the south margin the AXI and
+profile logic. The SRAMs are assumed to draw 14 x 4.0 + 2 x 7.0 = 70 mW,
+against 54 mW, along columns 84.48 um longer.
+
+The drop limits stay 1% in the partition and 2% at the top. The static drop
+of the derivative is [IR-TOP] at the top and [IR-LANE] in the partition,
+from its sign-off runs. If the top exceeds 2% or the partition 1%, the bumps
+move to a grid of 8 x 12 offset by half a pitch from the die centre, with
+48 VDD and 48 VSS bumps. Its outer bumps stand 18.5 um from the west and
+east edges and 17.9 um from the north and south edges, and its columns
+20 um either side of the spine axis lie over both SRAM columns.
 
 4.6 Clock tree
 --------------
@@ -535,39 +563,78 @@ the partition pins, with three BUFx12 buffers, against about 209 um and two
 buffers at four windows. The H-tree's branches are 95.04 um at level 1 and
 47.52 um at level 2, and 30.24 um at level 3 as before, so the path from the
 mux to a partition pin grows from about 362 um to 410.4 um. The table gives
-the first pass's figures from the flow's clock reports of the final layouts,
-the top's flat one and the partition's own.
+the figures that ``make WINDOWS=6 clock-report`` measured on the flat,
+routed and extracted top of the closure pass with its eight partitions, as
+in the Alunite-RC clocking document, section 5.
 
 =============================== ============ ============== ==============
 Figure                          Target       SS             FF
 =============================== ============ ============== ==============
-core_clk insertion, latest      600 ps       500.8 ps       295.6 ps
-core_clk skew, flat             100 ps       36.5 ps        28.1 ps
-core_clk skew, partition alone  80 ps        36.3 ps        26.0 ps
+core_clk insertion, latest      600 ps       499.5 ps       296.3 ps
+core_clk skew, flat             100 ps       25.8 ps        20.1 ps
+core_clk skew, one partition    80 ps        9.4 ps         11.0 ps
+lane clock insertion, latest    350 ps       238.5 ps       136.6 ps
+lane clock skew                 80 ps        1.9 ps         1.7 ps
 =============================== ============ ============== ==============
 
-The lane clocks reach the partition pins by 162.8 ps at SS, and the
-partition adds at most 84.0 ps, within the target of 350 ps. The clock
-report of the clocking document, section 5, has not been run on the
-derivative.
+The first pass gave 36.3 ps of core_clk skew in one partition and 84.0 ps
+of lane_clk insertion in the partition. Both come from the flow's latency
+report of the partition at SS, which takes each early arrival with the
+early derate and each late one with the late derate, and 84.0 ps is the
+latest such arrival at any lane_clk register. Neither compares with the
+table, whose figures lie midway between early and late arrival.
+
+The top's constraints take two figures from the partition's view (the
+Alunite-RC clocking document, section 4), which ``make WINDOWS=6
+sdc-figures`` holds to the derivative's view within 5 ps. The table gives
+them at SS.
+
+========================= ========== ========== ======================================
+Figure                    Constraint View       Derivation
+========================= ========== ========== ======================================
+lane_clk insertion        76 ps      76.11 ps   mean at the 32 lane capture registers
+scan_en bound to the pins 668 ps     667.67 ps  800 ps less 294.61 ps from the pin to
+                                                a register with its setup, plus that
+                                                register's 162.28 ps arc to lane_clk
+========================= ========== ========== ======================================
+
+The scan_en bound is an entry of its own for the derivative's partition in
+the top's functional constraints. The first pass still used the revision
+0x02 base's 675 ps.
 
 4.7 Spare cells
 ---------------
 
 The partition keeps the 4 x 4 grid and the unit groups of section 3.1, 24
-groups of 13 cells. Its 312 spare cells are 0.71% of the first pass's
-44,107 cells, against 0.99% at four windows. The fixes that the mix is sized
-for change a field or a condition in control and status logic, and their
-size does not grow with the window count, so one group still serves one
-such fix.
+groups of 13 cells. Its 312 spare cells are 0.71% of its 44,107 cells,
+against 0.99% at four windows. The fixes that the mix is sized for change a
+field or a condition in control and status logic, and their size does not
+grow with the window count, so one group still serves one such fix.
 
 The top's groups must reach the lane input bands, west and east, as well as
 the spine and the output bands. In the revision 0x02 base 43% of the top's
 own cells lay more than 22 um from a group, the farthest 163.7 um away in a
 west lane input band. The first pass kept the 3 x 6 grid, whose ten grid
-groups stand over the spine and in the east column's bands. None stands in
+groups stood over the spine and in the east column's bands. None stood in
 the west column, since a west lane input band holds only 77 to 107 of the
 22,819 cells placed at the top, less than a tenth of a bin's share. A grid
 reaches those bands only if each lies whole in a bin small enough for its
-cells to pass that tenth. The reach of the derivative's groups has not been
-measured.
+cells to pass that tenth.
+
+The closure pass divides the top into an 8 x 8 grid, whose groups stand in
+three of the four west lane input bands. The top then holds 507 spare cells
+in 39 groups, 31 from the grid and the 8 unit groups of section 3.1. The
+table gives the reach, measured as in section 3.1 on the routed layouts by
+``make WINDOWS=6 spare-reach`` (flow/spare_reach.py).
+
+=============== =========== ========== ========== ========== ==========
+Level           Grid        Median     Within 22  Within 44  Farthest
+=============== =========== ========== ========== ========== ==========
+``rc_lane``     4 x 4       11.1 um    98%        100%       26.7 um
+``alunite_rc``  3 x 6       22.3 um    49%        84%        196.6 um
+``alunite_rc``  8 x 8       15.2 um    65%        96%        156.6 um
+=============== =========== ========== ========== ========== ==========
+
+The 3 x 6 row was measured the same way on the first pass's layout. On the 8 x 8 grid the farthest top
+cell lies at the west edge in the lane input band between u_lane2 and
+u_lane3 (y about 143 um), for which no bin of the grid qualifies.

@@ -16,7 +16,8 @@ is handed to the chip top as one hard block, ``alunite_rc``, built in ASAP7
 in two speed grades, 1.0 GHz and 1.1 GHz (Alunite-RC specification, section
 10). The figures of this datasheet are those of the 1.0 GHz grade. Three
 revisions of the function exist (Alunite-RC specification, section 11),
-and the table below gives the build that carries each.
+and a six-window derivative of revision 0x03. The table below gives the
+build that carries each.
 
 =============== ========= ======================================== ======================
 Build           Revision  Layout                                   Command
@@ -26,6 +27,8 @@ ECO 1           0x02      release 1.0 with the ECO's cells         ``make ECO=1`
 1.1 GHz         0x01      release 1.1, re-closed (runs/README)     ``make GRADE=1100``
 base 0x02       0x02      full flow at 1.0 GHz, with spare cells   ``make REV=2``
 ECO 2           0x03      base 0x02, metal layers only             ``make ECO=2``
+six windows     0x03      full flow at 1.0 GHz with WINDOWS = 6,   ``make WINDOWS=6``
+                          with spare cells
 =============== ========= ======================================== ======================
 
 ECO 1 keeps the ports, pin shapes and order, outline, macros, power grid,
@@ -42,8 +45,18 @@ configuration, status and AXI register logic. ECO 2 rewires some of them
 and changes no cell, fill or pin, so the base's LEF serves it and only its
 Liberty, GDS, netlist and parasitics are new.
 
+The six-window derivative (Alunite-RC specification, section 13) is built
+by the whole flow in outlines of its own (Alunite-RC floorplan, section 4),
+with spare cells at both levels. Its ID register reads 0x414C0603, and the
+window bus into each partition is 246 bits wide, 240 symbol bits and 6
+valid bits. Its ports and budgets are those of section 4, at the positions
+of its larger die, whose spine axis lies at x = 158.544 um. Its register map
+is given in the Alunite-RC interface, section 7, where software written for
+the four-window part is also told how to set windows 4 and 5.
+
 The block contains eight copies of the lane partition
-``rc_lane`` and twelve SRAMs, and the chip top sees only the ports of
+``rc_lane`` and twelve SRAMs (sixteen in the six-window derivative), and
+the chip top sees only the ports of
 ``alunite_rc`` (Alunite-RC interface, section 2). The partition's files are
 handed off as well, because the top's layout, netlist and parasitics refer
 to them.
@@ -58,6 +71,16 @@ Level           Instances Die (um)           Die area (um2)  Signal layers Suppl
 ``rc_lane``     8         109.296 x 72.900   7,967.7         M2 to M6      M6 straps          sign-off 9169875
 =============== ========= ================== =============== ============= ================== ==================
 
+The six-window derivative's levels are given below, with the same layers
+and supply pins.
+
+=============== ========= ================== =============== ==================
+Level           Instances Die (um)           Die area (um2)  Run
+=============== ========= ================== =============== ==================
+``alunite_rc``  1         317.088 x 475.740  150,851.4       closure w6
+``rc_lane``     8         128.304 x 86.400   11,085.5        closure w6
+=============== ========= ================== =============== ==================
+
 The instances of the top are listed below. Their positions are given in the
 Alunite-RC floorplan, section 1.
 
@@ -66,12 +89,16 @@ Instance                                 Cell               Place
 ======================================== ================== =====================================
 ``u_lane0`` to ``u_lane3``               ``rc_lane``        west column, north to south, R0
 ``u_lane4`` to ``u_lane7``               ``rc_lane``        east column, north to south, MY
-``g_window[w].u_readout.u_bank{0,1}``    fakeram_256x64     spine, window copies w = 0 to 3
+``g_window[w].u_readout.u_bank{0,1}``    fakeram_256x64     spine, window copies w = 0 to 3,
+                                                            or 0 to 5 at six windows
 ``u_probe_readout.u_bank{0,1}``          fakeram_256x64     spine, below the window copies
 ``u_profile_store.u_bank{0,1}``          fakeram_256x128    spine, south end
 ======================================== ================== =====================================
 
-Each SRAM is the instance ``u_ram`` inside the bank named above.
+Each SRAM is the instance ``u_ram`` inside the bank named above. The
+derivative's final DEF holds 16 of them, 14 of fakeram_256x64 (12 in
+``g_window[0]`` to ``g_window[5]`` and 2 in ``u_probe_readout``) and 2 of
+fakeram_256x128 in ``u_profile_store``.
 
 Every figure in this datasheet names the run that made it, by the short
 name below.
@@ -89,6 +116,13 @@ sign-off 9169875   both levels' sign-off runs, made with          runs/2026-12-2
 hand-off 1.0       ``make handoff`` at 1.0 GHz on the databases   runs/2026-12-25-handoff-spef.rst
                    and sign-off runs of release 1.0, whose
                    figures equal those of sign-off 9169875
+closure w6         the six-window derivative's closure pass,      no run record, reports in build/w6/
+                   ``make WINDOWS=6``, and the project's flat
+                   timing, clock, lane pin, SDC figure and final
+                   layout checks on its layouts
+sign-off w6        both levels' sign-off runs of the derivative   [SIGNOFF-W6-RECORD]
+                   on the databases of closure w6
+                   ([SIGNOFF-W6-RESULT])
 ================== ============================================== =====================================
 
 2 Hand-off files
@@ -97,10 +131,11 @@ hand-off 1.0       ``make handoff`` at 1.0 GHz on the databases   runs/2026-12-2
 ``make handoff`` writes a package for each level of each build, into
 build/handoff/LEVEL/ for 1.0 GHz, build/eco1/handoff/LEVEL/ for ECO 1,
 build/1100/handoff/LEVEL/ for 1.1 GHz, build/rev2/handoff/LEVEL/ for the
-revision 0x02 base and build/eco2/handoff/LEVEL/ for ECO 2, where LEVEL is
+revision 0x02 base, build/eco2/handoff/LEVEL/ for ECO 2 and
+build/w6/handoff/LEVEL/ for the six-window derivative, where LEVEL is
 ``alunite_rc`` or ``rc_lane``. ``make GRADE=1100 handoff``, ``make REV=2
-handoff`` or ``make ECO=2 handoff`` writes the packages of one build. The table lists the files of a
-package.
+handoff``, ``make ECO=2 handoff`` or ``make WINDOWS=6 handoff`` writes the
+packages of one build. The table lists the files of a package.
 
 ============================== ============================================= ==========================
 File                           Content                                       Corner or mode
@@ -237,6 +272,11 @@ axi_aclk              its pin, from the core_clk   534.6 to 551.7               
 scan_clk              the top's registers, shift   mean 1,101.1                 mean 584.7                   sign-off 9169875
 ===================== ============================ ============================ ============================ ===================
 
+In the six-window derivative the means of core_clk at the top's registers,
+from which its port budgets count, are [SIGNOFF-W6-CORE-MEAN-SS] at SS and
+[SIGNOFF-W6-CORE-MEAN-FF] at FF (sign-off w6). Its clock insertion and skew
+are given in the Alunite-RC floorplan, section 4.6 (closure w6).
+
 The Liberty views give the shortest and longest clock tree path of every
 clock pin as a function of its slew. The clock uncertainty assumed inside
 the block is given below. Cell and wire delays are derated by 5% early and
@@ -292,6 +332,17 @@ Check                                   Setup SS, FF (ps)      Hold SS, FF (ps) 
 top, partitions by their views          +104.4, +281.0         +25.6, +7.4            sign-off 9169875
 flat, top and eight partitions          +55.8, +250.2          +26.9, +9.9            sign-off 9169875
 lane pins, from the ``laneK_clk`` pin   +318.4, +412.0         +28.4, +10.2           sign-off 9169875
+======================================= ====================== ====================== ==================
+
+The six-window derivative's worst slacks in functional mode are given
+below.
+
+======================================= ====================== ====================== ==================
+Check                                   Setup SS, FF (ps)      Hold SS, FF (ps)       Run
+======================================= ====================== ====================== ==================
+top, partitions by their views          [SIGNOFF-W6-SETUP]     [SIGNOFF-W6-HOLD]      sign-off w6
+flat, top and eight partitions          +47.4, +241.5          +22.9, +9.9            closure w6
+lane pins, from the ``laneK_clk`` pin   +292.3, +408.3         +37.2, +10.9           closure w6
 ======================================= ====================== ====================== ==================
 
 5 Resets
@@ -449,6 +500,18 @@ fakeram_256x64     10       4 mW           40 mW
 fakeram_256x128    2        7 mW           14 mW
 ================== ======== ============== ============
 
+The six-window derivative carries 14 fakeram_256x64 and 2 fakeram_256x128,
+70 mW in all at the same figures. Its bump grid keeps 7 x 11 bumps centred
+on its die (Alunite-RC floorplan, section 4.5). The table gives its power
+and drop.
+
+====================== ======================== ========================== ========== ==================
+Level                  Power                    Static drop                Share      Run
+====================== ======================== ========================== ========== ==================
+``rc_lane``, each      [SIGNOFF-W6-POWER-LANE]  [SIGNOFF-W6-IR-LANE]       1%         sign-off w6
+``alunite_rc``, whole  [SIGNOFF-W6-POWER-TOP]   [SIGNOFF-W6-IR-TOP]        2%         sign-off w6
+====================== ======================== ========================== ========== ==================
+
 8 Estimates and limits
 ======================
 
@@ -473,14 +536,16 @@ top timing                 sign-off times the top through the partition's views,
 lane input budget          the top's SDC counts it from the clock arrival at the driver flow, flat timing
                            of the partition's lane_clk pin, plus the partition's        and read-back at
                            lane_clk insertion at SS (76 ps at both grades, measured     both grades
-                           74.8 and 77.0 ps); sign-off's run drops that reference pin
+                           74.8 and 77.0 ps, and 76.11 ps in the six-window
+                           derivative); sign-off's run drops that reference pin
                            and reports these paths about 145 ps optimistic, so their
                            setup is judged by the flow's timer, flat timing, make
                            lane-pin-timing and the read-back, which all pass
 ``scan_en`` bound          the top bounds ``scan_en`` to the partitions' pins at 800 ps sdc-figures at
                            less the partition's delay from its pin to a register with   each grade
                            its setup, plus that register's arc: 702 ps at 1.0 GHz (800
-                           less 287 plus 190) and 694 ps at 1.1 GHz
+                           less 287 plus 190), 694 ps at 1.1 GHz and 668 ps in the
+                           six-window derivative (800 less 294.6 plus 162.3)
 ========================== ============================================================ ==================
 
 ``make sdc-figures`` holds the two SDC figures taken from the partition to

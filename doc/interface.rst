@@ -414,3 +414,13 @@ TAP_VALUE zero at index    32 to 63                     48 to 63
 
 At six windows taps 32 to 47 are those of windows 4 and 5, by the index
 8w + 4k + q of the specification, section 3.2.
+
+WIN_DELAY 4 and 5 reset to zero like every RW field (section 4.1), so after
+a reset windows 4 and 5 are live at delay 0. Software written for the
+four-window part must read ID[15:8] first, or write WIN_DELAY 4 and 5 as
+well, for example with a delay of 4000 to 4095, which makes a window invalid
+so that it adds zero and its taps hold (Alunite-RC specification, section
+3.4). Left at zero, windows 4 and 5 read the same symbols as a window
+programmed to delay 0 and receive identical updates, so with window 0 at
+delay 0 the combined coefficient there moves three times as far per update,
+with three times the dither.

@@ -625,8 +625,9 @@ derivative applied in order. The derivative's own patch sets WINDOWS to 6
 in the RTL and the reference model and changes nothing else, so function,
 latency and port timing are those of sections 3 to 7 with six windows. It
 is built in a folder of its own (section 11) and signed off by its own
-configurations. Its outlines are given in the Alunite-RC floorplan, section
-4, and its register addresses in the Alunite-RC interface, section 7.
+configurations. Its outlines and the die-area goals of those
+configurations are given in the Alunite-RC floorplan, section 4, and its
+register addresses in the Alunite-RC interface, section 7.
 
 13.1 Figures
 ------------
@@ -678,7 +679,9 @@ beyond its fixed 10 cycles.
 The cost of a window was measured by synthesis of both window counts. The
 four-window figures are those of the revision 0x02 base, whose function
 differs from revision 0x03 only in the step shift clamp. The table sets the
-cost against the requirements' estimate of a window.
+cost against the estimate of a window, which for the partition is the
+requirements' and for the top's own logic that of the specification's
+limits for the derivative.
 
 ======================== ============ ============ ============ ============
 Figure                   4 windows    6 windows    A window     Estimate
@@ -694,20 +697,47 @@ In the partition a window costs 2.4 times the estimate, in eight taps with
 their accumulators and 3c values, 32 terms of the adder trees and a symbol
 delay line in the LMS. At the top it costs about a quarter more.
 
-The planned size rested on the requirements' estimates, 26,000 cells a partition
-and 16,000 for the top's own logic at four windows and 2,500 and 1,000 for
-each further window, and no cells of the layout flow. The table sets it
-against the first pass, counted as in section 9 with the spare cells.
+The planned size counted no cells of the layout flow. For the partition it
+rested on the requirements' 26,000 cells at four windows and 2,500 for each
+further window. For the top's own logic it rested on the requirements'
+16,000 cells at four windows and on the 1,000 cells for each further
+window's history write, readout and broadcast that the specification's
+limits for the derivative give. The table sets it against the closure
+pass, counted as in section 9 with the spare cells.
 
 =============== ======= =========== ============ ============= ==========
 Level           Copies  Planned     Synthesized  Placed and    Limit
                                                  final
 =============== ======= =========== ============ ============= ==========
 rc_lane         8       31,000      40,154       44,107        62,000
-alunite_rc own  1       18,000      17,072       26,943        36,000
-block                   266,000     338,304      379,799
+alunite_rc own  1       18,000      17,072       27,149        36,000
+block                   266,000     338,304      380,005
 =============== ======= =========== ============ ============= ==========
 
-The measured figures replace the planned size. The derivative is 43% above
-the plan and 38% above release 1.0, and each level stays a quarter or more
-under its limit.
+The top's final count is that of its DEF, as the final layout check reads
+it. The flow's finish report gives 27,173, because it counts the 16 SRAMs
+and the eight partitions too. The measured figures replace the planned
+size. The derivative is 43% above the plan and 38% above release 1.0. The
+partition uses 71% of its limit and the top's own logic 75%.
+
+13.4 Results
+------------
+
+The table gives the final layouts of the closure pass. Slacks are the worst
+of SS and FF, from the flow's finish report of each level and from the
+project's flat timing of the top with its eight partitions.
+
+=================== ============ ============ ============= ===============
+Layout              Setup (ps)   Hold (ps)    Utilization   Spare cells
+=================== ============ ============ ============= ===============
+``rc_lane``         +48.4        +10.1        65.3%         312
+``alunite_rc``      +47.4        +10.0                      507
+flat, function      +47.4        +9.9
+flat, shift         +295.5       +7.8
+=================== ============ ============ ============= ===============
+
+The partition's utilization is that of its routed core, 65.0% without the
+spare cells. The 20-reset report of the derivative's RTL gives a latency of
+13 cycles after every reset, with a spread of 0 (runs/reset_report_w6.rst).
+The derivative's static drop is given in the Alunite-RC floorplan, section
+4.5, and its sign-off figures in the Alunite-RC integration notes.
