@@ -42,6 +42,8 @@ include flow/shift_proof.mk
 include tools/eco.mk
 include flow/eco.mk
 include flow/release_defs.mk
+include flow/eco_map_bad.mk
+include flow/lane_unit.mk
 
 # A level whose macros have fast and typical views names them; else the
 # slow ones serve.
@@ -318,7 +320,8 @@ OWN_CHECKS    ?= scan-flush-levels reset-x flat-timing clock-report lane-pin-tim
                  $(if $(GRADE_SUFFIX)$(WINDOWS),,reset-report crossing-runs) check-final shift-proof own-checks-bad \
                  $(if $(SOURCE_PATCHES),eco-model-test,model-test) \
                  $(if $(ECO),eco-equivalence-levels eco-test eco-test-bad) \
-                 $(if $(WINDOWS),windows-test windows-test-bad reset-report crossing-runs cell-account-levels)
+                 $(if $(WINDOWS),windows-test windows-test-bad reset-report crossing-runs cell-account-levels \
+                 lane-unit-revisions)
 
 scan-flush-levels:
 	$(MAKE) --no-print-directory LEVEL=rc_lane scan-flush
@@ -351,6 +354,7 @@ own-checks-bad:
 	$(MAKE) --no-print-directory shift-proof-bad
 	$(MAKE) --no-print-directory crossing-runs-bad
 	$(MAKE) --no-print-directory release-defs-check-bad
+	$(MAKE) --no-print-directory eco-map-bad
 
 # One build: the 1.0 or 1.1 GHz grade, the revision 0x02 base or an ECO
 BUILD_NAME     = $(if $(BUILD_TITLE),$(BUILD_TITLE),$(GRADE) MHz)
@@ -413,7 +417,7 @@ CI_LANE_BUILD    := $(BUILD_ROOT)/rc_lane
 CI_TOP_CHECKS    := lock,design,bench,coverage,mutants
 CI_LANE_CHECKS   := coverage,mutants
 CI_BAD_CHECKS    ?= reset-x-bad scan-flush-bad gray-report-bad check-final-bad sdc-figures-bad reset-report-bad \
-                    cell-account-bad handoff-bad crossing-runs-bad
+                    cell-account-bad handoff-bad crossing-runs-bad eco-map-bad
 
 # Shares of a runner with 15 cores. The top's mutants take longest and get
 # the most, and each early sign-off run takes about three cores of its own.
@@ -424,7 +428,7 @@ CI_FLOW_THREADS  ?= 2
 CI_STEPS         := ci-top-bench ci-lane-bench ci-lane-place ci-lane-equivalence ci-lane-early \
                     ci-lane-layout ci-top-early ci-bad ci-grade-bench ci-grade-lane-early ci-grade-top-early \
                     ci-eco-bench ci-rev2-bench ci-rev2-lane-place ci-eco2-bench ci-w6-bench ci-w6-lane-place \
-                    ci-model-test
+                    ci-lane-unit ci-model-test
 
 # Each step runs its make serially, so that its thread count holds.
 CI_MAKE           = $(MAKE) -j1 --no-print-directory PNR_THREADS=$(CI_FLOW_THREADS) \
@@ -482,6 +486,12 @@ ci-w6-bench:         CI_COMMAND = $(CI_MAKE) WINDOWS=6 eco-designs && \
                                     -j $(CI_LANE_JOBS) --out $(CI_DIR)/w6_bench
 ci-w6-lane-place:    CI_COMMAND = $(CI_MAKE) WINDOWS=6 LEVEL=rc_lane place check-floorplan early
 
+# The lane unit tests on the derivative's copy. Those of the released RTL
+# and of revisions 0x02 and 0x03 at four windows take five minutes each and
+# run in make signoff (lane-unit-revisions). The step waits for the bench
+# step that makes the copy, so that no two steps make it at once.
+ci-lane-unit:        CI_COMMAND = $(CI_MAKE) lane-unit-w6
+
 # The released model's own tests
 ci-model-test:       CI_COMMAND = $(CI_MAKE) model-test
 
@@ -496,7 +506,7 @@ ci-lane-equivalence ci-lane-early ci-lane-layout: ci-lane-place
 ci-top-early ci-bad: ci-lane-layout
 ci-grade-top-early: ci-grade-lane-early
 ci-rev2-lane-place ci-eco2-bench: ci-rev2-bench
-ci-w6-lane-place: ci-w6-bench
+ci-w6-lane-place ci-lane-unit: ci-w6-bench
 
 # The hand-off checks on bad inputs read both grades' partitions, and the
 # 1.1 GHz one is laid out by its own step.
@@ -565,6 +575,8 @@ help:
 	@echo "make shift-proof-bad                the shift proof on a broken netlist, which must fail"
 	@echo "make LEVEL=rc_lane cell-account     cells that the layout flow adds, by stage, kind and class"
 	@echo "make WINDOWS=6 spare-reach          distance from each cell to the nearest spare group, both levels"
+	@echo "make eco-map-bad                    the spare mapping's exact check on broken edit lists, which must fail"
+	@echo "make lane-unit-revisions            the lane unit tests on revisions 0x01 to 0x03 and at six windows"
 	@echo "make handoff                        each level's package of each build, read back, in its folder's handoff/"
 	@echo "make handoff-bad                    the hand-off checks on bad constraints, which must fail"
 	@echo "make ci-flow                        the partition through placement, checked"

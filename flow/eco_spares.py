@@ -1500,6 +1500,36 @@ def write_tcl(path, mapping):
         tcl.write("}\n")
 
 
+def read_edits(path):
+    """New nets and pin moves of an edit list as write_tcl gives it."""
+    word = r"\{([^{}\\\s]+)\}"
+    mapping = {"new_nets": [], "connects": []}
+    section = None
+    for number, line in enumerate(open(path), 1):
+        text = line.strip()
+        if not text or text.startswith("#"):
+            continue
+        if section is None and text in ("set eco_nets {", "set eco_connects {"):
+            section = "new_nets" if text == "set eco_nets {" else "connects"
+            continue
+        if section is not None and text == "}":
+            section = None
+            continue
+        net = re.fullmatch(word, text)
+        connect = re.fullmatch(r"\{" + word + " " + word + " " + word + r"\}", text)
+        if section == "new_nets" and net:
+            mapping["new_nets"].append(net.group(1))
+        elif section == "connects" and connect:
+            mapping["connects"].append(connect.groups())
+        else:
+            raise EcoError(f"{path}:{number}: cannot read '{text}'")
+    if section is not None:
+        raise EcoError(f"{path}: list {section} is not closed")
+    if not mapping["connects"]:
+        raise EcoError(f"{path}: no pin move")
+    return mapping
+
+
 # --------------------------------------------------------------------------
 # Main
 # --------------------------------------------------------------------------
@@ -1533,6 +1563,28 @@ def run(args):
           f"checks passed ({runtime:.1f} s)")
 
 
+# A given edit list, such as a hand edit or a known bad one, is judged by
+# the same exact check and self-check as a mapping, and nothing is written.
+def check_edits(args):
+    context = Context(args)
+    mapping = read_edits(args.check_edits)
+    for instance, pin, net in mapping["connects"]:
+        if instance not in context.base_netlist.instances:
+            raise EcoError(f"{args.check_edits}: no instance {instance}")
+    misses = exact_check(context, mapping)
+    if misses:
+        details = []
+        for register, assignment in misses:
+            vector = " ".join(f"{name}={value}" for name, value in sorted(assignment.items()))
+            details.append(f"{register} (differs at {vector or 'every vector'})")
+        raise EcoError("the exact check fails for " + ", ".join(details))
+    failures = self_check(context, mapping)
+    if failures:
+        raise EcoError("self-check failed: " + "; ".join(failures[:10]))
+    print(f"eco_spares: {args.check_edits}: {len(context.registers)} registers, "
+          f"{len(mapping['connects'])} pin moves, exact check and self-check passed")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--base", required=True)
@@ -1541,12 +1593,18 @@ def main():
     parser.add_argument("--registers", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--tcl", required=True)
-    parser.add_argument("--report", required=True)
+    parser.add_argument("--tcl")
+    parser.add_argument("--report")
+    parser.add_argument("--check-edits", metavar="FILE")
     args = parser.parse_args()
+    if not args.check_edits and not (args.tcl and args.report):
+        parser.error("--tcl and --report are required unless --check-edits is given")
     sys.setrecursionlimit(20000)
     try:
-        run(args)
+        if args.check_edits:
+            check_edits(args)
+        else:
+            run(args)
     except EcoError as error:
         sys.exit(f"eco_spares: {error}")
 

@@ -63,6 +63,7 @@ module rc_lane_tb #(
   // ------------------------------------------------------------------------
 
   string  test_name;
+  int     revision;
   int     errors;
   int     checks;
   int     unknown_outputs;
@@ -311,6 +312,20 @@ module rc_lane_tb #(
   endfunction
 
   // ------------------------------------------------------------------------
+  // Revision
+  // ------------------------------------------------------------------------
+
+  // Symmetric from revision 0x02, so -256 never leaves the partition
+  function automatic int lowest_error();
+    return (revision >= 2) ? -255 : -256;
+  endfunction
+
+  // From revision 0x03 a MU above 12 steps as 12
+  function automatic int step_shift(input int mu);
+    return (revision >= 3 && mu > 12) ? 12 : mu;
+  endfunction
+
+  // ------------------------------------------------------------------------
   // Elastic buffer test
   // ------------------------------------------------------------------------
 
@@ -446,8 +461,10 @@ module rc_lane_tb #(
     for (int word = first_word; word <= last_word; word++) begin
       check(word_out_valid[word], $sformatf("%s: word %0d valid", step, word - release_edge));
       for (int sample = 0; sample < 4; sample++) begin
+        // Lane sample -64 leaves at the rail, which is -255 from revision 0x02
         automatic int index    = 4 * (word - release_edge) + sample;
-        automatic int value    = (int'(out_sample(word, sample)) / 4) + 64;
+        automatic int code     = int'(out_sample(word, sample));
+        automatic int value    = ((code == lowest_error()) ? -256 : code) / 4 + 64;
         automatic int expected = ((index - position - delay) % 128 + 128 + marker_phase) % 128;
         check(value == expected, $sformatf("%s: word %0d sample %0d carries lane sample %0d mod 128, expected %0d",
                                            step, word - release_edge, sample, value, expected));
@@ -532,6 +549,14 @@ module rc_lane_tb #(
     end
   endtask
 
+  // Output of a loop test sample after a number of updates. Every symbol is
+  // +3 in window 0, so each update steps its 8 taps by 12 shifted by MU.
+  function automatic int loop_output(input int sample, input int updates);
+    longint coefficient;
+    coefficient = (longint'(updates) * (longint'(12) <<< step_shift(15))) >>> 16;
+    return int'((64 * longint'(sample) - 24 * coefficient + 8) >>> 4);
+  endfunction
+
   task automatic run_loop();
     int word;
     int first;
@@ -539,6 +564,11 @@ module rc_lane_tb #(
     int clear_word;
     int base;
     int injected;
+    int updates;
+
+    // From revision 0x03 one update at the largest step moves no
+    // coefficient, so each error there is held for two words.
+    updates = (revision >= 3) ? 2 : 1;
 
     lane_mode  = LANE_INJECT;
     markers_on = 1'b1;
@@ -553,10 +583,12 @@ module rc_lane_tb #(
     load_delay(0, word);
     wait_cycles(word - edge_number + 20);
 
-    // A single error at word t changes the estimate of word t+10 only
-    injected         = lane_word + 10;
-    inject[injected] = 10;
-    first            = -1;
+    // An error at word t changes the estimate of word t+10 only
+    injected = lane_word + 10;
+    for (int later = 0; later < updates; later++) begin
+      inject[injected + later] = 10;
+    end
+    first = -1;
     for (int cycle = 0; cycle < 40 && first < 0; cycle++) begin
       wait_cycles(1);
       for (int candidate = edge_number - 12; candidate <= edge_number; candidate++) begin
@@ -568,52 +600,65 @@ module rc_lane_tb #(
     check(first >= 0, "injected word seen");
     offset = first - injected;
     wait_cycles(20);
-    expect_word(first, 40, "error word");
-    for (int later = 1; later < 10; later++) begin
+    for (int later = 0; later < updates; later++) begin
+      expect_word(first + later, loop_output(10, 0), "error word");
+    end
+    for (int later = updates; later < 10; later++) begin
       expect_word(first + later, 0, "inside the loop");
     end
-    expect_word(first + 10, -9, "loop of 10");
+    for (int later = 0; later < updates; later++) begin
+      expect_word(first + 10 + later, loop_output(0, later + 1), "loop of 10");
+    end
 
-    // Freeze the taps, clear them, and keep a single update
+    // Freeze the taps, clear them, and keep the updates of one error
     wait_cycles(40);
     base = edge_number + 20;
     for (int index = base; index < WORDS; index++) begin
       word_lms_enable[index] = 1'b0;
     end
-    word_clear[base + 20]      = 1'b1;
-    word_lms_enable[base + 60] = 1'b1;
-    inject[base + 60 - offset] = 10;
+    word_clear[base + 20] = 1'b1;
+    for (int later = 0; later < updates; later++) begin
+      word_lms_enable[base + 60 + later] = 1'b1;
+      inject[base + 60 + later - offset] = 10;
+    end
     wait_cycles(base + 100 - edge_number);
     for (int word = base + 30; word < base + 60; word++) begin
       expect_word(word, 0, "after a clear without updates");
     end
-    expect_word(base + 60, 40, "single update word");
-    expect_word(base + 70, -9, "frozen taps");
+    for (int later = 0; later < updates; later++) begin
+      expect_word(base + 60 + later, loop_output(10, 0), "update word");
+      expect_word(base + 70 + later, loop_output(0, later + 1), "frozen taps");
+    end
 
     // Tap clear with word t drops the update of word t-1 and keeps word t's
-    clear_word                  = edge_number + 30;
-    word_clear[clear_word]      = 1'b1;
+    clear_word                      = edge_number + 30;
+    word_clear[clear_word]          = 1'b1;
     word_lms_enable[clear_word - 1] = 1'b1;
-    word_lms_enable[clear_word]     = 1'b1;
     inject[clear_word - offset - 1] = 10;
-    inject[clear_word - offset]     = 10;
+    for (int later = 0; later < updates; later++) begin
+      word_lms_enable[clear_word + later] = 1'b1;
+      inject[clear_word + later - offset] = 10;
+    end
     wait_cycles(clear_word - edge_number + 30);
-    expect_word(clear_word - 1, 31, "word before the clear");
-    expect_word(clear_word, 40, "clear word");
-    for (int later = 1; later < 10; later++) begin
+    expect_word(clear_word - 1, loop_output(10, updates), "word before the clear");
+    for (int later = 0; later < updates; later++) begin
+      expect_word(clear_word + later, loop_output(10, 0), "clear word");
+    end
+    for (int later = updates; later < 10; later++) begin
       expect_word(clear_word + later, 0, "after the clear");
     end
     for (int later = 10; later < 16; later++) begin
-      expect_word(clear_word + later, -9, "update of the clear word");
+      expect_word(clear_word + later, loop_output(0, (later - 9 < updates) ? later - 9 : updates),
+                  "update of the clear word");
     end
 
     // Readback of window 0 taps, an invalid window and an unused index
     tap_select_value = 0;
     wait_cycles(4);
-    check(tap_value == 28'(12 * 32768), $sformatf("tap 0 reads %0d", tap_value));
+    check(tap_value == 28'(updates * (12 <<< step_shift(15))), $sformatf("tap 0 reads %0d", tap_value));
     tap_select_value = 7;
     wait_cycles(4);
-    check(tap_value == 28'(12 * 32768), $sformatf("tap 7 reads %0d", tap_value));
+    check(tap_value == 28'(updates * (12 <<< step_shift(15))), $sformatf("tap 7 reads %0d", tap_value));
     tap_select_value = 8;
     wait_cycles(4);
     check(tap_value == '0, $sformatf("tap 8 reads %0d", tap_value));
@@ -636,6 +681,8 @@ module rc_lane_tb #(
   int     model_valid_words;
   int     model_saturated;
   int     model_updates;
+  int     model_lowest;
+  int     model_high_mu;
   int     dumps_seen;
   int     dumps_expected;
 
@@ -679,9 +726,12 @@ module rc_lane_tb #(
         end
       end
       difference    = (64 * longint'(word_sample[word][sample]) - estimate + 8) >>> 4;
-      error[sample] = (difference > 255) ? 255 : (difference < -256) ? -256 : difference;
-      if (difference > 255 || difference < -256) begin
+      error[sample] = (difference > 255) ? 255 : (difference < lowest_error()) ? lowest_error() : difference;
+      if (difference > 255 || difference < lowest_error()) begin
         model_saturated++;
+      end
+      if (word_sample_valid[word] && error[sample] == lowest_error()) begin
+        model_lowest++;
       end
       expected_data[9*sample +: 9] = word_sample_valid[word] ? 9'(error[sample]) : 9'd0;
     end
@@ -694,6 +744,9 @@ module rc_lane_tb #(
     pending_valid[word] = word_sample_valid[word] && word_lms_enable[word];
     if (pending_valid[word]) begin
       model_valid_words++;
+      if (word_mu[word] > 12) begin
+        model_high_mu++;
+      end
       for (int tap = 0; tap < TAPS; tap++) begin
         automatic int     window   = tap / 8;
         automatic int     delay    = (tap / 4) % 2;
@@ -702,7 +755,8 @@ module rc_lane_tb #(
           automatic int sign = (error[sample] > 0) ? 1 : (error[sample] < 0) ? -1 : 0;
           gradient += sign * level(2'(code_at(word, window, sample + 1 - delay, tap % 4)));
         end
-        pending_step[word][tap] = word_window_valid[word][window] ? gradient * (longint'(1) <<< word_mu[word]) : 0;
+        pending_step[word][tap] = word_window_valid[word][window] ?
+                                  gradient * (longint'(1) <<< step_shift(word_mu[word])) : 0;
         if (pending_step[word][tap] != 0) begin
           model_updates++;
         end
@@ -813,8 +867,12 @@ module rc_lane_tb #(
           $sformatf("%0d probe dumps seen, %0d expected", dumps_seen, dumps_expected));
     check(model_valid_words > 8000, $sformatf("%0d valid words with updates", model_valid_words));
     check(model_saturated > 100, $sformatf("%0d saturated samples", model_saturated));
+    check(model_lowest > 0 && model_high_mu > 0,
+          $sformatf("%0d samples at %0d, %0d updates at MU above 12", model_lowest, lowest_error(), model_high_mu));
     $display("model: %0d words, %0d with updates, %0d nonzero tap steps, %0d saturated samples, %0d dumps",
              model_words, model_valid_words, model_updates, model_saturated, dumps_seen);
+    $display("model: revision 0x%02h, %0d samples at %0d, %0d updates at MU above 12", revision, model_lowest,
+             lowest_error(), model_high_mu);
   endtask
 
   // ------------------------------------------------------------------------
@@ -829,6 +887,9 @@ module rc_lane_tb #(
     end
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
+    end
+    if (!$value$plusargs("revision=%d", revision)) begin
+      revision = 1;
     end
 
     errors           = 0;
@@ -884,7 +945,14 @@ module rc_lane_tb #(
     scan_en      = 1'b0;
     scan_in      = '0;
 
+    if (revision < 1 || revision > 3) begin
+      fail($sformatf("no expectations for revision %0d", revision));
+      test_name = "none";
+    end
+
     case (test_name)
+      "none": begin
+      end
       "buffer": begin
         run_buffer();
       end

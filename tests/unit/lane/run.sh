@@ -12,6 +12,11 @@ build=${UNIT_BUILD:-$root/build/rtl_lane}
 threads=2
 export TMPDIR=/tmp
 
+# A later revision runs on its patched copy, the folder that holds its rtl/,
+# with its own expectations in the bench.
+sources_root=${UNIT_SOURCES:-$root}
+revision=${UNIT_REVISION:-1}
+
 sources=(
   rtl/alunite_pkg.sv
   rtl/cell_sync.sv
@@ -33,8 +38,13 @@ sources=(
 
 passed=0
 failed=0
-mkdir -p "$build"
-cd "$root" || exit 1
+mkdir -p "$build" && build=$(cd "$build" && pwd) || exit 1
+if [ ! -f "$sources_root/rtl/rc_lane.sv" ]; then
+  echo "no rtl/rc_lane.sv in $sources_root"
+  exit 1
+fi
+cd "$sources_root" || exit 1
+echo "sources in $sources_root, expectations of revision 0x0$revision"
 
 # --------------------------------------------------------------------------
 # Result bookkeeping
@@ -98,17 +108,19 @@ record tap $?
 
 verilate "$build/lane" rc_lane_tb "${sources[@]}" "$here/rc_lane_tb.sv"
 for test in buffer marker loop; do
-  simulate "$test" "$build/lane/Vrc_lane_tb" +test=$test +seed=1 +verilator+error+limit+20
+  simulate "$test" "$build/lane/Vrc_lane_tb" +test=$test +seed=1 +revision=$revision +verilator+error+limit+20
   record "$test" $?
 done
 for seed in 1 2 3; do
-  simulate "model_seed$seed" "$build/lane/Vrc_lane_tb" +test=model +seed=$seed +verilator+error+limit+20
+  simulate "model_seed$seed" "$build/lane/Vrc_lane_tb" +test=model +seed=$seed +revision=$revision \
+    +verilator+error+limit+20
   record "model_seed$seed" $?
 done
 
 for windows in 3 6; do
   verilate "$build/lane_w$windows" rc_lane_tb -GWINDOWS=$windows "${sources[@]}" "$here/rc_lane_tb.sv"
-  simulate "model_w$windows" "$build/lane_w$windows/Vrc_lane_tb" +test=model +seed=4 +verilator+error+limit+20
+  simulate "model_w$windows" "$build/lane_w$windows/Vrc_lane_tb" +test=model +seed=4 +revision=$revision \
+    +verilator+error+limit+20
   record "model_w$windows" $?
 done
 
@@ -151,13 +163,34 @@ for fault in "${faults[@]}"; do
     simulate "$name" "$folder/Vlane_tap_tb" +verilator+error+limit+20
   else
     verilate "$folder" rc_lane_tb "${faulty[@]}" "$here/rc_lane_tb.sv"
-    simulate "$name" "$folder/Vrc_lane_tb" +test=$test +seed=1 +verilator+error+limit+20
+    simulate "$name" "$folder/Vrc_lane_tb" +test=$test +seed=1 +revision=$revision +verilator+error+limit+20
   fi
   if [ $? -ne 0 ]; then
     echo "      rejected: $description"
     record "$name" 0
   else
     echo "      not rejected: $description"
+    record "$name" 1
+  fi
+done
+
+# --------------------------------------------------------------------------
+# Expectations of the neighbouring revisions, which the copy must fail
+# --------------------------------------------------------------------------
+
+# The -256 rail tells revision 0x01 from 0x02, and the MU clamp tells 0x02
+# from 0x03. The rejection must come from the output data.
+for other in $((revision - 1)) $((revision + 1)); do
+  if [ "$other" -lt 1 ] || [ "$other" -gt 3 ]; then
+    continue
+  fi
+  name=expect_revision$other
+  simulate "$name" "$build/lane/Vrc_lane_tb" +test=model +seed=1 +revision=$other +verilator+error+limit+20
+  if [ $? -ne 0 ] && grep -q "out_data [0-9a-f]*, expected" "$build/$name.log"; then
+    echo "      rejected: model expectations of revision 0x0$other"
+    record "$name" 0
+  else
+    echo "      not rejected: model expectations of revision 0x0$other"
     record "$name" 1
   fi
 done
