@@ -18,17 +18,25 @@ ECO_READY        := $(ECO_SOURCES)/ready
 $(GRADE_ROOT)/stamps/sources.sum: FORCE
 	$(call signature,$(ECO_SOURCE_FILES),ECO REV WINDOWS)
 
+# The copy is made in a staging folder and takes the old one's place by two
+# renames once its vectors are written. Rebuilt in place, it held the
+# released vectors for a few seconds, and a bench run that started then
+# compared the derivative with revision 0x01.
+ECO_STAGING      := $(ECO_SOURCES).new
+
 $(ECO_READY): $(GRADE_ROOT)/stamps/sources.sum
 	@echo "eco sources: $(ECO_SOURCES)"
-	@rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)/tests
-	@cp -r rtl tb model $(ECO_SOURCES)/
-	@cp -r tests/cases tests/model $(ECO_SOURCES)/tests/
+	@rm -rf $(ECO_STAGING) && mkdir -p $(ECO_STAGING)/tests
+	@cp -r rtl tb model $(ECO_STAGING)/
+	@cp -r tests/cases tests/model $(ECO_STAGING)/tests/
 	@for patch in $(SOURCE_PATCHES); do \
-	  patch -p1 --no-backup-if-mismatch -s -d $(ECO_SOURCES) < $$patch || exit 1; \
+	  patch -p1 --no-backup-if-mismatch -s -d $(ECO_STAGING) < $$patch || exit 1; \
 	done
-	@$(PYTHON) $(ECO_SOURCES)/model/alunite_rc_model.py vectors $(ECO_SOURCES)/tests/cases \
+	@$(PYTHON) $(ECO_STAGING)/model/alunite_rc_model.py vectors $(ECO_STAGING)/tests/cases \
 	  > $(GRADE_ROOT)/stamps/vectors.log 2>&1 || { tail -20 $(GRADE_ROOT)/stamps/vectors.log; exit 1; }
-	@touch $@
+	@touch $(ECO_STAGING)/ready
+	@rm -rf $(ECO_SOURCES).old && { test ! -d $(ECO_SOURCES) || mv $(ECO_SOURCES) $(ECO_SOURCES).old; } && \
+	  mv $(ECO_STAGING) $(ECO_SOURCES) && rm -rf $(ECO_SOURCES).old
 
 $(filter $(ECO_SOURCES)/%,$(RTL_FILES)): $(ECO_READY) ;
 
