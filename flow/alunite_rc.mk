@@ -139,10 +139,12 @@ SPARE_UNITS      := u_axi_regs 4 u_config_sync 2 u_lane_status 2
 # built on, so that grade builds it with a margin of 20%. In the revision
 # 0x02 base an INVx1 of the tree drove 128 um up the east column to the
 # next inverter and u_lane6's pin, at 466 ps routed, and at 409 ps with the
-# margin of 20%, so the base builds it with a margin of 40%. Release 1.0
+# margin of 20%, so the base builds it with a margin of 40%. In the taller
+# six-window top that margin left u_lane6's pin and the lane 3 and lane 7
+# clock muxes at 332 to 342 ps routed, so the derivative builds it at 60%. Release 1.0
 # and ECO 1 keep the tree that release 1.0 signed off, whose worst routed
 # slew was 265 ps.
-TEST_MODE_SLEW_MARGIN := $(if $(SPARES),40,$(if $(filter 1100,$(GRADE)),20,0))
+TEST_MODE_SLEW_MARGIN := $(if $(WINDOWS),60,$(if $(SPARES),40,$(if $(filter 1100,$(GRADE)),20,0)))
 
 # A strap pair at the east end of the centre strip's rows (flow/top_pdn.tcl),
 # at 1.1 GHz and from the revision 0x02 base on. Release 1.0 and ECO 1 keep
@@ -157,6 +159,18 @@ LEVEL_SETTINGS   += TOP_EDGE_STRAP
 # wire took later. Repair from the tree on therefore keeps a setup margin
 # there.
 SETUP_MARGIN     := $(if $(WINDOWS),30,0)
+
+# At six windows scan_clk runs 475 um from the south test pins to the core
+# clock mux at the north edge, and sign-off read the shift-mode hold of
+# tx_data[17] at FF 15 ps below the flow's timer (-0.6 ps against +14.7 ps).
+# There hold is repaired to 20 ps.
+HOLD_MARGIN      := $(if $(WINDOWS),20,$(HOLD_MARGIN))
+
+# Setup repair on placement removes no buffer at six windows, so that every
+# port keeps its buffer (flow/top_place.tcl).
+PLACE_REPAIR_OPTIONS := $(if $(WINDOWS),-skip_buffer_removal)
+export PLACE_REPAIR_OPTIONS
+LEVEL_SETTINGS   += PLACE_REPAIR_OPTIONS
 
 # --------------------------------------------------------------------------
 # Clock tree

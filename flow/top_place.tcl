@@ -177,8 +177,11 @@ buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
 set_max_fanout $::env(MAX_FANOUT) [current_design]
 source flow/test_mode_tree.tcl
 
+# At six windows setup repair on placement took out the buffer of an AXI
+# address input, and sign-off wants one between every port and its logic,
+# so there it removes no buffer.
 if {$::env(REPAIR_SETUP)} {
-  repair_timing -setup
+  repair_timing -setup {*}$::env(PLACE_REPAIR_OPTIONS)
 }
 
 detailed_placement
