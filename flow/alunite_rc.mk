@@ -146,6 +146,13 @@ SPARE_UNITS      := u_axi_regs 4 u_config_sync 2 u_lane_status 2
 # slew was 265 ps.
 TEST_MODE_SLEW_MARGIN := $(if $(WINDOWS),60,$(if $(SPARES),40,$(if $(filter 1100,$(GRADE)),20,0)))
 
+# The margin alone did not hold in the six-window top once the hold padding
+# of a later run moved the routes: an INVx2 drove 278 um to the lane 3 and 7
+# clock muxes at 330 ps. There the repair also cuts wires at 100 um.
+TEST_MODE_MAX_WIRE := $(if $(WINDOWS),100)
+export TEST_MODE_MAX_WIRE
+LEVEL_SETTINGS   += TEST_MODE_MAX_WIRE
+
 # A strap pair at the east end of the centre strip's rows (flow/top_pdn.tcl),
 # at 1.1 GHz and from the revision 0x02 base on. Release 1.0 and ECO 1 keep
 # the grid that release 1.0 signed off.
@@ -161,10 +168,12 @@ LEVEL_SETTINGS   += TOP_EDGE_STRAP
 SETUP_MARGIN     := $(if $(WINDOWS),30,0)
 
 # At six windows scan_clk runs 475 um from the south test pins to the core
-# clock mux at the north edge, and sign-off read the shift-mode hold of
-# tx_data[17] at FF 15 ps below the flow's timer (-0.6 ps against +14.7 ps).
-# There hold is repaired to 20 ps.
-HOLD_MARGIN      := $(if $(WINDOWS),20,$(HOLD_MARGIN))
+# clock mux at the north edge, and the shift-mode hold of the inputs at FF
+# reads lower elsewhere than in the flow's timer: sign-off read tx_data[17]
+# at -0.6 ps against +14.7 ps, and flat timing, whose mean scan_clk arrival
+# counts the partitions' registers, read the AXI read address at -2.4 ps
+# after a repair to 20 ps. There hold is repaired to 30 ps.
+HOLD_MARGIN      := $(if $(WINDOWS),30,$(HOLD_MARGIN))
 
 # Setup repair on placement removes no buffer at six windows, so that every
 # port keeps its buffer (flow/top_place.tcl).

@@ -17,12 +17,19 @@ set slvt_cells [get_lib_cells -quiet *_ASAP7_75t_SL]
 if {[llength $slvt_cells]} {
   set_dont_use $slvt_cells
 }
+# In the six-window top an INVx2 of the tree reached 278 um of routed wire
+# to the west edge's lane clock muxes, at 330 ps, where the estimate had met
+# the slew with the margin. A level that sets TEST_MODE_MAX_WIRE has the
+# repair cut wires at that length too.
 unset_case_analysis [get_ports test_mode]
+set tree_options {}
 if {$::env(TEST_MODE_SLEW_MARGIN) > 0} {
-  repair_design -slew_margin $::env(TEST_MODE_SLEW_MARGIN)
-} else {
-  repair_design
+  lappend tree_options -slew_margin $::env(TEST_MODE_SLEW_MARGIN)
 }
+if {[info exists ::env(TEST_MODE_MAX_WIRE)] && $::env(TEST_MODE_MAX_WIRE) ne ""} {
+  lappend tree_options -max_wire_length $::env(TEST_MODE_MAX_WIRE)
+}
+repair_design {*}$tree_options
 set_case_analysis 0 [get_ports test_mode]
 # Lifting the bar on SLVT also lifted it on the cells that the dont-use list
 # bars in every threshold voltage, so the list is applied again.
