@@ -172,8 +172,12 @@ SETUP_MARGIN     := $(if $(WINDOWS),30,0)
 # reads lower elsewhere than in the flow's timer: sign-off read tx_data[17]
 # at -0.6 ps against +14.7 ps, and flat timing, whose mean scan_clk arrival
 # counts the partitions' registers, read the AXI read address at -2.4 ps
-# after a repair to 20 ps. There hold is repaired to 30 ps.
-HOLD_MARGIN      := $(if $(WINDOWS),30,$(HOLD_MARGIN))
+# after a repair to 20 ps. Repaired to 30 ps everywhere, the top grew from
+# 27,173 to 36,115 cells, so only those inputs are repaired to 25 ps more
+# (flow/scenes.tcl).
+SHIFT_INPUT_HOLD_MARGIN := $(if $(WINDOWS),25)
+export SHIFT_INPUT_HOLD_MARGIN
+LEVEL_SETTINGS   += SHIFT_INPUT_HOLD_MARGIN
 
 # Setup repair on placement removes no buffer at six windows, so that every
 # port keeps its buffer (flow/top_place.tcl).

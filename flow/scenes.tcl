@@ -24,6 +24,25 @@ define_scene shift_fast -mode shift -liberty $fast_libs
 read_sdc -mode func $::env(SDC_FUNC)
 read_sdc -mode shift $::env(SDC_SHIFT)
 
+# A level that sets SHIFT_INPUT_HOLD_MARGIN repairs the hold of its
+# shift-mode inputs to that much more than the constraints ask. The flow's
+# timer, sign-off and flat timing place the mean scan_clk arrival that
+# these budgets count from up to 22 ps apart in the six-window top. Only the
+# repair reads the tighter figure. The lane inputs are left out, since
+# padding on them costs the functional setup of the east column.
+if {[info exists ::env(SHIFT_INPUT_HOLD_MARGIN)] && $::env(SHIFT_INPUT_HOLD_MARGIN) ne ""} {
+  set_mode shift
+  set shift_inputs {}
+  foreach port [get_ports -quiet {tx_valid tx_data[*] axi_* scan_in[*]} -filter "direction == input"] {
+    set net [get_nets -quiet [get_full_name $port]]
+    if {[llength $net] && [llength [get_pins -quiet -of_objects $net]]} {
+      lappend shift_inputs $port
+    }
+  }
+  set_input_delay {*}[at_mean_arrival scan_clk] -min [expr {-$::env(SHIFT_INPUT_HOLD_MARGIN)}] $shift_inputs
+  puts "scenes: [llength $shift_inputs] shift-mode inputs repaired to $::env(SHIFT_INPUT_HOLD_MARGIN) ps more hold"
+}
+
 # The fanout limit of placement holds in every later repair, so that no
 # buffer taken out of the scan_en tree leaves a net over it.
 foreach mode {shift func} {

@@ -78,10 +78,69 @@ The top's sign-off run on this layout passed its drop check at 1.35% on
 VDD and 1.50% on VSS, the worst at the supply pins of the north partitions,
 and the partition's at 0.57%.
 
-4 Not checked
+4 After the first sign-off run of the top
+=========================================
+
+The top's first whole sign-off run on the layout above failed two items of
+its electrical check and passed every other check of the layout (drop
+1.35% on VDD and 1.50% on VSS, setup +96.9 ps, hold +8.1 ps).
+
+::
+
+    FAIL  electrical   10 of 13 items passed
+      fail slew/func/SS: 7 pins over; worst u_lane6/test_mode 0.3391 ns (at most 0.3142), rebuffer17/A 0.3416 ns (at most 0.32)
+      fail port_buffers: 1 ports meet logic with no buffer or pad between: axi_araddr[4]
+
+The test_mode tree had been repaired with a 40% slew margin on estimated
+wires, as in the revision 0x02 base, and its routed nets in the taller die
+ran over the limit at u_lane6's pin and at the lane 3 and lane 7 clock
+muxes. Setup repair on placement had taken out the port buffer of
+axi_araddr[4]. Each fix below was judged by the partial runs
+``--only electrical,slack`` and by flat timing, and the next miss each
+showed led to the following one.
+
+================================================ =========== ============ ==============================
+Change (six windows only)                        Flow setup  Flow hold    Sign-off or flat timing
+                                                 (ps)        (ps)
+================================================ =========== ============ ==============================
+slew margin 60%, no buffer removal on placement  +42.7       +10.1        electrical passes; shift FF hold
+                                                                          -0.6 ps at tx_data[17]
+hold repaired to 20 ps                           +48.1       +18.3        sign-off passes; flat shift FF
+                                                                          hold -2.4 ps at axi_araddr[9]
+hold repaired to 30 ps                           +31.4       +18.6        flat passes; slew 329.7 ps at
+                                                                          the lane 7 clock mux
+test_mode tree cut at 100 um of wire             +31.0       +30.1        electrical, slack and flat pass;
+                                                                          36,115 cells
+hold repaired to 10 ps, shift inputs to 35 ps    +37.2       +10.1        electrical, slack and flat pass;
+                                                                          28,476 cells
+================================================ =========== ============ ==============================
+
+The hold misses lie on shift-mode inputs at FF, whose budget counts from
+the mean scan_clk arrival. scan_clk now runs 475 um from the south test
+pins to the core clock mux at the north edge, and the three timers place
+that mean differently: the flow's timer and sign-off read the top's
+registers and the partitions' views, flat timing every register of the
+partitions too. tx_data[17] read +14.7 ps in the flow and -0.6 ps in
+sign-off. A repair to 30 ps covered the spread, but it padded every path
+of the top and took it from 27,173 to 36,115 cells. The flow now repairs
+only the shift-mode transmit, AXI and scan inputs 25 ps beyond the
+constraints (SHIFT_INPUT_HOLD_MARGIN, read by flow/scenes.tcl), and every
+other path to 10 ps as before. The lane inputs are left out, since their
+padding costs the east column's functional setup. The lane 7 clock mux's
+slew came from an INVx2 of the test_mode tree at the spine that reached
+the lane muxes at the west edge over 278 um of routed wire, where the
+estimate had met the slew with the margin; the tree's repair now also cuts
+wires at 100 um (TEST_MODE_MAX_WIRE). On the final layout sign-off's
+partial run reads +44.5 ps of setup and +8.0 ps of hold, and flat timing
++37.2 ps of setup and +9.8 ps of hold, both in shift mode at FF and in
+functional mode at FF. The spare groups' reach is unchanged (65% of the
+top's cells within 22 um, 96% within 44 um).
+
+5 Not checked
 =============
 
 The 8 x 8 grid was chosen on the emulation and one run; grids of other
 shapes were not run. The padding on the lane inputs was not trimmed by a
-script of its own, and its hold margin at FF was not measured after the
-closure pass.
+script of its own. The three timers' readings of the mean scan_clk arrival
+were not brought together; the shift inputs' extra repair stands in for
+that.

@@ -154,6 +154,18 @@ Record                         Level    Stage          WNS (ps) TNS (ps) Hold   
   (ECO 2, clean checkout)
 2026-12-26-release-2.0         top      flat timing    +49.9    0        +10.1    0          not run not read   not read
   (ECO 2, clean checkout)
+2026-12-26-w6-first-pass       rc_lane  finish         +48.4    0        +10.1    0          0       6,873.2    44,107
+  (six windows, first pass)
+2026-12-26-w6-first-pass       top      finish         +8.8     0        +10.1    4          0       not read   26,943
+  (six windows, first pass)
+2026-12-26-w6-closure          top      finish         +47.4    0        +10.0    not read   0       not read   27,173
+  (setup margin, 8 x 8 spares)
+2026-12-26-w6-closure          top      finish         +31.0    0        +30.1    not read   0       not read   36,115
+  (after sign-off, hold 30 ps)
+2026-12-26-w6-closure          top      finish         +37.2    0        +10.1    1          0       not read   28,476
+  (shift inputs to 35 ps)
+2026-12-26-w6-closure          top      flat timing    +37.2    0        +9.8     1          not run not read   not read
+  (shift inputs to 35 ps)
 ============================== ======== ============== ======== ======== ======== ========== ======= ========== =======
 
 2 Pictures
