@@ -142,19 +142,23 @@ The plan of the derivative (Alunite-RC specification, section 13,
 floorplan, section 4, and interface, section 7) was reviewed against the
 requirements by working concrete cases through it, on the figures of the
 derivative's first pass. The review read no RTL, scripts or run records.
-The fixes and results in the table are those of the closure pass, which
-rebuilt the top on the same outlines.
+The fixes in the table are those of the closure pass, which rebuilt the
+top on the same outlines, and the results those of its final layout
+(commit 8ce10b2, runs/2026-12-26-w6-closure.rst).
 
 ==== ======================== ========================================= ======== ============================================= ============================
 #    Finding                  Failing case                              Severity Fix                                           Test or run
 ==== ======================== ========================================= ======== ============================================= ============================
 V1   two figures of the top's the plan gave 84.0 ps of lane_clk         medium   the 84.0 ps is the latest late-derated        make WINDOWS=6 sdc-figures
      constraints taken from   insertion in the partition against the             arrival. The mean at the capture registers,   (0.11 and 0.33 ps apart),
-     the partition's view     constraint's 76 ps, 8 ps apart where 5 ps          which the constraint uses, is 76.11 ps in the and flat timing with func
-                              is allowed, and ``lane4_data[24]`` had             derivative's view. The scan_en bound has an   setup +47.4 ps at SS, hold
-                              8.8 ps of setup. The scan_en bound was             entry of its own, 668 ps against 667.67 ps in +22.9 ps at SS and +9.9 ps
-                              still the revision 0x02 base's 675 ps              the view. Both figures are stated in the      at FF, and shift hold +7.8
-                                                                                 floorplan, section 4.6                        ps at FF
+     the partition's view     constraint's 76 ps, 8 ps apart where 5 ps          which the constraint uses, is 76.11 ps in the and flat timing of the final
+                              is allowed, and ``lane4_data[24]`` had             derivative's view. The scan_en bound has an   layout (closure pass, commit
+                              8.8 ps of setup. The scan_en bound was             entry of its own, 668 ps against 667.67 ps in 8ce10b2) with the lane
+                              still the revision 0x02 base's 675 ps              the view. Both figures are stated in the      inputs at +50.7 ps of setup
+                                                                                 floorplan, section 4.6                        at SS, func setup +37.2 ps
+                                                                                                                               at SS, hold +24.1 ps at SS
+                                                                                                                               and +9.8 ps at FF, and shift
+                                                                                                                               hold +9.8 ps at FF
 V2   static drop not          the 7 x 11 grid stays centred on a die    medium   pending the derivative's sign-off IR figure,  sign-off's static IR check
      computed, and the bump   29% larger. Its outer bumps stand 38.5 um          [IR-TOP] at the top and [IR-LANE] in the      of both levels of the
      grid no longer covers    from the west and east edges and 37.9 um           partition. If the top exceeds 2% or the       derivative, top at most 2%
@@ -163,12 +167,12 @@ V2   static drop not          the 7 x 11 grid stays centred on a die    medium  
                               die lies outside the bump cells, with the          whose outer bumps stand 18.5 um from the west
                               core clock mux, the transmit logic and             and east edges and 17.9 um from the north and
                               the AXI logic                                      south edges
-V3   flat clock report not    the plan's clock figures came from the    low      the clock report's figures of the closure     make WINDOWS=6 clock-report,
-     run, and lane clock skew flow's reports. Their derated spread of            pass stand in the floorplan, section 4.6. At  every limit met at SS and FF
-     not measured             36.3 ps in one partition cannot be set             SS and FF the latest core_clk insertion is
-                              against the 12.4 ps of the clock report            499.5 and 296.3 ps, flat skew 25.8 and 20.1
+V3   flat clock report not    the plan's clock figures came from the    low      the clock report's figures of the final       make WINDOWS=6 clock-report
+     run, and lane clock skew flow's reports. Their derated spread of            layout stand in the floorplan, section 4.6.   on the final layout (closure
+     not measured             36.3 ps in one partition cannot be set             At SS and FF the latest core_clk insertion is pass, commit 8ce10b2), every
+                              against the 12.4 ps of the clock report            518.6 and 306.8 ps, flat skew 36.7 and 27.4   limit met at SS and FF
                               at four windows, and lane clock skew               ps, skew in one partition 9.4 and 11.0 ps,
-                              (target 80 ps) had no figure                       latest lane clock insertion 238.5 and 136.6
+                              (target 80 ps) had no figure                       latest lane clock insertion 239.1 and 136.2
                                                                                  ps and lane clock skew 1.9 and 1.7 ps
 V4   partition ratio 1.485    a core one row pair lower gives a die of  low      none. flow/floorplan.py rounds the core       make check-floorplan, which
      where an outline nearer  129.168 x 85.860 um (1.504) at 61.94%,             height up to whole row pairs at 62%, and the  holds the ratio to 1.5

@@ -405,8 +405,12 @@ specification's limits.
 
 The outlines, pins and spine below are those of the first pass. The
 closure pass rebuilt the top on them with a setup margin (section 4.4) and
-a finer spare grid (section 4.7), and the timing, clock and spare figures
-are its own.
+a finer spare grid (section 4.7). After the top's first sign-off run it
+also changed the test_mode tree (section 4.6), the buffers that placement
+keeps and the hold repair of the shift-mode inputs (section 4.4). The
+timing, clock and spare figures are those of the final layout (closure
+pass, commit 8ce10b2, runs/2026-12-26-w6-closure.rst). The partition is
+unchanged since the first pass.
 
 4.1 Partition outline
 ---------------------
@@ -528,9 +532,46 @@ the long wire took its repeaters, and they came out at +8.8 ps of setup at
 SS (``lane4_data[24]`` into u_lane4) with +51.5 ps of hold at FF and
 +124 ps at SS. The closure pass therefore keeps a setup margin of 30 ps in
 the top's repair from the clock tree on (SETUP_MARGIN in
-flow/alunite_rc.mk), and its worst setup path at SS, ``lane5_data[15]``
-into u_lane5, has +47.4 ps both in the flow's finish report and in flat
-timing.
+flow/alunite_rc.mk).
+
+Setup repair on placement removes no buffer in the derivative
+(PLACE_REPAIR_OPTIONS), because in the top's first sign-off run it had
+taken out the port buffer of ``axi_araddr[4]``. On the final layout
+sign-off's partial run finds no port that meets logic without a buffer.
+
+scan_clk runs 475 um from the south test pins to the core clock mux at the
+north edge. The flow's timer, sign-off and flat timing place its mean
+arrival, from which the shift-mode budgets count, up to 22 ps apart. An
+input can then meet hold in shift mode at FF in the flow and miss it in
+sign-off, as ``tx_data[17]`` did on the layout with the new test_mode tree
+and placement repair (+14.7 ps and -0.6 ps). Hold is therefore repaired to
+10 ps as at four windows, and on the 107 shift-mode transmit, AXI and scan
+inputs to 25 ps more (SHIFT_INPUT_HOLD_MARGIN, read by flow/scenes.tcl).
+The lane inputs are left out, since padding on them costs the east
+column's functional setup. A repair of every path to 30 ps had taken the
+top from 27,173 to 36,115 cells in the flow's count.
+
+The table gives the worst slacks of the final layout (closure pass, commit
+8ce10b2), from the flow's finish report, flat timing of the top with its
+eight partitions, and sign-off's partial run of its placement, electrical
+and slack checks, which times the partitions by their views. The rows of
+the flow and of sign-off give the worse of the two modes.
+
+=============================== ============ ============ ============ ============
+Run                             Setup SS     Setup FF     Hold SS      Hold FF
+                                (ps)         (ps)         (ps)         (ps)
+=============================== ============ ============ ============ ============
+flow, finish stage              +37.2        +240.0       +29.3        +10.1
+flat timing, functional         +37.2        +240.0       +24.1        +9.8
+flat timing, shift              +344.2       +564.8       +24.1        +9.8
+sign-off, partial run           +44.5        +263.7       +28.5        +8.0
+=============================== ============ ============ ============ ============
+
+The top's worst setup path is now ``axi_awaddr[3]`` into u_axi_regs, at
++37.2 ps at SS in the flow and in flat timing. It passes 21 hold buffers,
+and the AXI inputs are among those repaired to the larger shift-mode hold.
+The east column's worst lane input, ``lane5_data[1]`` into u_lane5, has
++50.7 ps at SS.
 
 4.5 Power grid and drop
 -----------------------
@@ -564,16 +605,16 @@ buffers at four windows. The H-tree's branches are 95.04 um at level 1 and
 47.52 um at level 2, and 30.24 um at level 3 as before, so the path from the
 mux to a partition pin grows from about 362 um to 410.4 um. The table gives
 the figures that ``make WINDOWS=6 clock-report`` measured on the flat,
-routed and extracted top of the closure pass with its eight partitions, as
-in the Alunite-RC clocking document, section 5.
+routed and extracted final layout (closure pass, commit 8ce10b2) with its
+eight partitions, as in the Alunite-RC clocking document, section 5.
 
 =============================== ============ ============== ==============
 Figure                          Target       SS             FF
 =============================== ============ ============== ==============
-core_clk insertion, latest      600 ps       499.5 ps       296.3 ps
-core_clk skew, flat             100 ps       25.8 ps        20.1 ps
+core_clk insertion, latest      600 ps       518.6 ps       306.8 ps
+core_clk skew, flat             100 ps       36.7 ps        27.4 ps
 core_clk skew, one partition    80 ps        9.4 ps         11.0 ps
-lane clock insertion, latest    350 ps       238.5 ps       136.6 ps
+lane clock insertion, latest    350 ps       239.1 ps       136.2 ps
 lane clock skew                 80 ps        1.9 ps         1.7 ps
 =============================== ============ ============== ==============
 
@@ -602,6 +643,19 @@ The scan_en bound is an entry of its own for the derivative's partition in
 the top's functional constraints. The first pass still used the revision
 0x02 base's 675 ps.
 
+The test_mode tree runs from the south test pins to the lane clock muxes at
+the west edge, the core clock mux at the north edge and the partitions'
+test_mode pins. Repaired with the 40% slew margin of the revision 0x02 base
+on estimated wires, its routed nets in the taller die reached 332 to
+342 ps at u_lane6's pin and at the lane 3 and lane 7 clock muxes in the
+top's first sign-off run, against limits of 314 and 320 ps. The derivative
+repairs the tree with a margin of 60% and also cuts its wires at 100 um
+(TEST_MODE_SLEW_MARGIN and TEST_MODE_MAX_WIRE in flow/alunite_rc.mk),
+because an INVx2 at the spine later drove 278 um of routed wire to the
+lane 3 and lane 7 clock muxes at 330 ps. On the final layout sign-off's
+partial run reads the worst slew at u_lane6's test_mode pin, 311.1 ps
+against 314.2 ps at SS.
+
 4.7 Spare cells
 ---------------
 
@@ -623,9 +677,10 @@ cells to pass that tenth.
 
 The closure pass divides the top into an 8 x 8 grid, whose groups stand in
 three of the four west lane input bands. The top then holds 507 spare cells
-in 39 groups, 31 from the grid and the 8 unit groups of section 3.1. The
-table gives the reach, measured as in section 3.1 on the routed layouts by
-``make WINDOWS=6 spare-reach`` (flow/spare_reach.py).
+in 39 groups, 31 from the grid and the 8 unit groups of section 3.1, 1.8%
+of its 28,452 cells. The table gives the reach, measured as in section 3.1
+by ``make WINDOWS=6 spare-reach`` (flow/spare_reach.py) on the final
+layouts (closure pass, commit 8ce10b2).
 
 =============== =========== ========== ========== ========== ==========
 Level           Grid        Median     Within 22  Within 44  Farthest
@@ -635,6 +690,8 @@ Level           Grid        Median     Within 22  Within 44  Farthest
 ``alunite_rc``  8 x 8       15.2 um    65%        96%        156.6 um
 =============== =========== ========== ========== ========== ==========
 
-The 3 x 6 row was measured the same way on the first pass's layout. On the 8 x 8 grid the farthest top
-cell lies at the west edge in the lane input band between u_lane2 and
-u_lane3 (y about 143 um), for which no bin of the grid qualifies.
+The 3 x 6 row was measured the same way on the first pass's layout. The
+changes after the top's first sign-off run left the reach of the 8 x 8
+grid as it was. The farthest top cell lies at the west edge in the lane
+input band between u_lane2 and u_lane3 (y about 143 um), for which no bin
+of the grid qualifies.

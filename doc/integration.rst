@@ -116,10 +116,11 @@ sign-off 9169875   both levels' sign-off runs, made with          runs/2026-12-2
 hand-off 1.0       ``make handoff`` at 1.0 GHz on the databases   runs/2026-12-25-handoff-spef.rst
                    and sign-off runs of release 1.0, whose
                    figures equal those of sign-off 9169875
-closure w6         the six-window derivative's closure pass,      no run record, reports in build/w6/
-                   ``make WINDOWS=6``, and the project's flat
-                   timing, clock, lane pin, SDC figure and final
-                   layout checks on its layouts
+closure w6         the final layouts of the six-window            runs/2026-12-26-w6-closure.rst
+                   derivative's closure pass, ``make WINDOWS=6``
+                   at commit 8ce10b2, and the project's flat
+                   timing, clock, lane pin and SDC figure checks
+                   on them
 sign-off w6        both levels' sign-off runs of the derivative   [SIGNOFF-W6-RECORD]
                    on the databases of closure w6
                    ([SIGNOFF-W6-RESULT])
@@ -341,8 +342,8 @@ below.
 Check                                   Setup SS, FF (ps)      Hold SS, FF (ps)       Run
 ======================================= ====================== ====================== ==================
 top, partitions by their views          [SIGNOFF-W6-SETUP]     [SIGNOFF-W6-HOLD]      sign-off w6
-flat, top and eight partitions          +47.4, +241.5          +22.9, +9.9            closure w6
-lane pins, from the ``laneK_clk`` pin   +292.3, +408.3         +37.2, +10.9           closure w6
+flat, top and eight partitions          +37.2, +240.0          +24.1, +9.8            closure w6
+lane pins, from the ``laneK_clk`` pin   +290.7, +407.0         +35.5, +10.8           closure w6
 ======================================= ====================== ====================== ==================
 
 5 Resets
@@ -457,6 +458,13 @@ flat setup slack, shift                 +425.6 ps at SS, +606.3 ps at FF        
 flat hold slack, shift                  +4.3 ps at SS, +3.1 ps at FF                 sign-off 9169875
 scan shift simulation                   passed on both final netlists, every chain   sign-off 9169875
 ======================================= ============================================ ==================
+
+In the six-window derivative flat timing in shift mode reads +344.2 ps of
+setup at SS and +564.8 ps at FF, and +24.1 ps and +9.8 ps of hold
+(closure w6). Its shift-mode transmit, AXI and scan inputs are repaired to
+25 ps more hold than the other paths, since the flow's timer, sign-off
+and flat timing place the mean scan_clk arrival up to 22 ps apart in its
+taller die (Alunite-RC floorplan, section 4.4).
 
 7 Power
 =======

@@ -702,42 +702,49 @@ rested on the requirements' 26,000 cells at four windows and 2,500 for each
 further window. For the top's own logic it rested on the requirements'
 16,000 cells at four windows and on the 1,000 cells for each further
 window's history write, readout and broadcast that the specification's
-limits for the derivative give. The table sets it against the closure
-pass, counted as in section 9 with the spare cells.
+limits for the derivative give. The table sets it against the final
+layouts of the closure pass (commit 8ce10b2), counted as in section 9 with
+the spare cells.
 
 =============== ======= =========== ============ ============= ==========
 Level           Copies  Planned     Synthesized  Placed and    Limit
                                                  final
 =============== ======= =========== ============ ============= ==========
 rc_lane         8       31,000      40,154       44,107        62,000
-alunite_rc own  1       18,000      17,072       27,149        36,000
-block                   266,000     338,304      380,005
+alunite_rc own  1       18,000      17,072       28,452        36,000
+block                   266,000     338,304      381,308
 =============== ======= =========== ============ ============= ==========
 
-The top's final count is that of its DEF, as the final layout check reads
-it. The flow's finish report gives 27,173, because it counts the 16 SRAMs
-and the eight partitions too. The measured figures replace the planned
-size. The derivative is 43% above the plan and 38% above release 1.0. The
-partition uses 71% of its limit and the top's own logic 75%.
+The top's final count is that of its DEF, as sign-off's partial run on the
+final top reads it. The flow's finish report gives 28,476, because it
+counts the 16 SRAMs and the eight partitions too. The changes that
+followed the top's first sign-off run (Alunite-RC floorplan, sections 4.4
+and 4.6) took the flow's count from 27,173 to 28,476. The measured figures
+replace the planned size. The derivative is 43% above the plan and 39%
+above release 1.0. The partition uses 71% of its limit and the top's own
+logic 79%.
 
 13.4 Results
 ------------
 
-The table gives the final layouts of the closure pass. Slacks are the worst
-of SS and FF, from the flow's finish report of each level and from the
-project's flat timing of the top with its eight partitions.
+The table gives the final layouts of the closure pass (commit 8ce10b2).
+Slacks are the worst of SS and FF, from the flow's finish report of each
+level and from the project's flat timing of the top with its eight
+partitions.
 
 =================== ============ ============ ============= ===============
 Layout              Setup (ps)   Hold (ps)    Utilization   Spare cells
 =================== ============ ============ ============= ===============
 ``rc_lane``         +48.4        +10.1        65.3%         312
-``alunite_rc``      +47.4        +10.0                      507
-flat, function      +47.4        +9.9
-flat, shift         +295.5       +7.8
+``alunite_rc``      +37.2        +10.1                      507
+flat, function      +37.2        +9.8
+flat, shift         +344.2       +9.8
 =================== ============ ============ ============= ===============
 
 The partition's utilization is that of its routed core, 65.0% without the
-spare cells. The 20-reset report of the derivative's RTL gives a latency of
+spare cells. Sign-off's partial run on the final top, of its placement,
+electrical and slack checks, passes with +44.5 ps of setup and +8.0 ps of
+hold. The 20-reset report of the derivative's RTL gives a latency of
 13 cycles after every reset, with a spread of 0 (runs/reset_report_w6.rst).
 The derivative's static drop is given in the Alunite-RC floorplan, section
 4.5, and its sign-off figures in the Alunite-RC integration notes.
