@@ -79,6 +79,26 @@ alunite_rc_rev2,setup_slack_ns,0.101786
 alunite_rc_rev2,synth_cells,14585
 alunite_rc_rev2,timed_endpoints,28077
 alunite_rc_rev2,wire_length_um,417539
+alunite_rc_w6,bench_latency_cycles,13
+alunite_rc_w6,bench_latency_spread_cycles,0
+alunite_rc_w6,bench_samples_per_cycle,32
+alunite_rc_w6,bench_upper_windows_converged_db,18.1
+alunite_rc_w6,bench_upper_windows_moved_db,-0.7
+alunite_rc_w6,bench_upper_windows_restored_db,18.1
+alunite_rc_w6,bench_upper_windows_start_db,-0.1
+alunite_rc_w6,cell_area_um2,3937.69
+alunite_rc_w6,core_area_um2,150270
+alunite_rc_w6,die_area_um2,150851
+alunite_rc_w6,excepted_endpoints,10390
+alunite_rc_w6,exceptions,9
+alunite_rc_w6,hold_slack_ns,0.008
+alunite_rc_w6,max_delays_ns,0.8
+alunite_rc_w6,period_ns,1
+alunite_rc_w6,power_mw,365.991
+alunite_rc_w6,setup_slack_ns,0.044537
+alunite_rc_w6,synth_cells,17048
+alunite_rc_w6,timed_endpoints,34091
+alunite_rc_w6,wire_length_um,557561
 rc_lane,bench_latency_cycles,13
 rc_lane,bench_latency_spread_cycles,0
 rc_lane,bench_samples_per_cycle,32
@@ -159,3 +179,23 @@ rc_lane_rev2,setup_slack_ns,0.054173
 rc_lane_rev2,synth_cells,28363
 rc_lane_rev2,timed_endpoints,31069
 rc_lane_rev2,wire_length_um,154994
+rc_lane_w6,bench_latency_cycles,13
+rc_lane_w6,bench_latency_spread_cycles,0
+rc_lane_w6,bench_samples_per_cycle,32
+rc_lane_w6,bench_upper_windows_converged_db,18.1
+rc_lane_w6,bench_upper_windows_moved_db,-0.7
+rc_lane_w6,bench_upper_windows_restored_db,18.1
+rc_lane_w6,bench_upper_windows_start_db,-0.1
+rc_lane_w6,cell_area_um2,6873.19
+rc_lane_w6,core_area_um2,10590
+rc_lane_w6,die_area_um2,11085.5
+rc_lane_w6,excepted_endpoints,17060
+rc_lane_w6,exceptions,19
+rc_lane_w6,hold_slack_ns,0.008934
+rc_lane_w6,max_delays_ns,0.8
+rc_lane_w6,period_ns,1
+rc_lane_w6,power_mw,28.6288
+rc_lane_w6,setup_slack_ns,0.051611
+rc_lane_w6,synth_cells,40154
+rc_lane_w6,timed_endpoints,42499
+rc_lane_w6,wire_length_um,213688
