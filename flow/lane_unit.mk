@@ -30,10 +30,13 @@ LANE_UNIT_REVISION_w6      := 3
 # --------------------------------------------------------------------------
 # Runs
 # --------------------------------------------------------------------------
-# Each run builds its benches with two threads, in a folder of its own.
+# Each run builds its benches with two threads, in a folder of its own. The
+# copy is made with every build variable set afresh, since a make that runs
+# for one build passes its own on to the make of another.
 $(LANE_UNIT_TARGETS): lane-unit-%:
 	@mkdir -p $(LANE_UNIT_ROOT)
-	$(if $(LANE_UNIT_FLAGS_$*),@$(MAKE) --no-print-directory $(LANE_UNIT_FLAGS_$*) eco-sources)
+	$(if $(LANE_UNIT_FLAGS_$*),@$(MAKE) --no-print-directory GRADE=1000 ECO= REV= WINDOWS= $(LANE_UNIT_FLAGS_$*) \
+	  eco-sources)
 	@UNIT_SOURCES=$(if $(LANE_UNIT_FLAGS_$*),$(abspath build/$*/src),$(CURDIR)) \
 	  UNIT_REVISION=$(LANE_UNIT_REVISION_$*) UNIT_BUILD=$(LANE_UNIT_ROOT)/$* \
 	  tests/unit/lane/run.sh > $(LANE_UNIT_ROOT)/$*.log 2>&1; status=$$?; \
