@@ -3,9 +3,9 @@
 .. 1.1 GHz grade re-closed with the dont-use list held
 .. ==========================================================================
 
-==================================================
+====================================================
 1.1 GHz grade, re-closed with the dont-use list held
-==================================================
+====================================================
 
 1 Cause
 =======

@@ -51,7 +51,7 @@ So the partition's margin returns to release 1.0's: ECO 1 had cost it
 
 The first sign-off run of the partition failed gatesim, equiv, rtl,
 structure, crossings, power, ir and parasitics. Each group's tie cell and
-its net were both named spare_NN_tie, and the netlist reader stopped:
+its net were both named spare_NN_tie, and the netlist reader stopped::
 
     ERROR: Cannot add cell `\spare_00_tie' because a signal with the same
     name was already created

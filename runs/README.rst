@@ -131,13 +131,13 @@ Record                         Level    Stage          WNS (ps) TNS (ps) Hold   
 2026-12-26-release-1.2         top      sign-off       +19.9    0        +4.7     0          pass    3,162.3    22,424
   (1.1 GHz, clean checkout)
 2026-12-26-rev2                rc_lane  finish         +44.5    0        +10.0    0          0       4,927.8    31,549
-  (base, spares after incremental placement)
+  (base, spares placed late)
 2026-12-26-rev2                rc_lane  finish         +53.4    0        +10.1    0          0       4,938.5    31,659
-  (base, spares fixed before it)
+  (base, spares fixed early)
 2026-12-26-rev2                top      finish         +23.2    0        +10.1    0          0       not read   not read
-  (base, test_mode tree at 20%)
+  (base, test_mode at 20%)
 2026-12-26-rev2                top      finish         +92.1    0        +10.1    0          0       not read   22,363
-  (base, test_mode tree at 40%)
+  (base, test_mode at 40%)
 2026-12-26-eco2                rc_lane  ECO stage      +53.4    0        +10.1    0          0       4,938.5    31,659
   (ECO 2, metal only)
 2026-12-26-eco2                top      ECO stage      +92.1    0        +10.1    0          0       not read   22,363
@@ -166,6 +166,12 @@ Record                         Level    Stage          WNS (ps) TNS (ps) Hold   
   (shift inputs to 35 ps)
 2026-12-26-w6-closure          top      flat timing    +37.2    0        +9.8     1          not run not read   not read
   (shift inputs to 35 ps)
+2026-12-26-release-3.0         rc_lane  sign-off       +51.6    0        +8.9     0          pass    6,873.2    44,107
+  (w6, clean checkout)
+2026-12-26-release-3.0         top      sign-off       +44.5    0        +8.0     0          pass    3,937.7    28,452
+  (w6, clean checkout)
+2026-12-26-release-3.0         top      flat timing    +37.2    0        +9.8     0          not run not read   not read
+  (w6, clean checkout)
 ============================== ======== ============== ======== ======== ======== ========== ======= ========== =======
 
 2 Pictures
@@ -242,5 +248,22 @@ wires of 10 and 11 nets and no cell.
    :width: 600
 
 .. image:: alunite_rc_eco2_route.png
+   :width: 600
+
+The pictures below are of the six-window derivative's partition, placed and
+routed, and its top, placed and routed (``make WINDOWS=6 LEVEL=rc_lane image
+image-route``, ``make WINDOWS=6 LEVEL=alunite_rc top-image top-image-route``),
+from the final layouts, whose DEFs the release 3.0 run rebuilt.
+
+.. image:: rc_lane_w6_place.png
+   :width: 600
+
+.. image:: rc_lane_w6_route.png
+   :width: 600
+
+.. image:: alunite_rc_w6_place.png
+   :width: 600
+
+.. image:: alunite_rc_w6_route.png
    :width: 600
 
