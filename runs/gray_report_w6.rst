@@ -45,7 +45,7 @@ not reported here. Their delay is bounded by set_max_delay.
 2.1 SS corner
 -------------
 
-The session read build/w6/rc_lane/6_final.v, build/w6/rc_lane/6_final.spef, and wrote its report at 2026-12-26 15:45 UTC.
+The session read build/w6/rc_lane/6_final.v, build/w6/rc_lane/6_final.spef, and wrote its report at 2026-12-26 16:55 UTC.
 The table gives each bit.
 
 =================== === ========= ========= ======================== =============
@@ -68,7 +68,7 @@ u_buffer.write_gray 36.1   10.6 87.8              170.8
 2.2 FF corner
 -------------
 
-The session read build/w6/rc_lane/6_final.v, build/w6/rc_lane/6_final.spef, and wrote its report at 2026-12-26 15:46 UTC.
+The session read build/w6/rc_lane/6_final.v, build/w6/rc_lane/6_final.spef, and wrote its report at 2026-12-26 16:55 UTC.
 The table gives each bit.
 
 =================== === ========= ========= ======================== =============
@@ -94,7 +94,7 @@ u_buffer.write_gray 17.7   4.5  44.7              93.2
 3.1 SS corner
 -------------
 
-The session read build/w6/rc_lane/6_final.v, build/w6/alunite_rc/6_final.v, build/w6/alunite_rc/6_final.spef, build/w6/rc_lane/6_final.spef, and wrote its report at 2026-12-26 15:46 UTC.
+The session read build/w6/rc_lane/6_final.v, build/w6/alunite_rc/6_final.v, build/w6/alunite_rc/6_final.spef, build/w6/rc_lane/6_final.spef, and wrote its report at 2026-12-26 16:56 UTC.
 The table gives each bit.
 
 =========================== === ========= ========= ======================== =============
@@ -152,7 +152,7 @@ u_lane7/u_buffer.write_gray 56.0   10.6 87.8              337.9
 3.2 FF corner
 -------------
 
-The session read build/w6/rc_lane/6_final.v, build/w6/alunite_rc/6_final.v, build/w6/alunite_rc/6_final.spef, build/w6/rc_lane/6_final.spef, and wrote its report at 2026-12-26 15:47 UTC.
+The session read build/w6/rc_lane/6_final.v, build/w6/alunite_rc/6_final.v, build/w6/alunite_rc/6_final.spef, build/w6/rc_lane/6_final.spef, and wrote its report at 2026-12-26 16:57 UTC.
 The table gives each bit.
 
 =========================== === ========= ========= ======================== =============
