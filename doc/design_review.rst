@@ -159,14 +159,14 @@ V1   two figures of the top's the plan gave 84.0 ps of lane_clk         medium  
                                                                                                                                at SS, hold +24.1 ps at SS
                                                                                                                                and +9.8 ps at FF, and shift
                                                                                                                                hold +9.8 ps at FF
-V2   static drop not          the 7 x 11 grid stays centred on a die    medium   pending the derivative's sign-off IR figure,  sign-off's static IR check
-     computed, and the bump   29% larger. Its outer bumps stand 38.5 um          [IR-TOP] at the top and [IR-LANE] in the      of both levels of the
-     grid no longer covers    from the west and east edges and 37.9 um           partition. If the top exceeds 2% or the       derivative, top at most 2%
-     the die                  from the north and south edges (19.5 and           partition 1%, the grid moves to 8 x 12 bumps  (14 mV) and partition at
-                              9.5 um at four windows), so 18.3% of the           offset by half a pitch (48 VDD, 48 VSS),      most 1%
-                              die lies outside the bump cells, with the          whose outer bumps stand 18.5 um from the west
-                              core clock mux, the transmit logic and             and east edges and 17.9 um from the north and
-                              the AXI logic                                      south edges
+V2   static drop not          the 7 x 11 grid stays centred on a die    medium   the drop was read in the sign-off runs of the sign-off's static IR check
+     computed, and the bump   29% larger. Its outer bumps stand 38.5 um          final layouts: 1.50% at the top (VSS, 1.35%   of both levels of the
+     grid no longer covers    from the west and east edges and 37.9 um           on VDD) and 0.57% in the partition, so the    derivative, top at most 2%
+     the die                  from the north and south edges (19.5 and           7 x 11 grid stays. Had either missed, the     (14 mV) and partition at
+                              9.5 um at four windows), so 18.3% of the           grid would have moved to 8 x 12 bumps offset  most 1%; both pass
+                              die lies outside the bump cells, with the          by half a pitch, whose outer bumps stand      (runs/2026-12-26-
+                              core clock mux, the transmit logic and             18.5 um and 17.9 um from the edges            release-3.0.rst)
+                              the AXI logic
 V3   flat clock report not    the plan's clock figures came from the    low      the clock report's figures of the final       make WINDOWS=6 clock-report
      run, and lane clock skew flow's reports. Their derated spread of            layout stand in the floorplan, section 4.6.   on the final layout (closure
      not measured             36.3 ps in one partition cannot be set             At SS and FF the latest core_clk insertion is pass, commit 8ce10b2), every

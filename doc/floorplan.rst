@@ -588,12 +588,13 @@ profile logic. The SRAMs are assumed to draw 14 x 4.0 + 2 x 7.0 = 70 mW,
 against 54 mW, along columns 84.48 um longer.
 
 The drop limits stay 1% in the partition and 2% at the top. The static drop
-of the derivative is [IR-TOP] at the top and [IR-LANE] in the partition,
-from its sign-off runs. If the top exceeds 2% or the partition 1%, the bumps
-move to a grid of 8 x 12 offset by half a pitch from the die centre, with
-48 VDD and 48 VSS bumps. Its outer bumps stand 18.5 um from the west and
-east edges and 17.9 um from the north and south edges, and its columns
-20 um either side of the spine axis lie over both SRAM columns.
+of the derivative is 1.50% at the top (VSS; 1.35% on VDD) and 0.57% in the
+partition (VDD; 0.29% on VSS), from its sign-off runs on the final layouts,
+the worst at the supply pins of the north partitions. Both stay within
+their shares, so the bumps keep the 7 x 11 grid. Had either missed, the
+bumps would have moved to a grid of 8 x 12 offset by half a pitch from the
+die centre, whose outer bumps stand 18.5 um from the west and east edges
+and 17.9 um from the north and south edges.
 
 4.6 Clock tree
 --------------

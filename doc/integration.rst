@@ -121,9 +121,10 @@ closure w6         the final layouts of the six-window            runs/2026-12-2
                    at commit 8ce10b2, and the project's flat
                    timing, clock, lane pin and SDC figure checks
                    on them
-sign-off w6        both levels' sign-off runs of the derivative   [SIGNOFF-W6-RECORD]
-                   on the databases of closure w6
-                   ([SIGNOFF-W6-RESULT])
+sign-off w6        both levels' sign-off runs of the derivative   runs/2026-12-26-release-3.0.rst
+                   on the databases of closure w6, recorded at
+                   commit cf89f97 and repeated by release 3.0
+                   (SIGNOFF PASS at both levels)
 ================== ============================================== =====================================
 
 2 Hand-off files
@@ -274,8 +275,8 @@ scan_clk              the top's registers, shift   mean 1,101.1                 
 ===================== ============================ ============================ ============================ ===================
 
 In the six-window derivative the means of core_clk at the top's registers,
-from which its port budgets count, are [SIGNOFF-W6-CORE-MEAN-SS] at SS and
-[SIGNOFF-W6-CORE-MEAN-FF] at FF (sign-off w6). Its clock insertion and skew
+from which its port budgets count, are 502.1 ps at SS and
+293.9 ps at FF (make clock-report, closure w6). Its clock insertion and skew
 are given in the Alunite-RC floorplan, section 4.6 (closure w6).
 
 The Liberty views give the shortest and longest clock tree path of every
@@ -341,7 +342,7 @@ below.
 ======================================= ====================== ====================== ==================
 Check                                   Setup SS, FF (ps)      Hold SS, FF (ps)       Run
 ======================================= ====================== ====================== ==================
-top, partitions by their views          [SIGNOFF-W6-SETUP]     [SIGNOFF-W6-HOLD]      sign-off w6
+top, partitions by their views          +44.5 (worst)          +8.0 (worst)           sign-off w6
 flat, top and eight partitions          +37.2, +240.0          +24.1, +9.8            closure w6
 lane pins, from the ``laneK_clk`` pin   +290.7, +407.0         +35.5, +10.8           closure w6
 ======================================= ====================== ====================== ==================
@@ -516,8 +517,8 @@ and drop.
 ====================== ======================== ========================== ========== ==================
 Level                  Power                    Static drop                Share      Run
 ====================== ======================== ========================== ========== ==================
-``rc_lane``, each      [SIGNOFF-W6-POWER-LANE]  [SIGNOFF-W6-IR-LANE]       1%         sign-off w6
-``alunite_rc``, whole  [SIGNOFF-W6-POWER-TOP]   [SIGNOFF-W6-IR-TOP]        2%         sign-off w6
+``rc_lane``, each      28.6 mW                  0.57% VDD, 0.29% VSS       1%         sign-off w6
+``alunite_rc``, whole  366.0 mW                 1.35% VDD, 1.50% VSS       2%         sign-off w6
 ====================== ======================== ========================== ========== ==================
 
 8 Estimates and limits
