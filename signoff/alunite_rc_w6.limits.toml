@@ -90,5 +90,7 @@ max = 22.0
 figure = "bench_max_latency_spread_cycles"
 max = 1.0
 
-# The outline follows from the partitions, the spine of 16 SRAMs and the
-# ratio 1.5:1; its die-area goal is added once that outline is frozen.
+# Outline frozen at the derivative's first full pass: 317.088 x 475.740 um, two partition columns and the spine of 16 SRAMs at 1.5:1
+[[goal]]
+figure = "die_area_um2"
+max = 150852.0

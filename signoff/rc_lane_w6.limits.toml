@@ -33,5 +33,7 @@ period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
 
 # ---------------------------------------------------------------- goals
-# The outline follows from 62% utilization at the derivative's floorplan;
-# its die-area goal is added once that outline is frozen.
+# Outline frozen at the derivative's first full pass: 128.304 x 86.400 um, the partition at 62% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 11086.0

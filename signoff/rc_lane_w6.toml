@@ -18,10 +18,3 @@ vars = { CLOCK_PERIOD = "1000" }
 [[mode]]
 name = "shift"
 sdc  = ["constraints/rc_lane_shift.sdc"]
-
-# ---------------------------------------------------------------- goals
-# The outline frozen at the derivative's first full pass, until its
-# die-area goal joins the specification's limits
-[[goal]]
-figure = "die_area_um2"
-max    = 11086.0
