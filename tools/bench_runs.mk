@@ -10,15 +10,21 @@
 # --------------------------------------------------------------------------
 # The phase and drift runs move every lane clock against core_clk, so they
 # exercise the elastic buffers, the lane state synchronizers and the reset
-# synchronizers. Revision 0x03 runs at four windows (the ECO 2 copy) and at
-# six (the derivative's copy). The released RTL runs too, since release 1.0
-# and the 1.1 GHz grade carry it.
+# synchronizers. Revision 0x03 runs at four windows (the ECO 2 copy), at
+# six (the derivative's copy) and with the low-power build's clock gates.
+# The released RTL runs too, since release 1.0 and the 1.1 GHz grade carry
+# it.
 CROSSING_DIR           := $(BUILD_ROOT)/checks/crossing_runs
 CROSSING_DESIGN        := designs/alunite_rc.json
-CROSSING_SETS          := rev01_w4 rev03_w4 rev03_w6
+CROSSING_SETS          := rev01_w4 rev03_w4 rev03_w6 rev03_lp
 CROSSING_ROOT_rev01_w4 := .
 CROSSING_ROOT_rev03_w4 := build/eco2/src
 CROSSING_ROOT_rev03_w6 := build/w6/src
+CROSSING_ROOT_rev03_lp := build/lp/src
+CROSSING_PAIR_rev01_w4 := 1 4
+CROSSING_PAIR_rev03_w4 := 3 4
+CROSSING_PAIR_rev03_w6 := 3 6
+CROSSING_PAIR_rev03_lp := 3 4
 CROSSING_RUNS          := phase:1 drift:7
 CROSSING_TIMEOUT       ?= 300
 CROSSING_RTL            = $(shell $(PYTHON) -c 'import json; print(*json.load(open("$(CROSSING_DESIGN)"))["files"])')
@@ -100,6 +106,7 @@ endef
 
 define crossing_set
 	@echo "crossing runs: $(1) from $(CROSSING_ROOT_$(1))"
+	@$(call vector_check,$(CROSSING_ROOT_$(1))/tests/cases,$(word 1,$(CROSSING_PAIR_$(1))),$(word 2,$(CROSSING_PAIR_$(1))))
 	@$(call crossing_list,$(1),$(CROSSING_ROOT_$(1)))
 	@$(call crossing_order,$(CROSSING_DIR)/$(1).f)
 	$(call crossing_event,$(1),$(CROSSING_DIR)/$(1).f,$(CROSSING_DIR))
@@ -114,8 +121,9 @@ CROSSING_LOGS = $(foreach set,$(CROSSING_SETS),$(foreach simulator,event verilat
                   $(foreach run,$(CROSSING_RUNS),$(CROSSING_DIR)/$(set)_$(simulator)_$(firstword $(subst :, ,$(run))).log)))
 
 crossing-runs:
-	@$(MAKE) --no-print-directory GRADE=1000 ECO=2 REV= WINDOWS= eco-sources
-	@$(MAKE) --no-print-directory GRADE=1000 ECO= REV= WINDOWS=6 eco-sources
+	@$(MAKE) --no-print-directory GRADE=1000 ECO=2 REV= WINDOWS= LOW_POWER= eco-sources
+	@$(MAKE) --no-print-directory GRADE=1000 ECO= REV= WINDOWS=6 LOW_POWER= eco-sources
+	@$(MAKE) --no-print-directory GRADE=1000 ECO= REV= WINDOWS= LOW_POWER=1 eco-sources
 	@test -n "$(CROSSING_RTL)" -a -n "$(CROSSING_BENCH)" || \
 	  { echo "FAIL crossing_runs: no sources read from $(CROSSING_DESIGN)"; exit 1; }
 	@test -n "$(CROSSING_CELLS)" || { echo "FAIL crossing_runs: no cell models in $(CHECK_CELLS)"; exit 1; }
@@ -138,6 +146,7 @@ crossing-runs-bad:
 	@test -n "$(CROSSING_CELLS)" || { echo "FAIL crossing_runs: no cell models in $(CHECK_CELLS)"; exit 1; }
 	@mkdir -p $(CROSSING_BAD_DIR)
 	@rm -f $(CROSSING_BAD_DIR)/*.log
+	@$(call vector_check,tests/cases,1,4)
 	@printf '%s\n' $(CROSSING_RTL) $(CROSSING_CELLS) $(CHECK_MEMORIES) $(CROSSING_BENCH) > $(CROSSING_BAD_LIST)
 	@report=$$($(call crossing_order,$(CROSSING_BAD_LIST))); status=$$?; \
 	  echo "$$report"; \

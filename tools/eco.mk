@@ -59,12 +59,16 @@ endif
 
 # The copy is named by its ready file, since flow/eco.mk, which sets
 # ECO_READY, is read after this file. The bench sets no timescale, so it
-# goes ahead of the cell models, whose 1ns/10ps would round its delays.
+# goes ahead of the cell models, whose 1ns/10ps would round its delays, and
+# the list is checked for it. The vectors are those of the patched bench,
+# so they are held to the ECO's own revision on either RTL.
 # $(1) name, $(2) RTL files
 define eco_test_run
 	@mkdir -p $(ECO_TEST_DIR)
 	@test -n "$(ECO_TEST_CELLS)" || { echo "FAIL eco_test: no cell models in $(CHECK_CELLS)"; exit 1; }
+	@$(call vector_check,$(ECO_SOURCES)/tests/cases,$(BUILD_REVISION),$(BUILD_WINDOWS))
 	@printf '%s\n' $(2) $(ECO_TEST_BENCH) $(ECO_TEST_CELLS) $(CHECK_MEMORIES) > $(ECO_TEST_DIR)/$(1).f
+	@$(call crossing_order,$(ECO_TEST_DIR)/$(1).f)
 	@rm -f $(ECO_TEST_DIR)/$(1).log
 	@timeout $(ECO_TEST_TIMEOUT) $(SIMULATOR) -f $(ECO_TEST_DIR)/$(1).f --top alunite_rc_tb --seed 1 -nospecify \
 	  --timescale 1ns/1ps --threads 4 --build-threads 4 $(ECO_TEST_PLUSARGS) > $(ECO_TEST_DIR)/$(1).log 2>&1; \
@@ -85,3 +89,24 @@ eco-test-bad: $(ECO_SOURCES)/ready $(ECO_START_READY)
 	@echo "PASS eco_test: $(ECO_TEST_NAME) rejects the RTL the ECO starts from ($(ECO_TEST_MISS))"
 
 endif
+
+# --------------------------------------------------------------------------
+# Directed tests of both ECOs
+# --------------------------------------------------------------------------
+# Each ECO's make gets its own flags with every other build variable
+# cleared, since a make for one build passes its own on to the next. Both
+# tests of both ECOs run to their end, one simulation at a time.
+ECO_RERUN_BUILDS := ECO=1 ECO=2
+
+.PHONY: eco-tests-rerun
+
+eco-tests-rerun:
+	@missed=""; \
+	for build in $(ECO_RERUN_BUILDS); do \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory -k -j1 GRADE=1000 ECO= REV= WINDOWS= LOW_POWER= $$build eco-test eco-test-bad \
+	    && result=passed || { result=failed; missed="$$missed $$build"; }; \
+	  echo "eco-tests-rerun: $$build $$result in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	test -z "$$missed" || { echo "eco-tests-rerun: missed at$$missed"; exit 1; }; \
+	echo "eco-tests-rerun: both ECOs' directed tests pass on the patched RTL and reject the RTL they start from"

@@ -16,15 +16,23 @@ REPORT_LOG       := $(REPORT_DIR)/phase.log
 REPORT_RST       := runs/reset_report$(GRADE_SUFFIX).rst
 REPORT_DESIGN    := designs/alunite_rc.json
 REPORT_PLUSARGS  := +test=phase +seed=1
+REPORT_CASES     := tests/cases
+REPORT_PAIR      := 1 4
 REPORT_TITLE     := the RTL of alunite_rc
 REPORT_TARGET    := make reset-report
 
-# The six-window derivative runs its patched copy, with its own vectors.
-ifneq ($(WINDOWS),)
+comma            := ,
+
+# The six-window derivative and the low-power build run their patched
+# copies, with their own vectors.
+ifneq ($(WINDOWS)$(LOW_POWER),)
 REPORT_DESIGN    := $(GRADE_ROOT)/designs/alunite_rc.json
-REPORT_PLUSARGS  += +cases=$(ECO_SOURCES)/tests/cases
-REPORT_TITLE     := the RTL of the six-window derivative (revision 0x03, WINDOWS = 6)
-REPORT_TARGET    := make WINDOWS=6 reset-report
+REPORT_CASES     := $(ECO_SOURCES)/tests/cases
+REPORT_PAIR       = $(BUILD_REVISION) $(BUILD_WINDOWS)
+REPORT_PLUSARGS  += +cases=$(REPORT_CASES)
+REPORT_TITLE     := $(if $(WINDOWS),the RTL of the six-window derivative (revision 0x03$(comma) WINDOWS = 6),the RTL \
+                    of the low-power build (revision 0x03 with its clock gates))
+REPORT_TARGET    := make $(if $(WINDOWS),WINDOWS=6,LOW_POWER=1) reset-report
 
 reset-report: eco-designs
 endif
@@ -39,6 +47,7 @@ reset-report:
 	@mkdir -p $(REPORT_DIR)
 	@test -n "$(REPORT_SOURCES)" || { echo "FAIL reset_report: no sources read from $(REPORT_DESIGN)"; exit 1; }
 	@test -n "$(REPORT_CELLS)" || { echo "FAIL reset_report: no cell models in $(CHECK_CELLS)"; exit 1; }
+	@$(call vector_check,$(REPORT_CASES),$(word 1,$(REPORT_PAIR)),$(word 2,$(REPORT_PAIR)))
 	@printf '%s\n' $(REPORT_SOURCES) $(REPORT_CELLS) $(CHECK_MEMORIES) > $(REPORT_DIR)/sources.f
 	@echo "reset report: phase run, $(REPORT_PLUSARGS)"
 	@rm -f $(REPORT_LOG)

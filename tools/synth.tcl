@@ -21,6 +21,14 @@ foreach lef [concat $env(CELL_LEFS) $env(MACRO_LEFS)] {
 flow_source $env(SET_RC_TCL)
 
 set_dont_use [concat $env(DONT_USE_CELLS) $env(SYNTH_DONT_USE)]
+
+# Clock gates of the low-power build, one kit gate for each enable that
+# holds enough register bits
+if {$env(CLOCK_GATE_CELL) ne ""} {
+  unset_dont_use $env(CLOCK_GATE_CELL)
+  set_clock_gating -cells $env(CLOCK_GATE_CELL) -min_bits $env(CLOCK_GATE_MIN_BITS) \
+    -max_bits $env(CLOCK_GATE_MAX_BITS)
+}
 set_tie_cells -high $env(TIE_HIGH) -low $env(TIE_LOW) -per_port
 set_thread_count $env(SYNTH_THREADS)
 

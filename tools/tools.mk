@@ -100,13 +100,13 @@ define EQUIVALENCE_RECIPE
 	gatesyn ref --top $(DESIGN) $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib)) \
 	  $(foreach module,$(RTL_BLACKBOXES),--blackbox $(module)) \
 	  $(foreach port,$(EQ_SCAN_PORTS),--remove-port $(port)) \
-	  --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(RTL_FILES) \
+	  --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(EQ_REFERENCE_FILES) \
 	  > $(EQ_DIR)/ref.log 2>&1
 	$(PYTHON) tools/hooks/eqcheck_netlist.py --top $(DESIGN) $(foreach port,$(EQ_SCAN_PORTS),--remove-port $(port)) \
 	  --drop-cells '$(TAP_CELL)' $< $(EQ_DIR)/in/net.v
 	cp -r $(BUILD)/1_synth_stages $(EQ_DIR)/in/stages
 	$(PYTHON) tools/hooks/eqcheck_job.py --top $(DESIGN) --clocks '$(CLOCK_PORTS)' \
-	  --constants 'scan_en=0' --libs '$(SLOW_LIBS) $(MACRO_LIBS)' --wall $(EQ_WALL_SECONDS) \
+	  --constants 'scan_en=0' --libs '$(SLOW_LIBS) $(MACRO_LIBS)' --wall $(EQ_WALL_SECONDS) $(if $(EQ_RESETS),--resets '$(EQ_RESETS)') \
 	  --threads $(PNR_THREADS) > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; tail -5 $(EQ_DIR)/eqcheck.log; exit $$status

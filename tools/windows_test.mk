@@ -35,6 +35,7 @@ define windows_test_run
 	@mkdir -p $(WINDOWS_TEST_DIR)
 	@test -n "$(WINDOWS_TEST_CELLS)" || { echo "FAIL windows_test: no cell models in $(CHECK_CELLS)"; exit 1; }
 	@test -n "$(WINDOWS_TEST_FILES)" || { echo "FAIL windows_test: no RTL files in designs/alunite_rc.json"; exit 1; }
+	@$(call vector_check,$(ECO_SOURCES)/tests/cases,$(BUILD_REVISION),$(BUILD_WINDOWS))
 	@printf '%s\n' $(patsubst rtl/%,$(2)/rtl/%,$(WINDOWS_TEST_FILES)) $(WINDOWS_TEST_BENCH) $(WINDOWS_TEST_CELLS) \
 	  $(CHECK_MEMORIES) > $(WINDOWS_TEST_DIR)/$(1).f
 	@rm -f $(WINDOWS_TEST_DIR)/$(1).log
