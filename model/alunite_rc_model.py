@@ -5,6 +5,7 @@
 # ==========================================================================
 
 import argparse
+import hashlib
 import os
 import random
 import sys
@@ -12,6 +13,7 @@ import sys
 # --------------------------------------------------------------------------
 # Figures
 # --------------------------------------------------------------------------
+REVISION         = 0x01
 WINDOWS          = 4
 LANES            = 8
 SAMPLES          = 4
@@ -742,7 +744,9 @@ def write_scenario(scenario, folder, results=None, model=None):
     write_lines(os.path.join(folder, name + '_out.hex'),
                 ['out_valid [295:288] and out_data [287:0] for output words',
                  'from the first word'], lines)
+    kinds = ['setup', 'tx', 'writes', 'lane', 'out', 'profile', 'taps']
     if any(results[word][2] for word in range(first, end)):
+        kinds.append('alt')
         write_lines(os.path.join(folder, name + '_alt.hex'),
                     ['restart word [288] and its other out_data [287:0], for',
                      'output words from the first word'], alternatives)
@@ -765,7 +769,21 @@ def write_scenario(scenario, folder, results=None, model=None):
     write_lines(os.path.join(folder, name + '_taps.hex'),
                 ['accumulators after the end word, lane by lane, tap index',
                  'order'], lines)
+    write_build(folder, name, sorted('%s_%s.hex' % (name, kind) for kind in kinds))
     return model, results
+
+
+# The vector files carry no revision or window count of their own, so a
+# side file names both, with the digest of every file written beside it.
+def write_build(folder, name, file_names):
+    lines = ['revision 0x%02x' % REVISION, 'windows %d' % WINDOWS]
+    for file_name in file_names:
+        with open(os.path.join(folder, file_name), 'rb') as handle:
+            digest = hashlib.sha256(handle.read()).hexdigest()
+        lines.append('sha256 %s %s' % (digest, file_name))
+    write_lines(os.path.join(folder, name + '_build.txt'),
+                ['revision and window count of the model, then the digest',
+                 'of each vector file'], lines)
 
 
 # ==========================================================================

@@ -1,6 +1,15 @@
 --- a/model/alunite_rc_model.py
 +++ b/model/alunite_rc_model.py
-@@ -76,8 +76,9 @@
+@@ -13,7 +13,7 @@
+ # --------------------------------------------------------------------------
+ # Figures
+ # --------------------------------------------------------------------------
+-REVISION         = 0x01
++REVISION         = 0x02
+ WINDOWS          = 4
+ LANES            = 8
+ SAMPLES          = 4
+@@ -78,8 +78,9 @@
      return max(low, min(high, value))
  
  

@@ -1,6 +1,15 @@
 --- a/model/alunite_rc_model.py
 +++ b/model/alunite_rc_model.py
-@@ -33,6 +33,7 @@
+@@ -13,7 +13,7 @@
+ # --------------------------------------------------------------------------
+ # Figures
+ # --------------------------------------------------------------------------
+-REVISION         = 0x02
++REVISION         = 0x03
+ WINDOWS          = 4
+ LANES            = 8
+ SAMPLES          = 4
+@@ -35,6 +35,7 @@
  MAGNITUDE_MAX    = 65535
  ACC_MIN          = -(1 << 27)
  ACC_MAX          = (1 << 27) - 1
@@ -8,7 +17,7 @@
  
  # A restart reaches the output words between these offsets from its run
  # start through the pipeline, so either history start is accepted there.
-@@ -435,10 +436,11 @@
+@@ -437,10 +438,11 @@
              if lms:
                  if ambiguous:
                      raise ValueError('LMS update on an overflow restart word')

@@ -15,7 +15,7 @@ import alunite_rc_model as model  # noqa: E402
 CASES = os.path.join(ROOT, 'tests', 'cases')
 WORKLOAD = ['workload_setup.hex', 'workload_tx.hex', 'workload_lane.hex',
             'workload_out.hex', 'workload_writes.hex', 'workload_profile.hex',
-            'workload_taps.hex']
+            'workload_taps.hex', 'workload_build.txt']
 
 
 def differing(folder):

@@ -663,9 +663,28 @@ module register_tb;
   int          read_edge;
   logic [31:0] data;
   logic [1:0]  response;
-  logic [15:0] unmapped [5];
+  logic [15:0] unmapped [$];
+
+  // The revision and the window count that the run expects come from its
+  // plusargs and not from the package, so a copy of another build fails at
+  // the ID and the window registers.
+  int          build_revision;
+  int          build_windows;
+  logic [31:0] identity;
 
   initial begin
+    if (!$value$plusargs("revision=%d", build_revision)) begin
+      build_revision = 1;
+    end
+    if (!$value$plusargs("windows=%d", build_windows)) begin
+      build_windows = 4;
+    end
+    if (build_revision < 1 || build_revision > 3 || build_windows < 1 || build_windows > 8) begin
+      $fatal(1, "register_tb: no expectations for revision %0d at %0d windows", build_revision, build_windows);
+    end
+    identity = {16'h414C, 8'(build_windows), 8'(build_revision)};
+    $display("register_tb: revision 0x%02h at %0d windows, ID %h", build_revision, build_windows, identity);
+
     repeat (20) @(posedge core_clk);
     // The release fixes the cfg_clk phase, so resets of 16 and 17 cycles
     // give the same one.
@@ -675,18 +694,23 @@ module register_tb;
     expect_equal("one cfg_clk phase after every reset", cfg_phase_seen[1], 0);
 
     // Values after reset, MU holding the first write, and identification
-    expect_read(16'h0000, {16'h414C, 8'(WINDOWS), 8'h01});
+    expect_read(16'h0000, identity);
     expect_read(16'h0004, 32'h0);
     expect_read(16'h0008, 32'h5);
     expect_read(16'h0014, 32'h0);
-    expect_read(16'h0020, 32'h0);
+    for (int window = 0; window < build_windows; window++) begin
+      expect_read(16'h0020 + 16'(4 * window), 32'h0);
+    end
     expect_read(16'h0040, 32'h0);
     expect_read(16'h0044, 32'h0);
     expect_read(16'h0048, 32'h0);
     expect_read(16'h004C, 32'h0);
 
     // Unmapped addresses, read-only registers and byte strobes
-    unmapped = '{16'h001C, 16'h0020 + 16'(4 * WINDOWS), 16'h0050, 16'h0120, 16'h6000};
+    unmapped = '{16'h001C, 16'h0050, 16'h0120, 16'h6000};
+    for (int window = build_windows; window < 8; window++) begin
+      unmapped.push_back(16'h0020 + 16'(4 * window));
+    end
     foreach (unmapped[k]) begin
       axi_read(unmapped[k], data, response, read_edge);
       expect_equal($sformatf("read %h unmapped", unmapped[k]), response, 2'b10);
@@ -696,12 +720,21 @@ module register_tb;
     end
     axi_write(16'h0000, 32'h1234_5678, 4'hF, write_edge, response);
     expect_equal("write to ID", response, 2'b00);
-    expect_read(16'h0000, {16'h414C, 8'(WINDOWS), 8'h01});
+    expect_read(16'h0000, identity);
     axi_write(16'h0022, 32'h0000_0ABC, 4'b0001, write_edge, response);
     expect_read(16'h0020, 32'h0000_00BC);
     axi_write(16'h0020, 32'h0000_0A00, 4'b0010, write_edge, response);
     expect_read(16'h0020, 32'h0000_0ABC);
     write_word(16'h0020, 32'h0000_0000, write_edge);
+
+    // Each window register holds its own value
+    for (int window = 0; window < build_windows; window++) begin
+      write_word(16'h0020 + 16'(4 * window), 32'h0000_0100 + 32'(17 * window), write_edge);
+    end
+    for (int window = 0; window < build_windows; window++) begin
+      expect_read(16'h0020 + 16'(4 * window), 32'h0000_0100 + 32'(17 * window));
+      write_word(16'h0020 + 16'(4 * window), 32'h0000_0000, write_edge);
+    end
 
     // A read and a write accepted at the same edge return the old value
     fork

@@ -6,7 +6,9 @@
 #
 # Usage: tests/unit/top/run.sh [test ...]   (default: every test)
 # Build products go to build/rtl_top/unit/, or to $UNIT_BUILD when it is set.
-# At most two threads are used.
+# A later build runs on the folder that holds its patched rtl/
+# ($UNIT_SOURCES), with the revision and window count that its ID register
+# must show ($UNIT_REVISION, $UNIT_WINDOWS). At most two threads are used.
 
 set -u
 
@@ -20,7 +22,7 @@ kit_cells="$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v $cells/asap7sc7p5t_AO_RVT_T
 # Sources of each test
 # --------------------------------------------------------------------------
 sources_history="rtl/top_history_write.sv rtl/top_gap_record.sv rtl/top_window_readout.sv
-  rtl/top_window_aligner.sv rtl/sram_history.sv sim/fakeram_256x64.sv"
+  rtl/top_window_aligner.sv rtl/sram_history.sv sim/fakeram_256x64.sv rtl/cell_clock_gate.sv $kit_cells"
 sources_alignment="rtl/top_alignment.sv"
 sources_register="rtl/top_clock_reset.sv rtl/top_axi_regs.sv rtl/top_config_sync.sv
   rtl/top_window_delay.sv rtl/top_broadcast.sv rtl/top_alignment.sv rtl/top_probe_sweep.sv
@@ -33,12 +35,21 @@ sources_skew="$(ls rtl/cell_*.sv rtl/lane_*.sv rtl/sram_*.sv rtl/top_*.sv) rtl/r
 
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(history alignment register skew faults)
+  tests=(history alignment register skew faults expectations)
 fi
 
 build_root=${UNIT_BUILD:-build/rtl_top/unit}
+sources_root=${UNIT_SOURCES:-}
+revision=${UNIT_REVISION:-1}
+windows=${UNIT_WINDOWS:-4}
 passed=0
 failed=0
+
+if [ -n "$sources_root" ] && [ ! -f "$sources_root/rtl/alunite_rc.sv" ]; then
+  echo "no rtl/alunite_rc.sv in $sources_root"
+  exit 1
+fi
+echo "sources in ${sources_root:-rtl/}, expectations of revision 0x0$revision at $windows windows"
 
 # --------------------------------------------------------------------------
 # Build and run
@@ -61,7 +72,7 @@ build_and_run() {
     echo "$test: build failed, see $out/build.log"
     return 2
   fi
-  "$out/obj/${test}_tb" > "$out/run.log" 2>&1
+  "$out/obj/${test}_tb" +revision=$revision +windows=$windows > "$out/run.log" 2>&1
 }
 
 # --------------------------------------------------------------------------
@@ -84,9 +95,9 @@ run_faults() {
     local tree="$build_root/fault$number.src"
     rm -rf "$tree"
     mkdir -p "$tree/rtl"
-    cp rtl/*.sv "$tree/rtl/"
+    cp "${sources_root:-.}"/rtl/*.sv "$tree/rtl/"
     sed -i "$expression" "$tree/$file"
-    if cmp -s "$file" "$tree/$file"; then
+    if cmp -s "${sources_root:-.}/$file" "$tree/$file"; then
       echo "fault $number ($description): the expression changed nothing"
       status=1
       continue
@@ -102,9 +113,42 @@ run_faults() {
   return $status
 }
 
+# --------------------------------------------------------------------------
+# Expectations of other builds, which the copy must fail
+# --------------------------------------------------------------------------
+# The register test runs again with the neighbouring revisions and with the
+# other window count. Each run must fail at the ID register.
+run_expectations() {
+  local binary="$build_root/register/obj/register_tb"
+  local status=0
+  local pairs=()
+  local other
+  for other in $((revision - 1)) $((revision + 1)); do
+    if [ "$other" -ge 1 ] && [ "$other" -le 3 ]; then
+      pairs+=("$other:$windows")
+    fi
+  done
+  pairs+=("$revision:$([ "$windows" -eq 4 ] && echo 6 || echo 4)")
+  if [ ! -x "$binary" ]; then
+    echo "expectations: no register test built in $build_root/register"
+    return 1
+  fi
+  for pair in "${pairs[@]}"; do
+    local log="$build_root/register/expect_${pair/:/_w}.log"
+    "$binary" +revision=${pair%:*} +windows=${pair#*:} > "$log" 2>&1
+    if [ $? -ne 0 ] && grep -q "read 0000: " "$log"; then
+      echo "expectations of revision 0x0${pair%:*} at ${pair#*:} windows rejected: $(grep -m1 "read 0000: " "$log")"
+    else
+      echo "expectations of revision 0x0${pair%:*} at ${pair#*:} windows NOT rejected, see $log"
+      status=1
+    fi
+  done
+  return $status
+}
+
 for test in "${tests[@]}"; do
-  if [ "$test" = faults ]; then
-    if run_faults; then
+  if [ "$test" = faults ] || [ "$test" = expectations ]; then
+    if run_$test; then
       passed=$((passed + 1))
     else
       failed=$((failed + 1))
@@ -112,7 +156,7 @@ for test in "${tests[@]}"; do
     continue
   fi
   out="$build_root/$test"
-  build_and_run "$test" "$out" ""
+  build_and_run "$test" "$out" "$sources_root"
   status=$?
   if [ $status -eq 0 ]; then
     grep -m1 "checks" "$out/run.log"

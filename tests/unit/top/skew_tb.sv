@@ -200,6 +200,16 @@ module skew_tb;
   int check_target;
   int words_checked;
   int markers_seen;
+  int revision;
+
+  // Sample index 0 leaves at -256, or at -255 from revision 0x02, whose
+  // output range is symmetric.
+  function automatic int output_level(input int index);
+    output_level = 4 * (index - 64);
+    if (revision >= 2 && output_level < -255) begin
+      output_level = -255;
+    end
+  endfunction
 
   always @(negedge core_clk) begin
     if (checking) begin
@@ -213,17 +223,16 @@ module skew_tb;
       for (int lane = 0; lane < LANES; lane++) begin
         for (int j = 0; j < 4; j++) begin
           automatic logic signed [8:0] value    = out_data[36*lane + 9*j +: 9];
-          automatic int                carried  = wrap(int'(value) / 4 + 64);
           automatic int                expected = wrap(4 * edge_number() + j - check_target);
           checks++;
-          if (value[1:0] != 2'b00 || carried != expected) begin
+          if (int'(value) != output_level(expected)) begin
             errors++;
             if (errors < 40) begin
-              $display("%s: word %0d lane %0d sample %0d carries %0d, expected %0d", step, edge_number(),
-                       lane, j, carried, expected);
+              $display("%s: word %0d lane %0d sample %0d is %0d, expected %0d of sample index %0d", step,
+                       edge_number(), lane, j, value, output_level(expected), expected);
             end
           end
-          if (carried == 0) begin
+          if (int'(value) == output_level(0)) begin
             markers_seen++;
           end
         end
@@ -352,6 +361,9 @@ module skew_tb;
 
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
+    end
+    if (!$value$plusargs("revision=%d", revision)) begin
+      revision = 1;
     end
     void'($urandom(seed));
 
