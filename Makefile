@@ -44,11 +44,19 @@ include flow/eco.mk
 include flow/release_defs.mk
 include flow/eco_map_bad.mk
 include flow/lane_unit.mk
+include flow/top_unit.mk
+include flow/vector_check.mk
 
 # A level whose macros have fast and typical views names them; else the
 # slow ones serve.
 MACRO_FAST_LIBS     ?= $(MACRO_LIBS)
 MACRO_TYPICAL_LIBS  ?= $(MACRO_LIBS)
+
+# The RTL that the netlists are proved equal to. Where it is not the RTL
+# that synthesis read, the registers are related from a reset of every
+# reset port.
+EQ_REFERENCE_FILES   = $(patsubst $(RTL_DIR)/%,$(REFERENCE_DIR)/%,$(RTL_FILES))
+EQ_RESETS            = $(if $(REFERENCE_PATCHES),$(foreach port,$(RESET_PORTS),$(port)=0))
 
 .DELETE_ON_ERROR:
 .PHONY: ci all signoff grade-signoff cell-account-levels spare-reach model-test eco eco-sources eco-designs eco-equivalence eco-equivalence-levels eco-model-test eco-test eco-test-bad level-signoff scan-flush-levels own-checks-bad help synth floorplan place cts grt route finish gds views equivalence check-floorplan \
@@ -58,6 +66,7 @@ export BUILD DESIGN RTL_FILES RTL_BLACKBOXES SDC_FUNC SDC_SHIFT
 export TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS TYPICAL_LIBS MACRO_LIBS MACRO_FAST_LIBS MACRO_TYPICAL_LIBS
 export SET_RC_TCL MAKE_TRACKS_TCL RCX_RULES
 export DONT_USE_CELLS SYNTH_DONT_USE TIE_HIGH TIE_LOW SYNTH_THREADS SYNTH_MARGIN SIGNOFF_SDC_DIR
+export CLOCK_GATE_CELL CLOCK_GATE_MIN_BITS CLOCK_GATE_MAX_BITS
 export SITE TAP_CELL TAP_DISTANCE PINS_TCL PDN_TCL MACROS_TCL MIN_LAYER MAX_LAYER MIN_CLOCK_LAYER
 export SCAN_CLOCKS SCAN_SKIP SCAN_BUFFER MAX_FANOUT TEST_MODE_SLEW_MARGIN PNR_THREADS PLACE_SEED PLACE_DENSITY PORT_BUFFER REPAIR_SETUP
 export CLOCK_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW SETUP_MARGIN HOLD_MARGIN ROUTE_ADJUSTMENT
@@ -87,7 +96,8 @@ endef
 # Synthesis
 # --------------------------------------------------------------------------
 SYNTH_INPUTS   = $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk $(SLOW_LIBS) $(MACRO_LIBS)
-SYNTH_SETTINGS = CLOCK_PERIOD DESIGN RTL_BLACKBOXES SLOW_LIBS MACRO_LIBS DONT_USE_CELLS SYNTH_DONT_USE SYNTH_MARGIN TIE_HIGH TIE_LOW TOOL_VERSIONS
+SYNTH_SETTINGS = CLOCK_PERIOD DESIGN RTL_BLACKBOXES SLOW_LIBS MACRO_LIBS DONT_USE_CELLS SYNTH_DONT_USE SYNTH_MARGIN TIE_HIGH TIE_LOW \
+                 TOOL_VERSIONS $(if $(CLOCK_GATE_CELL),CLOCK_GATE_CELL CLOCK_GATE_MIN_BITS CLOCK_GATE_MAX_BITS)
 
 synth: $(BUILD)/1_synth.v
 
@@ -158,7 +168,7 @@ LATE_SCRIPTS   = flow/scenes.tcl flow/timing_check.tcl flow/supply_check.tcl flo
                  tools/hooks/routed_repair.tcl $(LATE_EXTRA) $(LATE_VIEWS)
 LATE_VIEWS     = $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS) $(MACRO_FAST_LIBS)
 LATE_SETTINGS  = CLOCK_PERIOD SLOW_LIBS FAST_LIBS MACRO_LIBS MACRO_FAST_LIBS DONT_USE_CELLS MAX_FANOUT SETUP_MARGIN \
-                 HOLD_MARGIN TOOL_VERSIONS $(LEVEL_SETTINGS)
+                 HOLD_MARGIN PORT_MEAN TOOL_VERSIONS $(LEVEL_SETTINGS)
 CTS_INPUTS     = $(BUILD)/3_place.odb $(SDC_FUNC) $(SDC_SHIFT) $(CTS_TCL) $(LATE_SCRIPTS)
 CTS_SETTINGS   = CLOCK_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW $(LATE_SETTINGS)
 
@@ -277,8 +287,19 @@ ir-estimate: $(BUILD)/6_final.odb $(BUILD)/6_final.spef
 # --------------------------------------------------------------------------
 # Checks
 # --------------------------------------------------------------------------
-equivalence: $(BUILD)/3_place.v
+equivalence: $(BUILD)/3_place.v $(EQ_REFERENCE_FILES)
 	$(EQUIVALENCE_RECIPE)
+
+# The final netlists of a build by the whole flow against its reference RTL.
+# The checker runs in its own folder, so the partition's view is named by
+# its full path.
+final-equivalence: private MACRO_LIBS := $(abspath $(MACRO_LIBS))
+final-equivalence: $(BUILD)/6_final.v $(EQ_REFERENCE_FILES)
+	$(EQUIVALENCE_RECIPE)
+
+final-equivalence-levels:
+	$(MAKE) --no-print-directory LEVEL=rc_lane final-equivalence
+	$(MAKE) --no-print-directory LEVEL=alunite_rc final-equivalence
 
 check-floorplan: $(BUILD)/3_place.def
 	$(PYTHON) flow/check_floorplan.py --level $(DESIGN) --def $< \
@@ -321,7 +342,9 @@ OWN_CHECKS    ?= scan-flush-levels reset-x flat-timing clock-report lane-pin-tim
                  $(if $(SOURCE_PATCHES),eco-model-test,model-test) \
                  $(if $(ECO),eco-equivalence-levels eco-test eco-test-bad) \
                  $(if $(WINDOWS),windows-test windows-test-bad reset-report crossing-runs cell-account-levels \
-                 lane-unit-revisions)
+                 lane-unit-revisions) \
+                 $(if $(LOW_POWER),final-equivalence-levels reset-report crossing-runs cell-account-levels \
+                 lane-unit-revisions top-unit-revisions eco-tests-rerun)
 
 scan-flush-levels:
 	$(MAKE) --no-print-directory LEVEL=rc_lane scan-flush
@@ -355,6 +378,7 @@ own-checks-bad:
 	$(MAKE) --no-print-directory crossing-runs-bad
 	$(MAKE) --no-print-directory release-defs-check-bad
 	$(MAKE) --no-print-directory eco-map-bad
+	$(MAKE) --no-print-directory vector-check-bad
 
 # One build: the 1.0 or 1.1 GHz grade, the revision 0x02 base or an ECO
 BUILD_NAME     = $(if $(BUILD_TITLE),$(BUILD_TITLE),$(GRADE) MHz)
@@ -417,7 +441,7 @@ CI_LANE_BUILD    := $(BUILD_ROOT)/rc_lane
 CI_TOP_CHECKS    := lock,design,bench,coverage,mutants
 CI_LANE_CHECKS   := coverage,mutants
 CI_BAD_CHECKS    ?= reset-x-bad scan-flush-bad gray-report-bad check-final-bad sdc-figures-bad reset-report-bad \
-                    cell-account-bad handoff-bad crossing-runs-bad eco-map-bad
+                    cell-account-bad handoff-bad crossing-runs-bad eco-map-bad vector-check-bad
 
 # Shares of a runner with 15 cores. The top's mutants take longest and get
 # the most, and each early sign-off run takes about three cores of its own.
@@ -428,7 +452,7 @@ CI_FLOW_THREADS  ?= 2
 CI_STEPS         := ci-top-bench ci-lane-bench ci-lane-place ci-lane-equivalence ci-lane-early \
                     ci-lane-layout ci-top-early ci-bad ci-grade-bench ci-grade-lane-early ci-grade-top-early \
                     ci-eco-bench ci-rev2-bench ci-rev2-lane-place ci-eco2-bench ci-w6-bench ci-w6-lane-place \
-                    ci-lane-unit ci-model-test
+                    ci-lane-unit ci-model-test ci-lp-bench ci-lp-lane-place ci-lp-lane-equivalence
 
 # Each step runs its make serially, so that its thread count holds.
 CI_MAKE           = $(MAKE) -j1 --no-print-directory PNR_THREADS=$(CI_FLOW_THREADS) \
@@ -486,6 +510,14 @@ ci-w6-bench:         CI_COMMAND = $(CI_MAKE) WINDOWS=6 eco-designs && \
                                     -j $(CI_LANE_JOBS) --out $(CI_DIR)/w6_bench
 ci-w6-lane-place:    CI_COMMAND = $(CI_MAKE) WINDOWS=6 LEVEL=rc_lane place check-floorplan early
 
+# The low-power build: its bench on its copy, its partition placed, and the
+# placed netlist, with its clock gates, proved equal to revision 0x03's RTL
+ci-lp-bench:         CI_COMMAND = $(CI_MAKE) LOW_POWER=1 eco-designs && \
+                                    $(SIGNOFF) run signoff/alunite_rc_lp.toml --only $(CI_GRADE_CHECKS) \
+                                    -j $(CI_LANE_JOBS) --out $(CI_DIR)/lp_bench
+ci-lp-lane-place:    CI_COMMAND = $(CI_MAKE) LOW_POWER=1 LEVEL=rc_lane place check-floorplan early
+ci-lp-lane-equivalence: CI_COMMAND = $(CI_MAKE) LOW_POWER=1 LEVEL=rc_lane -o build/lp/rc_lane/3_place.v equivalence
+
 # The lane unit tests on the derivative's copy. Those of the released RTL
 # and of revisions 0x02 and 0x03 at four windows take five minutes each and
 # run in make signoff (lane-unit-revisions). The step waits for the bench
@@ -507,6 +539,8 @@ ci-top-early ci-bad: ci-lane-layout
 ci-grade-top-early: ci-grade-lane-early
 ci-rev2-lane-place ci-eco2-bench: ci-rev2-bench
 ci-w6-lane-place ci-lane-unit: ci-w6-bench
+ci-lp-lane-place: ci-lp-bench
+ci-lp-lane-equivalence: ci-lp-lane-place
 
 # The hand-off checks on bad inputs read both grades' partitions, and the
 # 1.1 GHz one is laid out by its own step.

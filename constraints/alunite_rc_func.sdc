@@ -12,6 +12,9 @@ source /opt/signoff/sdc.tcl
 # The speed grade sets the period of core_clk and the lane clocks.
 set period $::env(CLOCK_PERIOD)
 
+# Figures of the partition's layout follow LANE_LAYOUT (release, rev2, w6, lp).
+set lane_layout [expr {[info exists ::env(LANE_LAYOUT)] ? $::env(LANE_LAYOUT) : "release"}]
+
 create_clock -name core_clk -period $period [get_ports core_clk]
 foreach lane {0 1 2 3 4 5 6 7} {
   create_clock -name lane${lane}_clk -period $period [get_ports lane${lane}_clk]
@@ -60,9 +63,10 @@ set_load 10 [all_outputs]
 # The lane data are captured inside the partitions, which the top sees by
 # their timing views, so the mean arrival at the capture registers is taken
 # as the arrival at the driver of the partition's lane_clk pin plus the
-# partition's own lane_clk insertion at SS. Each grade has its own
-# partition layout and entry, which make sdc-figures holds to that
-# partition's view.
+# partition's own lane_clk insertion at SS. Each partition layout and grade
+# has its own entry, which make sdc-figures holds to that partition's view.
+# The low-power partition's lane_clk tree also feeds the gates of the
+# elastic buffer's words, and is deeper.
 # The driver is named, not the pin, since a flat reading sees the pin as a
 # module's. The hold budget
 # counts from the edge at the laneK_clk pin, since the PHY may change the
@@ -72,7 +76,7 @@ set_load 10 [all_outputs]
 # it only shifts in test. A lane chain ends in its partition up to 330 um
 # from the test pins on the south edge, so its output takes 10% of the
 # period.
-set lane_insertion [dict get {1000 76 909 76} $period]
+set lane_insertion [dict get {release,1000 76 release,909 76 rev2,1000 76 w6,1000 76 lp,1000 116} $lane_layout,$period]
 
 foreach lane {0 1 2 3 4 5 6 7} {
   set ports [get_ports [list lane${lane}_data[*] lane${lane}_mark[*]]]
@@ -108,8 +112,7 @@ set_false_path -hold -from $scan_static
 # (LANE_LAYOUT rev2), and make sdc-figures holds each entry to that
 # partition's view. A flat reading sees the pins as a module's and times the
 # whole path against the 800 ps bound instead.
-set lane_layout [expr {[info exists ::env(LANE_LAYOUT)] ? $::env(LANE_LAYOUT) : "release"}]
-set scan_en_bound [dict get {release,1000 702 release,909 694 rev2,1000 675 w6,1000 668} $lane_layout,$period]
+set scan_en_bound [dict get {release,1000 702 release,909 694 rev2,1000 675 w6,1000 668 lp,1000 714} $lane_layout,$period]
 set lane_scan_en [get_pins -quiet u_lane*/scan_en -filter "is_hierarchical == false"]
 if {[llength $lane_scan_en]} {
   set_max_delay $scan_en_bound -ignore_clock_latency -from [get_ports scan_en] -to $lane_scan_en

@@ -13,9 +13,18 @@ RTL_FILES        := $(patsubst rtl/%,$(RTL_DIR)/%,rtl/alunite_pkg.sv $(sort $(wi
 SDC_FUNC         := constraints/alunite_rc_func.sdc
 SDC_SHIFT        := constraints/alunite_rc_shift.sdc
 CLOCK_PORTS      := core_clk lane0_clk lane1_clk lane2_clk lane3_clk lane4_clk lane5_clk lane6_clk lane7_clk
+RESET_PORTS      := core_rst_n lane0_rst_n lane1_rst_n lane2_rst_n lane3_rst_n lane4_rst_n lane5_rst_n lane6_rst_n \
+                    lane7_rst_n
 
 # The partition is hardened apart and stands in the top as a macro.
 RTL_BLACKBOXES   := rc_lane
+
+# Synthesis puts no clock gates into the top's registers. Behind the top's
+# own trunk the tree builder builds a gated branch only as a tree of its
+# own, and in the low-power build's first pass those branches spread the
+# top's core_clk registers over 172.7 ps at SS. The SRAMs' clocks are gated
+# in their wrappers.
+CLOCK_GATE_CELL  :=
 
 # The early sign-off reads the placed top, with its taps and scan ports.
 EARLY_INPUT       = $(BUILD)/3_place.def
@@ -203,6 +212,10 @@ CLOCK_BALANCE_TOLERANCE := 8
 FORWARD_HOLD_TARGET     := 30
 GATE_REACH       := 200
 
+# A gate added in the low-power build moves up its tree only where its
+# sinks lie this far from the mean of the ungated registers at SS.
+GATE_BALANCE_TOLERANCE := 20
+
 # In shift mode the lane registers are fitted to come this far ahead of the
 # top's registers at SS on estimated wires. Routed, the lane clocks came
 # 130 ps later against the top's than estimated, and a lane register late
@@ -211,9 +224,9 @@ GATE_REACH       := 200
 SHIFT_LANE_LEAD         := 250
 
 export TRUNK_STEP LANE_CLOCK_STEP CLOCK_DELAY_BUFFER CLOCK_BALANCE_TOLERANCE GATE_REACH FORWARD_HOLD_TARGET \
-  SHIFT_LANE_LEAD
+  SHIFT_LANE_LEAD GATE_BALANCE_TOLERANCE
 LEVEL_SETTINGS   += TRUNK_STEP LANE_CLOCK_STEP CLOCK_DELAY_BUFFER CLOCK_BALANCE_TOLERANCE GATE_REACH FORWARD_HOLD_TARGET \
-                    SHIFT_LANE_LEAD
+                    SHIFT_LANE_LEAD $(if $(LOW_POWER),GATE_BALANCE_TOLERANCE)
 
 # --------------------------------------------------------------------------
 # Routing and finish
@@ -233,8 +246,10 @@ ROUTE_ADJUSTMENT := 0.10
 # Supply bumps
 # --------------------------------------------------------------------------
 # The bump feed points follow the die. They are written from the floorplan
-# and put into the sign-off configuration, which bumps-check holds to them.
+# and put into the sign-off configuration's bump file, which bumps-check
+# holds to them. The low-power build's smaller die has a file of its own.
 BUMP_SOURCES      = $(BUILD)/bumps.toml
+BUMP_CONFIG      := signoff/alunite_rc$(if $(LOW_POWER),_lp)_bumps.toml
 FEED_STEP        := 2.0
 
 $(BUMP_SOURCES): $(BUILD)/2_floorplan.odb flow/top_bumps.tcl flow/alunite_rc.mk
@@ -244,10 +259,10 @@ $(BUMP_SOURCES): $(BUILD)/2_floorplan.odb flow/top_bumps.tcl flow/alunite_rc.mk
 .PHONY: bumps bumps-check top-image top-image-route
 
 bumps: $(BUMP_SOURCES)
-	$(PYTHON) flow/top_bumps.py --sources $< --config signoff/$(LEVEL)_shared.toml
+	$(PYTHON) flow/top_bumps.py --sources $< --config $(BUMP_CONFIG)
 
 bumps-check: $(BUMP_SOURCES)
-	$(PYTHON) flow/top_bumps.py --sources $< --config signoff/$(LEVEL)_shared.toml --check
+	$(PYTHON) flow/top_bumps.py --sources $< --config $(BUMP_CONFIG) --check
 
 # --------------------------------------------------------------------------
 # Pictures

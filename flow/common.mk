@@ -42,6 +42,12 @@ DONT_USE_CELLS   := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 SYNTH_THREADS    ?= 8
 SYNTH_MARGIN     ?= 0.05
 
+# Clock gates of the low-power build. A gate drives its registers without a
+# tree of its own, so a bank is split at CLOCK_GATE_MAX_BITS.
+CLOCK_GATE_CELL  := $(if $(CLOCK_GATING),ICGx2_ASAP7_75t_L)
+CLOCK_GATE_MIN_BITS := 8
+CLOCK_GATE_MAX_BITS := 32
+
 # --------------------------------------------------------------------------
 # Floorplan
 # --------------------------------------------------------------------------

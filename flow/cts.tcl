@@ -27,6 +27,9 @@ clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUF
 # Port budgets count from the mean arrival of the tree, so the constraints
 # are read again once it stands.
 set ::clock_tree_built 1
+if {$port_mean_on_wires} {
+  estimate_parasitics -placement
+}
 read_sdc -mode func $::env(SDC_FUNC)
 read_sdc -mode shift $::env(SDC_SHIFT)
 

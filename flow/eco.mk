@@ -16,7 +16,7 @@ ECO_SOURCE_FILES  = $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(wildcard model/*.
 ECO_READY        := $(ECO_SOURCES)/ready
 
 $(GRADE_ROOT)/stamps/sources.sum: FORCE
-	$(call signature,$(ECO_SOURCE_FILES),ECO REV WINDOWS)
+	$(call signature,$(ECO_SOURCE_FILES),ECO REV WINDOWS LOW_POWER)
 
 # The copy is made in a staging folder and takes the old one's place by two
 # renames once its vectors are written. Rebuilt in place, it held the
@@ -31,14 +31,16 @@ $(ECO_READY): $(GRADE_ROOT)/stamps/sources.sum
 	@cp -r tests/cases tests/model $(ECO_STAGING)/tests/
 	@for patch in $(SOURCE_PATCHES); do \
 	  patch -p1 --no-backup-if-mismatch -s -d $(ECO_STAGING) < $$patch || exit 1; \
+	  test "$$patch" != "$(lastword $(REFERENCE_PATCHES))" || cp -r $(ECO_STAGING)/rtl $(ECO_STAGING)/reference_rtl; \
 	done
 	@$(PYTHON) $(ECO_STAGING)/model/alunite_rc_model.py vectors $(ECO_STAGING)/tests/cases \
 	  > $(GRADE_ROOT)/stamps/vectors.log 2>&1 || { tail -20 $(GRADE_ROOT)/stamps/vectors.log; exit 1; }
+	@$(call vector_check,$(ECO_STAGING)/tests/cases,$(BUILD_REVISION),$(BUILD_WINDOWS))
 	@touch $(ECO_STAGING)/ready
 	@rm -rf $(ECO_SOURCES).old && { test ! -d $(ECO_SOURCES) || mv $(ECO_SOURCES) $(ECO_SOURCES).old; } && \
 	  mv $(ECO_STAGING) $(ECO_SOURCES) && rm -rf $(ECO_SOURCES).old
 
-$(filter $(ECO_SOURCES)/%,$(RTL_FILES)): $(ECO_READY) ;
+$(filter $(ECO_SOURCES)/%,$(RTL_FILES) $(EQ_REFERENCE_FILES)): $(ECO_READY) ;
 
 $(BUILD)/stamps/synth.sum: $(ECO_READY)
 
@@ -55,13 +57,16 @@ eco-model-test: $(ECO_READY)
 # Sign-off's design descriptions, with every source in the patched copy and
 # the directed tests of each ECO so far added
 ECO_DESIGNS      := $(GRADE_ROOT)/designs
-ECO_TESTS        := +test=negative_rail +seed=8$(if $(filter 2,$(ECO))$(WINDOWS),;+test=step_clamp +seed=9)$(if \
-                    $(WINDOWS),;+test=upper_windows +seed=10)
+ECO_TESTS        := +test=negative_rail +seed=8$(if \
+                    $(filter 2,$(ECO))$(WINDOWS)$(LOW_POWER),;+test=step_clamp +seed=9)$(if \
+                    $(WINDOWS),;+test=upper_windows +seed=10)$(if \
+                    $(WINDOWS)$(LOW_POWER),;+test=test_mode +seed=11)
 
 $(ECO_DESIGNS)/%.json: designs/%.json flow/eco_design.py $(ECO_READY)
 	@mkdir -p $(@D)
+	@$(call vector_check,$(ECO_SOURCES)/tests/cases,$(BUILD_REVISION),$(BUILD_WINDOWS))
 	$(PYTHON) flow/eco_design.py --design $< --sources $(ECO_SOURCES) \
-	  --tests '$(ECO_TESTS)' --out $@
+	  --tests '$(ECO_TESTS)' --add-files '$(if $(filter rc_lane,$*),$(LANE_DESIGN_FILES))' --out $@
 
 eco-designs: $(ECO_DESIGNS)/rc_lane.json $(ECO_DESIGNS)/alunite_rc.json
 

@@ -309,9 +309,13 @@ def check_timing(args):
         slew_note = (f"No constraint file sets set_max_transition -clock_path ({', '.join(args.sdc)} read), "
                      "so no clock slew check is made.")
 
-    lines = ["Flat timing of alunite_rc with its eight rc_lane copies, one mode and corner a session.",
-             "The top's constraints are read as they stand, so port budgets count from the mean clock arrival",
-             "at every register of the clock, the partitions' included.",
+    if args.port_mean == "signoff":
+        basis = ["The top's constraints are read with the partitions' clock roots disabled, so port budgets count",
+                 "from the mean clock arrival at the top's own registers, as in sign-off."]
+    else:
+        basis = ["The top's constraints are read as they stand, so port budgets count from the mean clock arrival",
+                 "at every register of the clock, the partitions' included."]
+    lines = ["Flat timing of alunite_rc with its eight rc_lane copies, one mode and corner a session."] + basis + [
              f"Limit: worst slack at least {args.min_slack:g} ps. Crossing: paths of the worst "
              f"{PATH_COUNT} that run between the top and a partition.", "",
              f"{'mode':<6} {'corner':<6} {'check':<6} {'wns_ps':>10} {'tns_ps':>14} {'failing':>8} "
@@ -465,6 +469,7 @@ def main():
     timing = commands.add_parser("timing")
     timing.add_argument("--min-slack", type=float, required=True)
     timing.add_argument("--sdc", nargs="+", required=True)
+    timing.add_argument("--port-mean", choices=["all", "signoff"], default="all")
     clocks = commands.add_parser("clocks")
     clocks.add_argument("--max-insertion", type=float, required=True)
     clocks.add_argument("--max-skew", type=float, required=True)

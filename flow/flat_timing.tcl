@@ -10,11 +10,32 @@ source flow/flat_design.tcl
 # --------------------------------------------------------------------------
 # A session holds one mode and no scenes, so that the parasitics read above
 # serve every check. The port budgets count from the mean arrival at the
-# registers, which now include those of the partitions.
+# registers, which then include those of the partitions.
 set mode $::env(FLAT_MODE)
 set name ${mode}_[string tolower $corner]
 set ::clock_tree_built 1
+
+# With FLAT_PORT_MEAN set to signoff they count from the top's own registers,
+# as in sign-off, which sees each partition as a macro. The partitions' clock
+# roots are disabled while the constraints are read, so that no clock
+# reaches a register inside a partition, and enabled again at once.
+set partition_roots {}
+if {$::env(FLAT_PORT_MEAN) eq "signoff"} {
+  foreach lane $lanes {
+    foreach port {core_clk lane_clk} {
+      lappend partition_roots {*}[get_pins -of_objects [get_nets $lane/$port] \
+        -filter "direction == input && is_hierarchical == false"]
+    }
+  }
+  if {[llength $partition_roots] < 2 * [llength $lanes]} {
+    error "flat timing: [llength $partition_roots] partition clock roots, not [expr {2 * [llength $lanes]}]"
+  }
+  set_disable_timing $partition_roots
+}
 read_sdc $::env(FLAT_SDC)
+if {[llength $partition_roots]} {
+  unset_disable_timing $partition_roots
+}
 set_propagated_clock [all_clocks]
 
 # --------------------------------------------------------------------------

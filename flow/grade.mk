@@ -39,16 +39,21 @@ GRADES           := 1000 1100
 #   ECO=2  revision 0x03 as a metal-only change of the REV=2 layouts
 #   WINDOWS=6  the six-window derivative of revision 0x03 by the whole flow,
 #              with spare cells, at 1.0 GHz
+#   LOW_POWER=1  revision 0x03 at four windows by the whole flow, with clock
+#              gating, power recovery and spare cells, at 1.0 GHz
 ECO              ?=
 REV              ?=
 WINDOWS          ?=
+LOW_POWER        ?=
 RTL_DIR          := rtl
 RELEASE_ROOT     := build
 RELEASE_FLAGS    :=
 SOURCE_PATCHES   :=
+REFERENCE_PATCHES :=
+LANE_DESIGN_FILES :=
 SPARES           :=
 
-ifneq ($(ECO)$(REV)$(WINDOWS),)
+ifneq ($(ECO)$(REV)$(WINDOWS)$(LOW_POWER),)
 ifneq ($(GRADE),1000)
 $(error revisions and ECOs are built on the 1.0 GHz grade only)
 endif
@@ -63,6 +68,20 @@ GRADE_SUFFIX     := _w6
 SOURCE_PATCHES   := $(sort $(wildcard eco/eco1/*.patch)) $(sort $(wildcard eco/eco2/*.patch)) \
                     $(sort $(wildcard eco/w6/*.patch))
 SPARES           := 1
+endif
+
+ifneq ($(LOW_POWER),)
+ifneq ($(LOW_POWER)$(WINDOWS)$(ECO)$(REV),1)
+$(error LOW_POWER is 1, and the low-power build is built alone)
+endif
+GRADE_ROOT       := build/lp
+GRADE_SUFFIX     := _lp
+REFERENCE_PATCHES := $(sort $(wildcard eco/eco1/*.patch)) $(sort $(wildcard eco/eco2/*.patch))
+SOURCE_PATCHES   := $(REFERENCE_PATCHES) $(sort $(wildcard eco/lp/*.patch))
+SPARES           := 1
+CLOCK_GATING     := 1
+LANE_DESIGN_FILES := rtl/cell_clock_gate.sv
+PORT_MEAN        := signoff
 endif
 
 ifneq ($(REV),)
@@ -93,15 +112,26 @@ endif
 # Name of the build in reports and hand-off manifests
 BUILD_TITLE      := $(if $(filter 1,$(ECO)),ECO 1 on the release 1.0 layout,$(if $(filter 2,$(ECO)),ECO 2 on the \
                     revision 0x02 base layout,$(if $(REV),revision 0x02 base,$(if \
-                    $(WINDOWS),six-window derivative of revision 0x03))))
+                    $(WINDOWS),six-window derivative of revision 0x03,$(if \
+                    $(LOW_POWER),low-power build of revision 0x03)))))
 
 ifneq ($(SOURCE_PATCHES),)
 ECO_SOURCES      := $(GRADE_ROOT)/src
 RTL_DIR          := $(ECO_SOURCES)/rtl
 endif
 
+# The low-power build's netlists are proved equal to revision 0x03's RTL as
+# ECO 2 left it, which the copy keeps before the clock gating patch.
+REFERENCE_DIR    := $(if $(REFERENCE_PATCHES),$(ECO_SOURCES)/reference_rtl,$(RTL_DIR))
+
 # The top's constraints hold figures of the partition layout that it reads
 # (constraints/alunite_rc_func.sdc).
-LANE_LAYOUT      := $(if $(WINDOWS),w6,$(if $(SPARES),rev2,release))
+LANE_LAYOUT      := $(if $(WINDOWS),w6,$(if $(LOW_POWER),lp,$(if $(SPARES),rev2,release)))
 
-export CLOCK_PERIOD LANE_LAYOUT
+# PORT_MEAN = signoff has the flow's timer and flat timing count the port
+# budgets from the mean arrival that sign-off takes: the top's own registers,
+# on wires (flow/scenes.tcl, flow/flat_timing.tcl). The earlier builds leave
+# it empty and keep the reading that their layouts were made with.
+PORT_MEAN        ?=
+
+export CLOCK_PERIOD LANE_LAYOUT PORT_MEAN

@@ -3,7 +3,7 @@
 # Lane unit tests on the sources of each revision
 # ==========================================================================
 
-LANE_UNIT_NAMES  := release rev2 eco2 w6
+LANE_UNIT_NAMES  := release rev2 eco2 w6 lp
 LANE_UNIT_TARGETS = $(addprefix lane-unit-,$(LANE_UNIT_NAMES))
 
 .PHONY: lane-unit-revisions $(LANE_UNIT_TARGETS)
@@ -21,11 +21,13 @@ LANE_UNIT_FLAGS_release    :=
 LANE_UNIT_FLAGS_rev2       := REV=2
 LANE_UNIT_FLAGS_eco2       := ECO=2
 LANE_UNIT_FLAGS_w6         := WINDOWS=6
+LANE_UNIT_FLAGS_lp         := LOW_POWER=1
 
 LANE_UNIT_REVISION_release := 1
 LANE_UNIT_REVISION_rev2    := 2
 LANE_UNIT_REVISION_eco2    := 3
 LANE_UNIT_REVISION_w6      := 3
+LANE_UNIT_REVISION_lp      := 3
 
 # --------------------------------------------------------------------------
 # Runs
@@ -35,7 +37,7 @@ LANE_UNIT_REVISION_w6      := 3
 # for one build passes its own on to the make of another.
 $(LANE_UNIT_TARGETS): lane-unit-%:
 	@mkdir -p $(LANE_UNIT_ROOT)
-	$(if $(LANE_UNIT_FLAGS_$*),@$(MAKE) --no-print-directory GRADE=1000 ECO= REV= WINDOWS= $(LANE_UNIT_FLAGS_$*) \
+	$(if $(LANE_UNIT_FLAGS_$*),@$(MAKE) --no-print-directory GRADE=1000 ECO= REV= WINDOWS= LOW_POWER= $(LANE_UNIT_FLAGS_$*) \
 	  eco-sources)
 	@UNIT_SOURCES=$(if $(LANE_UNIT_FLAGS_$*),$(abspath build/$*/src),$(CURDIR)) \
 	  UNIT_REVISION=$(LANE_UNIT_REVISION_$*) UNIT_BUILD=$(LANE_UNIT_ROOT)/$* \

@@ -66,3 +66,35 @@ puts "scan: $swapped flops swapped, [llength $skipped] synchronizer stages kept"
 foreach name $skipped {
   puts "scan: kept $name"
 }
+
+# --------------------------------------------------------------------------
+# Clock gates
+# --------------------------------------------------------------------------
+# Synthesis ties the test enable of the gates that it infers low. It is
+# joined to scan_en here, so that every gate is open while the chains
+# shift. Gates whose test enable the RTL drives keep it.
+set joined 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_pin [$inst findITerm SE]
+  set net [$test_pin getNet]
+  set tie ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+      set tie [$iterm getInst]
+    }
+  }
+  if {$tie eq ""} {
+    continue
+  }
+  $test_pin disconnect
+  $test_pin connect $enable
+  if {[llength [$net getITerms]] == 1} {
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+  }
+  incr joined
+}
+puts "scan: $joined clock gate test enables joined to scan_en"

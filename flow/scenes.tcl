@@ -21,6 +21,17 @@ define_scene func_fast  -mode func  -liberty $fast_libs
 define_scene shift_slow -mode shift -liberty $slow_libs
 define_scene shift_fast -mode shift -liberty $fast_libs
 
+# A build that sets PORT_MEAN to signoff reads the constraints on the
+# placement estimates. The port budgets then count from the register nearest
+# the mean arrival on wires, as in sign-off. On the bare tree that register
+# came out up to 9 ps from the mean of the routed top at FF.
+set port_mean_on_wires [expr {[info exists ::env(PORT_MEAN)] && $::env(PORT_MEAN) eq "signoff"}]
+if {$port_mean_on_wires && [info exists ::clock_tree_built] && $::clock_tree_built} {
+  source $::env(SET_RC_TCL)
+  source $::env(ESTIMATES_TCL)
+  estimate_parasitics -placement
+}
+
 read_sdc -mode func $::env(SDC_FUNC)
 read_sdc -mode shift $::env(SDC_SHIFT)
 

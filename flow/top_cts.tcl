@@ -107,13 +107,27 @@ lassign [location_of $mux] mux_x mux_y
 set mux_x [expr {$mux_x / double($units)}]
 set mux_y [expr {$mux_y / double($units)}]
 
+# An SRAM whose clock the RTL gates (the low-power build) is reached
+# through its gate, whose clock pin is treated as the SRAM's.
+proc gates_macro {inst} {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[[[$load getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set partition_pins {}
 set sram_pins {}
 foreach iterm [$root getITerms] {
   set master [[$iterm getInst] getMaster]
   if {[$master getName] eq "rc_lane"} {
     lappend partition_pins $iterm
-  } elseif {[$master isBlock]} {
+  } elseif {[$master isBlock] || [gates_macro [$iterm getInst]]} {
     lappend sram_pins $iterm
   }
 }
@@ -212,13 +226,25 @@ puts "clock tree: trunk of [expr {[llength [lsearch -all [lmap inst $built_cells
 # --------------------------------------------------------------------------
 # Register tree
 # --------------------------------------------------------------------------
-set gate_output [[[$block findInst u_clock_reset.u_cfg_gate.u_gate] findITerm GCLK] getNet]
+set cfg_gate [$block findInst u_clock_reset.u_cfg_gate.u_gate]
+set gate_output [[$cfg_gate findITerm GCLK] getNet]
+
+# The tree builder builds below a clock gate only if it is given the gate's
+# output, so each gate that synthesis put in is named too.
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && $inst ne $cfg_gate && ![gates_macro $inst]} {
+    lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
-  -clk_nets [list [$register_net getName] [$gate_output getName]] {*}$::env(CTS_OPTIONS)
+  -clk_nets [concat [list [$register_net getName] [$gate_output getName]] $gated_nets] {*}$::env(CTS_OPTIONS)
+puts "clock tree: [llength $gated_nets] gated nets below the register root"
 
 # Each SRAM clock pin gets a leaf buffer of its own beside it, driven by the
 # net that drives the nearest leaf of the register tree, so that the SRAMs
-# are clocked at the level of the registers around them.
+# are clocked at the level of the registers around them. An SRAM gate takes
+# the leaf buffer's place, since its own delay stands in for the buffer's.
 set leaves {}
 set pending [list $register_net]
 while {[llength $pending]} {
@@ -245,7 +271,16 @@ while {[llength $pending]} {
 }
 set index 0
 foreach iterm $sram_pins {
-  lassign [location_of $iterm] x y
+  set gate [$iterm getInst]
+  set pin $iterm
+  if {![[$gate getMaster] isBlock]} {
+    foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[[[$load getInst] getMaster] isBlock]} {
+        set pin $load
+      }
+    }
+  }
+  lassign [location_of $pin] x y
   set best ""
   foreach net $leaves {
     lassign [location_of [driver_of $net]] leaf_x leaf_y
@@ -255,8 +290,23 @@ foreach iterm $sram_pins {
     }
   }
   set parent [[[[driver_of [lindex $best 1]] getInst] findITerm A] getNet]
-  $iterm connect [clock_buffer sram_clock_$index $::env(CTS_BUFFERS) $parent \
-    [expr {$x / double($units)}] [expr {$y / double($units)}]]
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    $iterm connect [clock_buffer sram_clock_$index $::env(CTS_BUFFERS) $parent \
+      [expr {$x / double($units)}] [expr {$y / double($units)}]]
+  } else {
+    # A gate alone broke the slew limit at the 256x128's clock pin, so it
+    # drives the leaf buffer. It hangs one level higher, where the arrival
+    # makes up for its own delay.
+    set upper [[[[driver_of $parent] getInst] findITerm A] getNet]
+    if {$upper eq "NULL"} {
+      set upper $parent
+    }
+    set gate_net [[$gate findITerm GCLK] getNet]
+    $pin disconnect
+    $pin connect [clock_buffer sram_clock_$index $::env(CTS_BUFFERS) $gate_net \
+      [expr {$x / double($units)}] [expr {$y / double($units)}]]
+    $iterm connect $upper
+  }
   incr index
 }
 detailed_placement
@@ -269,9 +319,126 @@ puts "clock tree: [llength $sram_pins] SRAM clock pins on leaf buffers of their 
 # Port budgets count from the mean arrival of the tree, so the constraints
 # are read again once it stands.
 set ::clock_tree_built 1
+if {$port_mean_on_wires} {
+  estimate_parasitics -placement
+}
 read_sdc -mode func $::env(SDC_FUNC)
 read_sdc -mode shift $::env(SDC_SHIFT)
 estimate_parasitics -placement
+
+# --------------------------------------------------------------------------
+# Clock gates on the register tree
+# --------------------------------------------------------------------------
+# The tree builder hangs each gate that synthesis or an SRAM wrapper put in
+# on a leaf, so the sinks behind it come later than the ungated registers
+# of its clock by the gate and its subtree. Each gate's clock pin moves to
+# the net of its own clock's tree within GATE_REACH whose arrival brings
+# the mean of its sinks nearest that of the ungated registers at SS, where
+# the two lie more than GATE_BALANCE_TOLERANCE apart. The cfg_clk gate is
+# placed below, as a whole tree.
+proc tree_nets {root} {
+  set nets {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]] && $inst ne $::htree_root} {
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $nets
+}
+
+proc sink_mean {root clock} {
+  set total 0.0
+  set count 0
+  foreach net [tree_nets $root] {
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal] || [string match ICG* [$master getName]] ||
+          !([$master isSequential] || [$master isBlock])} {
+        continue
+      }
+      set arrival [pin_arrival [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] func_slow $clock]
+      if {$arrival ne ""} {
+        set total [expr {$total + $arrival}]
+        incr count
+      }
+    }
+  }
+  return [expr {$count ? $total / $count : ""}]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [$inst getName] ne "u_clock_reset.u_cfg_gate.u_gate"} {
+    lappend gates $inst
+  }
+}
+if {[llength $gates]} {
+  source flow/top_clock_flat.tcl
+  set cfg_gate_net [[[$block findInst u_clock_reset.u_cfg_gate.u_gate] findITerm GCLK] getNet]
+  set cfg_nets [tree_nets $cfg_gate_net]
+  set gate_targets [dict create core_clk [sink_mean $register_net core_clk] cfg_clk [sink_mean $cfg_gate_net cfg_clk]]
+}
+# The estimate of a branch leaves out its new wire, so the four nets that
+# promise most are tried in turn, each timed on its own.
+set moved_gates 0
+foreach inst $gates {
+  set clock_iterm [$inst findITerm CLK]
+  if {[lsearch -exact $cfg_nets [$clock_iterm getNet]] >= 0} {
+    set clock cfg_clk
+    set root $cfg_gate_net
+  } else {
+    set clock core_clk
+    set root $trunk_end
+  }
+  set target [dict get $gate_targets $clock]
+  set output [[$inst findITerm GCLK] getNet]
+  set sinks [sink_mean $output $clock]
+  set here [pin_arrival [sta::find_pin [$inst getName]/CLK] func_slow $clock]
+  if {$sinks eq "" || $here eq ""} {
+    error "clock tree: no arrival at clock gate [$inst getName] or behind it"
+  }
+  set start [expr {$sinks - $target}]
+  set best [list [expr {abs($start)}] [$clock_iterm getNet]]
+  if {[lindex $best 0] > $::env(GATE_BALANCE_TOLERANCE)} {
+    set lag [expr {$sinks - $here}]
+    lassign [location_of $clock_iterm] gate_x gate_y
+    set candidates {}
+    foreach net [tree_nets $root] {
+      set driver [driver_of $net]
+      lassign [location_of $driver] x y
+      if {(abs($x - $gate_x) + abs($y - $gate_y)) / double($units) > $::env(GATE_REACH)} {
+        continue
+      }
+      set arrival [pin_arrival [sta::find_pin [[$driver getInst] getName]/[[$driver getMTerm] getName]] func_slow $clock]
+      if {$arrival ne "" && $net ne [$clock_iterm getNet]} {
+        lappend candidates [list [expr {abs($arrival + $lag - $target)}] $net]
+      }
+    }
+    foreach candidate [lrange [lsort -real -index 0 $candidates] 0 3] {
+      $clock_iterm disconnect
+      $clock_iterm connect [lindex $candidate 1]
+      estimate_parasitics -placement
+      set gap [expr {abs([sink_mean $output $clock] - $target)}]
+      if {$gap < [lindex $best 0]} {
+        set best [list $gap [lindex $candidate 1]]
+      }
+    }
+    $clock_iterm disconnect
+    $clock_iterm connect [lindex $best 1]
+    estimate_parasitics -placement
+    incr moved_gates
+  }
+  puts "clock tree: gate [$inst getName] [format %+.1f $start] ps from the registers' mean, [format %.1f\
+    [lindex $best 0]] ps after"
+}
+puts "clock tree: $moved_gates of [llength $gates] clock gates tried higher up their trees"
 
 # --------------------------------------------------------------------------
 # Balance of partitions and registers

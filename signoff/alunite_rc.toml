@@ -3,7 +3,8 @@
 # Sign-off configuration of the top at 1.0 GHz
 # ==========================================================================
 
-include = ["signoff/alunite_rc.limits.toml", "signoff/alunite_rc_shared.toml"]
+include = ["signoff/alunite_rc.limits.toml", "signoff/alunite_rc_shared.toml",
+           "signoff/alunite_rc_bumps.toml"]
 design  = "designs/alunite_rc.json"
 
 [vars]

@@ -3,7 +3,8 @@
 # Sign-off configuration of the top's ECO 1
 # ==========================================================================
 
-include = ["signoff/alunite_rc_eco1.limits.toml", "signoff/alunite_rc_shared.toml"]
+include = ["signoff/alunite_rc_eco1.limits.toml", "signoff/alunite_rc_shared.toml",
+           "signoff/alunite_rc_bumps.toml"]
 design  = "$build/designs/alunite_rc.json"
 
 [vars]
