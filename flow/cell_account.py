@@ -17,7 +17,8 @@ STAGES = ["1_synth", "2_floorplan", "3_place", "4_cts", "5_1_grt", "5_route", "6
 # --------------------------------------------------------------------------
 # Kinds
 # --------------------------------------------------------------------------
-KINDS = ["repeater", "hold buffer", "clock tree", "scan_en tree", "port buffer", "tie cell", "spare", "other"]
+KINDS = ["repeater", "hold buffer", "clock tree", "clock gate", "scan_en tree", "port buffer", "tie cell", "spare",
+         "other"]
 
 REPEATER_NAMES = ["rebuffer*", "load_slew*", "max_length*", "split*", "wire*", "fanout*"]
 HOLD_NAMES     = ["hold*"]
@@ -39,6 +40,23 @@ OTHER_NAMES    = [("scan_out_buffer_*", "scan chain end buffer"),
                   ("clone*", "gate cloned by timing repair")]
 
 BUFFER_MASTER  = re.compile(r"^(BUF|INV|HB|CKINV|CKBUF)")
+
+# --------------------------------------------------------------------------
+# Clock gates
+# --------------------------------------------------------------------------
+GATE_MASTER    = re.compile(r"^ICG")
+
+# Origin of a gate by its name, first match
+GATE_ORIGINS   = [("clockgate$_*",                    "inferred by synthesis"),
+                  ("u_clock_reset.u_cfg_gate.u_gate", "RTL wrapper, cfg_clk divider"),
+                  ("*.u_gate.u_gate",                 "RTL wrapper")]
+CFG_GATE       = "u_clock_reset.u_cfg_gate.u_gate"
+NO_ORIGIN      = "no origin"
+ORIGIN_ORDER   = ["inferred by synthesis", "RTL wrapper", "RTL wrapper, cfg_clk divider", NO_ORIGIN]
+
+# Loads of a gate in report order, with their titles
+GATE_LOADS     = [("register", "Registers"), ("macro", "Macros"), ("partition", "Partitions"),
+                  ("spare", "Spare flops"), ("port", "Ports"), ("gate", "Gates"), ("other", "Other loads")]
 
 # --------------------------------------------------------------------------
 # Net classes of the top
@@ -488,6 +506,8 @@ class Account:
         master, role = self.design.cells[cell]
         if matches(SPARE_NAMES, cell):
             return "spare", ""
+        if GATE_MASTER.match(master):
+            return "clock gate", ""
         if role == "tie":
             return "tie cell", ""
         if matches(HOLD_NAMES, cell):
@@ -578,6 +598,84 @@ def end_name(end):
 
 
 # --------------------------------------------------------------------------
+# Clock gates of the netlist and the databases
+# --------------------------------------------------------------------------
+def is_gate(cell, master):
+    return GATE_MASTER.match(master) is not None and not matches(SPARE_NAMES, cell)
+
+
+def gate_origin(gate):
+    return first_match(GATE_ORIGINS, gate) or NO_ORIGIN
+
+
+def gate_loads(design, gate):
+    """Ends that the output of a gate reaches through buffers and
+    inverters, counted by their kind."""
+    found = collections.Counter()
+    seen = set()
+    pending = [design.net_of(gate, "OUTPUT")]
+    while pending:
+        net = pending.pop()
+        if net is None or net in seen:
+            continue
+        seen.add(net)
+        for cell, pin in design.loads.get(net, []):
+            if cell is None:
+                found["port"] += 1
+                continue
+            master, role = design.cells[cell]
+            if is_gate(cell, master):
+                found["gate"] += 1
+            elif matches(SPARE_NAMES, cell):
+                found["spare"] += 1
+            elif BUFFER_MASTER.match(master):
+                pending.append(design.net_of(cell, "OUTPUT"))
+            elif role == "register" and (cell, pin) in design.clock_pins:
+                found["register"] += 1
+            elif role == "block":
+                found["partition" if master == "rc_lane" else "macro"] += 1
+            else:
+                found["other"] += 1
+    return found
+
+
+def account_gates(synthesis, designs):
+    netlist = {cell: master for cell, master in synthesis.items() if is_gate(cell, master)}
+    held = {"1_synth": netlist}
+    loads = {}
+    for stage in STAGES[1:]:
+        held[stage] = {cell: value[0] for cell, value in designs[stage].cells.items() if is_gate(cell, value[0])}
+        loads[stage] = {gate: gate_loads(designs[stage], gate) for gate in held[stage]}
+
+    failures = []
+    for gate in sorted(set().union(*held.values())):
+        missing = [stage for stage in STAGES[1:] if gate in netlist and gate not in held[stage]]
+        if missing:
+            failures.append(f"clock gate {gate} of the netlist is missing from {', '.join(missing)}")
+        if gate not in netlist:
+            first = next(stage for stage in STAGES[1:] if gate in held[stage])
+            failures.append(f"clock gate {gate} in {first} is not in the netlist")
+        if gate_origin(gate) == NO_ORIGIN:
+            failures.append(f"clock gate {gate} fits no origin")
+        idle = [stage for stage in STAGES[1:] if gate in held[stage] and
+                not any(loads[stage][gate][key] for key in ("register", "macro", "partition"))]
+        if idle:
+            failures.append(f"clock gate {gate} drives no register or macro in {', '.join(idle)}")
+    return {"netlist": netlist, "held": held, "loads": loads, "failures": failures}
+
+
+def load_words(counts):
+    words = []
+    for key, title in GATE_LOADS:
+        if counts[key]:
+            name = title.lower()
+            words.append(f"{counts[key]:,} {name[:-1] if counts[key] == 1 else name}")
+    if not words:
+        return "nothing"
+    return words[0] if len(words) == 1 else ", ".join(words[:-1]) + " and " + words[-1]
+
+
+# --------------------------------------------------------------------------
 # Tables
 # --------------------------------------------------------------------------
 def rst_table(headers, rows):
@@ -599,10 +697,107 @@ def count(value):
     return f"{value:,}" if value else "0"
 
 
-def write_rst(path, design, database_folder, stage_rows, records, level, others, returned):
+def gates_shown(gates):
+    every = set().union(*gates["held"].values())
+    return bool(gates["failures"]) or bool(every - {CFG_GATE})
+
+
+def gate_line(gates, level):
+    netlist = gates["netlist"]
+    if gates_shown(gates):
+        return (f"Clock gates come from synthesis, so these tables leave them out unless the flow adds one. "
+                f"Section 8 gives the {len(netlist):,} gates of the netlist by origin and stage.")
+    if CFG_GATE in netlist:
+        return (f"The build has only the cfg_clk gate ({CFG_GATE}, {netlist[CFG_GATE]}), which every database "
+                f"holds and which drives {load_words(gates['loads'][STAGES[-1]][CFG_GATE])} in the final database.")
+    return f"The {'top' if level.top else 'partition'} has no clock gates in the netlist or in any database."
+
+
+def load_counts(counts):
+    return tuple(counts[key] for key, _ in GATE_LOADS)
+
+
+def gate_section(gates, level):
+    netlist, held, loads = gates["netlist"], gates["held"], gates["loads"]
+    final = STAGES[-1]
+    every = set().union(*held.values())
+    origins = [title for title in ORIGIN_ORDER if any(gate_origin(gate) == title for gate in every)]
+    out = ["8. Clock gates", "--------------", "",
+           "The integrated clock gates come from synthesis, which infers a gate from a register enable "
+           "(``clockgate$_N``) or keeps the one that the RTL places through its clock gate wrapper (``u_gate`` "
+           "of ``cell_clock_gate``). The account fails if a database lacks a gate of the netlist or holds one "
+           "that is not in it, if a gate fits no origin, or if a gate drives no register or macro.", "",
+           f"The table gives the gates of each origin in the netlist and in each stage database, with the gates "
+           f"that a database holds beyond the netlist's (added), those that a database lacks (removed) and those "
+           f"that take another master (resized).", ""]
+
+    def origin_rows(members):
+        held_counts = [count(sum(1 for gate in held[stage] if gate in members)) for stage in STAGES]
+        added = sum(1 for gate in members if gate not in netlist)
+        removed = sum(1 for gate in members if gate in netlist and any(gate not in held[stage] for stage in STAGES))
+        resized = sum(1 for gate in members if gate in netlist and
+                      any(held[stage].get(gate, netlist[gate]) != netlist[gate] for stage in STAGES))
+        return held_counts + [count(added), count(removed), count(resized)]
+
+    rows = [[origin] + origin_rows({gate for gate in every if gate_origin(gate) == origin}) for origin in origins]
+    if len(origins) > 1:
+        rows.append(["total"] + origin_rows(every))
+    out += rst_table(["Origin"] + STAGES + ["Added", "Removed", "Resized"], rows)
+
+    # Loads in the final database
+    final_loads = loads[final]
+    shown = [(key, title) for key, title in GATE_LOADS[1:] if any(counts[key] for counts in final_loads.values())]
+    out += ["The table gives the loads of the gates in the final database, traced through buffers and inverters: "
+            "the fewest and most registers that one gate drives, the registers of all gates of the origin, "
+            "and the other ends that the gates reach, with their masters.", ""]
+
+    def load_row(members):
+        registers = [final_loads[gate]["register"] for gate in members]
+        masters = sorted({held[final][gate] for gate in members})
+        return [count(len(members)), count(min(registers, default=0)), count(max(registers, default=0)),
+                count(sum(registers))] + \
+            [count(sum(final_loads[gate][key] for gate in members)) for key, _ in shown] + [", ".join(masters)]
+
+    rows = []
+    for origin in origins:
+        members = [gate for gate in held[final] if gate_origin(gate) == origin]
+        if members:
+            rows.append([origin] + load_row(members))
+    if len(rows) > 1:
+        rows.append(["total"] + load_row(list(held[final])))
+    out += rst_table(["Origin", "Gates", "Min", "Max", "Registers"] + [title for _, title in shown] + ["Masters"],
+                     rows) if rows else ["The final database holds no clock gates.", ""]
+
+    # Loads of the earlier databases, gate by gate
+    changes = []
+    for gate in sorted(held[final]):
+        differ = collections.defaultdict(list)
+        for stage in STAGES[1:-1]:
+            if gate in loads[stage] and load_counts(loads[stage][gate]) != load_counts(final_loads[gate]):
+                differ[load_counts(loads[stage][gate])].append(stage)
+        for counts, stages in differ.items():
+            words = load_words(collections.Counter(dict(zip([key for key, _ in GATE_LOADS], counts))))
+            changes.append(f"- {gate} drives {words} at {', '.join(stages)}.")
+    if changes:
+        out += ["The earlier databases differ from the final one in these loads:", ""] + changes + [""]
+    else:
+        out += ["Every gate drives as many registers and other ends in each earlier database as in the final one.",
+                ""]
+
+    if gates["failures"]:
+        out += ["The account fails on these findings:", ""] + [f"- {failure}" for failure in gates["failures"]] + [""]
+    return out
+
+
+def write_rst(path, design, database_folder, stage_rows, records, level, others, returned, gates):
     stages = STAGES[1:]
     classes = level.classes
     final = [entry for entry in records.values() if entry["removed"] == ""]
+
+    # Clock gates come from synthesis, so an added one is a fault of the
+    # flow. Its row and column are left out while there is none.
+    kinds = [kind for kind in KINDS
+             if kind != "clock gate" or any(entry["kind"] == kind for entry in records.values())]
     out = [f"Cell account of {design}", "=" * len(f"Cell account of {design}"), ""]
     out += ["Generated by flow/cell_account.py from dumps of the databases by flow/cell_account.tcl.", ""]
     out += [f"Stage databases read from ``{database_folder}``, with the synthesis netlist ``1_synth.v``. "
@@ -622,7 +817,7 @@ def write_rst(path, design, database_folder, stage_rows, records, level, others,
     out += ["2. Kinds", "--------", "", "The table gives the added cells of each kind by the stage that added them, "
             "the cells that a later stage removed again, and those left in the final database.", ""]
     rows = []
-    for kind in KINDS:
+    for kind in kinds:
         added = [sum(1 for entry in records.values() if entry["kind"] == kind and entry["added"] == stage)
                  for stage in stages]
         removed = sum(1 for entry in records.values() if entry["kind"] == kind and entry["removed"])
@@ -636,6 +831,7 @@ def write_rst(path, design, database_folder, stage_rows, records, level, others,
         out += [f"The {spares:,} spare cells carry no logic of the design. They stand in groups for metal-only "
                 "changes, with inputs tied low and outputs open, and are kept from repair (floorplan document, "
                 "section 3).", ""]
+    out += [gate_line(gates, level), ""]
 
     out += ["3. Net classes", "--------------", "", "The table gives the added cells of each net class in the same "
             "way.", ""]
@@ -650,15 +846,15 @@ def write_rst(path, design, database_folder, stage_rows, records, level, others,
 
     out += ["4. Kinds by net class", "---------------------", "", "The table gives the added cells of the final "
             "database by kind and net class.", ""]
-    short = {"repeater": "Repeater", "hold buffer": "Hold", "clock tree": "Clock", "scan_en tree": "scan_en",
-             "port buffer": "Port", "tie cell": "Tie", "spare": "Spare", "other": "Other"}
+    short = {"repeater": "Repeater", "hold buffer": "Hold", "clock tree": "Clock", "clock gate": "Gate",
+             "scan_en tree": "scan_en", "port buffer": "Port", "tie cell": "Tie", "spare": "Spare", "other": "Other"}
     rows = []
     for key, title in classes:
-        values = [sum(1 for entry in final if entry["class"] == key and entry["kind"] == kind) for kind in KINDS]
+        values = [sum(1 for entry in final if entry["class"] == key and entry["kind"] == kind) for kind in kinds]
         rows.append([title] + [count(value) for value in values] + [count(sum(values))])
-    totals = [sum(1 for entry in final if entry["kind"] == kind) for kind in KINDS]
+    totals = [sum(1 for entry in final if entry["kind"] == kind) for kind in kinds]
     rows.append(["total"] + [count(value) for value in totals] + [count(sum(totals))])
-    out += rst_table(["Net class"] + [short[kind] for kind in KINDS] + ["Total"], rows)
+    out += rst_table(["Net class"] + [short[kind] for kind in kinds] + ["Total"], rows)
 
     out += ["5. Nets with the most added cells", "---------------------------------", "",
             "The table gives the 15 original drivers with the most added cells in the final database behind "
@@ -695,6 +891,9 @@ def write_rst(path, design, database_folder, stage_rows, records, level, others,
             "they are and their master.", ""]
     rows = [[detail, count(number)] for detail, number in sorted(others.items(), key=lambda item: (-item[1], item[0]))]
     out += rst_table(["Cell and master", "Cells"], rows) if rows else ["There are none.", ""]
+
+    if gates_shown(gates):
+        out += gate_section(gates, level)
 
     os.makedirs(os.path.dirname(path) or ".", exist_ok=True)
     with open(path, "w") as document:
@@ -793,11 +992,23 @@ def main():
             if entry["kind"] == "other":
                 others[entry["detail"]] += 1
 
-    write_rst(args.rst, design_name, args.databases, stage_rows, records, level, others, returned)
+    gates = account_gates(synthesis, designs)
+
+    write_rst(args.rst, design_name, args.databases, stage_rows, records, level, others, returned, gates)
     write_csv(args.csv, records)
     final = sum(1 for entry in records.values() if not entry["removed"])
     print(f"cell_account: {design_name}, {len(synthesis):,} cells at synthesis, {len(records):,} added by the "
-          f"flow, {final:,} of them in the final database, {sum(others.values())} of kind other; see {args.rst}")
+          f"flow, {final:,} of them in the final database, {sum(others.values())} of kind other, "
+          f"{len(gates['netlist'])} clock gate{'' if len(gates['netlist']) == 1 else 's'} in the netlist; "
+          f"see {args.rst}")
+
+    # The account is written before it fails, so that its section 8 shows
+    # the gates behind each finding.
+    if gates["failures"]:
+        for failure in gates["failures"]:
+            print("FAIL  " + failure)
+        print(f"cell_account: {len(gates['failures'])} clock gate findings")
+        sys.exit(1)
 
 
 if __name__ == "__main__":

@@ -15,12 +15,14 @@ TOP = "rc_lane"
 MODE = {"scan_en": 1, "test_mode": 1}
 
 # Registers of the two crossings: name, pattern of the instance name without
-# the synthesis suffix, bits, and whether the register is on a chain
+# the synthesis suffix, bits, and whether the register is on a chain. The
+# buffer's words are an array of words, or, where each word has a clock gate
+# of its own (the low-power build), one packed vector.
 GROUPS = [
     ("gray_pointer", "u_buffer.write_gray[*]",            r"u_buffer\.write_gray\[\d+\]",                4, True),
     ("stage1",       "u_buffer.u_pointer_sync.stage1[*]", r"u_buffer\.u_pointer_sync\.stage1\[\d+\]",    4, False),
     ("stage2",       "u_buffer.u_pointer_sync.stage2[*]", r"u_buffer\.u_pointer_sync\.stage2\[\d+\]",    4, False),
-    ("storage",      "u_buffer.storage[*][*]",            r"u_buffer\.storage\[\d+\]\[\d+\]",          256, True),
+    ("storage",      "u_buffer.storage[*]",               r"u_buffer\.storage(\[\d+\]){1,2}",             256, True),
     ("read_word",    "u_buffer.read_word[*]",             r"u_buffer\.read_word\[\d+\]",                32, True),
 ]
 STAGE_GROUPS = ("stage1", "stage2")
