@@ -55,8 +55,9 @@ MACRO_TYPICAL_LIBS  ?= $(MACRO_LIBS)
 # The RTL that the netlists are proved equal to. Where it is not the RTL
 # that synthesis read, the registers are related from a reset of every
 # reset port.
-EQ_REFERENCE_FILES   = $(patsubst $(RTL_DIR)/%,$(REFERENCE_DIR)/%,$(RTL_FILES))
-EQ_RESETS            = $(if $(REFERENCE_PATCHES),$(foreach port,$(RESET_PORTS),$(port)=0))
+# A level that sets EQ_OWN_RTL is proved against the RTL it was built from.
+EQ_REFERENCE_FILES   = $(patsubst $(RTL_DIR)/%,$(if $(EQ_OWN_RTL),$(RTL_DIR),$(REFERENCE_DIR))/%,$(RTL_FILES))
+EQ_RESETS            = $(if $(REFERENCE_PATCHES),$(if $(EQ_OWN_RTL),,$(foreach port,$(RESET_PORTS),$(port)=0)))
 
 .DELETE_ON_ERROR:
 .PHONY: ci all signoff grade-signoff cell-account-levels spare-reach model-test eco eco-sources eco-designs eco-equivalence eco-equivalence-levels eco-model-test eco-test eco-test-bad level-signoff scan-flush-levels own-checks-bad help synth floorplan place cts grt route finish gds views equivalence check-floorplan \
@@ -394,13 +395,14 @@ grade-signoff:
 	if [ -n "$$missed" ]; then echo "signoff: missed at $(BUILD_NAME):$$missed"; exit 1; fi; \
 	echo "signoff: at $(BUILD_NAME) every sign-off run ended in PASS, or OPEN on signoff/pending, and every own check passed"
 
-# Release 3.0 signs off the six-window derivative. The earlier builds were
-# signed off by release 2.0, and their final DEFs are rebuilt beside it and
-# held to that release's (flow/release_defs.mk), so their sign-off stands.
-# SIGNOFF_BUILDS="GRADE=1000 ECO=1 GRADE=1100 REV=2 ECO=2 WINDOWS=6" runs
-# every build's sign-off: the release layouts, ECO 1 on them, the 1.1 GHz
-# grade, the revision 0x02 base, ECO 2 on it and the derivative.
-SIGNOFF_BUILDS ?= WINDOWS=6
+# Release 4.0 signs off the low-power build. The earlier builds were signed
+# off by releases 2.0 and 3.0, and their final DEFs are rebuilt beside it
+# and held to those releases' (flow/release_defs.mk), so their sign-off
+# stands. SIGNOFF_BUILDS="GRADE=1000 ECO=1 GRADE=1100 REV=2 ECO=2 WINDOWS=6
+# LOW_POWER=1" runs every build's sign-off: the release layouts, ECO 1 on
+# them, the 1.1 GHz grade, the revision 0x02 base, ECO 2 on it, the
+# derivative and the low-power build.
+SIGNOFF_BUILDS ?= LOW_POWER=1
 SIGNOFF_DEFS_LOG = $(BUILD_ROOT)/checks/release_defs.log
 
 signoff:
@@ -413,7 +415,7 @@ signoff:
 	wait $$defs || missed="$$missed release-defs"; \
 	tail -3 $(SIGNOFF_DEFS_LOG); \
 	if [ -n "$$missed" ]; then echo "signoff: missed at$$missed"; exit 1; fi; \
-	echo "signoff: every build ran through and the earlier final DEFs equal release 2.0's; each level's last line gives its verdict"
+	echo "signoff: every build ran through and the earlier final DEFs equal their releases'; each level's last line gives its verdict"
 
 image: $(BUILD)/3_place.def
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=runs/$(LEVEL)$(GRADE_SUFFIX)_place.png \
@@ -587,7 +589,7 @@ help:
 	@echo "make LEVEL=rc_lane early            early sign-off of constraints and taps"
 	@echo "make LEVEL=rc_lane level-signoff    the sign-off run of the level"
 	@echo "make signoff                        the derivative's sign-off and own checks, and the earlier DEFs"
-	@echo "make release-defs                   the earlier builds' final DEFs, held to release 2.0's"
+	@echo "make release-defs                   the earlier builds' final DEFs, held to their releases'"
 	@echo "make GRADE=1100 grade-signoff       one grade: both levels, their sign-off runs and the own checks"
 	@echo "make ECO=1 LEVEL=rc_lane eco        ECO 1 on the level's routed 1.0 GHz release, in build/eco1/"
 	@echo "make ECO=1 grade-signoff            ECO 1 at both levels, their sign-off runs and the own checks"
@@ -600,7 +602,7 @@ help:
 	@echo "make check-floorplan-bad            the floorplan check on a bad design, which must fail"
 	@echo "make sdc-figures                    the top's SDC figures against the partition's views"
 	@echo "make reset-report                   phase run of the bench and runs/reset_report.rst"
-	@echo "make crossing-runs                  phase and drift runs in both simulators at four and six windows"
+	@echo "make crossing-runs                  phase and drift runs in both simulators at four and six windows, low-power"
 	@echo "make crossing-runs-bad              the same runs with the bench behind the cell models, which must fail"
 	@echo "make WINDOWS=6 LEVEL=rc_lane        the six-window derivative by the whole flow, in build/w6/"
 	@echo "make WINDOWS=6 windows-test         the derivative's directed test of windows 4 and 5"
@@ -610,7 +612,13 @@ help:
 	@echo "make LEVEL=rc_lane cell-account     cells that the layout flow adds, by stage, kind and class"
 	@echo "make WINDOWS=6 spare-reach          distance from each cell to the nearest spare group, both levels"
 	@echo "make eco-map-bad                    the spare mapping's exact check on broken edit lists, which must fail"
-	@echo "make lane-unit-revisions            the lane unit tests on revisions 0x01 to 0x03 and at six windows"
+	@echo "make lane-unit-revisions            the lane unit tests on revisions 0x01 to 0x03, at six windows and low-power"
+	@echo "make top-unit-revisions             the top unit tests on the same copies"
+	@echo "make vector-check-bad               the vector check on wrong revisions and window counts, which must fail"
+	@echo "make eco-tests-rerun                both ECOs' directed tests on the patched RTL and the RTL each starts from"
+	@echo "make LOW_POWER=1 LEVEL=rc_lane      the low-power build by the whole flow, in build/lp/"
+	@echo "make LOW_POWER=1 final-equivalence-levels  its final netlists proved against revision 0x03 (partition)"
+	@echo "                                    and against its own RTL (top)"
 	@echo "make handoff                        each level's package of each build, read back, in its folder's handoff/"
 	@echo "make handoff-bad                    the hand-off checks on bad constraints, which must fail"
 	@echo "make ci-flow                        the partition through placement, checked"

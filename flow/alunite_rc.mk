@@ -26,6 +26,12 @@ RTL_BLACKBOXES   := rc_lane
 # in their wrappers.
 CLOCK_GATE_CELL  :=
 
+# The SRAM wrappers' gates drive the SRAMs' clock pins, which the
+# equivalence checker compares as pins of black boxes, so the low-power top
+# is proved against its own RTL. Its SRAMs keep their read word while
+# disabled, which the checker cannot see.
+EQ_OWN_RTL       := $(LOW_POWER)
+
 # The early sign-off reads the placed top, with its taps and scan ports.
 EARLY_INPUT       = $(BUILD)/3_place.def
 

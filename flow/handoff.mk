@@ -34,7 +34,7 @@ export HANDOFF_COMMAND
 
 GRAY_REPORT_RST   := runs/gray_report$(GRADE_SUFFIX).rst
 INTEGRATION_RST   := doc/integration.rst
-RESET_REPORT_RST  := runs/reset_report.rst
+RESET_REPORT_RST  := runs/reset_report$(if $(WINDOWS)$(LOW_POWER),$(GRADE_SUFFIX)).rst
 
 # Sign-off names its corners SS, TT and FF.
 signoff_corner     = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
@@ -63,14 +63,14 @@ handoff_mode_sdc   = $(if $(filter func,$(1)),$(SDC_FUNC),$(SDC_SHIFT))
 # --------------------------------------------------------------------------
 # Grades
 # --------------------------------------------------------------------------
-# Every build in turn (both grades, the revision 0x02 base, the ECOs and the
-# six-window derivative), or the one that GRADE, REV, ECO or WINDOWS names. A
-# folder given on the command line belongs to one build, so it needs one of
-# them too.
+# Every build in turn (both grades, the revision 0x02 base, the ECOs, the
+# six-window derivative and the low-power build), or the one that GRADE,
+# REV, ECO, WINDOWS or LOW_POWER names. A folder given on the command line
+# belongs to one build, so it needs one of them too.
 given              = $(filter command line environment,$(origin $(1)))
 HANDOFF_GRADES     = $(if $(call given,ECO),ECO=$(ECO),$(if $(call given,REV),REV=$(REV),\
-                       $(if $(call given,WINDOWS),WINDOWS=$(WINDOWS),\
-                       $(if $(call given,GRADE),GRADE=$(GRADE),$(SIGNOFF_BUILDS)))))
+                       $(if $(call given,WINDOWS),WINDOWS=$(WINDOWS),$(if $(call given,LOW_POWER),LOW_POWER=$(LOW_POWER),\
+                       $(if $(call given,GRADE),GRADE=$(GRADE),$(SIGNOFF_BUILDS))))))
 
 # The read-back checks on bad input are the same code at every build and
 # run at both grades, whose partitions CI lays out.
@@ -81,7 +81,7 @@ HANDOFF_FIXED      = $(foreach name,BUILD_ROOT HANDOFF_DIR SIGNOFF_ROOT SIGNOFF_
 # $(1) target of one build, $(2) name of the run, $(3) its closing words, $(4) builds
 define handoff_grades
 	+@if [ -n "$(word 2,$(4))" ] && [ -n "$(strip $(HANDOFF_FIXED))" ]; then \
-	  echo "$(2): $(strip $(HANDOFF_FIXED)) names the folders of one build, so give GRADE, REV, ECO or WINDOWS too"; exit 1; fi; \
+	  echo "$(2): $(strip $(HANDOFF_FIXED)) names the folders of one build, so give GRADE, REV, ECO, WINDOWS or LOW_POWER too"; exit 1; fi; \
 	missed=""; \
 	for build in $(4); do \
 	  $(MAKE) --no-print-directory $$build $(1) || missed="$$missed $$build"; \

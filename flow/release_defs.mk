@@ -1,6 +1,6 @@
 # ==========================================================================
 # release_defs.mk
-# Final DEFs of the earlier builds against release 2.0
+# Final DEFs of the earlier builds against their releases
 # ==========================================================================
 
 .PHONY: release-defs release-defs-check release-defs-check-bad
@@ -10,11 +10,12 @@
 # --------------------------------------------------------------------------
 # Each earlier build is made again from this checkout, the partition with
 # its views first, since the top reads them, and every final DEF must equal
-# the one that release 2.0 signed off, byte for byte. Their sign-off then
-# stands without a new run. runs/release-2.0-defs.sha256 holds the sums,
-# taken from the final DEFs of release 2.0's clean sign-off run.
-RELEASE_DEFS_BUILDS := GRADE=1000 ECO=1 GRADE=1100 REV=2 ECO=2
-RELEASE_DEFS_SUMS   := runs/release-2.0-defs.sha256
+# the one that its release signed off, byte for byte. Their sign-off then
+# stands without a new run. runs/release-3.0-defs.sha256 holds the sums,
+# taken from the final DEFs of release 3.0's clean run (commit 27a490a),
+# whose first ten equal release 2.0's (runs/release-2.0-defs.sha256).
+RELEASE_DEFS_BUILDS := GRADE=1000 ECO=1 GRADE=1100 REV=2 ECO=2 WINDOWS=6
+RELEASE_DEFS_SUMS   := runs/release-3.0-defs.sha256
 
 release-defs:
 	@missed=""; \
@@ -28,8 +29,8 @@ release-defs:
 release-defs-check:
 	@test -s $(RELEASE_DEFS_SUMS) || { echo "FAIL release_defs: no sums in $(RELEASE_DEFS_SUMS)"; exit 1; }
 	@sed 's|  build/|  $(BUILD_ROOT)/|' $(RELEASE_DEFS_SUMS) | sha256sum --strict -c; status=$$?; \
-	  test $$status -eq 0 && echo "PASS release_defs: $$(wc -l < $(RELEASE_DEFS_SUMS)) final DEFs equal release 2.0's" || \
-	  { echo "FAIL release_defs: a final DEF differs from release 2.0's or is missing"; exit 1; }
+	  test $$status -eq 0 && echo "PASS release_defs: $$(wc -l < $(RELEASE_DEFS_SUMS)) final DEFs equal their releases'" || \
+	  { echo "FAIL release_defs: a final DEF differs from its release's or is missing"; exit 1; }
 
 # The comparison must fail on a sum that no DEF has: the first line's sum
 # with its first digit changed.

@@ -21,8 +21,14 @@ name = "shift"
 sdc  = ["constraints/alunite_rc_shift.sdc"]
 
 # ---------------------------------------------------------------- goals
-# Power at the workload, less the SRAMs' assumed 54 mW, 10% below the
-# revision 0x02 base's 266.24 mW
+# Power at the workload 10% below the revision 0x02 base's 266.24 mW, with
+# the SRAMs' assumed 54 mW held out of the reduction
 [[goal]]
 figure = "power_mw"
 max    = 245.0
+
+# The outline frozen at the build's first full pass, 271.296 x 407.160 um,
+# until its die-area goal joins the specification's limits
+[[goal]]
+figure = "die_area_um2"
+max    = 110462.0
