@@ -165,3 +165,43 @@ lane clock skew                 80 ps        3.2 ps         3.5 ps
 
 The balance is set on the estimates of the clock tree stage, and the flat
 skew includes what routing moved.
+
+6 Low-power build
+=================
+
+The low-power build (specification, section 14) puts clock gates between
+the partition's trees and its registers, and between the top's register
+tree and its SRAMs. The partition's tree is built by the tree builder over
+the whole of core_clk and lane_clk, through the gates, so each gate hangs
+on the tree like a register with a subtree of its own below it, and the
+tree is balanced through them. It is built of BUFx4 and BUFx6f cells below
+a BUFx12 root, in place of BUFx12 throughout, to save clock power.
+
+At the top each SRAM gate drives a leaf buffer beside the SRAM's clock pin,
+since a gate alone broke the slew limit at the 256x128's pin (352 ps
+against 320 ps). The gate first hangs one level above the nearest register
+leaf. Where its SRAM then lies more than 20 ps (GATE_BALANCE_TOLERANCE)
+from the mean of the top's registers at SS, the four nets of the register
+tree within 200 um that promise most are tried in turn, each timed on
+estimated wires, and the gate stays on the best. The top's own registers
+have no gates (specification, section 14.2).
+
+The table gives the figures of ``make clock-report`` on the build's final,
+extracted layout, with every gated register counted through its gate.
+
+=============================== ============ ============== ==============
+Figure                          Target       SS             FF
+=============================== ============ ============== ==============
+core_clk insertion, latest      600 ps       518.9 ps       293.4 ps
+core_clk skew, flat             100 ps       77.7 ps        43.4 ps
+core_clk skew, one partition    80 ps        14.9 ps        13.2 ps
+SRAM clock pins, spread         -            54.3 ps        32.4 ps
+lane clock insertion, latest    350 ps       260.3 ps       145.4 ps
+lane clock skew                 80 ps        4.0 ps         3.9 ps
+=============================== ============ ============== ==============
+
+The lane_clk tree of the partition also feeds the eight word gates of the
+elastic buffer, and its smaller buffers make it deeper: the lane capture
+registers are reached at 116 ps in the partition, against 76 ps in the
+other builds, and the top's constraints carry that figure for this
+layout.

@@ -183,21 +183,81 @@ V5   top estimate of 1,000    the requirements give a figure for each   low     
      cells a window credited  further window only in the partition               1,000 cells as the specification's limits for section 13.3
      to the requirements      (2,500 cells), and 16,000 cells for the            the derivative give them, about 18,000 at six
                               top at four windows                                windows
-V6   no die-area goal for the the locked goals are those of the         low      the derivative's sign-off configurations      the derivative's sign-off
-     derivative               four-window outline (7,967.7 and                   carry goals of their own at the frozen        runs, die area against these
-                              116,942.3 um2), which the derivative's             outline, 11,086 um2 for the partition and     goals, not yet available
-                              dies exceed by 39% and 29%                         150,852 um2 for the top, until the goal joins
-                                                                                 the specification's limits (floorplan,
-                                                                                 section 4)
-V7   windows 4 and 5 live at  software for the four-window part that    low      the interface, section 7, states that         open
-     reset                    sets only WIN_DELAY 0 to 3, with window 0          WIN_DELAY 4 and 5 reset to 0, and that such
-                              at delay 0, leaves three windows on the            software writes them with a delay of 4000 or
-                              same symbols. Their identical updates              more, which makes a window invalid, or reads
-                              move the coefficient at that delay by 3 x          ID[15:8] first
-                              2^(MU-16) and triple its dither
+V6   no die-area goal for the the locked goals are those of the         low      the specification's limits of the derivative  the derivative's sign-off
+     derivative               four-window outline (7,967.7 and                   now carry goals at the frozen outline,        runs of release 3.0 (11,085.5
+                              116,942.3 um2), which the derivative's             11,086 um2 for the partition and 150,852 um2  and 150,852 um2 against the
+                              dies exceed by 39% and 29%                         for the top, and its configurations no        same figures)
+                                                                                 longer carry their own (floorplan, section 4)
+V7   windows 4 and 5 live at  software for the four-window part that    low      the interface, section 7, states that         the case at the end of the
+     reset                    sets only WIN_DELAY 0 to 3, with window 0          WIN_DELAY 4 and 5 reset to 0, and that such   derivative's upper_windows
+                              at delay 0, leaves three windows on the            software writes them with a delay of 4000 or  run: WIN_DELAY 4 and 5 read
+                              same symbols. Their identical updates              more, which makes a window invalid, or reads  0, windows 0, 4 and 5 end
+                              move the coefficient at that delay by 3 x          ID[15:8] first                                with equal taps, and with
+                              2^(MU-16) and triple its dither                                                                  4000 and 4095 written their
+                                                                                                                               taps hold (run record
+                                                                                                                               2026-12-26-lp-findings)
 ==== ======================== ========================================= ======== ============================================= ============================
 
-6 Checked and found sound
+6 Findings on the low-power build
+=================================
+
+The plan of the low-power build (Alunite-RC specification, section 14,
+clocking, section 6, and floorplan, section 5) was reviewed against the
+requirements by working concrete cases through it: the tightest enable
+path, a bank whose reset meets a closed gate, shift and capture with every
+gate, the lane_clk gates against the lane clock targets, the latency over
+resets and the flat skew with gated branches. The review read the plan and
+the kit's Liberty views, and no RTL, scripts or run records. Its record is
+runs/2026-12-26-lp-review.rst.
+
+==== ======================== ========================================= ======== ============================================= ============================
+#    Finding                  Failing case                              Severity Fix                                           Test or run
+==== ======================== ========================================= ======== ============================================= ============================
+L1   SRAM gates drop the leaf an ICGx2_R gate into the 25 fF SRAM clock high     each SRAM gate drives a leaf buffer of its    make LOW_POWER=1 clock-
+     buffer of each SRAM      pin adds about 110 ps at SS with a 190 ps          own beside the SRAM's clock pin, and hangs    report on the final layout:
+     clock pin                slew. Hung like the other gates, the SRAM          one level of the register tree higher than    SRAM pins within 54.3 ps at
+                              pins come about 50 ps after the top's              the leaf that it replaces, so that its delay  SS, flat skew 77.7 ps at SS
+                              registers, and the flat skew, which                stands in for that level's                    and 43.4 ps at FF
+                              counts SRAM pins, reaches 90 to 147 ps             (flow/top_cts.tcl). The gate alone broke the
+                              against 100 ps; each SRAM input needs              slew limit at the 256x128's pin in the first
+                              about 50 ps more hold padding at FF                pass (352 ps against 320 ps)
+L2   the top's base counts    8 x 20.23 + 34.1 (Liberty) + 54 (assumed) medium   the targets keep sign-off's figure, which     sign-off's power of
+     the SRAMs twice          + 16.3 = 266.24 mW. Of the 21.2 mW that            counts both. The specification, section 14.1, alunite_rc_lp, SRAM power
+                              the target needs, 18.8 mW is expected              states it, and marks every saving at an SRAM  shown apart in the power
+                              from the SRAM clocks, on a typical-only            clock as an estimate on the typical-only view record
+                              view
+L3   the partition's expected the gates and the first recovery steps    medium   the recovery steps were measured one by one   sign-off of rc_lane_lp:
+     savings do not reach its were expected to give 1.57 mW against the          (run record 2026-12-26-lp-first-pass): the    17.18 mW against 18.2 mW,
+     target                   2.03 mW needed                                     gates gave 1.01 mW, the smaller tree buffers  PASS
+                                                                                 0.43 mW and the small drive strengths 1.67 mW
+L4   enables from top ports   an enable from tx_valid has 346 ps from   medium   the top's registers keep their clocks         sign-off of alunite_rc_lp:
+     are tighter than those   pin to gate, and an AXI path at +37.2 ps           (specification, section 14.2), so no port     setup +78.8 ps, hold +3.3
+     that section 14.5 names  to a flop would come to about -28 ps at a          reaches a gate there; sign-off and the flow   ps; flat timing +22.4 and
+                              gate                                               time every SRAM gate's enable, in both modes  +9.7 ps
+L5   the partition's scan_en  the gates' test enables take scan_en to   medium   the top's constraints carry an entry for the  make LOW_POWER=1 sdc-
+     figure moves with the    clock pins about 98 ps ahead of the                build's partition view, 714 ps, derived from  figures: 714 ps against
+     gates                    registers, which tightens the top's bound          that view                                     714.08 ps in the build's
+                                                                                                                               view
+L6   equivalence to revision  that RTL has no gates, and the SRAM clock medium   the partition's final netlist is proved       make LOW_POWER=1 final-
+     0x03 as stated cannot    pins are driven by gate outputs; the test          against revision 0x03's RTL from a reset of   equivalence-levels, both
+     hold                     enables join scan_en, so scan_en must be           every reset port, with clock gates read as    EQUIVALENT; against revision
+                              held at 0                                          enables and scan_en held at 0. The top's is   0x03's RTL the top reads
+                                                                                 proved against its own RTL, since the checker NOT-EQUIVALENT at the SRAM
+                                                                                 compares the gated SRAM clock pins as pins of clock pin (open)
+                                                                                 black boxes; the SRAM holding its read word
+                                                                                 while disabled is argued, not proved
+L7   hold trim of the lane    capture moves from 76 to 95.5 ps at SS,   low      the step is dropped (specification, section   text of the specification
+     inputs works against the so each lane input needs more hold delay           14.6)
+     deeper lane_clk tree
+L8   the reason given for no  SLVT cells switch at 6 to 17% more energy low      the build has no SLVT cells, which is the     sign-off of both levels:
+     threshold voltage step   than LVT, so a swap of SLVT cells with             reason now given                              slvt 0%
+                              slack would save switching power
+L9   the new enables make     forcing the accumulator's nonzero-step    low      such survivors are listed with their reason   sign-off's mutant check of
+     mutants that no port can term high changes no value                         in the run record and the README              rc_lane_lp
+     show
+==== ======================== ========================================= ======== ============================================= ============================
+
+7 Checked and found sound
 =========================
 
 The widths and counts agree: 8 bits per symbol period, 512 words of 8
@@ -238,3 +298,17 @@ The register map at six windows agrees with the interface: WIN_DELAY 4 and
 and the ID 0x414C0603. The partition uses 71% of its limit of 62,000 cells
 and the top's own logic 75% of its 36,000, and every clock figure that the
 flow had measured met its target.
+
+For the low-power build, every enable that section 14.5 of the specification
+names meets its gate: about 800 ps remain for a registered step, an OR of
+20 bits and the reset and clear terms (about 200 ps), and about 770 ps for
+a word gate's pointer decode on lane_clk (about 150 ps). Every bank resets,
+since a synchronous reset that acts ahead of the enable opens the gate, and
+an SRAM gate that stays closed in reset is harmless, because the aligner
+loads only in the cycle after a read. In shift, scan_en opens every gate,
+and test_mode holds the cfg_clk gate open. The lane clock insertion comes
+to about 241 ps against 350 ps, and neither the elastic buffer's read
+bound nor its Gray pointer changes. No gate sits on a crossing, so the
+latency and its spread over resets cannot change. Register-to-register
+skew comes to about 30 to 60 ps flat and 14.2 ps in the partition. The
+outline arithmetic and the power targets recompute.

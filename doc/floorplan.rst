@@ -397,11 +397,9 @@ The six-window derivative (Alunite-RC specification, section 13) keeps the
 plan of sections 1 to 3 and derives its own outlines by the same rules from
 its larger netlists. Its spine holds 16 SRAMs. The outlines were frozen at
 the derivative's first full pass, 128.304 x 86.400 um for the partition and
-317.088 x 475.740 um for the top. The locked limits' die-area goals are
-those of the four-window outline (section 2.2), so the derivative's sign-off
-configurations carry goals of their own at the frozen outlines, 11,086 um2
-and 150,852 um2, until a die-area goal of the derivative joins the
-specification's limits.
+317.088 x 475.740 um for the top. The specification's limits of the
+derivative carry die-area goals at these outlines, 11,086 um2 and 150,852
+um2.
 
 The outlines, pins and spine below are those of the first pass. The
 closure pass rebuilt the top on them with a setup margin (section 4.4) and
@@ -696,3 +694,40 @@ changes after the top's first sign-off run left the reach of the 8 x 8
 grid as it was. The farthest top cell lies at the west edge in the lane
 input band between u_lane2 and u_lane3 (y about 143 um), for which no bin
 of the grid qualifies.
+
+5 Low-power build
+=================
+
+The low-power build (Alunite-RC specification, section 14) keeps the plan
+of sections 1 to 3 and derives its outlines by the same rules from its own
+netlists. Its partition is synthesized with clock gates and with the small
+drive strengths that the other builds bar, so its cell area is 7% below the
+revision 0x02 base's and its outline smaller than release 1.0's. The table
+gives the figures that flow/floorplan.py wrote.
+
+=============================== ================== ==================================
+Figure                          Value              Derivation
+=============================== ================== ==================================
+cells of the netlist            29,222             synthesis, 41 clock gates
+cell area                       3,853.3 um2        synthesis
+scan swap                       +449.6 um2         6,168 flops to SDFH
+tap cells                       +51.8 um2          every 25 um in every row
+core                            102.816 x 68.580   61.8%
+die                             105.408 x 70.740   7,456.6 um2, 6.4% below release 1.0
+=============================== ================== ==================================
+
+A first pass with the clock gates alone came to release 1.0's outline,
+109.296 x 72.900 um, at 62.0%. The outline above was derived once the
+small drive strengths had joined synthesis, and frozen at the build's
+first full pass (run record 2026-12-26-lp-first-pass).
+
+The top follows from two partitions, the spine of 12 SRAMs and 1.5:1, as
+in section 1, and comes to 271.296 x 407.160 um (110,461.0 um2), with
+channels of 9.18 um and margins of 49.14 um north and 47.52 um south. The
+build's sign-off configurations carry die-area goals at both outlines,
+7,457 um2 and 110,462 um2, until they join the specification's limits,
+whose goals are release 1.0's.
+
+Placement puts each clock gate among its registers, and the tree builder
+builds each gate's subtree there. Each SRAM gate drives a leaf buffer
+beside the SRAM's clock pin (clocking, section 6).

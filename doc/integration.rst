@@ -16,8 +16,8 @@ is handed to the chip top as one hard block, ``alunite_rc``, built in ASAP7
 in two speed grades, 1.0 GHz and 1.1 GHz (Alunite-RC specification, section
 10). The figures of this datasheet are those of the 1.0 GHz grade. Three
 revisions of the function exist (Alunite-RC specification, section 11),
-and a six-window derivative of revision 0x03. The table below gives the
-build that carries each.
+a six-window derivative of revision 0x03 and a low-power build of it. The
+table below gives the build that carries each.
 
 =============== ========= ======================================== ======================
 Build           Revision  Layout                                   Command
@@ -29,6 +29,8 @@ base 0x02       0x02      full flow at 1.0 GHz, with spare cells   ``make REV=2`
 ECO 2           0x03      base 0x02, metal layers only             ``make ECO=2``
 six windows     0x03      full flow at 1.0 GHz with WINDOWS = 6,   ``make WINDOWS=6``
                           with spare cells
+low-power       0x03      full flow at 1.0 GHz with clock gates    ``make LOW_POWER=1``
+                          and power recovery, with spare cells
 =============== ========= ======================================== ======================
 
 ECO 1 keeps the ports, pin shapes and order, outline, macros, power grid,
@@ -53,6 +55,18 @@ valid bits. Its ports and budgets are those of section 4, at the positions
 of its larger die, whose spine axis lies at x = 158.544 um. Its register map
 is given in the Alunite-RC interface, section 7, where software written for
 the four-window part is also told how to set windows 4 and 5.
+
+The low-power build (Alunite-RC specification, section 14) carries the
+function, ports, registers and budgets of revision 0x03 at four windows
+(ID 0x414C0403) in outlines of its own, smaller than release 1.0's. Its
+partition gates 1,174 register bits behind 41 clock gates and is built of
+smaller drive strengths, and its top gates each SRAM's clock with the
+SRAM's enable. Every gate opens while ``scan_en`` is high, so scan shift
+is as in the other builds. At the workload sign-off measures 17.18 mW a
+partition and 223.10 mW for the block, against 20.23 and 266.24 mW of the
+revision 0x02 base; the SRAM figures rest on typical-only views. Its
+partition's lane_clk insertion at the capture registers is 116 ps, and its
+timing view bounds ``scan_en`` to 714 ps at the pins.
 
 The block contains eight copies of the lane partition
 ``rc_lane`` and twelve SRAMs (sixteen in the six-window derivative), and
@@ -79,6 +93,16 @@ Level           Instances Die (um)           Die area (um2)  Run
 =============== ========= ================== =============== ==================
 ``alunite_rc``  1         317.088 x 475.740  150,851.4       closure w6
 ``rc_lane``     8         128.304 x 86.400   11,085.5        closure w6
+=============== ========= ================== =============== ==================
+
+The low-power build's levels are given below, with the same layers and
+supply pins.
+
+=============== ========= ================== =============== ==================
+Level           Instances Die (um)           Die area (um2)  Run
+=============== ========= ================== =============== ==================
+``alunite_rc``  1         271.296 x 407.160  110,460.9       first pass lp
+``rc_lane``     8         105.408 x 70.740   7,456.6         first pass lp
 =============== ========= ================== =============== ==================
 
 The instances of the top are listed below. Their positions are given in the
@@ -125,6 +149,10 @@ sign-off w6        both levels' sign-off runs of the derivative   runs/2026-12-2
                    on the databases of closure w6, recorded at
                    commit cf89f97 and repeated by release 3.0
                    (SIGNOFF PASS at both levels)
+first pass lp      the low-power build's frozen layouts, both     runs/2026-12-26-lp-first-pass.rst
+                   levels' sign-off runs made with ``--record``
+                   (SIGNOFF PASS, 27 and 29 checks passed), and
+                   the project's own checks on them
 ================== ============================================== =====================================
 
 2 Hand-off files
@@ -133,7 +161,8 @@ sign-off w6        both levels' sign-off runs of the derivative   runs/2026-12-2
 ``make handoff`` writes a package for each level of each build, into
 build/handoff/LEVEL/ for 1.0 GHz, build/eco1/handoff/LEVEL/ for ECO 1,
 build/1100/handoff/LEVEL/ for 1.1 GHz, build/rev2/handoff/LEVEL/ for the
-revision 0x02 base, build/eco2/handoff/LEVEL/ for ECO 2 and
+revision 0x02 base, build/eco2/handoff/LEVEL/ for ECO 2,
+build/lp/handoff/LEVEL/ for the low-power build and
 build/w6/handoff/LEVEL/ for the six-window derivative, where LEVEL is
 ``alunite_rc`` or ``rc_lane``. ``make GRADE=1100 handoff``, ``make REV=2
 handoff``, ``make ECO=2 handoff`` or ``make WINDOWS=6 handoff`` writes the

@@ -748,3 +748,184 @@ hold. The 20-reset report of the derivative's RTL gives a latency of
 13 cycles after every reset, with a spread of 0 (runs/reset_report_w6.rst).
 The derivative's static drop is given in the Alunite-RC floorplan, section
 4.5, and its sign-off figures in the Alunite-RC integration notes.
+
+14 Low-power build
+==================
+
+The low-power build is revision 0x03 at four windows and 1.0 GHz (ID
+0x414C0403, the function of ECO 2), built by the whole flow with spare
+cells at both levels, as the revision 0x02 base is, and with clock gates
+and power recovery. It is built with ``make LOW_POWER=1`` in build/lp from
+the released RTL with the patches of ECO 1, ECO 2 and the build's own
+patch applied in order, and signed off by its own configurations. Ports,
+registers, clocks, modes, latency in cycles and port budgets are those of
+sections 2 to 7. No step changes what is seen at the ports, and every
+final netlist is proved equal to the revision 0x03 RTL as ECO 2 left it.
+
+14.1 Power at the workload
+--------------------------
+
+Power is measured by sign-off on its workload at the typical corner,
+against the revision 0x02 base, whose final layouts are release 2.0's
+(run record 2026-12-26-lp-breakdown). The targets are 10% below the base
+with the SRAMs' assumed 54 mW held out of the reduction, as below.
+
+============ ========== ============================= ==========
+Level        Base (mW)  Reduction                     Target (mW)
+============ ========== ============================= ==========
+rc_lane      20.23      10% of 20.23                  18.2
+alunite_rc   266.24     10% of 266.24 - 54            245.0
+============ ========== ============================= ==========
+
+The top's figure holds the eight partitions' own figures, the SRAMs' power
+from their Liberty views (34.1 mW for the twelve), their assumed 54 mW and
+the top's own cells (16.3 mW in the base). Sign-off counts the SRAMs in both
+ways, and the targets keep its figure. The SRAM views are typical-only, so
+every saving at an SRAM clock is an estimate on that view. In the base partition the
+registers take 10.4 mW and the clock tree 3.9 mW of 20.2 mW, and a
+register that never toggles draws 1.14 uW at its clock pin alone. Only 300
+of the partition's 6,180 registers hold under an enable that the RTL
+states, since the FIR, LMS and deskew pipelines load every cycle. Each
+SRAM draws 2.7 mW from its clock pin, whether it is enabled or not.
+
+14.2 Clock gates
+----------------
+
+A bank of registers that loads under one enable gets an integrated clock
+gate of the kit in place of its recirculating multiplexer. In the
+partition, synthesis infers the gates from the enables that the RTL
+states, from 8 bits up and with at most 32 registers behind a gate
+(ICGx2_ASAP7_75t_L). Where a timing exception keeps synthesis from gating
+a bank, or the sink is a macro, the RTL places the gate through the clock
+gate wrapper, whose cell is ICGx2_ASAP7_75t_R. The build's patch adds one
+enable and ten wrapper gates in all, as below, and changes nothing else.
+
+==================== ========== ======= ========================================= ===========
+Bank                 Bits       Gates   Enable                                    Placed by
+==================== ========== ======= ========================================= ===========
+tap accumulator      28 x 32    32      reset or clear, or a step other than 0    synthesis
+elastic buffer word  32 x 8     8       write_reset_n and the word's pointer      wrapper
+probe magnitude      22         1       pair_ready or reset                       synthesis
+history SRAM clock   1 macro    10      the bank's enable                         wrapper
+profile SRAM clock   1 macro    2       the bank's enable                         wrapper
+==================== ========== ======= ========================================= ===========
+
+A step of 0 leaves the tap's sum unchanged, so the accumulator holds
+without it and the new enable changes no value. The elastic buffer's
+words have a bound on their read paths (section 7.3), which keeps
+synthesis from gating them. An SRAM keeps its read word while it is
+disabled, so its clock may stop then.
+
+The top's own registers keep their clocks. Synthesis would gate 1,485 of
+their bits behind 57 gates, about 1.1 mW at the workload, but the top's
+clock tree is built below its own trunk and H-tree, where the tree builder
+builds a gated branch only as a tree of its own. In the build's first pass
+those branches spread the top's core_clk registers over 172.7 ps at SS,
+against the 100 ps of the flat skew target (run record
+2026-12-26-lp-first-pass). The SRAM gates are twelve and are placed by the
+flow (Alunite-RC clocking, section 6).
+
+The table gives the share of the workload's cycles in which each bank
+holds and the saving that it was expected to give, from the breakdown's
+figures: 1.39 uW for each held register a cycle (its clock pin's internal
+power and switching) less 2.54 uW for each gate a cycle, and 2.69 mW for
+each SRAM clocked every cycle.
+
+==================== ============= =====================
+Bank                 Hold share    Expected saving (mW)
+==================== ============= =====================
+tap accumulator      0.24 to 0.51  0.35 a partition
+elastic buffer word  0.875         0.29 a partition
+probe magnitude      0.99          0.03 a partition
+history SRAM clock   0.5           13.5 at the top
+profile SRAM clock   0.99          5.3 at the top
+==================== ============= =====================
+
+The accumulator's share comes from the gates' enables in the first pass;
+the others were measured on the RTL. Banks of fewer than 8 bits, the
+coefficient registers, whose enable would be a compare of 26 bits a tap,
+and registers that load in nearly every cycle keep their clocks.
+
+14.3 Test enable
+----------------
+
+Every gate's test enable is joined to ``scan_en`` by the flow after
+synthesis, so every gate is open while the chains shift and each gate
+follows its enable in capture. The cfg_clk gate keeps ``test_mode`` as its
+test enable (section 7.1). In functional mode ``scan_en`` is low and static,
+and its paths to the gates are bounded like its paths to the scan flops.
+
+14.4 Resets and crossings
+-------------------------
+
+A synchronous reset that acts ahead of a bank's enable is part of the
+gate's enable, so the gate opens in the cycles of the reset and the bank
+resets whatever its own enable. The accumulator's gate opens for
+``!reset_n``, ``clear`` and a nonzero step. Registers with an asynchronous
+reset (the synchronizer wrappers) get no gate. The Gray pointers, their
+synchronizers and the lane state synchronizer load in every cycle and keep
+their clocks. The elastic buffer's word gates are on the lane_clk side and
+change nothing on the read side, whose bound stays as it is.
+
+14.5 Enable timing
+------------------
+
+A gate's clock pin is reached earlier than its registers by the gate's own
+delay and its branch, up to 98 ps in the partition. An SRAM gate and its
+leaf buffer take 70 to 190 ps, and the gate hangs that much higher up the
+top's tree. The enable is timed to the gate's clock pin, so its
+path has a period less that lead, the gate's setup and 30 ps of
+uncertainty at SS. The enables are short: an OR of the step's 20 bits, a
+pointer decode, a registered flag, or an SRAM enable that the readout's
+slot schedule forms a cycle ahead.
+
+14.6 Power recovery
+-------------------
+
+After the gates, the build recovers power by these steps, each measured by
+sign-off on the final layout.
+
+========================== ========================================= ====================
+Step                       Means                                     Expected saving
+========================== ========================================= ====================
+clock tree                 BUFx4 and BUFx6f in the partition's tree  up to 0.6 mW a
+                           in place of BUFx12, under the same root   partition
+downsizing                 the small drive strengths that the other  up to 0.3 mW a
+                           builds bar, offered to synthesis and      partition
+                           repair in the partition
+========================== ========================================= ====================
+
+The hold padding of the top's lane inputs is not trimmed. The partition's
+deeper lane_clk tree captures the lane data later, so those inputs need
+more hold padding, not less. No threshold voltage step is taken: the build
+uses no SLVT cells, and leakage at the typical corner is 0.04 mW a
+partition and, for the SRAMs, 1.5 mW at the top.
+
+14.7 Outline
+------------
+
+The partition's outline follows from the build's synthesis at 62%
+utilization and the ratio 1:1.5, 105.408 x 70.740 um, 6.4% smaller than
+release 1.0's. The top's follows from it and the spine at 1.5:1, 271.296 x
+407.160 um. Both were frozen at the first full pass and are given in the
+Alunite-RC floorplan, section 5.
+
+14.8 Results
+------------
+
+Both levels of the build signed off on their frozen outlines in whole
+sign-off runs (run records 2026-12-26-lp-first-pass and -lp-power). The
+table gives the power goals and the timing of each level.
+
+=============== ============ ============ =========== ========== ==========
+Level           Base (mW)    Goal (mW)    Build (mW)  Setup      Hold
+=============== ============ ============ =========== ========== ==========
+``rc_lane``     20.23        18.2         17.18       +30.6 ps   +9.4 ps
+``alunite_rc``  266.24       245.0        223.10      +78.8 ps   +3.3 ps
+flat            -            -            -           +22.4 ps   +9.7 ps
+=============== ============ ============ =========== ========== ==========
+
+The top's figure holds the partitions' 137.41 mW, the SRAMs' 15.11 mW
+from their Liberty views and their assumed 54 mW, and its own cells' 16.58
+mW. The SRAM figure is an estimate on typical-only views. The latency is
+13 cycles over 20 resets with a spread of 0 (runs/reset_report_lp.rst).

@@ -172,6 +172,24 @@ Record                         Level    Stage          WNS (ps) TNS (ps) Hold   
   (w6, clean checkout)
 2026-12-26-release-3.0         top      flat timing    +37.2    0        +9.8     0          not run not read   not read
   (w6, clean checkout)
+2026-12-26-lp-first-pass       rc_lane  finish         +32.8    0        +10.0    not read   0       4,927.5    31,401
+  (low-power, gates, 109.3 x 72.9)
+2026-12-26-lp-first-pass       rc_lane  sign-off       +35.7    0        +7.4     0          fail    4,921.4    not read
+  (low-power, gates, 109.3 x 72.9)
+2026-12-26-lp-power            rc_lane  finish         +33.8    0        +10.0    not read   0       not read   31,449
+  (smaller clock buffers)
+2026-12-26-lp-power            rc_lane  finish         +24.1    0        +10.1    not read   0       4,578.7    32,824
+  (small drive strengths)
+2026-12-26-lp-first-pass       rc_lane  sign-off       +30.6    0        +9.4     0          pass    4,577.4    32,791
+  (low-power, frozen outline)
+2026-12-26-lp-first-pass       top      clock tree     +10.9    0        -125.5   not routed not run not read   17,593
+  (57 register gates)
+2026-12-26-lp-first-pass       top      finish         +32.0    0        +10.0    not read   0       not read   22,932
+  (SRAM gates only)
+2026-12-26-lp-first-pass       top      sign-off       +78.8    0        +3.3     0          pass    3,218.5    22,912
+  (low-power, frozen outline)
+2026-12-26-lp-first-pass       top      flat timing    +22.4    0        +9.7     0          not run not read   not read
+  (low-power, frozen outline)
 ============================== ======== ============== ======== ======== ======== ========== ======= ========== =======
 
 2 Pictures
@@ -267,3 +285,19 @@ from the final layouts, whose DEFs the release 3.0 run rebuilt.
 .. image:: alunite_rc_w6_route.png
    :width: 600
 
+The pictures below are of the low-power build's partition and top, placed
+and routed (``make LOW_POWER=1 LEVEL=rc_lane image image-route``, ``make
+LOW_POWER=1 LEVEL=alunite_rc top-image top-image-route``), from the final
+layouts of its first full pass.
+
+.. image:: rc_lane_lp_place.png
+   :width: 600
+
+.. image:: rc_lane_lp_route.png
+   :width: 600
+
+.. image:: alunite_rc_lp_place.png
+   :width: 600
+
+.. image:: alunite_rc_lp_route.png
+   :width: 600

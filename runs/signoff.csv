@@ -63,6 +63,22 @@ alunite_rc_eco2,setup_slack_ns,0.101728
 alunite_rc_eco2,synth_cells,14373
 alunite_rc_eco2,timed_endpoints,28077
 alunite_rc_eco2,wire_length_um,417652
+alunite_rc_lp,bench_latency_cycles,13
+alunite_rc_lp,bench_latency_spread_cycles,0
+alunite_rc_lp,bench_samples_per_cycle,32
+alunite_rc_lp,cell_area_um2,3218.51
+alunite_rc_lp,core_area_um2,109963
+alunite_rc_lp,die_area_um2,110461
+alunite_rc_lp,excepted_endpoints,8770
+alunite_rc_lp,exceptions,9
+alunite_rc_lp,hold_slack_ns,0.003257
+alunite_rc_lp,max_delays_ns,0.8
+alunite_rc_lp,period_ns,1
+alunite_rc_lp,power_mw,223.104
+alunite_rc_lp,setup_slack_ns,0.078783
+alunite_rc_lp,synth_cells,14339
+alunite_rc_lp,timed_endpoints,28113
+alunite_rc_lp,wire_length_um,411592
 alunite_rc_rev2,bench_latency_cycles,13
 alunite_rc_rev2,bench_latency_spread_cycles,0
 alunite_rc_rev2,bench_samples_per_cycle,32
@@ -163,6 +179,22 @@ rc_lane_eco2,setup_slack_ns,0.054173
 rc_lane_eco2,synth_cells,28393
 rc_lane_eco2,timed_endpoints,31069
 rc_lane_eco2,wire_length_um,155201
+rc_lane_lp,bench_latency_cycles,13
+rc_lane_lp,bench_latency_spread_cycles,0
+rc_lane_lp,bench_samples_per_cycle,32
+rc_lane_lp,cell_area_um2,4577.36
+rc_lane_lp,core_area_um2,7051.12
+rc_lane_lp,die_area_um2,7456.56
+rc_lane_lp,excepted_endpoints,12570
+rc_lane_lp,exceptions,19
+rc_lane_lp,hold_slack_ns,0.009446
+rc_lane_lp,max_delays_ns,0.8
+rc_lane_lp,period_ns,1
+rc_lane_lp,power_mw,17.1764
+rc_lane_lp,setup_slack_ns,0.030632
+rc_lane_lp,synth_cells,29222
+rc_lane_lp,timed_endpoints,31192
+rc_lane_lp,wire_length_um,140541
 rc_lane_rev2,bench_latency_cycles,13
 rc_lane_rev2,bench_latency_spread_cycles,0
 rc_lane_rev2,bench_samples_per_cycle,32
