@@ -223,7 +223,7 @@ sdc-figures: sdc-figures-run
 # The check must fail on a copy of the top's constraints with a lane_clk
 # insertion of 96 ps and a scan_en bound of 600 ps, on one that lacks both
 # lines, on a view whose scan_en arc against core_clk is 10 ps off, and at
-# a period for which the constraints give no figures.
+# a period for which the constraints give no figures for the layout.
 sdc-figures-bad:
 	@$(MAKE) --no-print-directory FLAT_DIR=$(FLAT_DIR) sdc-figures-run
 	@rm -rf $(FLAT_DIR)/bad/sdc_figures && mkdir -p $(FLAT_DIR)/bad/sdc_figures
@@ -239,4 +239,4 @@ sdc-figures-bad:
 	  tests/cases/sdc_figures_bad_view.lib),$(FLAT_DIR)/bad/sdc_figures/view.out,scan_en.setup.arc.against.core_clk)
 	$(call flat_expect_failure,$(subst --period $(CLOCK_PERIOD),--period 800,$(call sdc_figures,$(SDC_FIGURES_TOP_SDC),\
 	  $(FLAT_DIR)/bad/sdc_figures/period_summary.rpt)),$(FLAT_DIR)/bad/sdc_figures/period.out,\
-	  no.figure.for.the.period.of.800.ps)
+	  no.figure.for.layout.$(LANE_LAYOUT).at.800.ps)
