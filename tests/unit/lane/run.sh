@@ -36,6 +36,22 @@ sources=(
   rtl/rc_lane.sv
 )
 
+# The low-power build gates the elastic buffer's words through the clock
+# gate wrapper, whose cell comes from the kit's model.
+# Yosys's lint reads the kit's cell as a black box from its Liberty view.
+kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
+# Its model sets a timescale and holds specify blocks, which Verilator's
+# lint would otherwise report on every module.
+cell_models=()
+cell_views=""
+lint_flags=()
+if grep -q cell_clock_gate "$sources_root/rtl/lane_elastic_buffer.sv"; then
+  sources+=(rtl/cell_clock_gate.sv)
+  cell_models=("$kit/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v")
+  cell_views="read_liberty -lib $kit/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib;"
+  lint_flags=(-Wno-SPECIFYIGN --timescale 1ns/1ps)
+fi
+
 passed=0
 failed=0
 mkdir -p "$build" && build=$(cd "$build" && pwd) || exit 1
@@ -89,12 +105,12 @@ verilate() {
 # --------------------------------------------------------------------------
 
 for windows in 3 4 5 6; do
-  verilator --lint-only -Wall --top-module rc_lane -GWINDOWS=$windows \
-    "$here/lint.vlt" "${sources[@]}" > "$build/lint_verilator_w$windows.log" 2>&1
+  verilator --lint-only -Wall "${lint_flags[@]}" --top-module rc_lane -GWINDOWS=$windows \
+    "$here/lint.vlt" "${sources[@]}" "${cell_models[@]}" > "$build/lint_verilator_w$windows.log" 2>&1
   record "lint_verilator_w$windows" $?
 done
 
-yosys -q -p "read_slang ${sources[*]} --top rc_lane; hierarchy -check -top rc_lane; proc; check -assert" \
+yosys -q -p "$cell_views read_slang ${sources[*]} --top rc_lane; hierarchy -check -top rc_lane; proc; check -assert" \
   > "$build/lint_yosys.log" 2>&1
 record lint_yosys $?
 
@@ -106,7 +122,7 @@ verilate "$build/tap" lane_tap_tb rtl/alunite_pkg.sv rtl/lane_tap.sv "$here/lane
 simulate tap "$build/tap/Vlane_tap_tb" +verilator+error+limit+20
 record tap $?
 
-verilate "$build/lane" rc_lane_tb "${sources[@]}" "$here/rc_lane_tb.sv"
+verilate "$build/lane" rc_lane_tb "${sources[@]}" "${cell_models[@]}" "$here/rc_lane_tb.sv"
 for test in buffer marker loop; do
   simulate "$test" "$build/lane/Vrc_lane_tb" +test=$test +seed=1 +revision=$revision +verilator+error+limit+20
   record "$test" $?
@@ -118,7 +134,7 @@ for seed in 1 2 3; do
 done
 
 for windows in 3 6; do
-  verilate "$build/lane_w$windows" rc_lane_tb -GWINDOWS=$windows "${sources[@]}" "$here/rc_lane_tb.sv"
+  verilate "$build/lane_w$windows" rc_lane_tb -GWINDOWS=$windows "${sources[@]}" "${cell_models[@]}" "$here/rc_lane_tb.sv"
   simulate "model_w$windows" "$build/lane_w$windows/Vrc_lane_tb" +test=model +seed=4 +revision=$revision \
     +verilator+error+limit+20
   record "model_w$windows" $?
@@ -162,7 +178,7 @@ for fault in "${faults[@]}"; do
     verilate "$folder" lane_tap_tb "$folder.src/rtl/alunite_pkg.sv" "$folder.src/rtl/lane_tap.sv" "$here/lane_tap_tb.sv"
     simulate "$name" "$folder/Vlane_tap_tb" +verilator+error+limit+20
   else
-    verilate "$folder" rc_lane_tb "${faulty[@]}" "$here/rc_lane_tb.sv"
+    verilate "$folder" rc_lane_tb "${faulty[@]}" "${cell_models[@]}" "$here/rc_lane_tb.sv"
     simulate "$name" "$folder/Vrc_lane_tb" +test=$test +seed=1 +revision=$revision +verilator+error+limit+20
   fi
   if [ $? -ne 0 ]; then
