@@ -522,15 +522,20 @@ def check_chains(targets, design, masters, settings):
         fail(f"chains: {len(missing)} scan flops are on no chain, such as {sorted(missing)[:3]}")
 
     # Scan enable tree
+    # The clock gates of the low-power build take scan_en at their test
+    # enables too, so that every gate is open while the chains shift.
     enable = port_nets.get("scan_en")
     reached, tree = onward(enable, "SE")
     widest = max(len(loads.get(net, [])) for net in tree)
-    if set(reached) != scan_flops:
-        fail(f"scan_en: reaches {len(set(reached))} of {len(scan_flops)} scan enable pins")
+    gates = {name for name, component in components.items() if component["master"].startswith("ICG")}
+    gated = set(reached) & gates
+    if set(reached) - gated != scan_flops:
+        fail(f"scan_en: reaches {len(set(reached) - gated)} of {len(scan_flops)} scan enable pins")
     elif widest > SCAN_FANOUT_LIMIT:
         fail(f"scan_en: a net of its tree drives {widest} pins, over {SCAN_FANOUT_LIMIT}")
     else:
-        passed(f"scan_en: a tree of {len(tree)} nets, at most {widest} loads each, reaches every scan flop")
+        passed(f"scan_en: a tree of {len(tree)} nets, at most {widest} loads each, reaches every scan flop"
+               + (f" and {len(gated)} of {len(gates)} clock gates" if gates else ""))
 
 
 # --------------------------------------------------------------------------
