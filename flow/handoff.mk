@@ -208,11 +208,16 @@ READBACK_SIGNED    = $(filter $(HANDOFF_DIR)/%,$(READBACK_MACROS))
 
 # The read-back and the sign-off run time the same layout on the same
 # parasitics, but the timers differ. Sign-off's drops the reference pin of
-# the top's lane input delays, a clock buffer's output, and starts those
-# paths at the clock edge, so the top's setup reads back 5.0 ps under
-# sign-off's at 1.0 GHz. The tolerance is the one that sign-off keeps
-# between its own runs, 2% of the functional period.
+# the top's functional lane input delays, a clock buffer's output, and
+# starts those paths at the clock edge, about 145 ps optimistic. Those
+# inputs are held apart, and sign-off's figures are compared with the
+# worst slack of every other path. Their own slack is written beside it
+# and judged by flat timing and lane-pin timing, which time them with the
+# reference pin. The tolerance is the one that sign-off keeps between its
+# own runs, 2% of the functional period.
 READBACK_TOLERANCE := 2
+READBACK_LANE_INPUTS := lane?_data[*] lane?_mark[*]
+readback_held_apart   = $(if $(and $(filter alunite_rc,$(LEVEL)),$(filter func,$(1))),$(READBACK_LANE_INPUTS))
 
 # Messages let pass. The kit's Liberty holds timing groups from output
 # ports (1212). In shift mode the top's functional clock ports are
@@ -235,6 +240,7 @@ define readback_session
 	@rm -f $(HANDOFF_WORK)/readback_$(1).rpt
 	@READBACK_REPORT=$(HANDOFF_WORK)/readback_$(1).rpt READBACK_LIBS='$(4)' READBACK_NETLIST=$(strip $(5)) \
 	  READBACK_SPEF=$(strip $(6)) READBACK_SDC=$(2) READBACK_DESIGN=$(DESIGN) READBACK_MODE=$(3) \
+	  READBACK_HELD_APART='$(call readback_held_apart,$(3))' \
 	  sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff_readback.tcl \
 	  > $(HANDOFF_WORK)/logs/8_readback_$(1).log 2>&1 || true
 endef
@@ -248,7 +254,8 @@ readback_judge = $(PYTHON) flow/handoff.py readback --level $(LEVEL) --run $(bas
                    --signed $(BUILD)/6_final.def $(call handoff_mode_sdc,$(3)) $(READBACK_SIGNED) \
                    --period $(CLOCK_PERIOD) --tolerance-percent $(READBACK_TOLERANCE) \
                    --allow-message $(READBACK_ALLOW) \
-                   $(if $(filter shift,$(3)),--allow-finding $(READBACK_FINDINGS)) --summary $(5)
+                   $(if $(filter shift,$(3)),--allow-finding $(READBACK_FINDINGS)) --summary $(5) \
+                   --held-apart '$(call readback_held_apart,$(3))'
 
 READBACK_INPUTS    = $(PACKAGE)/$(DESIGN).v $(PACKAGE)/$(DESIGN)_slow.spef $(READBACK_LIBS) \
                      flow/handoff_readback.tcl flow/handoff.py FORCE

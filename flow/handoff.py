@@ -376,7 +376,7 @@ FINDING = re.compile(r"Warning: There (?:are|is) (\d+) (.+?)\.")
 MESSAGE = re.compile(r"(Warning|Error)( \d+)?: (.*)")
 
 
-def read_sections(path):
+def read_sections(path, needed):
     if not path.is_file():
         fail(f"{path}: missing report")
         return {}
@@ -397,7 +397,7 @@ def read_sections(path):
     if current is not None:
         fail(f"{path}: section {current} has no end")
         del sections[current]
-    for name in SECTIONS:
+    for name in needed:
         if name not in sections:
             fail(f"{path}: missing section {name}")
     return sections
@@ -509,7 +509,8 @@ def command_readback(arguments):
     report = pathlib.Path(arguments.report)
     label = f"{arguments.level} {arguments.session}"
     check_log(pathlib.Path(arguments.log), set(arguments.allow_message))
-    sections = read_sections(report)
+    held_apart = bool(arguments.held_apart)
+    sections = read_sections(report, SECTIONS + (["held_apart", "others"] if held_apart else []))
 
     units = [line.split() for line in sections.get("units", [])]
     if ["time", "1ps"] not in units:
@@ -517,20 +518,37 @@ def command_readback(arguments):
     if "setup" in sections:
         check_setup(sections["setup"], arguments.allow_finding, f"{label} check_setup")
 
-    slack = {}
-    for line in sections.get("slack", []):
-        match = re.fullmatch(r"(setup|hold)_slack (-?\d+\.\d+)", line)
-        if match:
-            slack[match.group(1)] = float(match.group(2))
-        else:
-            fail(f"{report}: unparsed slack line '{line}'")
+    def read_slack(section):
+        slack = {}
+        for line in sections.get(section, []):
+            match = re.fullmatch(r"(setup|hold)_slack (-?\d+\.\d+)(?: (\S+))?", line)
+            if match and (match.group(3) is None) == (section != "held_apart"):
+                slack[match.group(1)] = (float(match.group(2)), match.group(3))
+            elif not (section == "held_apart" and re.fullmatch(r"ports [1-9]\d*", line)):
+                fail(f"{report}: unparsed {section} line '{line}'")
+        return slack
+
+    # The top's lane inputs are held apart from the paths that sign-off's
+    # figures are compared with, and their worst port is named.
+    whole = read_slack("slack")
+    slack = read_slack("others") if held_apart else whole
+    apart = read_slack("held_apart") if held_apart else {}
+    if held_apart and "held_apart" in sections:
+        if not any(line.startswith("ports ") for line in sections["held_apart"]):
+            fail(f"{report}: no count of the ports held apart")
+        for check in ["setup", "hold"]:
+            if check in apart:
+                print(f"apart {label} {check} slack of {arguments.held_apart} at SS {apart[check][0]:.2f} ps "
+                      f"({apart[check][1]}), not compared with sign-off")
+            else:
+                fail(f"{report}: no {check} slack of the ports held apart")
     signoff = signoff_figures(arguments.figures, arguments.run, arguments.mode, arguments.signed,
                               arguments.period)
     tolerance = arguments.period * arguments.tolerance_percent / 100
 
     rows = []
     for check in ["setup", "hold"]:
-        ours = slack.get(check)
+        ours = slack.get(check, (None,))[0]
         theirs = signoff.get(check) if signoff else None
         if ours is None:
             fail(f"{report}: no {check} slack")
@@ -560,6 +578,14 @@ def command_readback(arguments):
         for check, ours, theirs, difference, verdict in rows:
             out.write(f"{check:<6} {shown(ours, '11.2f')} {shown(theirs, '11.2f')} "
                       f"{shown(difference, '+14.2f')} {tolerance:13g} {verdict}\n")
+        if held_apart:
+            out.write(f"Held apart from the comparison: {arguments.held_apart}, whose reference pin the "
+                      f"sign-off run drops. Their slack is judged by flat timing and lane-pin timing.\n")
+            for check in ["setup", "hold"]:
+                value, port = apart.get(check, (None, None))
+                out.write(f"{check:<6} {shown(value, '11.2f')}  {port or '-'}\n")
+            out.write(f"Worst slack of every path: setup {shown(whole.get('setup', (None,))[0], '.2f')} ps, "
+                      f"hold {shown(whole.get('hold', (None,))[0], '.2f')} ps\n")
         out.write(f"checks failed: {len(failures)}\n")
         for message in failures:
             out.write(f"  {message}\n")
@@ -658,6 +684,7 @@ def main():
     readback.add_argument("--allow-message", nargs="*", default=[])
     readback.add_argument("--allow-finding", nargs="*", default=[])
     readback.add_argument("--summary", required=True)
+    readback.add_argument("--held-apart", default="")
 
     manifest = commands.add_parser("manifest")
     manifest.add_argument("--folder", required=True)

@@ -59,3 +59,43 @@ section paths {
   report_checks -path_delay max -digits 3 -no_line_splits
   report_checks -path_delay min -digits 3 -no_line_splits
 }
+
+# --------------------------------------------------------------------------
+# Lane inputs held apart
+# --------------------------------------------------------------------------
+# Sign-off's run of the top drops the reference pin of the lane input
+# delays, so its figures are compared with the slack of the other paths
+# alone. The lane inputs' own slack is taken from their ports, since
+# report_checks -from these ports does not finish on this netlist.
+proc worst_port {ports property} {
+  set worst ""
+  foreach port $ports {
+    set slack [get_property $port $property]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+      set name [get_full_name $port]
+    }
+  }
+  return [list $worst $name]
+}
+
+# A section body runs in a scope of its own, so the ports are global.
+if {$::env(READBACK_HELD_APART) ne ""} {
+  set held [get_ports $::env(READBACK_HELD_APART)]
+  if {![llength $held]} {
+    error "no port matches $::env(READBACK_HELD_APART)"
+  }
+
+  section held_apart {
+    foreach check {setup hold} property {slack_max slack_min} {
+      puts [format "%s_slack %.3f %s" $check {*}[worst_port $::held $property]]
+    }
+    puts "ports [llength $::held]"
+  }
+
+  set_disable_timing $held
+  section others {
+    puts [format "setup_slack %.3f" [worst_slack -max]]
+    puts [format "hold_slack %.3f" [worst_slack -min]]
+  }
+}
