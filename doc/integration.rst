@@ -236,6 +236,14 @@ timer that drops the reference pin of these input delays finds more setup
 slack on the lane inputs than the SDC gives, by the clock arrival at that
 pin.
 
+Since the low-power build, the top's functional read-back holds the lane
+data and mark inputs apart: it writes their own worst slack, then disables
+them and compares the worst slack of every other path with sign-off's. In
+the low-power build a lane input is the top's worst path, ``lane7_data[27]``
+into ``u_lane7`` at +34.00 ps of setup, which flat timing reads at +32.0 ps
+for lane 5; the rest of the top reads back at +78.78 ps against sign-off's
++78.78 ps, and +23.94 ps of hold against +19.89 ps.
+
 Two reports go with the files. The Gray bus report is made for each grade,
 and a package holds the one of its grade (runs/gray_report_1100.rst at
 1.1 GHz, runs/gray_report_eco1.rst for ECO 1). The 20-reset report and this
@@ -574,16 +582,19 @@ top timing                 sign-off times the top through the partition's views,
 lane input budget          the top's SDC counts it from the clock arrival at the driver flow, flat timing
                            of the partition's lane_clk pin, plus the partition's        and read-back at
                            lane_clk insertion at SS (76 ps at both grades, measured     both grades
-                           74.8 and 77.0 ps, and 76.11 ps in the six-window
-                           derivative); sign-off's run drops that reference pin
+                           74.8 and 77.0 ps, 76.11 ps in the six-window derivative
+                           and 116.35 ps in the low-power build); sign-off's run
+                           drops that reference pin
                            and reports these paths about 145 ps optimistic, so their
                            setup is judged by the flow's timer, flat timing, make
                            lane-pin-timing and the read-back, which all pass
 ``scan_en`` bound          the top bounds ``scan_en`` to the partitions' pins at 800 ps sdc-figures at
                            less the partition's delay from its pin to a register with   each grade
                            its setup, plus that register's arc: 702 ps at 1.0 GHz (800
-                           less 287 plus 190), 694 ps at 1.1 GHz and 668 ps in the
-                           six-window derivative (800 less 294.6 plus 162.3)
+                           less 287 plus 190), 694 ps at 1.1 GHz, 668 ps in the
+                           six-window derivative (800 less 294.6 plus 162.3) and
+                           714 ps in the low-power build, whose worst arc is at a
+                           word gate's test enable on lane_clk
 ========================== ============================================================ ==================
 
 ``make sdc-figures`` holds the two SDC figures taken from the partition to

@@ -190,6 +190,10 @@ Record                         Level    Stage          WNS (ps) TNS (ps) Hold   
   (low-power, frozen outline)
 2026-12-26-lp-first-pass       top      flat timing    +22.4    0        +9.7     0          not run not read   not read
   (low-power, frozen outline)
+2026-12-26-release-4.0         rc_lane  sign-off       +30.6    0        +9.4     0          pass    4,577.4    32,791
+  (low-power, clean checkout)
+2026-12-26-release-4.0         top      sign-off       +78.8    0        +3.3     0          pass    3,218.5    22,912
+  (low-power, clean checkout)
 ============================== ======== ============== ======== ======== ======== ========== ======= ========== =======
 
 2 Pictures
@@ -288,7 +292,7 @@ from the final layouts, whose DEFs the release 3.0 run rebuilt.
 The pictures below are of the low-power build's partition and top, placed
 and routed (``make LOW_POWER=1 LEVEL=rc_lane image image-route``, ``make
 LOW_POWER=1 LEVEL=alunite_rc top-image top-image-route``), from the final
-layouts of its first full pass.
+layouts of its first full pass, whose DEFs the release 4.0 run rebuilt.
 
 .. image:: rc_lane_lp_place.png
    :width: 600
