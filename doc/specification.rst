@@ -797,8 +797,9 @@ partition, synthesis infers the gates from the enables that the RTL
 states, from 8 bits up and with at most 32 registers behind a gate
 (ICGx2_ASAP7_75t_L). Where a timing exception keeps synthesis from gating
 a bank, or the sink is a macro, the RTL places the gate through the clock
-gate wrapper, whose cell is ICGx2_ASAP7_75t_R. The build's patch adds one
-enable and ten wrapper gates in all, as below, and changes nothing else.
+gate wrapper, whose cell is ICGx2_ASAP7_75t_R. The build's patch adds the
+accumulator's enable and the wrapper gates of the table below, and changes
+nothing else.
 
 ==================== ========== ======= ========================================= ===========
 Bank                 Bits       Gates   Enable                                    Placed by
