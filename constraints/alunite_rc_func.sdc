@@ -20,6 +20,12 @@ foreach lane {0 1 2 3 4 5 6 7} {
   create_clock -name lane${lane}_clk -period $period [get_ports lane${lane}_clk]
 }
 
+# The edge at each laneK_clk pin, which the lane inputs' hold budget counts
+# from (Lane inputs)
+foreach lane {0 1 2 3 4 5 6 7} {
+  create_clock -name lane${lane}_pin_clk -period $period
+}
+
 # The cfg_clk gate passes every second core_clk pulse, so cfg_clk is high
 # for half a core period of every two and rises with core_clk.
 set cfg_gate u_clock_reset.u_cfg_gate.u_gate
@@ -68,9 +74,13 @@ set_load 10 [all_outputs]
 # The low-power partition's lane_clk tree also feeds the gates of the
 # elastic buffer's words, and is deeper.
 # The driver is named, not the pin, since a flat reading sees the pin as a
-# module's. The hold budget
-# counts from the edge at the laneK_clk pin, since the PHY may change the
-# data as its clock edge leaves.
+# module's.
+#
+# The hold budget counts from the edge at the laneK_clk pin, since the PHY
+# may change the data as its clock edge leaves. OpenSTA keeps one reference
+# pin for each port and clock, which the last delay sets for both limits,
+# so the minimum is given on the virtual clock laneK_pin_clk, whose edge is
+# the one at the pin.
 #
 # The scan output of each lane_clk chain is timed as a slow test pin, since
 # it only shifts in test. A lane chain ends in its partition up to 330 um
@@ -84,7 +94,7 @@ foreach lane {0 1 2 3 4 5 6 7} {
   set capture_net [get_nets -of_objects [get_pins u_lane${lane}/lane_clk]]
   set capture [get_pins -of_objects $capture_net -filter "direction == output"]
   set_input_delay -clock lane${lane}_clk -reference_pin $capture -max [expr {450 + $lane_insertion}] $ports
-  set_input_delay -clock lane${lane}_clk -min 0 $ports
+  set_input_delay -clock lane${lane}_pin_clk -min 0 -add_delay $ports
   set outside [at_mean_arrival lane${lane}_clk]
   set_output_delay {*}$outside -max [expr {0.1 * $period}] $scan_out
   set_output_delay {*}$outside -min 0 $scan_out

@@ -34,6 +34,20 @@ set_case_analysis 1 [get_ports test_mode]
 # The scan enable is high throughout shift.
 set_case_analysis 1 [get_ports scan_en]
 
+# Every clock gate is open in shift, through its test enable (test_mode at
+# the cfg_clk gate, scan_en at the inferred gates). OpenSTA passes no clock
+# edge through the kit's ICG cells while SE is held at 1, and would leave
+# the registers behind them untimed, so each gate's test enable is taken as
+# 0 here. The gate's enable, which is left free, then lets the clock pass,
+# and its clock gating check is timed as well.
+set gate_tests {}
+foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] {
+  lappend gate_tests [get_pins [get_full_name $gate]/SE]
+}
+if {[llength $gate_tests]} {
+  set_case_analysis 0 $gate_tests
+}
+
 # --------------------------------------------------------------------------
 # Boundary
 # --------------------------------------------------------------------------

@@ -57,7 +57,8 @@ eco-model-test: $(ECO_READY)
 # Sign-off's design descriptions, with every source in the patched copy and
 # the directed tests of each ECO so far added
 ECO_DESIGNS      := $(GRADE_ROOT)/designs
-ECO_TESTS        := +test=negative_rail +seed=8$(if \
+ECO_TESTS        := +test=flag_clear +seed=12$(if \
+                    $(filter 1 2,$(ECO))$(REV)$(WINDOWS)$(LOW_POWER),;+test=negative_rail +seed=8)$(if \
                     $(filter 2,$(ECO))$(WINDOWS)$(LOW_POWER),;+test=step_clamp +seed=9)$(if \
                     $(WINDOWS),;+test=upper_windows +seed=10)$(if \
                     $(WINDOWS)$(LOW_POWER),;+test=test_mode +seed=11)

@@ -48,8 +48,13 @@ LOW_POWER        ?=
 RTL_DIR          := rtl
 RELEASE_ROOT     := build
 RELEASE_FLAGS    :=
-SOURCE_PATCHES   :=
 REFERENCE_PATCHES :=
+
+# Every build carries the lane flag clear of eco/flag_clear/, applied after
+# the patches of its revision: a W1C of LANE_STATUS clears only what a read
+# at the edge of its write returns.
+FLAG_CLEAR_PATCHES := $(sort $(wildcard eco/flag_clear/*.patch))
+SOURCE_PATCHES   := $(FLAG_CLEAR_PATCHES)
 LANE_DESIGN_FILES :=
 SPARES           :=
 
@@ -66,7 +71,7 @@ endif
 GRADE_ROOT       := build/w6
 GRADE_SUFFIX     := _w6
 SOURCE_PATCHES   := $(sort $(wildcard eco/eco1/*.patch)) $(sort $(wildcard eco/eco2/*.patch)) \
-                    $(sort $(wildcard eco/w6/*.patch))
+                    $(sort $(wildcard eco/w6/*.patch)) $(FLAG_CLEAR_PATCHES)
 SPARES           := 1
 endif
 
@@ -76,7 +81,8 @@ $(error LOW_POWER is 1, and the low-power build is built alone)
 endif
 GRADE_ROOT       := build/lp
 GRADE_SUFFIX     := _lp
-REFERENCE_PATCHES := $(sort $(wildcard eco/eco1/*.patch)) $(sort $(wildcard eco/eco2/*.patch))
+REFERENCE_PATCHES := $(sort $(wildcard eco/eco1/*.patch)) $(sort $(wildcard eco/eco2/*.patch)) \
+                     $(FLAG_CLEAR_PATCHES)
 SOURCE_PATCHES   := $(REFERENCE_PATCHES) $(sort $(wildcard eco/lp/*.patch))
 SPARES           := 1
 CLOCK_GATING     := 1
@@ -90,20 +96,21 @@ $(error REV is 2, and an ECO names its own base)
 endif
 GRADE_ROOT       := build/rev2
 GRADE_SUFFIX     := _rev2
-SOURCE_PATCHES   := $(sort $(wildcard eco/eco1/*.patch))
+SOURCE_PATCHES   := $(sort $(wildcard eco/eco1/*.patch)) $(FLAG_CLEAR_PATCHES)
 SPARES           := 1
 endif
 
 ifeq ($(ECO),1)
 GRADE_ROOT       := build/eco1
 GRADE_SUFFIX     := _eco1
-SOURCE_PATCHES   := $(sort $(wildcard eco/eco1/*.patch))
+SOURCE_PATCHES   := $(sort $(wildcard eco/eco1/*.patch)) $(FLAG_CLEAR_PATCHES)
 else ifeq ($(ECO),2)
 GRADE_ROOT       := build/eco2
 GRADE_SUFFIX     := _eco2
 RELEASE_ROOT     := build/rev2
 RELEASE_FLAGS    := REV=2
-SOURCE_PATCHES   := $(sort $(wildcard eco/eco1/*.patch)) $(sort $(wildcard eco/eco2/*.patch))
+SOURCE_PATCHES   := $(sort $(wildcard eco/eco1/*.patch)) $(sort $(wildcard eco/eco2/*.patch)) \
+                    $(FLAG_CLEAR_PATCHES)
 SPARES           := 1
 else ifneq ($(ECO),)
 $(error ECO is 1 or 2, not $(ECO))

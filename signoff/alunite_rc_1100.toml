@@ -5,7 +5,7 @@
 
 include = ["signoff/alunite_rc_1100.limits.toml", "signoff/alunite_rc_shared.toml",
            "signoff/alunite_rc_bumps.toml"]
-design  = "designs/alunite_rc.json"
+design  = "$build/designs/alunite_rc.json"
 
 [vars]
 build = "build/1100"

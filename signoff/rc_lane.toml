@@ -4,7 +4,7 @@
 # ==========================================================================
 
 include = ["signoff/rc_lane.limits.toml", "signoff/rc_lane_shared.toml"]
-design  = "designs/rc_lane.json"
+design  = "$build/designs/rc_lane.json"
 
 [vars]
 build = "build"
