@@ -423,11 +423,15 @@ AXI outputs                      low from the second        known from r + 6 in 
                                                             the lane capture RTL, not checked by the testbench)
 ``out_valid[K]``                 after alignment            once all eight lanes report a position after a
                                                             core reset, or against the kept target after a
-                                                            lane reset
+                                                            lane reset. It comes within 110 core cycles of
+                                                            edge r, of edge l, or of output word w + 16 of a
+                                                            REALIGN, once the lane's markers arrive
 ================================ ========================== ====================================================
 
 The partitions leave reset together, since the top launches their
-``core_rst_n`` high at edge r + 3. cfg_clk rises first at edge r + 4.
+``core_rst_n`` high at edge r + 3. From edge r + 4 cfg_clk rises at every
+second core edge. Before that it keeps its own phase, and the cycle that
+ends at r + 4 may last three core cycles.
 
 The latency after each of 20 core resets is given by the 20-reset report
 of section 2. The four-state reset simulation checks the outputs in and

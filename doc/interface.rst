@@ -132,9 +132,11 @@ Port              Dir   Width Description
 
 The write channel accepts an address and its data together: ``axi_awready``
 and ``axi_wready`` are raised in the same cycle, only while both valids are
-high and no write response is waiting. The read channel holds one request at
-a time. Reads and writes are otherwise independent. Address bits [1:0] are
-ignored. Byte lanes whose strobe is low keep their old value.
+high and no write response is waiting. A write response waits from the edge at
+which its write completes until ``axi_bready`` takes it. The read channel
+holds one request at a time. Reads and writes are otherwise independent.
+Address bits [1:0] are ignored. Byte lanes whose strobe is low keep their old
+value.
 
 2.5 Clocks, resets and test
 ---------------------------
@@ -173,21 +175,26 @@ partition: configuration registers, taps, history age, gap record, alignment
 target, probe sweep and every lane's read side of its elastic buffer. It does
 not reset the lane clock domains, and SRAM contents are kept. cfg_clk keeps
 running through the reset, so the AXI outputs are driven low while reset is
-held. After power-up the toggle behind cfg_clk starts from its own state,
-so the AXI outputs are low from the second cfg_clk edge of the reset on. In
-four-state simulation that state is unknown until the release clears it, and
-the AXI outputs are known from edge r + 6.
+held. ``out_valid`` and ``out_data`` are zero from the second core edge after
+``core_rst_n`` falls. After power-up the toggle behind cfg_clk starts from its
+own state, so the AXI outputs are low from the second cfg_clk edge of the
+reset on. In four-state simulation that state is unknown until the release
+clears it, and the AXI outputs are known from edge r + 6.
 
 After a core reset alone, each elastic buffer restarts its read pointer from
 the synchronized write pointer, every lane searches its markers again, and a
-new target is computed once all eight lanes report a position.
+new target is computed once all eight lanes report a position. A lane is
+aligned within 110 core cycles of edge r, of edge l, or of output word w + 16
+of a REALIGN, once the lane's markers arrive.
 
 A lane reset alone resets lane k's capture registers and write side of its
 buffer. Its core side sees the reset through a synchronizer and holds the
-lane: ``out_valid[k]`` is low, its samples are zero, its taps and its probe
-sums hold. The other lanes and the target are not disturbed. After release,
-the lane restarts its buffer, finds its markers, takes its delay from the
-retained target and raises ``out_valid[k]`` again.
+lane: ``out_valid[k]`` is low, its samples are zero, its taps hold and its
+words add nothing to its probe sums. The other lanes and the target are not
+disturbed. After release, the lane restarts its buffer, finds its markers,
+takes its delay from the retained target and raises ``out_valid[k]`` again.
+Edge l is the first laneK_clk edge at which the lane's synchronizer sees
+``laneK_rst_n`` high.
 
 When ``core_rst_n`` rises at least 100 ps before a core_clk edge, that edge is
 edge r. The core logic leaves reset so that ``tx_data`` is first taken at
@@ -228,10 +235,11 @@ Offset    Name             Type  Fields
 0x4000    PROFILE          RO    0x4000 to 0x5FFC, see 4.4
 ========= ================ ===== =============================================================
 
-All RW fields reset to zero. TAP_CLEAR, REALIGN and GO are write-one
-pulses that read as zero. DWELL_LOG2 values above 12 act as 12, and values
-below 4 act as 4. In revision 0x03 MU values above 12 act as 12 in the LMS
-update and read back as written.
+All RW fields reset to zero. TAP_CLEAR, REALIGN and GO are write-one pulses
+that read as zero. DWELL_LOG2 values above 12 act as 12, and values below 4
+act as 4, and read back as written. PROBE_STATUS reads zero after a core
+reset. In revision 0x03 MU values above 12 act as 12 in the LMS update and
+read back as written.
 
 4.2 When a write takes effect
 -----------------------------
@@ -250,34 +258,40 @@ TAP_CLEAR       every tap of every lane is zero for output words w + 16 to w + 2
 WIN_DELAY w     window w is invalid for output words w + 16 to w + 47, and from
                 w + 48 on uses the new delay
 REALIGN         every lane drops ``out_valid`` from output word w + 16 and is aligned
-                again to a new target once all active lanes report a position
+                again to a new target once all active lanes report a position.
+                Lanes keep their positions. The new target is taken at the first
+                cycle at which every active lane has a position, and a lane that
+                becomes active later joins against it.
 PROBE_CTRL.GO   a sweep starts, see section 5.3
-TAP_SELECT      TAP_VALUE shows the new tap within 8 cfg_clk cycles
+TAP_SELECT      TAP_VALUE shows the new tap within 8 cfg_clk cycles. A TAP_VALUE read
+                accepted at edge e returns the accumulator in force for output word
+                e + 5. Before the 8 cycles its value is undefined.
 =============== =======================================================================
 
 A write that leaves WIN_DELAY w unchanged still starts the outage of window w.
-A write to WIN_DELAY w with no byte strobe set still starts the outage. A
-flag pulse from a lane wins over a W1C clear at the same edge. After a
-sweep, PROBE_STATUS keeps the last probed delay. A read returns the register
-value at the edge where the read address is accepted. A read and a write accepted at the same edge, to the same
-register, return the old value.
+A write to WIN_DELAY w with no byte strobe set still starts the outage. A flag
+pulse from a lane wins over a W1C clear at the same edge. After a sweep,
+PROBE_STATUS keeps the last probed delay. A read returns the register value at
+the edge where the read address is accepted. A read and a write accepted at
+the same edge, to the same register, return the old value.
 
 4.3 Lane status
 ---------------
 
-=========== ======= ===============================================================
+=========== ======= ====================================================================================
 Bits        Type    Meaning
-=========== ======= ===============================================================
+=========== ======= ====================================================================================
 [6:0]       RO      marker position, 0 to 127
 [7]         RO      position valid
 [14:8]      RO      deskew delay in samples
-[15]        RO      aligned (equal to ``out_valid[k]``)
-[16]        RO      active: lane k out of reset, as seen in core_clk
-[17]        W1C     elastic buffer overflow seen, sticky
-[18]        W1C     elastic buffer underflow seen, sticky
+[15]        RO      aligned, equal to ``out_valid[k]`` of word e - 1 for a read accepted at edge e
+[16]        RO      active, lane k out of reset as seen in core_clk, within 8 core cycles of the
+                    fall of ``laneK_rst_n`` and 12 of edge l
+[17]        W1C     buffer fill above 5 seen (overflow within one word), sticky
+[18]        W1C     buffer fill below 0 seen (underflow within one word), sticky
 [19]        W1C     marker error seen (a marker missing or out of period), sticky
 [20]        RO      alignment error: the lane's delay from the target is above 71
-=========== ======= ===============================================================
+=========== ======= ====================================================================================
 
 4.4 Delay profile
 -----------------
@@ -308,11 +322,12 @@ output words whose five symbols touch it.
 5.3 Probe sweep against other requests
 --------------------------------------
 
-A GO while BUSY is ignored. A write to PROBE_START, PROBE_COUNT, DWELL_LOG2
-or SHIFT during a sweep changes nothing until the next GO. A lane reset or
-REALIGN during a sweep does not stop it: the lanes that are not aligned
-contribute zero. A core reset ends the sweep. DONE is set when the last
-word of a sweep is written and cleared by the next GO.
+A GO while BUSY is ignored. A GO uses the DWELL_LOG2 and SHIFT written with
+it. A write to PROBE_START, PROBE_COUNT, DWELL_LOG2 or SHIFT during a sweep
+changes nothing until the next GO. A lane reset or REALIGN during a sweep does
+not stop it: the lanes that are not aligned contribute zero. A core reset ends
+the sweep. DONE is set when the last word of a sweep is written and cleared by
+the next GO.
 
 5.4 Alignment against lane resets
 ---------------------------------

@@ -148,7 +148,8 @@ A window that is invalid contributes zero to the estimate and its taps hold.
 
 During a sweep the probe window is set to delay p. For each output word t
 in the accumulating part of a dwell, in which the lane is aligned and the
-probe window is valid, each lane adds
+probe window is valid (by the rules of section 3.4 with p for d_w, without
+the outage), each lane adds
 
     corr_q <- corr_q + x_0 * L(sym_q(4t - 128 - p))
 
@@ -167,7 +168,9 @@ A sweep covers 8 x (PROBE_COUNT + 1) delays from PROBE_START, modulo 4096.
 With GO completing at edge w and D = 2^DWELL_LOG2, step i probes delay
 PROBE_START + i. Its first 32 output words, from w + 16 + i x (32 + D), are
 settling and not accumulated; the next D words are. Entries are written a
-profile word (8 delays) at a time, after the last dwell of that word. BUSY is
+profile word (8 delays) at a time, after the last dwell of that word. Each
+profile word is written within 64 cycles after its last accumulated word.
+BUSY is
 set from the GO until the last word is written, within 64 cycles after the
 last accumulated word.
 
@@ -204,9 +207,13 @@ words of margin each way. The reader then takes one word every core cycle and
 never stalls or recenters, since the lane latency must stay fixed. The
 synchronized fill is only monitored. It is taken as a signed 4-bit number,
 and one flag pulse is raised, while the lane is active and reading, when it
-leaves 0 to 5: overflow at 6 or 7, underflow below 0. After a core reset alone the read pointer restarts
-from the synchronized write pointer. The lane clock is frequency-locked to
-core_clk, so the fill drifts only with phase wander.
+leaves 0 to 5: overflow at 6 or 7, underflow below 0. The synchronized fill
+lags the true fill, so the underflow flag rises after 2 to 3 words of late
+drift and the overflow flag after 3 to 4 words of early drift, one word of
+drift before a sample is lost. Beyond that the lane's samples are wrong until
+a lane reset restarts its buffer. After a core reset alone the read pointer
+restarts from the synchronized write pointer. The lane clock is
+frequency-locked to core_clk, so the fill drifts only with phase wander.
 
 4.3 Deskew and alignment
 ------------------------
@@ -351,10 +358,11 @@ mean clock arrival.
 6 Latency
 =========
 
-The latency is measured from the edge of ``laneK_clk`` that samples a word
-at the latest lane's pins to the core edge that launches its samples on
-``out_data``. The table gives the budget of each stage, with the buffer's
-crossing at the upper end of its range.
+The latency is measured from the edge of ``laneK_clk`` that samples a word at
+the latest lane's pins to the core edge that launches its samples on
+``out_data``, counted as the core edges after that laneK_clk edge, up to and
+including the one that launches the samples. The table gives the budget of
+each stage, with the buffer's crossing at the upper end of its range.
 
 =========================== ========= ================================================
 Stage                       Cycles    Note
