@@ -10,7 +10,12 @@ source flow/flat_design.tcl
 # --------------------------------------------------------------------------
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
-set_propagated_clock [all_clocks]
+# The lane pin clocks are virtual and have no tree.
+foreach clock [all_clocks] {
+  if {![$clock is_virtual]} {
+    set_propagated_clock $clock
+  }
+}
 
 # --------------------------------------------------------------------------
 # Insertion at every register clock pin

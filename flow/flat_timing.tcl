@@ -36,7 +36,12 @@ read_sdc $::env(FLAT_SDC)
 if {[llength $partition_roots]} {
   unset_disable_timing $partition_roots
 }
-set_propagated_clock [all_clocks]
+# The lane pin clocks are virtual and have no tree.
+foreach clock [all_clocks] {
+  if {![$clock is_virtual]} {
+    set_propagated_clock $clock
+  }
+}
 
 # --------------------------------------------------------------------------
 # Exceptions of the partition on each copy

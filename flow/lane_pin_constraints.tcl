@@ -9,7 +9,12 @@
 # --------------------------------------------------------------------------
 # Clocks
 # --------------------------------------------------------------------------
-set_propagated_clock [all_clocks]
+# The lane pin clocks are virtual and have no tree.
+foreach clock [all_clocks] {
+  if {![$clock is_virtual]} {
+    set_propagated_clock $clock
+  }
+}
 
 # The edge at each lane clock pin is the reference of its data, so no
 # source latency stands ahead of the pin.
@@ -19,10 +24,10 @@ set_clock_latency -source 0 [get_clocks lane*_clk]
 # Lane data and markers
 # --------------------------------------------------------------------------
 # The inputs change from 0 to 450 ps after the rising edge at their lane
-# clock pin. The delays name no reference pin, so they count from that edge
-# and not from the mean arrival at the registers.
+# clock pin. The maximum names no reference pin here, so it counts from that
+# edge and not from the mean arrival at the registers. The minimum of 0 on
+# the virtual laneK_pin_clk already counts from the edge at the pin.
 foreach lane {0 1 2 3 4 5 6 7} {
   set ports [get_ports [list lane${lane}_data[*] lane${lane}_mark[*]]]
-  set_input_delay -clock lane${lane}_clk -max 450 $ports
-  set_input_delay -clock lane${lane}_clk -min 0 $ports
+  set_input_delay -clock lane${lane}_clk -max 450 -add_delay $ports
 }
