@@ -40,6 +40,7 @@ include flow/cell_account.mk
 include flow/handoff.mk
 include flow/shift_proof.mk
 include tools/eco.mk
+include tools/flag_clear.mk
 include flow/eco.mk
 include flow/release_defs.mk
 include flow/eco_map_bad.mk
@@ -340,7 +341,7 @@ level-signoff: all
 # it runs with the 1.0 GHz grade alone.
 OWN_CHECKS    ?= scan-flush-levels reset-x flat-timing clock-report lane-pin-timing sdc-figures gray-report \
                  $(if $(GRADE_SUFFIX)$(WINDOWS),,reset-report crossing-runs) check-final shift-proof own-checks-bad \
-                 $(if $(SOURCE_PATCHES),eco-model-test,model-test) \
+                 $(if $(SOURCE_PATCHES),eco-model-test,model-test) flag-clear-test flag-clear-test-bad \
                  $(if $(ECO),eco-equivalence-levels eco-test eco-test-bad) \
                  $(if $(WINDOWS),windows-test windows-test-bad reset-report crossing-runs cell-account-levels \
                  lane-unit-revisions) \

@@ -10,6 +10,8 @@ ifneq ($(SOURCE_PATCHES),)
 # --------------------------------------------------------------------------
 # rtl/, tb/, model/ and tests/cases/ stay as released. The patches apply to
 # a copy, in order, and the patched model writes the workload vectors there.
+# The copy keeps its RTL from before the flag clear patch in unfixed_rtl/,
+# the bad input of the flag clear test.
 ECO_SOURCE_FILES  = $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(wildcard model/*.py) \
                     $(wildcard tests/cases/workload_*.hex) $(wildcard tests/model/*.py) $(SOURCE_PATCHES) \
                     flow/eco.mk
@@ -30,6 +32,7 @@ $(ECO_READY): $(GRADE_ROOT)/stamps/sources.sum
 	@cp -r rtl tb model $(ECO_STAGING)/
 	@cp -r tests/cases tests/model $(ECO_STAGING)/tests/
 	@for patch in $(SOURCE_PATCHES); do \
+	  test "$$patch" != "$(firstword $(FLAG_CLEAR_PATCHES))" || cp -r $(ECO_STAGING)/rtl $(ECO_STAGING)/unfixed_rtl; \
 	  patch -p1 --no-backup-if-mismatch -s -d $(ECO_STAGING) < $$patch || exit 1; \
 	  test "$$patch" != "$(lastword $(REFERENCE_PATCHES))" || cp -r $(ECO_STAGING)/rtl $(ECO_STAGING)/reference_rtl; \
 	done
