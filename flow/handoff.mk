@@ -192,13 +192,8 @@ $(PACKAGE)/$(DESIGN)_%.sdc: $(BUILD)/6_final.odb $(PACKAGE)/$(DESIGN)_slow.spef 
 # views, the partition's from its package. Its worst slack is compared with
 # that of the sign-off run, which must have read the same layout,
 # constraints and macro views, at the grade's period.
-#
-# OpenSTA passes no rising edge through a clock gate whose clock arc holds a
-# when condition while its test enable is tied high, as scan_en ties the
-# cfg_clk gate in shift mode, and the registers behind it would go untimed.
-# The sessions read copies of the kit's sequential libraries without that
-# condition, made in the work folder.
-READBACK_KIT_LIBS  = $(foreach lib,$(SLOW_LIBS),$(if $(findstring _SEQ_,$(lib)),$(HANDOFF_WORK)/$(notdir $(lib)),$(lib)))
+# The kit's libraries are read as shipped.
+READBACK_KIT_LIBS  = $(SLOW_LIBS)
 READBACK_MACROS    = $(patsubst %/rc_lane_slow.lib,$(HANDOFF_DIR)/rc_lane/rc_lane_slow.lib,$(MACRO_LIBS))
 READBACK_LIBS      = $(READBACK_KIT_LIBS) $(READBACK_MACROS)
 
@@ -207,17 +202,9 @@ READBACK_LIBS      = $(READBACK_KIT_LIBS) $(READBACK_MACROS)
 READBACK_SIGNED    = $(filter $(HANDOFF_DIR)/%,$(READBACK_MACROS))
 
 # The read-back and the sign-off run time the same layout on the same
-# parasitics, but the timers differ. Sign-off's drops the reference pin of
-# the top's functional lane input delays, a clock buffer's output, and
-# starts those paths at the clock edge, about 145 ps optimistic. Those
-# inputs are held apart, and sign-off's figures are compared with the
-# worst slack of every other path. Their own slack is written beside it
-# and judged by flat timing and lane-pin timing, which time them with the
-# reference pin. The tolerance is the one that sign-off keeps between its
-# own runs, 2% of the functional period.
+# parasitics, but the timers differ. The tolerance is the one that sign-off
+# keeps between its own runs, 2% of the functional period.
 READBACK_TOLERANCE := 2
-READBACK_LANE_INPUTS := lane?_data[*] lane?_mark[*]
-readback_held_apart   = $(if $(and $(filter alunite_rc,$(LEVEL)),$(filter func,$(1))),$(READBACK_LANE_INPUTS))
 
 # Messages let pass. The kit's Liberty holds timing groups from output
 # ports (1212). In shift mode the top's functional clock ports are
@@ -225,10 +212,6 @@ readback_held_apart   = $(if $(and $(filter alunite_rc,$(LEVEL)),$(filter func,$
 READBACK_ALLOW     := 1212
 READBACK_FINDINGS  := 'input ports missing set_input_delay:core_clk' \
                       'input ports missing set_input_delay:lane?_clk'
-
-$(HANDOFF_WORK)/asap7sc7p5t_SEQ_%.lib: $(LIB_DIR)/asap7sc7p5t_SEQ_%.lib
-	@mkdir -p $(@D)
-	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@
 
 # $(1) name, $(2) SDC, $(3) mode, $(4) libraries, $(5) netlist, $(6)
 # parasitics. The session leaves its report and log in the work folder. A
@@ -240,7 +223,6 @@ define readback_session
 	@rm -f $(HANDOFF_WORK)/readback_$(1).rpt
 	@READBACK_REPORT=$(HANDOFF_WORK)/readback_$(1).rpt READBACK_LIBS='$(4)' READBACK_NETLIST=$(strip $(5)) \
 	  READBACK_SPEF=$(strip $(6)) READBACK_SDC=$(2) READBACK_DESIGN=$(DESIGN) READBACK_MODE=$(3) \
-	  READBACK_HELD_APART='$(call readback_held_apart,$(3))' \
 	  sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff_readback.tcl \
 	  > $(HANDOFF_WORK)/logs/8_readback_$(1).log 2>&1 || true
 endef
@@ -254,8 +236,7 @@ readback_judge = $(PYTHON) flow/handoff.py readback --level $(LEVEL) --run $(bas
                    --signed $(BUILD)/6_final.def $(call handoff_mode_sdc,$(3)) $(READBACK_SIGNED) \
                    --period $(CLOCK_PERIOD) --tolerance-percent $(READBACK_TOLERANCE) \
                    --allow-message $(READBACK_ALLOW) \
-                   $(if $(filter shift,$(3)),--allow-finding $(READBACK_FINDINGS)) --summary $(5) \
-                   --held-apart '$(call readback_held_apart,$(3))'
+                   $(if $(filter shift,$(3)),--allow-finding $(READBACK_FINDINGS)) --summary $(5)
 
 READBACK_INPUTS    = $(PACKAGE)/$(DESIGN).v $(PACKAGE)/$(DESIGN)_slow.spef $(READBACK_LIBS) \
                      flow/handoff_readback.tcl flow/handoff.py FORCE

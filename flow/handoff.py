@@ -509,8 +509,7 @@ def command_readback(arguments):
     report = pathlib.Path(arguments.report)
     label = f"{arguments.level} {arguments.session}"
     check_log(pathlib.Path(arguments.log), set(arguments.allow_message))
-    held_apart = bool(arguments.held_apart)
-    sections = read_sections(report, SECTIONS + (["held_apart", "others"] if held_apart else []))
+    sections = read_sections(report, SECTIONS)
 
     units = [line.split() for line in sections.get("units", [])]
     if ["time", "1ps"] not in units:
@@ -521,27 +520,14 @@ def command_readback(arguments):
     def read_slack(section):
         slack = {}
         for line in sections.get(section, []):
-            match = re.fullmatch(r"(setup|hold)_slack (-?\d+\.\d+)(?: (\S+))?", line)
-            if match and (match.group(3) is None) == (section != "held_apart"):
-                slack[match.group(1)] = (float(match.group(2)), match.group(3))
-            elif not (section == "held_apart" and re.fullmatch(r"ports [1-9]\d*", line)):
+            match = re.fullmatch(r"(setup|hold)_slack (-?\d+\.\d+)", line)
+            if match:
+                slack[match.group(1)] = (float(match.group(2)), None)
+            else:
                 fail(f"{report}: unparsed {section} line '{line}'")
         return slack
 
-    # The top's lane inputs are held apart from the paths that sign-off's
-    # figures are compared with, and their worst port is named.
-    whole = read_slack("slack")
-    slack = read_slack("others") if held_apart else whole
-    apart = read_slack("held_apart") if held_apart else {}
-    if held_apart and "held_apart" in sections:
-        if not any(line.startswith("ports ") for line in sections["held_apart"]):
-            fail(f"{report}: no count of the ports held apart")
-        for check in ["setup", "hold"]:
-            if check in apart:
-                print(f"apart {label} {check} slack of {arguments.held_apart} at SS {apart[check][0]:.2f} ps "
-                      f"({apart[check][1]}), not compared with sign-off")
-            else:
-                fail(f"{report}: no {check} slack of the ports held apart")
+    slack = read_slack("slack")
     signoff = signoff_figures(arguments.figures, arguments.run, arguments.mode, arguments.signed,
                               arguments.period)
     tolerance = arguments.period * arguments.tolerance_percent / 100
@@ -578,14 +564,6 @@ def command_readback(arguments):
         for check, ours, theirs, difference, verdict in rows:
             out.write(f"{check:<6} {shown(ours, '11.2f')} {shown(theirs, '11.2f')} "
                       f"{shown(difference, '+14.2f')} {tolerance:13g} {verdict}\n")
-        if held_apart:
-            out.write(f"Held apart from the comparison: {arguments.held_apart}, whose reference pin the "
-                      f"sign-off run drops. Their slack is judged by flat timing and lane-pin timing.\n")
-            for check in ["setup", "hold"]:
-                value, port = apart.get(check, (None, None))
-                out.write(f"{check:<6} {shown(value, '11.2f')}  {port or '-'}\n")
-            out.write(f"Worst slack of every path: setup {shown(whole.get('setup', (None,))[0], '.2f')} ps, "
-                      f"hold {shown(whole.get('hold', (None,))[0], '.2f')} ps\n")
         out.write(f"checks failed: {len(failures)}\n")
         for message in failures:
             out.write(f"  {message}\n")
@@ -684,7 +662,6 @@ def main():
     readback.add_argument("--allow-message", nargs="*", default=[])
     readback.add_argument("--allow-finding", nargs="*", default=[])
     readback.add_argument("--summary", required=True)
-    readback.add_argument("--held-apart", default="")
 
     manifest = commands.add_parser("manifest")
     manifest.add_argument("--folder", required=True)
