@@ -135,8 +135,10 @@ The lane data are captured inside the partitions, which the top sees by
 their views. The top therefore counts their 450 ps budget from the arrival
 at the driver of each partition's lane_clk pin plus the partition's own
 lane_clk insertion at SS (76 ps, 74.8 ps in the current view), and their
-hold budget from the edge at the laneK_clk pin. Flat timing reads both from the capture registers
-themselves.
+hold budget from the edge at the laneK_clk pin. The timer keeps one
+reference pin for each port and clock, so the hold budget is set on a
+virtual clock of the same waveform, laneK_pin_clk. Flat timing reads both
+from the capture registers themselves.
 
 The partitions are timed by their Liberty views. In shift mode one clock
 drives both clock pins of a partition, and the paths between them inside

@@ -863,6 +863,10 @@ synthesis, so every gate is open while the chains shift and each gate
 follows its enable in capture. The cfg_clk gate keeps ``test_mode`` as its
 test enable (section 7.1). In functional mode ``scan_en`` is low and static,
 and its paths to the gates are bounded like its paths to the scan flops.
+The kit's ICG model passes no clock edge in OpenSTA while its test enable is
+held at 1, so the shift constraints take every gate's test enable as 0. The
+gate's enable, left free, then passes the clock, and the registers behind
+the gates are timed in shift mode with the kit's libraries as shipped.
 
 14.4 Resets and crossings
 -------------------------
