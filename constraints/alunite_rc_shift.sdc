@@ -29,20 +29,71 @@ set_timing_derate -late 1.10 -cell_delay $srams
 # Mode
 # --------------------------------------------------------------------------
 # Test mode is high throughout shift. It selects scan_clk at every clock
-# root and holds the synchronized resets off.
-set_case_analysis 1 [get_ports test_mode]
+# root and holds the synchronized resets off. The cfg_clk gate also takes
+# it as its test enable, and OpenSTA passes no clock edge through the kit's
+# ICG cells while SE is held at 1, which would leave the registers behind
+# the gate untimed. The value is therefore set on the loads of the test_mode
+# tree, with the polarity that its inverters give, and not on the port or
+# at a gate's test enable, which is left free. The tree's buffers and
+# inverters are those that synthesis and the flow added, whose names hold
+# no hierarchy.
+proc tree_loads {net value} {
+  set loads {}
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {[regexp {^(BUF|INV)} $master] && ![string match *.* [get_full_name $cell]]} {
+      set next [expr {[string match INV* $master] ? !$value : $value}]
+      set output [get_pins -of_objects $cell -filter "direction == output"]
+      lappend loads {*}[tree_loads [get_nets -of_objects $output] $next]
+    } else {
+      lappend loads [list $pin $value [string match ICG* $master]]
+    }
+  }
+  return $loads
+}
+
+set test_high {}
+set test_low {}
+set test_gates {}
+foreach load [tree_loads [get_nets test_mode] 1] {
+  lassign $load pin value gate
+  if {$gate} {
+    lappend test_gates [get_full_name $pin]
+  } elseif {$value} {
+    lappend test_high $pin
+  } else {
+    lappend test_low $pin
+  }
+}
+# test_mode high at the loads of its tree
+set_case_analysis 1 $test_high
+if {[llength $test_low]} {
+  # test_mode high, behind an odd count of inverters
+  set_case_analysis 0 $test_low
+}
+
+# test_mode is static through shift, and its path to the cfg_clk gate's test
+# enable, which no case holds, is timed like the resets: a bounded delay
+# from the pin, with no hold relation.
+set_input_delay 0 -clock scan_clk [get_ports test_mode]
+set_max_delay 800 -ignore_clock_latency -from [get_ports test_mode] -to [get_pins $test_gates]
+set_false_path -hold -from [get_ports test_mode] -to [get_pins $test_gates]
+
 # The scan enable is high throughout shift.
 set_case_analysis 1 [get_ports scan_en]
 
-# Every clock gate is open in shift, through its test enable (test_mode at
-# the cfg_clk gate, scan_en at the inferred gates). OpenSTA passes no clock
-# edge through the kit's ICG cells while SE is held at 1, and would leave
-# the registers behind them untimed, so each gate's test enable is taken as
-# 0 here. The gate's enable, which is left free, then lets the clock pass,
-# and its clock gating check is timed as well.
+# The partitions' inferred gates take scan_en as their test enable, and a
+# flat reading of the top sees them. Each gate that test_mode does not
+# reach has its test enable taken as 0 here, for the reason above, and its
+# enable, left free, then lets the clock pass. The SRAM gates' test enables
+# are tied low.
 set gate_tests {}
 foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] {
-  lappend gate_tests [get_pins [get_full_name $gate]/SE]
+  set test_pin [get_pins [get_full_name $gate]/SE]
+  if {[get_full_name $test_pin] ni $test_gates} {
+    lappend gate_tests $test_pin
+  }
 }
 if {[llength $gate_tests]} {
   set_case_analysis 0 $gate_tests
