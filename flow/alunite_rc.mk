@@ -194,6 +194,12 @@ SHIFT_INPUT_HOLD_MARGIN := $(if $(WINDOWS),25)
 export SHIFT_INPUT_HOLD_MARGIN
 LEVEL_SETTINGS   += SHIFT_INPUT_HOLD_MARGIN
 
+# Hold of the core_clk to cfg_clk paths, repaired with a margin of its own
+# (flow/scenes.tcl)
+CFG_HOLD_MARGIN  := 10
+export CFG_HOLD_MARGIN
+LEVEL_SETTINGS   += CFG_HOLD_MARGIN
+
 # Setup repair on placement removes no buffer at six windows, so that every
 # port keeps its buffer (flow/top_place.tcl).
 PLACE_REPAIR_OPTIONS := $(if $(WINDOWS),-skip_buffer_removal)

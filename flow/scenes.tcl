@@ -54,6 +54,17 @@ if {[info exists ::env(SHIFT_INPUT_HOLD_MARGIN)] && $::env(SHIFT_INPUT_HOLD_MARG
   puts "scenes: [llength $shift_inputs] shift-mode inputs repaired to $::env(SHIFT_INPUT_HOLD_MARGIN) ps more hold"
 }
 
+# A level that sets CFG_HOLD_MARGIN repairs the hold of its core_clk to
+# cfg_clk paths to that much more than the constraints ask. On the top's
+# paths from core registers into the AXI block, sign-off read hold at FF
+# up to 10.7 ps below the flow's timer, -0.6 ps against +10.0 ps, while
+# the other paths agreed. Only the repair reads the tighter figure.
+if {[info exists ::env(CFG_HOLD_MARGIN)] && $::env(CFG_HOLD_MARGIN) ne ""} {
+  set_mode func
+  set_clock_uncertainty -hold [expr {8 + $::env(CFG_HOLD_MARGIN)}] -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+  puts "scenes: core_clk to cfg_clk repaired to $::env(CFG_HOLD_MARGIN) ps more hold"
+}
+
 # The fanout limit of placement holds in every later repair, so that no
 # buffer taken out of the scan_en tree leaves a net over it.
 foreach mode {shift func} {
