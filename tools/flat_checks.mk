@@ -51,7 +51,7 @@ FLAT_SHIFT_ALLOW := {STA-9760:9 input(s) have no delay, first core_clk}
 # $(1) session, $(2) script, $(3) mode, $(4) corner, $(5) messages let
 # pass. One mode and corner a session, at most 4 threads; the wall time and
 # peak memory go beside the log.
-flat_session = FLAT_DIR=$(FLAT_DIR) FLAT_MODE=$(3) FLAT_CORNER=$(4) FLAT_LIBS='$(FLAT_$(4)_LIBS)' FLAT_PORT_MEAN=$(PORT_MEAN) \
+flat_session = FLAT_DIR=$(FLAT_DIR) FLAT_MODE=$(3) FLAT_CORNER=$(4) FLAT_LIBS='$(FLAT_$(4)_LIBS)' FLAT_PORT_MEAN=$(TOP_PORT_MEAN) \
                  FLAT_SDC=constraints/alunite_rc_$(3).sdc FLAT_LANE_SDC=constraints/rc_lane_$(3).sdc \
                  FLAT_LANE_BUILD=$(FLAT_LANE_BUILD) FLAT_TOP_BUILD=$(FLAT_TOP_BUILD) FLAT_THREADS=$(FLAT_THREADS) \
                  STAGE_CHECKS= STAGE_ALLOW='$(5)' STAGE_SCRIPT=$(2) \
