@@ -194,6 +194,9 @@ SHIFT_INPUT_HOLD_MARGIN := $(if $(WINDOWS),25)
 export SHIFT_INPUT_HOLD_MARGIN
 LEVEL_SETTINGS   += SHIFT_INPUT_HOLD_MARGIN
 
+# Port budgets from sign-off's mean clock arrival (flow/grade.mk)
+PORT_MEAN        := $(TOP_PORT_MEAN)
+
 # Hold of the core_clk to cfg_clk paths, repaired with a margin of its own
 # (flow/scenes.tcl)
 CFG_HOLD_MARGIN  := 10

@@ -135,10 +135,18 @@ REFERENCE_DIR    := $(if $(REFERENCE_PATCHES),$(ECO_SOURCES)/reference_rtl,$(RTL
 # (constraints/alunite_rc_func.sdc).
 LANE_LAYOUT      := $(if $(WINDOWS),w6,$(if $(LOW_POWER),lp,$(if $(SPARES),rev2,release)))
 
-# PORT_MEAN = signoff has the flow's timer and flat timing count the port
-# budgets from the mean arrival that sign-off takes: the top's own registers,
-# on wires (flow/scenes.tcl, flow/flat_timing.tcl). The earlier builds leave
-# it empty and keep the reading that their layouts were made with.
-PORT_MEAN        ?=
+# PORT_MEAN = signoff has the flow's timer count the port budgets from the
+# mean arrival that sign-off takes, on wires (flow/scenes.tcl). The
+# partitions of the earlier builds leave it empty and keep the reading that
+# their layouts were made with. Every top takes sign-off's reading, its own
+# registers on wires, in the flow and in flat timing (TOP_PORT_MEAN,
+# flow/flat_timing.tcl), since the shift constraints that time the
+# registers behind the cfg_clk gate move the mean scan_clk arrival.
+# The top's make passes its own value on to the partition's through the
+# environment, which the partition must not take.
+ifeq ($(LOW_POWER),)
+PORT_MEAN        :=
+endif
+TOP_PORT_MEAN    := signoff
 
 export CLOCK_PERIOD LANE_LAYOUT PORT_MEAN
