@@ -11,13 +11,14 @@ TOP_UNIT_TARGETS  = $(addprefix top-unit-,$(TOP_UNIT_NAMES))
 # --------------------------------------------------------------------------
 # Revisions
 # --------------------------------------------------------------------------
-# The release runs on rtl/ itself, and each later build on the patched copy
-# that its flags make in build/NAME/src. Each run expects the revision and
-# the window count of its build in the ID register.
+# Each build runs on the patched copy that its flags make, in build/src for
+# the release and build/NAME/src for the others, since every build carries
+# the flag clear patch. Each run expects the revision and the window count
+# of its build in the ID register.
 TOP_UNIT_ROOT    ?= $(abspath $(BUILD_ROOT))/top_unit
 TOP_UNIT_JOBS    ?= 2
 
-TOP_UNIT_FLAGS_release     :=
+TOP_UNIT_FLAGS_release     := GRADE=1000
 TOP_UNIT_FLAGS_rev2        := REV=2
 TOP_UNIT_FLAGS_eco2        := ECO=2
 TOP_UNIT_FLAGS_w6          := WINDOWS=6
@@ -43,9 +44,8 @@ TOP_UNIT_WINDOWS_lp        := 4
 # for one build passes its own on to the make of another.
 $(TOP_UNIT_TARGETS): top-unit-%:
 	@mkdir -p $(TOP_UNIT_ROOT)
-	$(if $(TOP_UNIT_FLAGS_$*),@$(MAKE) --no-print-directory GRADE=1000 ECO= REV= WINDOWS= LOW_POWER= \
-	  $(TOP_UNIT_FLAGS_$*) eco-sources)
-	@UNIT_SOURCES=$(if $(TOP_UNIT_FLAGS_$*),$(abspath build/$*/src)) UNIT_BUILD=$(TOP_UNIT_ROOT)/$* \
+	@$(MAKE) --no-print-directory GRADE=1000 ECO= REV= WINDOWS= LOW_POWER= $(TOP_UNIT_FLAGS_$*) eco-sources
+	@UNIT_SOURCES=$(abspath build/$(if $(filter release,$*),,$*/)src) UNIT_BUILD=$(TOP_UNIT_ROOT)/$* \
 	  UNIT_REVISION=$(TOP_UNIT_REVISION_$*) UNIT_WINDOWS=$(TOP_UNIT_WINDOWS_$*) FLOW_HOME=$(FLOW_HOME) \
 	  tests/unit/top/run.sh > $(TOP_UNIT_ROOT)/$*.log 2>&1; status=$$?; \
 	  grep "failed, see\|NOT rejected\|changed nothing\|^no " $(TOP_UNIT_ROOT)/$*.log; \

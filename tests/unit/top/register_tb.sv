@@ -80,6 +80,7 @@ module register_tb;
   logic [3:0]               sweep_dwell_log2;
   logic [3:0]               sweep_shift;
   logic [7:0][2:0]          flag_clear;
+  logic                     flag_clear_toggle;
   logic                     profile_read_toggle;
   logic [10:0]              profile_read_index;
   logic [31:0]              profile_read_data;
@@ -136,6 +137,7 @@ module register_tb;
     .sweep_dwell_log2         (sweep_dwell_log2),
     .sweep_shift              (sweep_shift),
     .flag_clear               (flag_clear),
+    .flag_clear_toggle        (flag_clear_toggle),
     .profile_read_toggle      (profile_read_toggle),
     .profile_read_index       (profile_read_index),
     .position                 (position),
@@ -414,6 +416,7 @@ module register_tb;
     .probe_magnitude      (partition_probe_magnitude),
     .probe_ready          (partition_probe_ready),
     .flag_clear           (flag_clear),
+    .flag_clear_toggle    (flag_clear_toggle),
     .position             (position),
     .position_valid       (position_valid),
     .lane_aligned         (lane_aligned),
