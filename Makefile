@@ -452,7 +452,7 @@ CI_TOP_JOBS      ?= 8
 CI_LANE_JOBS     ?= 3
 CI_FLOW_THREADS  ?= 2
 
-CI_STEPS         := ci-top-bench ci-lane-bench ci-lane-place ci-lane-equivalence ci-lane-early \
+CI_STEPS         := ci-sources ci-top-bench ci-lane-bench ci-lane-place ci-lane-equivalence ci-lane-early \
                     ci-lane-layout ci-top-early ci-bad ci-grade-bench ci-grade-lane-early ci-grade-top-early \
                     ci-eco-bench ci-rev2-bench ci-rev2-lane-place ci-eco2-bench ci-w6-bench ci-w6-lane-place \
                     ci-lane-unit ci-model-test ci-lp-bench ci-lp-lane-place ci-lp-lane-equivalence
@@ -463,7 +463,9 @@ CI_MAKE           = $(MAKE) -j1 --no-print-directory PNR_THREADS=$(CI_FLOW_THREA
 
 .PHONY: $(CI_STEPS)
 
-# Steps
+# Steps. Every build reads a patched copy of the sources, and the copies of
+# both grades are made once, ahead of the steps that read them.
+ci-sources:          CI_COMMAND = $(CI_MAKE) eco-designs && $(CI_MAKE) GRADE=1100 eco-designs
 ci-top-bench:        CI_COMMAND = $(SIGNOFF) run signoff/alunite_rc.toml --only $(CI_TOP_CHECKS) \
                                     -j $(CI_TOP_JOBS) --out $(CI_DIR)/bench
 ci-lane-bench:       CI_COMMAND = $(SIGNOFF) run signoff/rc_lane.toml --only $(CI_LANE_CHECKS) \
@@ -537,6 +539,7 @@ ci-lane-equivalence: CI_COMMAND = $(CI_MAKE) LEVEL=rc_lane -o $(CI_LANE_BUILD)/3
 ci-lane-early:       CI_COMMAND = $(CI_MAKE) LEVEL=rc_lane -o $(CI_LANE_BUILD)/3_place.def early
 
 # Order
+ci-top-bench ci-lane-bench ci-lane-place ci-grade-bench ci-grade-lane-early: ci-sources
 ci-lane-equivalence ci-lane-early ci-lane-layout: ci-lane-place
 ci-top-early ci-bad: ci-lane-layout
 ci-grade-top-early: ci-grade-lane-early
