@@ -58,9 +58,11 @@ eco-model-test: $(ECO_READY)
 	  status=$$?; tail -1 $(ECO_MODEL_LOG); exit $$status
 
 # Sign-off's design descriptions, with every source in the patched copy and
-# the directed tests of each ECO so far added
+# the directed tests of each ECO so far added. Sign-off takes at most 12
+# bench runs, so the derivative's flag clear test runs among its own checks
+# alone (flag-clear-test).
 ECO_DESIGNS      := $(GRADE_ROOT)/designs
-ECO_TESTS        := +test=flag_clear +seed=12$(if \
+ECO_TESTS        := $(if $(WINDOWS),,+test=flag_clear +seed=12)$(if \
                     $(filter 1 2,$(ECO))$(REV)$(WINDOWS)$(LOW_POWER),;+test=negative_rail +seed=8)$(if \
                     $(filter 2,$(ECO))$(WINDOWS)$(LOW_POWER),;+test=step_clamp +seed=9)$(if \
                     $(WINDOWS),;+test=upper_windows +seed=10)$(if \
