@@ -396,10 +396,10 @@ grade-signoff:
 	if [ -n "$$missed" ]; then echo "signoff: missed at $(BUILD_NAME):$$missed"; exit 1; fi; \
 	echo "signoff: at $(BUILD_NAME) every sign-off run ended in PASS, or OPEN on signoff/pending, and every own check passed"
 
-# Release 4.0 signs off the low-power build. The earlier builds were signed
-# off by releases 2.0 and 3.0, and their final DEFs are rebuilt beside it
-# and held to those releases' (flow/release_defs.mk), so their sign-off
-# stands. SIGNOFF_BUILDS="GRADE=1000 ECO=1 GRADE=1100 REV=2 ECO=2 WINDOWS=6
+# make signoff signs off the low-power build. The earlier builds' final DEFs
+# are rebuilt beside it and held to those of the layout pass that carried
+# the flag clear into every build (flow/release_defs.mk).
+# SIGNOFF_BUILDS="GRADE=1000 ECO=1 GRADE=1100 REV=2 ECO=2 WINDOWS=6
 # LOW_POWER=1" runs every build's sign-off: the release layouts, ECO 1 on
 # them, the 1.1 GHz grade, the revision 0x02 base, ECO 2 on it, the
 # derivative and the low-power build.
@@ -416,7 +416,7 @@ signoff:
 	wait $$defs || missed="$$missed release-defs"; \
 	tail -3 $(SIGNOFF_DEFS_LOG); \
 	if [ -n "$$missed" ]; then echo "signoff: missed at$$missed"; exit 1; fi; \
-	echo "signoff: every build ran through and the earlier final DEFs equal their releases'; each level's last line gives its verdict"
+	echo "signoff: every build ran through and the earlier final DEFs equal $(RELEASE_DEFS_SUMS); each level's last line gives its verdict"
 
 image: $(BUILD)/3_place.def
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=runs/$(LEVEL)$(GRADE_SUFFIX)_place.png \
@@ -592,8 +592,8 @@ help:
 	@echo "make LEVEL=rc_lane check-floorplan  placed design against the floorplan targets"
 	@echo "make LEVEL=rc_lane early            early sign-off of constraints and taps"
 	@echo "make LEVEL=rc_lane level-signoff    the sign-off run of the level"
-	@echo "make signoff                        the derivative's sign-off and own checks, and the earlier DEFs"
-	@echo "make release-defs                   the earlier builds' final DEFs, held to their releases'"
+	@echo "make signoff                        the low-power build's sign-off and own checks, and the earlier DEFs"
+	@echo "make release-defs                   the earlier builds' final DEFs, held to runs/2026-12-27-defs.sha256"
 	@echo "make GRADE=1100 grade-signoff       one grade: both levels, their sign-off runs and the own checks"
 	@echo "make ECO=1 LEVEL=rc_lane eco        ECO 1 on the level's routed 1.0 GHz release, in build/eco1/"
 	@echo "make ECO=1 grade-signoff            ECO 1 at both levels, their sign-off runs and the own checks"

@@ -10,12 +10,13 @@
 # --------------------------------------------------------------------------
 # Each earlier build is made again from this checkout, the partition with
 # its views first, since the top reads them, and every final DEF must equal
-# the one that its release signed off, byte for byte. Their sign-off then
-# stands without a new run. runs/release-3.0-defs.sha256 holds the sums,
-# taken from the final DEFs of release 3.0's clean run (commit 27a490a),
-# whose first ten equal release 2.0's (runs/release-2.0-defs.sha256).
+# that of the layout pass that carried the flag clear into every build,
+# byte for byte. runs/2026-12-27-defs.sha256 holds the sums, written by
+# sha256sum from that pass's final DEFs (runs/2026-12-27-flag-clear.rst).
+# The partitions' equal their releases' (runs/release-3.0-defs.sha256), so
+# their sign-off stands; which tops signed off again is in the README.
 RELEASE_DEFS_BUILDS := GRADE=1000 ECO=1 GRADE=1100 REV=2 ECO=2 WINDOWS=6
-RELEASE_DEFS_SUMS   := runs/release-3.0-defs.sha256
+RELEASE_DEFS_SUMS   := runs/2026-12-27-defs.sha256
 
 release-defs:
 	@missed=""; \
@@ -29,8 +30,8 @@ release-defs:
 release-defs-check:
 	@test -s $(RELEASE_DEFS_SUMS) || { echo "FAIL release_defs: no sums in $(RELEASE_DEFS_SUMS)"; exit 1; }
 	@sed 's|  build/|  $(BUILD_ROOT)/|' $(RELEASE_DEFS_SUMS) | sha256sum --strict -c; status=$$?; \
-	  test $$status -eq 0 && echo "PASS release_defs: $$(wc -l < $(RELEASE_DEFS_SUMS)) final DEFs equal their releases'" || \
-	  { echo "FAIL release_defs: a final DEF differs from its release's or is missing"; exit 1; }
+	  test $$status -eq 0 && echo "PASS release_defs: $$(wc -l < $(RELEASE_DEFS_SUMS)) final DEFs equal $(RELEASE_DEFS_SUMS)" || \
+	  { echo "FAIL release_defs: a final DEF differs from $(RELEASE_DEFS_SUMS) or is missing"; exit 1; }
 
 # The comparison must fail on a sum that no DEF has: the first line's sum
 # with its first digit changed.
