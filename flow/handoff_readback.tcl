@@ -19,6 +19,10 @@ link_design $::env(READBACK_DESIGN)
 read_sdc $::env(READBACK_SDC)
 read_spef $::env(READBACK_SPEF)
 
+# The timing is brought up to date ahead of the report, so that the timer's
+# messages on the constraints go to the log and not into a section.
+report_worst_slack -max
+
 # --------------------------------------------------------------------------
 # Report
 # --------------------------------------------------------------------------
