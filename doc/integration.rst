@@ -198,7 +198,16 @@ MANIFEST.txt                   grade, clock period, commit, and the size,
 
 The two SDC files of a level are written by the timing tool once the
 project's constraints have been read on the final layout and the SS
-parasitics. They stand alone and need none of the project's scripts.
+parasitics. They stand alone, need none of the project's scripts, and time
+every register with the kit's libraries as shipped. The kit's ICG cells
+pass no clock edge in OpenSTA while their test enable is held at 1, so the
+shift SDC of the top sets test_mode on the loads of its buffer tree and
+leaves the cfg_clk gate's test enable free, and takes the test enable of
+every gate that scan_en holds high as 0, in the top and in the low-power
+partition. The functional SDC of the top gives the lane inputs' minimum
+delay on the virtual clocks lane0_pin_clk to lane7_pin_clk, whose edge is
+that at the laneK_clk pin, and their maximum on laneK_clk with the driver
+of the partition's lane_clk pin as reference pin (section 8).
 
 The parasitics are copied from the level's sign-off run, one file for each
 corner. They come from sign-off's own extraction (OpenROAD's RC extraction
@@ -210,39 +219,22 @@ views as they are. On the 24,373 nets of the top that both extractions
 hold, sign-off's has 5.6% less wire capacitance, and the top's two worst
 data paths are 7.3 and 13.0 ps faster at SS on it (hand-off 1.0).
 
-Each SDC is read back alone on the package's netlist and SS parasitics, and
-its worst slack must lie within 2% of the period of the slack of the
-grade's sign-off run. The read-back of the 1.0 GHz packages is given below,
-with sign-off's slack in brackets.
+Each SDC is read back alone on the package's netlist and SS parasitics,
+with the kit's libraries as shipped, and its worst slack must lie within 2%
+of the period of the slack of the build's sign-off run. The read-back of
+the low-power packages on the layouts of the flag clear pass is given
+below, with sign-off's slack in brackets (runs/2026-12-27-flag-clear.rst).
+The top's worst functional path is a lane input, ``lane5_data[23]`` into
+``u_lane5``, in both.
 
 =============== ====== ====================== ====================== ==================
 Level           Mode   Setup at SS (ps)       Hold at SS (ps)        Run
 =============== ====== ====================== ====================== ==================
-``rc_lane``     func   +52.73 (+52.74)        +28.43 (+28.43)        hand-off 1.0
-``rc_lane``     shift  +599.78 (+599.78)      +28.43 (+28.43)        hand-off 1.0
-``alunite_rc``  func   +99.35 (+104.39)       +25.65 (+25.64)        hand-off 1.0
-``alunite_rc``  shift  +435.19 (+435.19)      +19.95 (+19.98)        hand-off 1.0
+``rc_lane``     func   +30.63 (+30.63)        +24.70 (+24.70)        hand-off, low-power
+``rc_lane``     shift  +558.68 (+558.66)      +24.70 (+24.70)        hand-off, low-power
+``alunite_rc``  func   +28.30 (+28.30)        +16.56 (+16.56)        hand-off, low-power
+``alunite_rc``  shift  +284.48 (+284.48)      +21.43 (+21.43)        hand-off, low-power
 =============== ====== ====================== ====================== ==================
-
-The top's functional setup reads back 5.0 ps under sign-off's. The
-core_clk path that sets sign-off's figure reads back at +104.39 ps as well,
-and the difference lies in the lane inputs. Their maximum input delay
-counts from the clock arrival at the driver of the partition's lane_clk pin
-(section 4), which the read-back adds, 144.8 ps for lane 5 at SS. The
-sign-off run reports the same paths from the clock edge at the port, with
-no network delay. The read-back's worst path is then ``lane5_data[8]`` into
-``u_lane5`` at +99.35 ps, which the sign-off run reports at +244.2 ps. A
-timer that drops the reference pin of these input delays finds more setup
-slack on the lane inputs than the SDC gives, by the clock arrival at that
-pin.
-
-Since the low-power build, the top's functional read-back holds the lane
-data and mark inputs apart: it writes their own worst slack, then disables
-them and compares the worst slack of every other path with sign-off's. In
-the low-power build a lane input is the top's worst path, ``lane7_data[27]``
-into ``u_lane7`` at +34.00 ps of setup, which flat timing reads at +32.0 ps
-for lane 5; the rest of the top reads back at +78.78 ps against sign-off's
-+78.78 ps, and +23.94 ps of hold against +19.89 ps.
 
 Two reports go with the files. The Gray bus report is made for each grade,
 and a package holds the one of its grade (runs/gray_report_1100.rst at
@@ -583,15 +575,14 @@ antenna                    not checked, since the kit's technology LEF has no an
                            rule
 top timing                 sign-off times the top through the partition's views, and
                            the flat timing of section 4 is the project's own check
-lane input budget          the top's SDC counts it from the clock arrival at the driver flow, flat timing
-                           of the partition's lane_clk pin, plus the partition's        and read-back at
-                           lane_clk insertion at SS (76 ps at both grades, measured     both grades
+lane input budget          the top's SDC counts it from the clock arrival at the driver sign-off, flow,
+                           of the partition's lane_clk pin, plus the partition's        flat timing and
+                           lane_clk insertion at SS (76 ps at both grades, measured     read-back
                            74.8 and 77.0 ps, 76.11 ps in the six-window derivative
-                           and 116.35 ps in the low-power build); sign-off's run
-                           drops that reference pin
-                           and reports these paths about 145 ps optimistic, so their
-                           setup is judged by the flow's timer, flat timing, make
-                           lane-pin-timing and the read-back, which all pass
+                           and 116.35 ps in the low-power build); the hold budget
+                           counts from the laneK_clk pin's edge, on the virtual
+                           clock laneK_pin_clk, since the timer keeps one
+                           reference pin for each port and clock
 ``scan_en`` bound          the top bounds ``scan_en`` to the partitions' pins at 800 ps sdc-figures at
                            less the partition's delay from its pin to a register with   each grade
                            its setup, plus that register's arc: 702 ps at 1.0 GHz (800
