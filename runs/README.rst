@@ -194,6 +194,22 @@ Record                         Level    Stage          WNS (ps) TNS (ps) Hold   
   (low-power, clean checkout)
 2026-12-26-release-4.0         top      sign-off       +78.8    0        +3.3     0          pass    3,218.5    22,912
   (low-power, clean checkout)
+2026-12-27-flag-clear          top      sign-off       not read not read -0.6     not read   not run not read   not read
+  (low-power, flag clear, case at the cfg_clk gate)
+2026-12-27-flag-clear          top      sign-off       not read not read -0.1     not read   not run not read   not read
+  (low-power, test_mode tree loads set)
+2026-12-27-flag-clear          top      finish         +28.9    0        +10.1    not read   0       not read   23,225
+  (low-power, cfg_clk hold margin)
+2026-12-27-flag-clear          rc_lane  sign-off       +30.6    0        +9.4     0          pass    4,577.4    32,791
+  (low-power, same DEF)
+2026-12-27-flag-clear          top      sign-off       +28.3    0        +2.7     0          pass    3,243.2    23,205
+  (low-power, cfg_clk hold margin)
+2026-12-27-flag-clear          top      flat timing    +22.4    0        +10.0    0          not run not read   not read
+  (low-power, cfg_clk hold margin)
+2026-12-27-flag-clear          rc_lane  sign-off       +54.2    0        +7.8     0          pass    not read   not read
+  (ECO 2, same DEF)
+2026-12-27-flag-clear          top      sign-off       +94.9    0        +4.3     0          pass    3,146.8    not read
+  (ECO 2 on the new base)
 ============================== ======== ============== ======== ======== ======== ========== ======= ========== =======
 
 2 Pictures

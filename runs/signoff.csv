@@ -50,35 +50,35 @@ alunite_rc_eco1,wire_length_um,421517
 alunite_rc_eco2,bench_latency_cycles,13
 alunite_rc_eco2,bench_latency_spread_cycles,0
 alunite_rc_eco2,bench_samples_per_cycle,32
-alunite_rc_eco2,cell_area_um2,3160.8
+alunite_rc_eco2,cell_area_um2,3146.82
 alunite_rc_eco2,core_area_um2,116430
 alunite_rc_eco2,die_area_um2,116942
-alunite_rc_eco2,excepted_endpoints,8746
-alunite_rc_eco2,exceptions,9
-alunite_rc_eco2,hold_slack_ns,0.005716
+alunite_rc_eco2,excepted_endpoints,8800
+alunite_rc_eco2,exceptions,12
+alunite_rc_eco2,hold_slack_ns,0.004274
 alunite_rc_eco2,max_delays_ns,0.8
 alunite_rc_eco2,period_ns,1
-alunite_rc_eco2,power_mw,265.437
-alunite_rc_eco2,setup_slack_ns,0.101728
-alunite_rc_eco2,synth_cells,14373
-alunite_rc_eco2,timed_endpoints,28077
-alunite_rc_eco2,wire_length_um,417652
+alunite_rc_eco2,power_mw,265.443
+alunite_rc_eco2,setup_slack_ns,0.094862
+alunite_rc_eco2,synth_cells,14423
+alunite_rc_eco2,timed_endpoints,28208
+alunite_rc_eco2,wire_length_um,416486
 alunite_rc_lp,bench_latency_cycles,13
 alunite_rc_lp,bench_latency_spread_cycles,0
 alunite_rc_lp,bench_samples_per_cycle,32
-alunite_rc_lp,cell_area_um2,3218.51
+alunite_rc_lp,cell_area_um2,3243.23
 alunite_rc_lp,core_area_um2,109963
 alunite_rc_lp,die_area_um2,110461
-alunite_rc_lp,excepted_endpoints,8770
-alunite_rc_lp,exceptions,9
-alunite_rc_lp,hold_slack_ns,0.003257
+alunite_rc_lp,excepted_endpoints,8824
+alunite_rc_lp,exceptions,13
+alunite_rc_lp,hold_slack_ns,0.002686
 alunite_rc_lp,max_delays_ns,0.8
 alunite_rc_lp,period_ns,1
-alunite_rc_lp,power_mw,223.104
-alunite_rc_lp,setup_slack_ns,0.078783
-alunite_rc_lp,synth_cells,14339
-alunite_rc_lp,timed_endpoints,28113
-alunite_rc_lp,wire_length_um,411592
+alunite_rc_lp,power_mw,223.134
+alunite_rc_lp,setup_slack_ns,0.028298
+alunite_rc_lp,synth_cells,14713
+alunite_rc_lp,timed_endpoints,28244
+alunite_rc_lp,wire_length_um,417114
 alunite_rc_rev2,bench_latency_cycles,13
 alunite_rc_rev2,bench_latency_spread_cycles,0
 alunite_rc_rev2,bench_samples_per_cycle,32
@@ -186,7 +186,7 @@ rc_lane_lp,cell_area_um2,4577.36
 rc_lane_lp,core_area_um2,7051.12
 rc_lane_lp,die_area_um2,7456.56
 rc_lane_lp,excepted_endpoints,12570
-rc_lane_lp,exceptions,19
+rc_lane_lp,exceptions,20
 rc_lane_lp,hold_slack_ns,0.009446
 rc_lane_lp,max_delays_ns,0.8
 rc_lane_lp,period_ns,1
