@@ -270,10 +270,11 @@ TAP_SELECT      TAP_VALUE shows the new tap within 8 cfg_clk cycles. A TAP_VALUE
 
 A write that leaves WIN_DELAY w unchanged still starts the outage of window w.
 A write to WIN_DELAY w with no byte strobe set still starts the outage. A flag
-pulse from a lane wins over a W1C clear at the same edge. After a sweep,
-PROBE_STATUS keeps the last probed delay. A read returns the register value at
-the edge where the read address is accepted. A read and a write accepted at
-the same edge, to the same register, return the old value.
+pulse from a lane wins over a W1C clear at the same edge, and a W1C completing
+at edge w clears only the flags that a read accepted at w returns. After a
+sweep, PROBE_STATUS keeps the last probed delay. A read returns the register
+value at the edge where the read address is accepted. A read and a write
+accepted at the same edge, to the same register, return the old value.
 
 4.3 Lane status
 ---------------

@@ -573,6 +573,14 @@ ECO 2           0x03       4       base 0x02 layout, metal layers only          
 six windows     0x03       6       1.0 GHz, full flow, with spare cells          ``WINDOWS=6``
 =============== ========== ======= ============================================= ================
 
+Every build also carries the lane flag clear, a patch applied after those
+of its revision, which leaves the ID register as it is. A W1C of
+LANE_STATUS clears only the flags that a read at the edge of its write
+returns (Alunite-RC interface, section 4.2). Before the patch the clear
+acted at two core edges and lost a flag pulse that reached the register
+at the write's edge or the next. Each top was laid out again with it, and
+each ECO was made again on its new base.
+
 Every later revision is built from the released RTL with the patches of
 eco/ applied in order to a copy. The revision 0x02 base has the outline,
 pins, SRAM places, power grid and clock structure of release 1.0, and adds
