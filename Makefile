@@ -620,6 +620,7 @@ help:
 	@echo "make top-unit-revisions             the top unit tests on the same copies"
 	@echo "make vector-check-bad               the vector check on wrong revisions and window counts, which must fail"
 	@echo "make eco-tests-rerun                both ECOs' directed tests on the patched RTL and the RTL each starts from"
+	@echo "make flag-clear-test                the flag clear test on the build's RTL (flag-clear-test-bad: before the patch)"
 	@echo "make LOW_POWER=1 LEVEL=rc_lane      the low-power build by the whole flow, in build/lp/"
 	@echo "make LOW_POWER=1 final-equivalence-levels  its final netlists proved against revision 0x03 (partition)"
 	@echo "                                    and against its own RTL (top)"
