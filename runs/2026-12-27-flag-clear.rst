@@ -112,13 +112,17 @@ layouts, and the low-power top then ran again with ``--release``:
    SIGNOFF PASS alunite_rc_lp: 30 passed; not applicable: frozen, antenna, rebuilt, faults
    SIGNOFF PASS rc_lane_eco2: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
    SIGNOFF PASS alunite_rc_eco2: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS rc_lane_w6: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS alunite_rc_w6: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 ECO 2 ran on the new revision 0x02 base as before: the spare mapping took
 one register onto one spare cell with six pin moves, the stage rerouted 13
 nets of the top in four hold rounds, and no cell was added, removed, moved
 or resized. Its top signed off at +94.9 ps of setup and +4.3 ps of hold,
 265.4 mW and a drop of 1.36%. rc_lane_eco2 ran with ``--release`` and
-alunite_rc_eco2 with ``--record``.
+alunite_rc_eco2 with ``--record``. The derivative's top signed off at
++39.4 ps of setup and +6.6 ps of hold, 366.1 mW and a drop of 1.50%, with
+``--record``, and its partition with ``--release``.
 
 The low-power top signed off at +28.3 ps of setup and +2.7 ps of hold,
 223.13 mW against its goal of 245.0 mW and a drop of 1.06%. Its worst
@@ -141,8 +145,8 @@ kit's libraries as shipped, every slack within 0.2 ps of sign-off's
 4 Not done
 ==========
 
-The tops of the 1.0 and 1.1 GHz builds, ECO 1, the revision 0x02 base
-and the derivative were laid out again and passed every own check, but
+The tops of the 1.0 and 1.1 GHz builds, ECO 1 and the revision 0x02 base
+were laid out again and passed every own check, but
 were not signed off again, and neither were their partitions, whose DEFs
 equal their releases'. Their hand-off packages were not
 rebuilt, since make handoff needs both levels' sign-off runs of the

@@ -210,6 +210,10 @@ Record                         Level    Stage          WNS (ps) TNS (ps) Hold   
   (ECO 2, same DEF)
 2026-12-27-flag-clear          top      sign-off       +94.9    0        +4.3     0          pass    3,146.8    not read
   (ECO 2 on the new base)
+2026-12-27-flag-clear          rc_lane  sign-off       +51.6    0        +8.9     0          pass    not read   not read
+  (six windows, same DEF)
+2026-12-27-flag-clear          top      sign-off       +39.4    0        +6.6     0          pass    3,964.0    not read
+  (six windows)
 ============================== ======== ============== ======== ======== ======== ========== ======= ========== =======
 
 2 Pictures

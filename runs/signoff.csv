@@ -102,19 +102,19 @@ alunite_rc_w6,bench_upper_windows_converged_db,18.1
 alunite_rc_w6,bench_upper_windows_moved_db,-0.7
 alunite_rc_w6,bench_upper_windows_restored_db,18.1
 alunite_rc_w6,bench_upper_windows_start_db,-0.1
-alunite_rc_w6,cell_area_um2,3937.69
+alunite_rc_w6,cell_area_um2,3963.97
 alunite_rc_w6,core_area_um2,150270
 alunite_rc_w6,die_area_um2,150851
-alunite_rc_w6,excepted_endpoints,10390
-alunite_rc_w6,exceptions,9
-alunite_rc_w6,hold_slack_ns,0.008
+alunite_rc_w6,excepted_endpoints,10444
+alunite_rc_w6,exceptions,12
+alunite_rc_w6,hold_slack_ns,0.006576
 alunite_rc_w6,max_delays_ns,0.8
 alunite_rc_w6,period_ns,1
-alunite_rc_w6,power_mw,365.991
-alunite_rc_w6,setup_slack_ns,0.044537
-alunite_rc_w6,synth_cells,17048
-alunite_rc_w6,timed_endpoints,34091
-alunite_rc_w6,wire_length_um,557561
+alunite_rc_w6,power_mw,366.139
+alunite_rc_w6,setup_slack_ns,0.039401
+alunite_rc_w6,synth_cells,17139
+alunite_rc_w6,timed_endpoints,34222
+alunite_rc_w6,wire_length_um,566721
 rc_lane,bench_latency_cycles,13
 rc_lane,bench_latency_spread_cycles,0
 rc_lane,bench_samples_per_cycle,32
