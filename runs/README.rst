@@ -173,9 +173,9 @@ Record                         Level    Stage          WNS (ps) TNS (ps) Hold   
 2026-12-26-release-3.0         top      flat timing    +37.2    0        +9.8     0          not run not read   not read
   (w6, clean checkout)
 2026-12-26-lp-first-pass       rc_lane  finish         +32.8    0        +10.0    not read   0       4,927.5    31,401
-  (low-power, gates, 109.3 x 72.9)
+  (gates, 109.3 x 72.9)
 2026-12-26-lp-first-pass       rc_lane  sign-off       +35.7    0        +7.4     0          fail    4,921.4    not read
-  (low-power, gates, 109.3 x 72.9)
+  (gates, 109.3 x 72.9)
 2026-12-26-lp-power            rc_lane  finish         +33.8    0        +10.0    not read   0       not read   31,449
   (smaller clock buffers)
 2026-12-26-lp-power            rc_lane  finish         +24.1    0        +10.1    not read   0       4,578.7    32,824
@@ -195,17 +195,17 @@ Record                         Level    Stage          WNS (ps) TNS (ps) Hold   
 2026-12-26-release-4.0         top      sign-off       +78.8    0        +3.3     0          pass    3,218.5    22,912
   (low-power, clean checkout)
 2026-12-27-flag-clear          top      sign-off       not read not read -0.6     not read   not run not read   not read
-  (low-power, flag clear, case at the cfg_clk gate)
+  (low-power, cfg gate SE 0)
 2026-12-27-flag-clear          top      sign-off       not read not read -0.1     not read   not run not read   not read
-  (low-power, test_mode tree loads set)
+  (low-power, tree loads)
 2026-12-27-flag-clear          top      finish         +28.9    0        +10.1    not read   0       not read   23,225
-  (low-power, cfg_clk hold margin)
+  (low-power, hold margin)
 2026-12-27-flag-clear          rc_lane  sign-off       +30.6    0        +9.4     0          pass    4,577.4    32,791
   (low-power, same DEF)
 2026-12-27-flag-clear          top      sign-off       +28.3    0        +2.7     0          pass    3,243.2    23,205
-  (low-power, cfg_clk hold margin)
+  (low-power, hold margin)
 2026-12-27-flag-clear          top      flat timing    +22.4    0        +10.0    0          not run not read   not read
-  (low-power, cfg_clk hold margin)
+  (low-power, hold margin)
 2026-12-27-flag-clear          rc_lane  sign-off       +54.2    0        +7.8     0          pass    not read   not read
   (ECO 2, same DEF)
 2026-12-27-flag-clear          top      sign-off       +94.9    0        +4.3     0          pass    3,146.8    not read
