@@ -137,10 +137,10 @@ copy, the flag clear test and its bad input, both ECOs' equivalence and
 directed tests, the derivative's windows test and the 20-reset reports,
 and for the low-power build the final equivalence, the cell account, the
 crossing runs, the lane and top unit tests of five copies, both ECOs'
-directed tests again and own-checks-bad. make LOW_POWER=1 handoff and make
-ECO=2 handoff built and read back both packages of each build with the
-kit's libraries as shipped, every slack within 0.2 ps of sign-off's
-(Alunite-RC integration notes, section 2).
+directed tests again and own-checks-bad. make handoff of the low-power
+build, ECO 2 and the derivative built and read back both packages of each
+with the kit's libraries as shipped, every slack within 0.2 ps of
+sign-off's (Alunite-RC integration notes, section 2).
 
 4 Not done
 ==========
