@@ -396,24 +396,25 @@ grade-signoff:
 	if [ -n "$$missed" ]; then echo "signoff: missed at $(BUILD_NAME):$$missed"; exit 1; fi; \
 	echo "signoff: at $(BUILD_NAME) every sign-off run ended in PASS, or OPEN on signoff/pending, and every own check passed"
 
-# make signoff signs off the low-power build. The earlier builds' final DEFs
-# are rebuilt beside it and held to those of the layout pass that carried
-# the flag clear into every build (flow/release_defs.mk).
-# SIGNOFF_BUILDS="GRADE=1000 ECO=1 GRADE=1100 REV=2 ECO=2 WINDOWS=6
-# LOW_POWER=1" runs every build's sign-off: the release layouts, ECO 1 on
-# them, the 1.1 GHz grade, the revision 0x02 base, ECO 2 on it, the
-# derivative and the low-power build.
-SIGNOFF_BUILDS ?= LOW_POWER=1
+# make signoff signs off all seven builds in turn: the 1.0 GHz grade, ECO 1
+# on its layouts, the 1.1 GHz grade, the revision 0x02 base, ECO 2 on it,
+# the derivative and the low-power build. SIGNOFF_BUILDS may name fewer.
+# The six earlier builds' final DEFs are then held to those of the layout
+# pass that carried the flag clear into every build (flow/release_defs.mk).
+# An earlier build that the loop does not sign off is rebuilt after it, so
+# that no two makes work in one folder (ECO 1 reads the 1.0 GHz layouts).
+SIGNOFF_BUILDS ?= $(RELEASE_DEFS_BUILDS) LOW_POWER=1
+SIGNOFF_DEFS_BUILDS = $(filter-out $(SIGNOFF_BUILDS),$(RELEASE_DEFS_BUILDS))
 SIGNOFF_DEFS_LOG = $(BUILD_ROOT)/checks/release_defs.log
 
 signoff:
 	@mkdir -p $(dir $(SIGNOFF_DEFS_LOG))
-	@$(MAKE) --no-print-directory -j1 release-defs > $(SIGNOFF_DEFS_LOG) 2>&1 & defs=$$!; \
-	missed=""; \
+	@missed=""; \
 	for build in $(SIGNOFF_BUILDS); do \
 	  $(MAKE) --no-print-directory $$build grade-signoff || missed="$$missed $$build"; \
 	done; \
-	wait $$defs || missed="$$missed release-defs"; \
+	$(MAKE) --no-print-directory -j1 release-defs RELEASE_DEFS_BUILDS="$(SIGNOFF_DEFS_BUILDS)" \
+	  > $(SIGNOFF_DEFS_LOG) 2>&1 || missed="$$missed release-defs"; \
 	tail -3 $(SIGNOFF_DEFS_LOG); \
 	if [ -n "$$missed" ]; then echo "signoff: missed at$$missed"; exit 1; fi; \
 	echo "signoff: every build ran through and the earlier final DEFs equal $(RELEASE_DEFS_SUMS); each level's last line gives its verdict"
@@ -592,7 +593,7 @@ help:
 	@echo "make LEVEL=rc_lane check-floorplan  placed design against the floorplan targets"
 	@echo "make LEVEL=rc_lane early            early sign-off of constraints and taps"
 	@echo "make LEVEL=rc_lane level-signoff    the sign-off run of the level"
-	@echo "make signoff                        the low-power build's sign-off and own checks, and the earlier DEFs"
+	@echo "make signoff                        every build's sign-off and own checks, and the earlier DEFs"
 	@echo "make release-defs                   the earlier builds' final DEFs, held to runs/2026-12-27-defs.sha256"
 	@echo "make GRADE=1100 grade-signoff       one grade: both levels, their sign-off runs and the own checks"
 	@echo "make ECO=1 LEVEL=rc_lane eco        ECO 1 on the level's routed 1.0 GHz release, in build/eco1/"

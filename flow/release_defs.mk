@@ -3,7 +3,7 @@
 # Final DEFs of the earlier builds against their releases
 # ==========================================================================
 
-.PHONY: release-defs release-defs-check release-defs-check-bad
+.PHONY: release-defs release-defs-build release-defs-check release-defs-check-bad
 
 # --------------------------------------------------------------------------
 # Rebuild and compare
@@ -18,14 +18,16 @@
 RELEASE_DEFS_BUILDS := GRADE=1000 ECO=1 GRADE=1100 REV=2 ECO=2 WINDOWS=6
 RELEASE_DEFS_SUMS   := runs/2026-12-27-defs.sha256
 
-release-defs:
+release-defs: release-defs-build
+	$(MAKE) --no-print-directory release-defs-check
+
+release-defs-build:
 	@missed=""; \
 	for build in $(RELEASE_DEFS_BUILDS); do \
 	  { $(MAKE) --no-print-directory $$build LEVEL=rc_lane all && \
 	    $(MAKE) --no-print-directory $$build LEVEL=alunite_rc finish; } || missed="$$missed $$build"; \
 	done; \
 	if [ -n "$$missed" ]; then echo "release-defs: the flow failed at$$missed"; exit 1; fi
-	$(MAKE) --no-print-directory release-defs-check
 
 release-defs-check:
 	@test -s $(RELEASE_DEFS_SUMS) || { echo "FAIL release_defs: no sums in $(RELEASE_DEFS_SUMS)"; exit 1; }
