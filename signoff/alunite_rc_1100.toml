@@ -23,4 +23,4 @@ sdc  = ["constraints/alunite_rc_shift.sdc"]
 # ---------------------------------------------------------------- power
 # The workload that gives the activity runs at the grade's period.
 [power]
-workload = "test=workload +period_ns=0.909"
+workload = "test=workload,cases=cases +period_ns=0.909"

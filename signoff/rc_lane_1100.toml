@@ -22,4 +22,4 @@ sdc  = ["constraints/rc_lane_shift.sdc"]
 # ---------------------------------------------------------------- power
 # The workload that gives the activity runs at the grade's period.
 [power]
-workload = "test=workload +period_ns=0.909"
+workload = "test=workload,cases=cases +period_ns=0.909"
