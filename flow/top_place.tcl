@@ -177,6 +177,31 @@ buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
 set_max_fanout $::env(MAX_FANOUT) [current_design]
 source flow/test_mode_tree.tcl
 
+# buffer_ports leaves test_mode out, since the constraints hold it by case
+# analysis, and the tree's repair can leave logic on the port's own net: in
+# the 1.0 GHz top of the flag clear pass the port drove the cfg_clk gate's
+# test enable, an AO21 and an OR2 beside the tree's root inverter, which
+# sign-off's port buffer check refuses. Such loads get a port buffer of
+# their own, kept through the later repairs. Where every load is a buffer
+# or an inverter, nothing changes.
+set port_logic_pins {}
+foreach pin [get_pins -quiet -of_objects [get_nets test_mode] -filter "direction == input"] {
+  set ref [get_property [get_cells -of_objects $pin] ref_name]
+  if {![regexp {^(BUF|INV)} $ref]} {
+    lappend port_logic_pins $pin
+  }
+}
+if {[llength $port_logic_pins]} {
+  insert_buffer -buffer_cell $::env(PORT_BUFFER) -net test_mode \
+    -load_pins $port_logic_pins -buffer_name test_mode_port_buffer
+  set port_buffer_net [get_nets -of_objects [lindex $port_logic_pins 0]]
+  set port_buffer [get_cells -of_objects [get_pins -of_objects $port_buffer_net -filter "direction == output"]]
+  set_dont_touch $port_buffer
+  puts "test_mode port: [llength $port_logic_pins] logic loads behind [get_full_name $port_buffer]"
+} else {
+  puts "test_mode port: every load is a buffer or an inverter"
+}
+
 # At six windows setup repair on placement took out the buffer of an AXI
 # address input, and sign-off wants one between every port and its logic,
 # so there it removes no buffer.
