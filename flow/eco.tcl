@@ -32,18 +32,29 @@ proc find_instance {name} {
 }
 
 # An input port is read after its buffers, as the release logic reads it,
-# so that the port keeps its load and the new cone its hold padding.
+# so that the port keeps its load and the new cone its hold padding. A net
+# whose loads are one buffer and the inverters of a buffer tree is followed
+# through the buffer too: the test_mode port drives its tree's root inverter
+# and the port buffer of the logic that reads it.
 proc buffered_port {net} {
   while {$net ne "NULL"} {
-    set loads [$net getITerms]
-    if {[llength $loads] != 1} {
+    set buffers {}
+    set logic 0
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} {
+        continue
+      }
+      set master [[[$load getInst] getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend buffers [$load getInst]
+      } elseif {![string match INV* $master]} {
+        incr logic
+      }
+    }
+    if {$logic || [llength $buffers] != 1} {
       break
     }
-    set buffer [[lindex $loads 0] getInst]
-    if {![string match BUF* [[$buffer getMaster] getName]]} {
-      break
-    }
-    set net [[$buffer findITerm Y] getNet]
+    set net [[[lindex $buffers 0] findITerm Y] getNet]
   }
   return $net
 }
@@ -237,6 +248,25 @@ foreach net [$block getNets] {
     lappend kept_nets $net
   }
 }
+# The top's shift constraints set test_mode on the loads of its buffer tree
+# as they stood when the constraints were read. A new cell that reads the
+# tree takes the same value, else hold repair pads a path from the port that
+# sign-off, reading the constraints on the final netlist, holds constant: 73
+# hold buffers behind test_mode in ECO 1's top.
+if {[llength [info procs tree_loads]]} {
+  set_mode shift
+  set cased 0
+  foreach load [tree_loads [get_nets test_mode] 1] {
+    lassign $load pin value gate
+    if {!$gate} {
+      set_case_analysis $value $pin
+      incr cased
+    }
+  }
+  puts "eco: test_mode held at $cased loads of its tree in shift mode"
+  set_mode func
+}
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_OPTIONS)

@@ -28,12 +28,13 @@ sdc  = ["constraints/alunite_rc_shift.sdc"]
 [frozen]
 start  = "build/alunite_rc/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["_22866_", "_22870_", "_22876_", "_22880_", "_22888_", "_22889_", "_22890_", "_22891_",
-          "_22892_", "_22893_", "_22906_", "_22910_", "_22914_", "_22915_", "_22916_", "_22922_",
-          "_22923_", "_22924_", "_22927_", "_22928_", "_22930_", "_22931_", "_22934_", "_22935_",
-          "_22941_", "_22942_", "_22943_", "_22944_", "_22945_", "_22946_", "_22947_", "_22950_",
-          "_22953_", "_22954_", "_22956_", "_22957_", "_22958_", "_22959_", "_22960_", "_22961_",
-          "hold8651", "hold8652", "rebuffer4704"]
+except = ["_22961_", "_22965_", "_22969_", "_22974_", "_22976_", "_22977_", "_22991_", "_22992_",
+          "_22993_", "_22994_", "_22995_", "_22996_", "_22998_", "_22999_", "_23002_", "_23005_",
+          "_23006_", "_23007_", "_23008_", "_23012_", "_23016_", "_23017_", "_23018_", "_23019_",
+          "_23021_", "_23022_", "_23025_", "_23028_", "_23029_", "_23032_", "_23033_", "_23034_",
+          "_23035_", "_23036_", "_23037_", "_23038_", "hold7369", "hold7371", "rebuffer3286",
+          "rebuffer4028", "rebuffer4029", "rebuffer4042", "rebuffer4043", "rebuffer4068",
+          "rebuffer4069", "rebuffer4080", "rebuffer4081"]
 reason = "ECO 1 changes the revision field of the ID register; the listed gates drove only the replaced cones"
 
 # ---------------------------------------------------------------- goals
