@@ -10,11 +10,12 @@
 # --------------------------------------------------------------------------
 # Each earlier build is made again from this checkout, the partition with
 # its views first, since the top reads them, and every final DEF must equal
-# that of the layout pass that carried the flag clear into every build,
-# byte for byte. runs/2026-12-27-defs.sha256 holds the sums, written by
-# sha256sum from that pass's final DEFs (runs/2026-12-27-flag-clear.rst).
-# The partitions' equal their releases' (runs/release-3.0-defs.sha256), so
-# their sign-off stands; which tops signed off again is in the README.
+# the signed-off one of the layout pass that carried the flag clear into
+# every build, byte for byte. runs/2026-12-27-defs.sha256 holds the sums,
+# written by sha256sum from that pass's final DEFs, with the 1.0 GHz and
+# ECO 1 tops as laid out again with the test_mode port buffer
+# (runs/2026-12-27-flag-clear.rst, runs/2026-12-27-signoff-pass.rst). The
+# partitions' equal their releases' (runs/release-3.0-defs.sha256).
 RELEASE_DEFS_BUILDS := GRADE=1000 ECO=1 GRADE=1100 REV=2 ECO=2 WINDOWS=6
 RELEASE_DEFS_SUMS   := runs/2026-12-27-defs.sha256
 

@@ -45,7 +45,7 @@ not reported here. Their delay is bounded by set_max_delay.
 2.1 SS corner
 -------------
 
-The session read build/eco1/rc_lane/6_final.v, build/eco1/rc_lane/6_final.spef, and wrote its report at 2026-12-26 00:51 UTC.
+The session read build/eco1/rc_lane/6_final.v, build/eco1/rc_lane/6_final.spef, and wrote its report at 2026-12-27 14:57 UTC.
 The table gives each bit.
 
 =================== === ========= ========= ======================== =============
@@ -68,7 +68,7 @@ u_buffer.write_gray 28.3   2.7  81.0              163.5
 2.2 FF corner
 -------------
 
-The session read build/eco1/rc_lane/6_final.v, build/eco1/rc_lane/6_final.spef, and wrote its report at 2026-12-26 00:51 UTC.
+The session read build/eco1/rc_lane/6_final.v, build/eco1/rc_lane/6_final.spef, and wrote its report at 2026-12-27 14:57 UTC.
 The table gives each bit.
 
 =================== === ========= ========= ======================== =============
@@ -94,44 +94,44 @@ u_buffer.write_gray 14.6   1.7  41.6              89.8
 3.1 SS corner
 -------------
 
-The session read build/eco1/rc_lane/6_final.v, build/eco1/alunite_rc/6_final.v, build/eco1/alunite_rc/6_final.spef, build/eco1/rc_lane/6_final.spef, and wrote its report at 2026-12-26 00:52 UTC.
+The session read build/eco1/rc_lane/6_final.v, build/eco1/alunite_rc/6_final.v, build/eco1/alunite_rc/6_final.spef, build/eco1/rc_lane/6_final.spef, and wrote its report at 2026-12-27 14:57 UTC.
 The table gives each bit.
 
 =========================== === ========= ========= ======================== =============
 Bus                         Bit Insertion Pin delay Port delay, late arrival Early arrival
 =========================== === ========= ========= ======================== =============
-u_lane0/u_buffer.write_gray 0   198.6     80.8      279.4                    239.3
-u_lane0/u_buffer.write_gray 1   198.2     79.1      277.3                    237.6
-u_lane0/u_buffer.write_gray 2   199.0     81.0      280.0                    239.8
-u_lane0/u_buffer.write_gray 3   199.0     80.1      279.1                    239.0
-u_lane1/u_buffer.write_gray 0   198.9     80.8      279.7                    239.6
-u_lane1/u_buffer.write_gray 1   198.5     79.1      277.6                    237.9
-u_lane1/u_buffer.write_gray 2   199.3     81.0      280.3                    240.1
-u_lane1/u_buffer.write_gray 3   199.3     80.1      279.4                    239.2
-u_lane2/u_buffer.write_gray 0   198.1     80.8      278.8                    238.8
-u_lane2/u_buffer.write_gray 1   197.7     79.1      276.8                    237.1
-u_lane2/u_buffer.write_gray 2   198.5     81.0      279.5                    239.4
-u_lane2/u_buffer.write_gray 3   198.5     80.1      278.6                    238.5
-u_lane3/u_buffer.write_gray 0   195.0     80.8      275.8                    236.1
-u_lane3/u_buffer.write_gray 1   194.7     79.1      273.8                    234.4
-u_lane3/u_buffer.write_gray 2   195.5     81.0      276.4                    236.6
-u_lane3/u_buffer.write_gray 3   195.4     80.1      275.5                    235.8
-u_lane4/u_buffer.write_gray 0   235.5     80.8      316.3                    272.2
-u_lane4/u_buffer.write_gray 1   235.1     79.1      314.2                    270.5
-u_lane4/u_buffer.write_gray 2   235.9     81.0      316.9                    272.7
-u_lane4/u_buffer.write_gray 3   235.9     80.1      316.0                    271.9
-u_lane5/u_buffer.write_gray 0   229.6     80.8      310.4                    266.9
-u_lane5/u_buffer.write_gray 1   229.3     79.1      308.4                    265.2
-u_lane5/u_buffer.write_gray 2   230.1     81.0      311.0                    267.4
-u_lane5/u_buffer.write_gray 3   230.0     80.1      310.1                    266.6
-u_lane6/u_buffer.write_gray 0   227.7     80.8      308.4                    265.2
-u_lane6/u_buffer.write_gray 1   227.3     79.1      306.4                    263.5
-u_lane6/u_buffer.write_gray 2   228.1     81.0      309.1                    265.7
-u_lane6/u_buffer.write_gray 3   228.1     80.1      308.2                    264.8
-u_lane7/u_buffer.write_gray 0   233.2     80.8      314.0                    270.2
-u_lane7/u_buffer.write_gray 1   232.8     79.1      312.0                    268.5
-u_lane7/u_buffer.write_gray 2   233.6     81.0      314.6                    270.7
-u_lane7/u_buffer.write_gray 3   233.6     80.1      313.7                    269.8
+u_lane0/u_buffer.write_gray 0   203.0     80.8      283.8                    243.5
+u_lane0/u_buffer.write_gray 1   202.7     79.1      281.8                    241.8
+u_lane0/u_buffer.write_gray 2   203.5     81.0      284.4                    244.0
+u_lane0/u_buffer.write_gray 3   203.4     80.1      283.5                    243.2
+u_lane1/u_buffer.write_gray 0   197.8     80.8      278.6                    238.6
+u_lane1/u_buffer.write_gray 1   197.5     79.1      276.6                    236.9
+u_lane1/u_buffer.write_gray 2   198.3     81.0      279.3                    239.2
+u_lane1/u_buffer.write_gray 3   198.3     80.1      278.4                    238.3
+u_lane2/u_buffer.write_gray 0   200.1     80.8      280.9                    240.7
+u_lane2/u_buffer.write_gray 1   199.8     79.1      278.9                    239.0
+u_lane2/u_buffer.write_gray 2   200.6     81.0      281.6                    241.2
+u_lane2/u_buffer.write_gray 3   200.6     80.1      280.7                    240.4
+u_lane3/u_buffer.write_gray 0   197.7     80.8      278.5                    238.5
+u_lane3/u_buffer.write_gray 1   197.3     79.1      276.5                    236.8
+u_lane3/u_buffer.write_gray 2   198.1     81.0      279.1                    239.0
+u_lane3/u_buffer.write_gray 3   198.1     80.1      278.2                    238.2
+u_lane4/u_buffer.write_gray 0   246.6     80.8      327.3                    282.4
+u_lane4/u_buffer.write_gray 1   246.2     79.1      325.3                    280.7
+u_lane4/u_buffer.write_gray 2   247.0     81.0      328.0                    282.9
+u_lane4/u_buffer.write_gray 3   247.0     80.1      327.1                    282.1
+u_lane5/u_buffer.write_gray 0   231.2     80.8      312.0                    268.4
+u_lane5/u_buffer.write_gray 1   230.9     79.1      310.0                    266.7
+u_lane5/u_buffer.write_gray 2   231.7     81.0      312.7                    268.9
+u_lane5/u_buffer.write_gray 3   231.7     80.1      311.8                    268.0
+u_lane6/u_buffer.write_gray 0   236.3     80.8      317.1                    273.0
+u_lane6/u_buffer.write_gray 1   236.0     79.1      315.1                    271.3
+u_lane6/u_buffer.write_gray 2   236.7     81.0      317.7                    273.5
+u_lane6/u_buffer.write_gray 3   236.7     80.1      316.8                    272.7
+u_lane7/u_buffer.write_gray 0   234.3     80.8      315.1                    271.2
+u_lane7/u_buffer.write_gray 1   234.0     79.1      313.1                    269.5
+u_lane7/u_buffer.write_gray 2   234.8     81.0      315.8                    271.7
+u_lane7/u_buffer.write_gray 3   234.8     80.1      314.9                    270.8
 =========================== === ========= ========= ======================== =============
 
 The spread and the longest delays of each bus are given below.
@@ -139,57 +139,57 @@ The spread and the longest delays of each bus are given below.
 =========================== ====== ==== ================= ==================
 Bus                         Spread Skew Longest pin delay Longest port delay
 =========================== ====== ==== ================= ==================
-u_lane0/u_buffer.write_gray 42.4   2.7  81.0              280.0
-u_lane1/u_buffer.write_gray 42.4   2.7  81.0              280.3
-u_lane2/u_buffer.write_gray 42.4   2.7  81.0              279.5
-u_lane3/u_buffer.write_gray 42.1   2.7  81.0              276.4
-u_lane4/u_buffer.write_gray 46.4   2.7  81.0              316.9
-u_lane5/u_buffer.write_gray 45.8   2.7  81.0              311.0
-u_lane6/u_buffer.write_gray 45.6   2.7  81.0              309.1
-u_lane7/u_buffer.write_gray 46.2   2.7  81.0              314.6
+u_lane0/u_buffer.write_gray 42.7   2.7  81.0              284.4
+u_lane1/u_buffer.write_gray 42.3   2.7  81.0              279.3
+u_lane2/u_buffer.write_gray 42.6   2.7  81.0              281.6
+u_lane3/u_buffer.write_gray 42.3   2.7  81.0              279.1
+u_lane4/u_buffer.write_gray 47.3   2.7  81.0              328.0
+u_lane5/u_buffer.write_gray 46.0   2.7  81.0              312.7
+u_lane6/u_buffer.write_gray 46.5   2.7  81.0              317.7
+u_lane7/u_buffer.write_gray 46.3   2.7  81.0              315.8
 =========================== ====== ==== ================= ==================
 
 3.2 FF corner
 -------------
 
-The session read build/eco1/rc_lane/6_final.v, build/eco1/alunite_rc/6_final.v, build/eco1/alunite_rc/6_final.spef, build/eco1/rc_lane/6_final.spef, and wrote its report at 2026-12-26 00:52 UTC.
+The session read build/eco1/rc_lane/6_final.v, build/eco1/alunite_rc/6_final.v, build/eco1/alunite_rc/6_final.spef, build/eco1/rc_lane/6_final.spef, and wrote its report at 2026-12-27 14:57 UTC.
 The table gives each bit.
 
 =========================== === ========= ========= ======================== =============
 Bus                         Bit Insertion Pin delay Port delay, late arrival Early arrival
 =========================== === ========= ========= ======================== =============
-u_lane0/u_buffer.write_gray 0   108.5     41.5      150.0                    129.5
-u_lane0/u_buffer.write_gray 1   108.1     40.9      148.9                    128.4
-u_lane0/u_buffer.write_gray 2   109.0     41.6      150.6                    130.0
-u_lane0/u_buffer.write_gray 3   108.9     41.3      150.2                    129.5
-u_lane1/u_buffer.write_gray 0   108.6     41.5      150.1                    129.6
-u_lane1/u_buffer.write_gray 1   108.2     40.9      149.1                    128.6
-u_lane1/u_buffer.write_gray 2   109.1     41.6      150.7                    130.1
-u_lane1/u_buffer.write_gray 3   109.1     41.3      150.4                    129.7
-u_lane2/u_buffer.write_gray 0   108.2     41.5      149.7                    129.2
-u_lane2/u_buffer.write_gray 1   107.8     40.9      148.7                    128.2
-u_lane2/u_buffer.write_gray 2   108.7     41.6      150.3                    129.7
-u_lane2/u_buffer.write_gray 3   108.7     41.3      149.9                    129.3
-u_lane3/u_buffer.write_gray 0   107.0     41.5      148.5                    128.2
-u_lane3/u_buffer.write_gray 1   106.6     40.9      147.5                    127.1
-u_lane3/u_buffer.write_gray 2   107.5     41.6      149.1                    128.7
-u_lane3/u_buffer.write_gray 3   107.5     41.3      148.8                    128.2
-u_lane4/u_buffer.write_gray 0   131.1     41.5      172.6                    149.7
-u_lane4/u_buffer.write_gray 1   130.7     40.9      171.6                    148.6
-u_lane4/u_buffer.write_gray 2   131.6     41.6      173.2                    150.2
-u_lane4/u_buffer.write_gray 3   131.6     41.3      172.9                    149.7
-u_lane5/u_buffer.write_gray 0   128.7     41.5      170.2                    147.5
-u_lane5/u_buffer.write_gray 1   128.3     40.9      169.2                    146.4
-u_lane5/u_buffer.write_gray 2   129.2     41.6      170.8                    148.0
-u_lane5/u_buffer.write_gray 3   129.2     41.3      170.4                    147.5
-u_lane6/u_buffer.write_gray 0   127.9     41.5      169.4                    146.8
-u_lane6/u_buffer.write_gray 1   127.5     40.9      168.4                    145.8
-u_lane6/u_buffer.write_gray 2   128.4     41.6      170.0                    147.3
-u_lane6/u_buffer.write_gray 3   128.4     41.3      169.7                    146.9
-u_lane7/u_buffer.write_gray 0   130.5     41.5      172.0                    149.1
-u_lane7/u_buffer.write_gray 1   130.1     40.9      171.0                    148.1
-u_lane7/u_buffer.write_gray 2   131.0     41.6      172.6                    149.7
-u_lane7/u_buffer.write_gray 3   131.0     41.3      172.3                    149.2
+u_lane0/u_buffer.write_gray 0   110.3     41.5      151.8                    131.2
+u_lane0/u_buffer.write_gray 1   109.9     40.9      150.8                    130.1
+u_lane0/u_buffer.write_gray 2   110.8     41.6      152.4                    131.7
+u_lane0/u_buffer.write_gray 3   110.8     41.3      152.1                    131.3
+u_lane1/u_buffer.write_gray 0   108.1     41.5      149.6                    129.1
+u_lane1/u_buffer.write_gray 1   107.7     40.9      148.5                    128.1
+u_lane1/u_buffer.write_gray 2   108.6     41.6      150.2                    129.6
+u_lane1/u_buffer.write_gray 3   108.5     41.3      149.8                    129.2
+u_lane2/u_buffer.write_gray 0   109.1     41.5      150.6                    130.1
+u_lane2/u_buffer.write_gray 1   108.7     40.9      149.6                    129.0
+u_lane2/u_buffer.write_gray 2   109.6     41.6      151.2                    130.6
+u_lane2/u_buffer.write_gray 3   109.6     41.3      150.9                    130.1
+u_lane3/u_buffer.write_gray 0   108.1     41.5      149.6                    129.1
+u_lane3/u_buffer.write_gray 1   107.7     40.9      148.5                    128.0
+u_lane3/u_buffer.write_gray 2   108.6     41.6      150.2                    129.6
+u_lane3/u_buffer.write_gray 3   108.5     41.3      149.8                    129.2
+u_lane4/u_buffer.write_gray 0   135.7     41.5      177.3                    153.9
+u_lane4/u_buffer.write_gray 1   135.4     40.9      176.2                    152.8
+u_lane4/u_buffer.write_gray 2   136.2     41.6      177.9                    154.4
+u_lane4/u_buffer.write_gray 3   136.2     41.3      177.5                    153.9
+u_lane5/u_buffer.write_gray 0   129.3     41.5      170.8                    148.0
+u_lane5/u_buffer.write_gray 1   128.9     40.9      169.8                    147.0
+u_lane5/u_buffer.write_gray 2   129.8     41.6      171.4                    148.5
+u_lane5/u_buffer.write_gray 3   129.8     41.3      171.1                    148.1
+u_lane6/u_buffer.write_gray 0   132.0     41.5      173.5                    150.5
+u_lane6/u_buffer.write_gray 1   131.6     40.9      172.4                    149.4
+u_lane6/u_buffer.write_gray 2   132.5     41.6      174.1                    151.0
+u_lane6/u_buffer.write_gray 3   132.4     41.3      173.7                    150.5
+u_lane7/u_buffer.write_gray 0   130.8     41.5      172.4                    149.4
+u_lane7/u_buffer.write_gray 1   130.5     40.9      171.3                    148.4
+u_lane7/u_buffer.write_gray 2   131.3     41.6      173.0                    149.9
+u_lane7/u_buffer.write_gray 3   131.3     41.3      172.6                    149.5
 =========================== === ========= ========= ======================== =============
 
 The spread and the longest delays of each bus are given below.
@@ -197,14 +197,14 @@ The spread and the longest delays of each bus are given below.
 =========================== ====== ==== ================= ==================
 Bus                         Spread Skew Longest pin delay Longest port delay
 =========================== ====== ==== ================= ==================
-u_lane0/u_buffer.write_gray 22.2   1.7  41.6              150.6
-u_lane1/u_buffer.write_gray 22.2   1.7  41.6              150.7
-u_lane2/u_buffer.write_gray 22.1   1.7  41.6              150.3
-u_lane3/u_buffer.write_gray 22.0   1.7  41.6              149.1
-u_lane4/u_buffer.write_gray 24.6   1.7  41.6              173.2
-u_lane5/u_buffer.write_gray 24.4   1.7  41.6              170.8
-u_lane6/u_buffer.write_gray 24.3   1.7  41.6              170.0
-u_lane7/u_buffer.write_gray 24.6   1.7  41.6              172.6
+u_lane0/u_buffer.write_gray 22.3   1.7  41.6              152.4
+u_lane1/u_buffer.write_gray 22.1   1.7  41.6              150.2
+u_lane2/u_buffer.write_gray 22.2   1.7  41.6              151.2
+u_lane3/u_buffer.write_gray 22.1   1.7  41.6              150.2
+u_lane4/u_buffer.write_gray 25.1   1.7  41.6              177.9
+u_lane5/u_buffer.write_gray 24.5   1.7  41.6              171.4
+u_lane6/u_buffer.write_gray 24.7   1.7  41.6              174.1
+u_lane7/u_buffer.write_gray 24.6   1.7  41.6              173.0
 =========================== ====== ==== ================= ==================
 
 4 Result

@@ -45,7 +45,7 @@ not reported here. Their delay is bounded by set_max_delay.
 2.1 SS corner
 -------------
 
-The session read build/w6/rc_lane/6_final.v, build/w6/rc_lane/6_final.spef, and wrote its report at 2026-12-26 16:55 UTC.
+The session read build/w6/rc_lane/6_final.v, build/w6/rc_lane/6_final.spef, and wrote its report at 2026-12-27 07:32 UTC.
 The table gives each bit.
 
 =================== === ========= ========= ======================== =============
@@ -68,7 +68,7 @@ u_buffer.write_gray 36.1   10.6 87.8              170.8
 2.2 FF corner
 -------------
 
-The session read build/w6/rc_lane/6_final.v, build/w6/rc_lane/6_final.spef, and wrote its report at 2026-12-26 16:55 UTC.
+The session read build/w6/rc_lane/6_final.v, build/w6/rc_lane/6_final.spef, and wrote its report at 2026-12-27 07:32 UTC.
 The table gives each bit.
 
 =================== === ========= ========= ======================== =============
@@ -94,44 +94,44 @@ u_buffer.write_gray 17.7   4.5  44.7              93.2
 3.1 SS corner
 -------------
 
-The session read build/w6/rc_lane/6_final.v, build/w6/alunite_rc/6_final.v, build/w6/alunite_rc/6_final.spef, build/w6/rc_lane/6_final.spef, and wrote its report at 2026-12-26 16:56 UTC.
+The session read build/w6/rc_lane/6_final.v, build/w6/alunite_rc/6_final.v, build/w6/alunite_rc/6_final.spef, build/w6/rc_lane/6_final.spef, and wrote its report at 2026-12-27 07:33 UTC.
 The table gives each bit.
 
 =========================== === ========= ========= ======================== =============
 Bus                         Bit Insertion Pin delay Port delay, late arrival Early arrival
 =========================== === ========= ========= ======================== =============
-u_lane0/u_buffer.write_gray 0   212.0     87.8      299.8                    257.3
-u_lane0/u_buffer.write_gray 1   211.4     77.8      289.2                    248.1
-u_lane0/u_buffer.write_gray 2   212.2     85.2      297.4                    255.3
-u_lane0/u_buffer.write_gray 3   211.5     82.8      294.3                    252.7
-u_lane1/u_buffer.write_gray 0   214.4     87.8      302.2                    259.4
-u_lane1/u_buffer.write_gray 1   213.8     77.8      291.6                    250.2
-u_lane1/u_buffer.write_gray 2   214.6     85.2      299.8                    257.4
-u_lane1/u_buffer.write_gray 3   213.9     82.8      296.7                    254.8
-u_lane2/u_buffer.write_gray 0   215.3     87.8      303.1                    260.2
-u_lane2/u_buffer.write_gray 1   214.7     77.8      292.5                    251.0
-u_lane2/u_buffer.write_gray 2   215.5     85.2      300.7                    258.2
-u_lane2/u_buffer.write_gray 3   214.8     82.8      297.6                    255.6
-u_lane3/u_buffer.write_gray 0   215.6     87.8      303.3                    260.4
-u_lane3/u_buffer.write_gray 1   215.0     77.8      292.8                    251.1
-u_lane3/u_buffer.write_gray 2   215.8     85.2      301.0                    258.3
-u_lane3/u_buffer.write_gray 3   215.1     82.8      297.9                    255.7
-u_lane4/u_buffer.write_gray 0   253.2     87.8      340.9                    293.9
-u_lane4/u_buffer.write_gray 1   252.6     77.8      330.4                    284.7
-u_lane4/u_buffer.write_gray 2   253.4     85.2      338.5                    291.9
-u_lane4/u_buffer.write_gray 3   252.7     82.8      335.5                    289.3
-u_lane5/u_buffer.write_gray 0   249.1     87.8      336.9                    290.2
-u_lane5/u_buffer.write_gray 1   248.5     77.8      326.3                    281.0
-u_lane5/u_buffer.write_gray 2   249.3     85.2      334.5                    288.2
-u_lane5/u_buffer.write_gray 3   248.6     82.8      331.4                    285.6
-u_lane6/u_buffer.write_gray 0   255.1     87.8      342.9                    295.7
-u_lane6/u_buffer.write_gray 1   254.5     77.8      332.3                    286.5
-u_lane6/u_buffer.write_gray 2   255.3     85.2      340.5                    293.7
-u_lane6/u_buffer.write_gray 3   254.6     82.8      337.4                    291.1
-u_lane7/u_buffer.write_gray 0   250.1     87.8      337.9                    291.1
-u_lane7/u_buffer.write_gray 1   249.5     77.8      327.3                    281.8
-u_lane7/u_buffer.write_gray 2   250.3     85.2      335.5                    289.1
-u_lane7/u_buffer.write_gray 3   249.6     82.8      332.4                    286.5
+u_lane0/u_buffer.write_gray 0   211.9     87.8      299.6                    257.1
+u_lane0/u_buffer.write_gray 1   211.3     77.8      289.1                    247.9
+u_lane0/u_buffer.write_gray 2   212.1     85.2      297.3                    255.1
+u_lane0/u_buffer.write_gray 3   211.4     82.8      294.2                    252.5
+u_lane1/u_buffer.write_gray 0   217.3     87.8      305.1                    262.0
+u_lane1/u_buffer.write_gray 1   216.7     77.8      294.5                    252.8
+u_lane1/u_buffer.write_gray 2   217.5     85.2      302.7                    260.0
+u_lane1/u_buffer.write_gray 3   216.8     82.8      299.6                    257.4
+u_lane2/u_buffer.write_gray 0   214.6     87.8      302.3                    259.5
+u_lane2/u_buffer.write_gray 1   214.0     77.8      291.8                    250.3
+u_lane2/u_buffer.write_gray 2   214.8     85.2      300.0                    257.5
+u_lane2/u_buffer.write_gray 3   214.1     82.8      296.9                    254.9
+u_lane3/u_buffer.write_gray 0   215.4     87.8      303.2                    260.3
+u_lane3/u_buffer.write_gray 1   214.8     77.8      292.6                    251.1
+u_lane3/u_buffer.write_gray 2   215.6     85.2      300.8                    258.3
+u_lane3/u_buffer.write_gray 3   214.9     82.8      297.8                    255.7
+u_lane4/u_buffer.write_gray 0   253.8     87.8      341.6                    294.5
+u_lane4/u_buffer.write_gray 1   253.2     77.8      331.0                    285.2
+u_lane4/u_buffer.write_gray 2   254.0     85.2      339.2                    292.5
+u_lane4/u_buffer.write_gray 3   253.3     82.8      336.1                    289.9
+u_lane5/u_buffer.write_gray 0   258.3     87.8      346.0                    298.5
+u_lane5/u_buffer.write_gray 1   257.7     77.8      335.5                    289.3
+u_lane5/u_buffer.write_gray 2   258.5     85.2      343.6                    296.5
+u_lane5/u_buffer.write_gray 3   257.8     82.8      340.6                    293.9
+u_lane6/u_buffer.write_gray 0   253.9     87.8      341.6                    294.6
+u_lane6/u_buffer.write_gray 1   253.3     77.8      331.1                    285.3
+u_lane6/u_buffer.write_gray 2   254.1     85.2      339.3                    292.6
+u_lane6/u_buffer.write_gray 3   253.4     82.8      336.2                    290.0
+u_lane7/u_buffer.write_gray 0   253.5     87.8      341.3                    294.1
+u_lane7/u_buffer.write_gray 1   252.9     77.8      330.7                    284.9
+u_lane7/u_buffer.write_gray 2   253.7     85.2      338.9                    292.1
+u_lane7/u_buffer.write_gray 3   253.0     82.8      335.8                    289.5
 =========================== === ========= ========= ======================== =============
 
 The spread and the longest delays of each bus are given below.
@@ -139,57 +139,57 @@ The spread and the longest delays of each bus are given below.
 =========================== ====== ==== ================= ==================
 Bus                         Spread Skew Longest pin delay Longest port delay
 =========================== ====== ==== ================= ==================
-u_lane0/u_buffer.write_gray 51.8   10.6 87.8              299.8
-u_lane1/u_buffer.write_gray 52.0   10.6 87.8              302.2
-u_lane2/u_buffer.write_gray 52.1   10.6 87.8              303.1
-u_lane3/u_buffer.write_gray 52.2   10.6 87.8              303.3
-u_lane4/u_buffer.write_gray 56.2   10.6 87.8              340.9
-u_lane5/u_buffer.write_gray 55.9   10.6 87.8              336.9
-u_lane6/u_buffer.write_gray 56.4   10.6 87.8              342.9
-u_lane7/u_buffer.write_gray 56.0   10.6 87.8              337.9
+u_lane0/u_buffer.write_gray 51.7   10.6 87.8              299.6
+u_lane1/u_buffer.write_gray 52.3   10.6 87.8              305.1
+u_lane2/u_buffer.write_gray 52.1   10.6 87.8              302.3
+u_lane3/u_buffer.write_gray 52.2   10.6 87.8              303.2
+u_lane4/u_buffer.write_gray 56.3   10.6 87.8              341.6
+u_lane5/u_buffer.write_gray 56.7   10.6 87.8              346.0
+u_lane6/u_buffer.write_gray 56.3   10.6 87.8              341.6
+u_lane7/u_buffer.write_gray 56.4   10.6 87.8              341.3
 =========================== ====== ==== ================= ==================
 
 3.2 FF corner
 -------------
 
-The session read build/w6/rc_lane/6_final.v, build/w6/alunite_rc/6_final.v, build/w6/alunite_rc/6_final.spef, build/w6/rc_lane/6_final.spef, and wrote its report at 2026-12-26 16:57 UTC.
+The session read build/w6/rc_lane/6_final.v, build/w6/alunite_rc/6_final.v, build/w6/alunite_rc/6_final.spef, build/w6/rc_lane/6_final.spef, and wrote its report at 2026-12-27 07:34 UTC.
 The table gives each bit.
 
 =========================== === ========= ========= ======================== =============
 Bus                         Bit Insertion Pin delay Port delay, late arrival Early arrival
 =========================== === ========= ========= ======================== =============
-u_lane0/u_buffer.write_gray 0   119.3     44.7      164.0                    142.3
-u_lane0/u_buffer.write_gray 1   119.1     40.3      159.4                    137.6
-u_lane0/u_buffer.write_gray 2   119.5     43.4      162.9                    141.2
-u_lane0/u_buffer.write_gray 3   118.8     42.3      161.1                    139.5
-u_lane1/u_buffer.write_gray 0   120.1     44.7      164.8                    143.0
-u_lane1/u_buffer.write_gray 1   119.9     40.3      160.2                    138.3
-u_lane1/u_buffer.write_gray 2   120.3     43.4      163.7                    141.9
-u_lane1/u_buffer.write_gray 3   119.5     42.3      161.9                    140.2
+u_lane0/u_buffer.write_gray 0   119.2     44.7      163.9                    142.2
+u_lane0/u_buffer.write_gray 1   119.0     40.3      159.3                    137.5
+u_lane0/u_buffer.write_gray 2   119.4     43.4      162.8                    141.1
+u_lane0/u_buffer.write_gray 3   118.7     42.3      161.0                    139.4
+u_lane1/u_buffer.write_gray 0   121.5     44.7      166.2                    144.3
+u_lane1/u_buffer.write_gray 1   121.3     40.3      161.7                    139.6
+u_lane1/u_buffer.write_gray 2   121.8     43.4      165.1                    143.2
+u_lane1/u_buffer.write_gray 3   121.0     42.3      163.3                    141.5
 u_lane2/u_buffer.write_gray 0   120.8     44.7      165.5                    143.6
 u_lane2/u_buffer.write_gray 1   120.6     40.3      160.9                    138.9
-u_lane2/u_buffer.write_gray 2   121.1     43.4      164.4                    142.5
+u_lane2/u_buffer.write_gray 2   121.0     43.4      164.4                    142.5
 u_lane2/u_buffer.write_gray 3   120.3     42.3      162.6                    140.8
-u_lane3/u_buffer.write_gray 0   121.9     44.7      166.5                    144.5
-u_lane3/u_buffer.write_gray 1   121.6     40.3      162.0                    139.8
-u_lane3/u_buffer.write_gray 2   122.1     43.4      165.5                    143.4
-u_lane3/u_buffer.write_gray 3   121.3     42.3      163.6                    141.7
-u_lane4/u_buffer.write_gray 0   144.4     44.7      189.1                    164.6
-u_lane4/u_buffer.write_gray 1   144.2     40.3      184.6                    159.9
-u_lane4/u_buffer.write_gray 2   144.7     43.4      188.0                    163.5
-u_lane4/u_buffer.write_gray 3   143.9     42.3      186.2                    161.8
-u_lane5/u_buffer.write_gray 0   143.0     44.7      187.7                    163.3
-u_lane5/u_buffer.write_gray 1   142.8     40.3      183.2                    158.6
-u_lane5/u_buffer.write_gray 2   143.3     43.4      186.6                    162.2
-u_lane5/u_buffer.write_gray 3   142.5     42.3      184.8                    160.5
-u_lane6/u_buffer.write_gray 0   144.5     44.7      189.1                    164.7
-u_lane6/u_buffer.write_gray 1   144.2     40.3      184.6                    160.0
-u_lane6/u_buffer.write_gray 2   144.7     43.4      188.1                    163.6
-u_lane6/u_buffer.write_gray 3   143.9     42.3      186.2                    161.9
-u_lane7/u_buffer.write_gray 0   144.1     44.7      188.8                    164.3
-u_lane7/u_buffer.write_gray 1   143.9     40.3      184.2                    159.6
-u_lane7/u_buffer.write_gray 2   144.3     43.4      187.7                    163.2
-u_lane7/u_buffer.write_gray 3   143.6     42.3      185.9                    161.5
+u_lane3/u_buffer.write_gray 0   121.3     44.7      165.9                    144.0
+u_lane3/u_buffer.write_gray 1   121.0     40.3      161.4                    139.3
+u_lane3/u_buffer.write_gray 2   121.5     43.4      164.8                    142.9
+u_lane3/u_buffer.write_gray 3   120.7     42.3      163.0                    141.2
+u_lane4/u_buffer.write_gray 0   144.8     44.7      189.5                    165.0
+u_lane4/u_buffer.write_gray 1   144.6     40.3      185.0                    160.3
+u_lane4/u_buffer.write_gray 2   145.1     43.4      188.4                    163.9
+u_lane4/u_buffer.write_gray 3   144.3     42.3      186.6                    162.2
+u_lane5/u_buffer.write_gray 0   146.9     44.7      191.6                    166.8
+u_lane5/u_buffer.write_gray 1   146.7     40.3      187.1                    162.2
+u_lane5/u_buffer.write_gray 2   147.2     43.4      190.5                    165.8
+u_lane5/u_buffer.write_gray 3   146.4     42.3      188.7                    164.1
+u_lane6/u_buffer.write_gray 0   144.3     44.7      189.0                    164.5
+u_lane6/u_buffer.write_gray 1   144.1     40.3      184.5                    159.9
+u_lane6/u_buffer.write_gray 2   144.6     43.4      187.9                    163.5
+u_lane6/u_buffer.write_gray 3   143.8     42.3      186.1                    161.8
+u_lane7/u_buffer.write_gray 0   146.5     44.7      191.2                    166.4
+u_lane7/u_buffer.write_gray 1   146.3     40.3      186.6                    161.7
+u_lane7/u_buffer.write_gray 2   146.8     43.4      190.1                    165.3
+u_lane7/u_buffer.write_gray 3   146.0     42.3      188.3                    163.6
 =========================== === ========= ========= ======================== =============
 
 The spread and the longest delays of each bus are given below.
@@ -197,14 +197,14 @@ The spread and the longest delays of each bus are given below.
 =========================== ====== ==== ================= ==================
 Bus                         Spread Skew Longest pin delay Longest port delay
 =========================== ====== ==== ================= ==================
-u_lane0/u_buffer.write_gray 26.4   4.5  44.7              164.0
-u_lane1/u_buffer.write_gray 26.5   4.5  44.7              164.8
+u_lane0/u_buffer.write_gray 26.4   4.5  44.7              163.9
+u_lane1/u_buffer.write_gray 26.6   4.5  44.7              166.2
 u_lane2/u_buffer.write_gray 26.6   4.5  44.7              165.5
-u_lane3/u_buffer.write_gray 26.8   4.5  44.7              166.5
-u_lane4/u_buffer.write_gray 29.2   4.5  44.7              189.1
-u_lane5/u_buffer.write_gray 29.1   4.5  44.7              187.7
-u_lane6/u_buffer.write_gray 29.1   4.5  44.7              189.1
-u_lane7/u_buffer.write_gray 29.2   4.5  44.7              188.8
+u_lane3/u_buffer.write_gray 26.6   4.5  44.7              165.9
+u_lane4/u_buffer.write_gray 29.2   4.5  44.7              189.5
+u_lane5/u_buffer.write_gray 29.4   4.5  44.7              191.6
+u_lane6/u_buffer.write_gray 29.1   4.5  44.7              189.0
+u_lane7/u_buffer.write_gray 29.5   4.5  44.7              191.2
 =========================== ====== ==== ================= ==================
 
 4 Result
