@@ -61,7 +61,7 @@ EQ_REFERENCE_FILES   = $(patsubst $(RTL_DIR)/%,$(if $(EQ_OWN_RTL),$(RTL_DIR),$(R
 EQ_RESETS            = $(if $(REFERENCE_PATCHES),$(if $(EQ_OWN_RTL),,$(foreach port,$(RESET_PORTS),$(port)=0)))
 
 .DELETE_ON_ERROR:
-.PHONY: ci all signoff grade-signoff cell-account-levels spare-reach model-test eco eco-sources eco-designs eco-equivalence eco-equivalence-levels eco-model-test eco-test eco-test-bad level-signoff scan-flush-levels own-checks-bad help synth floorplan place cts grt route finish gds views equivalence check-floorplan \
+.PHONY: ci all signoff grade-signoff grade-levels grade-own-checks cell-account-levels spare-reach model-test eco eco-sources eco-designs eco-equivalence eco-equivalence-levels eco-model-test eco-test eco-test-bad level-signoff scan-flush-levels own-checks-bad help synth floorplan place cts grt route finish gds views equivalence check-floorplan \
         check-floorplan-bad early image image-route ir-estimate ci-flow clean FORCE
 
 export BUILD DESIGN RTL_FILES RTL_BLACKBOXES SDC_FUNC SDC_SHIFT
@@ -385,14 +385,28 @@ own-checks-bad:
 # One build: the 1.0 or 1.1 GHz grade, the revision 0x02 base or an ECO
 BUILD_NAME     = $(if $(BUILD_TITLE),$(BUILD_TITLE),$(GRADE) MHz)
 
-grade-signoff:
+# A build's two sign-off runs, the partition's first, and its own checks,
+# each also as a step of its own
+grade-levels:
 	@missed=""; \
 	for level in rc_lane alunite_rc; do \
 	  $(MAKE) --no-print-directory LEVEL=$$level level-signoff || missed="$$missed $$level"; \
 	done; \
+	if [ -n "$$missed" ]; then echo "signoff: missed at $(BUILD_NAME):$$missed"; exit 1; fi; \
+	echo "signoff: at $(BUILD_NAME) every sign-off run ended in PASS, or OPEN on signoff/pending"
+
+grade-own-checks:
+	@missed=""; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || missed="$$missed $$check"; \
 	done; \
+	if [ -n "$$missed" ]; then echo "signoff: missed at $(BUILD_NAME):$$missed"; exit 1; fi; \
+	echo "signoff: at $(BUILD_NAME) every own check passed"
+
+grade-signoff:
+	@missed=""; \
+	$(MAKE) --no-print-directory grade-levels || missed="$$missed sign-off"; \
+	$(MAKE) --no-print-directory grade-own-checks || missed="$$missed own checks"; \
 	if [ -n "$$missed" ]; then echo "signoff: missed at $(BUILD_NAME):$$missed"; exit 1; fi; \
 	echo "signoff: at $(BUILD_NAME) every sign-off run ended in PASS, or OPEN on signoff/pending, and every own check passed"
 
@@ -403,16 +417,32 @@ grade-signoff:
 # pass that carried the flag clear into every build (flow/release_defs.mk).
 # An earlier build that the loop does not sign off is rebuilt after it, so
 # that no two makes work in one folder (ECO 1 reads the 1.0 GHz layouts).
+# A build's own checks run beside the next build's layouts and sign-off
+# runs, each build's in a log of its own that is printed once they end. They
+# take at most four threads, so SIGNOFF_JOBS = 11 keeps the 15 cores within
+# bounds. A step that fails leaves the others running, and the target fails
+# at the end.
 SIGNOFF_BUILDS ?= $(RELEASE_DEFS_BUILDS) LOW_POWER=1
 SIGNOFF_DEFS_BUILDS = $(filter-out $(SIGNOFF_BUILDS),$(RELEASE_DEFS_BUILDS))
 SIGNOFF_DEFS_LOG = $(BUILD_ROOT)/checks/release_defs.log
+SIGNOFF_OWN_LOGS = $(BUILD_ROOT)/checks/own_checks
+SIGNOFF_LEVELS_STEP ?= grade-levels
+SIGNOFF_OWN_STEP    ?= grade-own-checks
 
 signoff:
-	@mkdir -p $(dir $(SIGNOFF_DEFS_LOG))
-	@missed=""; \
+	@mkdir -p $(dir $(SIGNOFF_DEFS_LOG)) $(SIGNOFF_OWN_LOGS)
+	@missed=""; own=""; own_build=""; own_log=""; \
 	for build in $(SIGNOFF_BUILDS); do \
-	  $(MAKE) --no-print-directory $$build grade-signoff || missed="$$missed $$build"; \
+	  $(MAKE) --no-print-directory $$build $(SIGNOFF_LEVELS_STEP) || missed="$$missed $$build"; \
+	  if [ -n "$$own" ]; then \
+	    wait $$own || missed="$$missed $$own_build:own-checks"; cat $$own_log; \
+	  fi; \
+	  own_build=$$build; own_log=$(SIGNOFF_OWN_LOGS)/$$(echo $$build | tr = _).log; \
+	  $(MAKE) --no-print-directory $$build $(SIGNOFF_OWN_STEP) > $$own_log 2>&1 & own=$$!; \
 	done; \
+	if [ -n "$$own" ]; then \
+	  wait $$own || missed="$$missed $$own_build:own-checks"; cat $$own_log; \
+	fi; \
 	$(MAKE) --no-print-directory -j1 release-defs RELEASE_DEFS_BUILDS="$(SIGNOFF_DEFS_BUILDS)" \
 	  > $(SIGNOFF_DEFS_LOG) 2>&1 || missed="$$missed release-defs"; \
 	tail -3 $(SIGNOFF_DEFS_LOG); \
