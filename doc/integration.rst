@@ -137,6 +137,11 @@ sign-off 9169875   both levels' sign-off runs, made with          runs/2026-12-2
                    project's own flat timing, clock, lane pin,
                    SDC figure, Gray and final layout checks on
                    the same databases
+flag clear 1.0     both levels' sign-off runs with ``--release``  runs/2026-12-27-signoff-pass.rst
+                   on the 1.0 GHz layouts of commit dffa1c4
+                   (SIGNOFF PASS, 28 checks passed in the
+                   partition and 30 in the top), and the
+                   project's own clock and Gray checks on them
 hand-off 1.0       ``make handoff`` at 1.0 GHz on the databases   runs/2026-12-25-handoff-spef.rst
                    and sign-off runs of release 1.0, whose
                    figures equal those of sign-off 9169875
@@ -221,9 +226,12 @@ data paths are 7.3 and 13.0 ps faster at SS on it (hand-off 1.0).
 
 Each SDC is read back alone on the package's netlist and SS parasitics,
 with the kit's libraries as shipped, and its worst slack must lie within 2%
-of the period of the slack of the build's sign-off run. The read-back of
-the low-power packages on the layouts of the flag clear pass is given
-below, with sign-off's slack in brackets (runs/2026-12-27-flag-clear.rst).
+of the period of the slack of the build's sign-off run. The packages of
+every build were built again on the layouts of the flag clear pass and
+read back, every slack within 0.20 ps of sign-off's
+(runs/2026-12-27-signoff-pass.rst). The read-back of the low-power
+packages is given below, with sign-off's slack in brackets
+(runs/2026-12-27-flag-clear.rst).
 The top's worst functional path is a lane input, ``lane5_data[23]`` into
 ``u_lane5``, in both.
 
@@ -246,7 +254,7 @@ results at 1.0 GHz are given below.
 ================== ================================================ ============================ ==================
 Report             Content                                          Result                       Run
 ================== ================================================ ============================ ==================
-Gray bus report    spread and delay of every elastic buffer's Gray  spread 46.4 ps (limit 200),  sign-off 9169875,
+Gray bus report    spread and delay of every elastic buffer's Gray  spread 47.3 ps (limit 200),  flag clear 1.0,
                    write pointer, partition and flat top, SS and    delay 81.0 ps (limit 800),   runs/gray_report.rst
                    FF                                               flat top at SS
 20-reset report    latency after each of 20 core resets with        13 cycles at every reset,    sign-off 9169875,
@@ -290,17 +298,17 @@ clock report and from the top's timing views.
 ===================== ============================ ============================ ============================ ===================
 Clock                 Reaches                      SS (ps)                      FF (ps)                      Run
 ===================== ============================ ============================ ============================ ===================
-core_clk              every register and SRAM of   430.3 to 469.1, mean 438.5   248.1 to 274.3, mean 254.6   sign-off 9169875
+core_clk              every register and SRAM of   427.8 to 451.2, mean 435.6   244.5 to 262.4, mean 252.8   flag clear 1.0
                       the flat block
-core_clk              the top's registers, which   mean 468.4                   mean 272.1                   sign-off 9169875
+core_clk              the top's registers, which   mean 447.4                   mean 259.2                   flag clear 1.0
                       the port budgets count from
-laneK_clk, K = 0 to 3 lane K's registers           180.4 to 187.3               98.7 to 103.7                sign-off 9169875
-laneK_clk, K = 4 to 7 lane K's registers           211.4 to 221.9               118.5 to 125.0               sign-off 9169875
-cfg_clk               the top's cfg_clk registers  427.0 to 441.3, mean 439.4   244.0 to 254.9, mean 253.4   sign-off 9169875
+laneK_clk, K = 0 to 3 lane K's registers           183.0 to 191.3               99.7 to 105.4                flag clear 1.0
+laneK_clk, K = 4 to 7 lane K's registers           214.7 to 232.5               119.8 to 129.4               flag clear 1.0
+cfg_clk               the top's cfg_clk registers  440.4 to 442.3, mean 441.5   254.1 to 257.1, mean 255.9   flag clear 1.0
 axi_aclk              its pin, from the core_clk   534.6 to 551.7               309.9 to 319.4               sign-off 9169875,
                       pin, rising, 40 ps slew,                                                               top's timing views
                       11.5 fF
-scan_clk              the top's registers, shift   mean 1,101.1                 mean 584.7                   sign-off 9169875
+scan_clk              the top's registers, shift   mean 1,107                   mean 584.6                   flag clear 1.0
 ===================== ============================ ============================ ============================ ===================
 
 In the six-window derivative the means of core_clk at the top's registers,

@@ -214,6 +214,18 @@ Record                         Level    Stage          WNS (ps) TNS (ps) Hold   
   (six windows, same DEF)
 2026-12-27-flag-clear          top      sign-off       +39.4    0        +6.6     0          pass    3,964.0    not read
   (six windows)
+2026-12-27-signoff-pass        top      sign-off       +64.2    0        +6.3     0          pass    3,115.3    not read
+  (1.0 GHz, port unbuffered)
+2026-12-27-signoff-pass        top      finish         +41.7    0        +10.1    not read   0       not read   not read
+  (1.0 GHz, port buffer)
+2026-12-27-signoff-pass        top      sign-off       +58.9    0        +5.9     0          pass    3,118.4    21,741
+  (1.0 GHz, port buffer)
+2026-12-27-signoff-pass        top      sign-off       +57.4    0        +5.9     0          pass    3,125.9    21,838
+  (ECO 1, tree loads cased)
+2026-12-27-signoff-pass        top      sign-off       +11.2    0        +5.5     0          pass    3,214.8    22,846
+  (1.1 GHz)
+2026-12-27-signoff-pass        top      sign-off       +94.9    0        +6.7     0          pass    3,146.8    22,007
+  (revision 0x02 base)
 ============================== ======== ============== ======== ======== ======== ========== ======= ========== =======
 
 2 Pictures

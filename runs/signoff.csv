@@ -2,51 +2,51 @@ name,figure,value
 alunite_rc,bench_latency_cycles,13
 alunite_rc,bench_latency_spread_cycles,0
 alunite_rc,bench_samples_per_cycle,32
-alunite_rc,cell_area_um2,3110.86
+alunite_rc,cell_area_um2,3118.44
 alunite_rc,core_area_um2,116430
 alunite_rc,die_area_um2,116942
-alunite_rc,excepted_endpoints,8746
-alunite_rc,exceptions,9
-alunite_rc,hold_slack_ns,0.007367
+alunite_rc,excepted_endpoints,8800
+alunite_rc,exceptions,12
+alunite_rc,hold_slack_ns,0.005936
 alunite_rc,max_delays_ns,0.8
 alunite_rc,period_ns,1
-alunite_rc,power_mw,271.602
-alunite_rc,setup_slack_ns,0.104393
-alunite_rc,synth_cells,14322
-alunite_rc,timed_endpoints,28077
-alunite_rc,wire_length_um,418343
+alunite_rc,power_mw,271.596
+alunite_rc,setup_slack_ns,0.05886
+alunite_rc,synth_cells,14400
+alunite_rc,timed_endpoints,28208
+alunite_rc,wire_length_um,415901
 alunite_rc_1100,bench_latency_cycles,13
 alunite_rc_1100,bench_latency_spread_cycles,0
 alunite_rc_1100,bench_samples_per_cycle,32
-alunite_rc_1100,cell_area_um2,3162.31
+alunite_rc_1100,cell_area_um2,3214.83
 alunite_rc_1100,core_area_um2,116430
 alunite_rc_1100,die_area_um2,116942
-alunite_rc_1100,excepted_endpoints,8746
-alunite_rc_1100,exceptions,9
-alunite_rc_1100,hold_slack_ns,0.004691
+alunite_rc_1100,excepted_endpoints,8800
+alunite_rc_1100,exceptions,12
+alunite_rc_1100,hold_slack_ns,0.005468
 alunite_rc_1100,max_delays_ns,0.8
 alunite_rc_1100,period_ns,0.909
-alunite_rc_1100,power_mw,295.482
-alunite_rc_1100,setup_slack_ns,0.019921
-alunite_rc_1100,synth_cells,14582
-alunite_rc_1100,timed_endpoints,28077
-alunite_rc_1100,wire_length_um,424744
+alunite_rc_1100,power_mw,295.598
+alunite_rc_1100,setup_slack_ns,0.011207
+alunite_rc_1100,synth_cells,14634
+alunite_rc_1100,timed_endpoints,28208
+alunite_rc_1100,wire_length_um,422106
 alunite_rc_eco1,bench_latency_cycles,13
 alunite_rc_eco1,bench_latency_spread_cycles,0
 alunite_rc_eco1,bench_samples_per_cycle,32
-alunite_rc_eco1,cell_area_um2,3118.62
+alunite_rc_eco1,cell_area_um2,3125.88
 alunite_rc_eco1,core_area_um2,116430
 alunite_rc_eco1,die_area_um2,116942
-alunite_rc_eco1,excepted_endpoints,8746
-alunite_rc_eco1,exceptions,9
-alunite_rc_eco1,hold_slack_ns,0.007367
+alunite_rc_eco1,excepted_endpoints,8800
+alunite_rc_eco1,exceptions,12
+alunite_rc_eco1,hold_slack_ns,0.005936
 alunite_rc_eco1,max_delays_ns,0.8
 alunite_rc_eco1,period_ns,1
-alunite_rc_eco1,power_mw,272.354
-alunite_rc_eco1,setup_slack_ns,0.104841
-alunite_rc_eco1,synth_cells,14299
-alunite_rc_eco1,timed_endpoints,28077
-alunite_rc_eco1,wire_length_um,421517
+alunite_rc_eco1,power_mw,272.347
+alunite_rc_eco1,setup_slack_ns,0.057391
+alunite_rc_eco1,synth_cells,14277
+alunite_rc_eco1,timed_endpoints,28208
+alunite_rc_eco1,wire_length_um,419313
 alunite_rc_eco2,bench_latency_cycles,13
 alunite_rc_eco2,bench_latency_spread_cycles,0
 alunite_rc_eco2,bench_samples_per_cycle,32
@@ -82,19 +82,19 @@ alunite_rc_lp,wire_length_um,417114
 alunite_rc_rev2,bench_latency_cycles,13
 alunite_rc_rev2,bench_latency_spread_cycles,0
 alunite_rc_rev2,bench_samples_per_cycle,32
-alunite_rc_rev2,cell_area_um2,3160.8
+alunite_rc_rev2,cell_area_um2,3146.82
 alunite_rc_rev2,core_area_um2,116430
 alunite_rc_rev2,die_area_um2,116942
-alunite_rc_rev2,excepted_endpoints,8746
-alunite_rc_rev2,exceptions,9
-alunite_rc_rev2,hold_slack_ns,0.005722
+alunite_rc_rev2,excepted_endpoints,8800
+alunite_rc_rev2,exceptions,12
+alunite_rc_rev2,hold_slack_ns,0.006669
 alunite_rc_rev2,max_delays_ns,0.8
 alunite_rc_rev2,period_ns,1
-alunite_rc_rev2,power_mw,266.236
-alunite_rc_rev2,setup_slack_ns,0.101786
-alunite_rc_rev2,synth_cells,14585
-alunite_rc_rev2,timed_endpoints,28077
-alunite_rc_rev2,wire_length_um,417539
+alunite_rc_rev2,power_mw,266.163
+alunite_rc_rev2,setup_slack_ns,0.094862
+alunite_rc_rev2,synth_cells,14351
+alunite_rc_rev2,timed_endpoints,28208
+alunite_rc_rev2,wire_length_um,416447
 alunite_rc_w6,bench_latency_cycles,13
 alunite_rc_w6,bench_latency_spread_cycles,0
 alunite_rc_w6,bench_samples_per_cycle,32
