@@ -137,7 +137,9 @@ reports had been those of the layouts before that pass; each is now the
 report of its build's current layout, which the hand-off carries.
 
 ``make handoff`` built and read back both packages of every build on
-these layouts, with the kit's libraries as shipped; every slack read back
+these layouts, on commit 18eaa39 with a clean tree, in 687 s (three
+threads, beside a CI run), with the kit's libraries as shipped; every
+slack read back
 lies within 0.20 ps of sign-off's (the partition's functional hold at SS
 in the revision 0x02 base, 26.78 against 26.58 ps).
 
