@@ -126,7 +126,10 @@ The own checks ran again on the builds whose layouts changed: scan flush
 of both levels, reset X, flat timing, the clock report, lane pin timing,
 the SDC figures, the Gray report and check-final of the 1.0 GHz grade and
 ECO 1, and ECO 1's proof of both final netlists against its patched RTL,
-all passing, the last on ECO 1's final layout. On the new 1.0 GHz top, flat timing reads +41.7 ps of setup
+all passing, the last on ECO 1's final layout. On commit e77ecdd, ``make
+GRADE=1000 grade-own-checks`` and ``make ECO=1 grade-own-checks`` then
+ran every own check of both builds, each on its bad input too, side by
+side in 346 and 379 s, and both ended in 'every own check passed'. On the new 1.0 GHz top, flat timing reads +41.7 ps of setup
 (an AXI input into the cfg_clk registers, func SS) and +10.0 ps of hold
 (FF), the flat core_clk skew is 23.4 ps at SS and 17.8 ps at FF, the lane
 pins' hold +32.8 ps at SS and +10.6 ps at FF, and the largest Gray bus
