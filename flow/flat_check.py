@@ -184,6 +184,9 @@ def read_paths(path, title, marker):
             continue
         match = PHRASE_ROW.fullmatch(line)
         if match and any(re.fullmatch(phrase, match.group(3)) for phrase in PHRASES):
+            # Launch side, ahead of the data path's first pin
+            if not current["pins"]:
+                current.setdefault("launch", []).append((match.group(3), float(match.group(1))))
             continue
         fail(f"{where}: unparsed line '{line}'")
     for found in paths:
@@ -400,6 +403,26 @@ def check_clocks(args):
 # --------------------------------------------------------------------------
 # Lane-pin timing
 # --------------------------------------------------------------------------
+# A lane input's path must start at the edge of its clock pin, with no
+# clock tree ahead of the port, and change 450 ps (setup) or 0 ps (hold)
+# after it.
+LANE_LAUNCH = {"setup": (r"lane{}_clk", 450.0), "hold": (r"lane{}_pin_clk", 0.0)}
+
+
+def lane_launch_fault(found, lane, check):
+    clock, external = LANE_LAUNCH[check]
+    launch = dict(found.get("launch", []))
+    edge = next((phrase for phrase in launch if re.fullmatch(r"clock \S+ \(rise edge\)", phrase)), None)
+    if edge != f"clock {clock.format(lane)} (rise edge)":
+        return f"starts at '{edge}', not at {clock.format(lane)}"
+    network = next((delay for phrase, delay in launch.items() if phrase.startswith("clock network delay")), None)
+    if network is None or abs(network) > 0.05:
+        return f"has {network} ps of clock network delay ahead of the port, not 0"
+    if abs(launch.get("input external delay", float("nan")) - external) > 0.05:
+        return f"has an input external delay of {launch.get('input external delay')} ps, not {external:g}"
+    return None
+
+
 def check_lane_pins(args):
     reports = pathlib.Path(args.reports)
     header = ["lane", "corner", "ports", "endpoints", "outside", "setup_ps", "hold_ps", "arrival_ps", "required_ps"]
@@ -436,6 +459,10 @@ def check_lane_pins(args):
                     fail(f"{name}_paths.rpt: lane {lane} {check} path slack {found['slack']}, table {slack}")
                 if found is not None:
                     worst.append((f"lane {lane} {corner} {check}", found))
+                    launch_fault = lane_launch_fault(found, lane, check)
+                    if launch_fault:
+                        fail(f"{name}_paths.rpt: lane {lane} {check} path {launch_fault}")
+                        result = "FAIL"
                 if slack < limit:
                     fail(f"lane {lane} {corner}: {check} slack {slack:.1f} ps, under {limit:g} ps")
                     result = "FAIL"
