@@ -168,8 +168,8 @@ lane-pin-timing: lane-pin-timing-run
 	  --min-setup $(FLAT_MIN_SLACK) --min-hold $(FLAT_MIN_SLACK)
 
 # The check must fail at a slack limit beyond every figure, and on a copy of
-# the reports that lacks a lane's row and path and a session record and
-# holds a stray line.
+# the reports that lacks a lane's row and path and a session record, holds
+# a stray line and starts a lane's setup path at 526 ps.
 lane-pin-timing-bad:
 	@$(MAKE) --no-print-directory FLAT_DIR=$(FLAT_DIR) lane-pin-timing-run
 	@rm -rf $(FLAT_DIR)/bad/lane_pins && mkdir -p $(FLAT_DIR)/bad/lane_pins
@@ -180,11 +180,13 @@ lane-pin-timing-bad:
 	@sed -i '/^5  *SS /d' $(FLAT_DIR)/bad/lane_pins/lane_pins_ss.rpt
 	@sed -i '/^Lane 2 hold$$/,/slack (/d' $(FLAT_DIR)/bad/lane_pins/lane_pins_ff_paths.rpt
 	@echo "stray line" >> $(FLAT_DIR)/bad/lane_pins/lane_pins_ff.rpt
+	@sed -i '/^Lane 3 setup$$/,/slack (/s/^\( *\)450\.0\( *\)450\.0 /\1526.0\2526.0 /' $(FLAT_DIR)/bad/lane_pins/lane_pins_ss_paths.rpt
 	@rm $(FLAT_DIR)/bad/lane_pins/logs/lane_pins_ss.time
 	$(call flat_expect_failure,$(PYTHON) flow/flat_check.py lane-pins --reports $(FLAT_DIR)/bad/lane_pins \
 	  --summary $(FLAT_DIR)/bad/lane_pins/broken_summary.rpt --min-setup $(FLAT_MIN_SLACK) \
 	  --min-hold $(FLAT_MIN_SLACK),$(FLAT_DIR)/bad/lane_pins/broken.out,\
-	  missing.lane.5 missing.lane.2.hold.path unparsed.line lane_pins_ss.time:.missing)
+	  missing.lane.5 missing.lane.2.hold.path unparsed.line lane_pins_ss.time:.missing \
+	  lane.3.setup.path.has.an.input.external.delay.of.526.0)
 
 # --------------------------------------------------------------------------
 # Partition figures in the top's constraints
