@@ -97,8 +97,10 @@ within 7% (clknet_0_net6283: 2,082 against 2,087 ohm, 23.0 against
 builds the net from 7 resistors, with 6.5 fF on each of two nodes. The
 router's extraction builds it from 44, with about 0.3 fF on each node. The
 lumped network gives the larger delay. The router's extraction, run again
-with -max_res 50 and with sign-off's via resistances, wrote the same
-parasitics, so the flow cannot extract as sign-off does.
+with -max_res 50 and with sign-off's via resistances on the cut layers,
+wrote the same parasitics apart from the numbering of a few coupling
+nodes, and the path kept its +26.5 ps, so the flow cannot be set to
+extract as sign-off does.
 
 The top's repair therefore keeps its margin of its own (CFG_HOLD_MARGIN,
 10 ps) on these paths. A flow that repairs hold on sign-off's extraction,
