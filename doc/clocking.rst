@@ -150,20 +150,24 @@ seen by the top. Those stages are on no scan chain.
 
 The table gives the targets of the specification and the figures that
 ``make clock-report`` measured on the flat, routed and extracted top with
-its eight partitions, on the layout of commit 9169875 (record
-2026-12-25-release). Each figure is the rising edge's arrival at a register
-or SRAM clock pin from the edge at the clock's own pin, midway between the
-early and the late arrival.
+its eight partitions, on the 1.0 GHz layout that the clean checkout of
+commit 6a2332b built and signed off (record 2026-12-27-clean-signoff).
+Each figure is the rising edge's arrival at a register or SRAM clock pin
+from the edge at the clock's own pin, midway between the early and the
+late arrival.
 
 =============================== ============ ============== ==============
 Figure                          Target       SS             FF
 =============================== ============ ============== ==============
-core_clk insertion, latest      600 ps       469.1 ps       274.3 ps
-core_clk skew, flat             100 ps       38.8 ps        26.1 ps
+core_clk insertion, latest      600 ps       451.2 ps       262.4 ps
+core_clk skew, flat             100 ps       23.4 ps        17.8 ps
 core_clk skew, one partition    80 ps        12.4 ps        10.2 ps
-lane clock insertion, latest    350 ps       221.9 ps       125.0 ps
+lane clock insertion, latest    350 ps       232.5 ps       129.4 ps
 lane clock skew                 80 ps        3.2 ps         3.5 ps
 =============================== ============ ============== ==============
+
+On the layout of release 1.0 (commit 9169875) the latest core_clk
+insertion was 469.1 ps at SS and the flat skew 38.8 ps.
 
 The balance is set on the estimates of the clock tree stage, and the flat
 skew includes what routing moved.

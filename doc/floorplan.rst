@@ -211,8 +211,9 @@ strap is centred 0.5 um inside the rows' east end; the top's drop is then
 carry the same pair at 1.0 GHz. Built without it, the base dropped 1.56% on
 VDD at a clock root buffer at the row ends (146.0, 243.5 um), and with it
 the row ends no longer set the worst drop (runs/2026-12-26-rev2.rst).
-Release 1.0 and ECO 1 keep the grid of the table, on which they drop
-1.51%.
+Release 1.0 and ECO 1 keep the grid of the table, on which their current
+layouts drop 1.42% and release 1.0's layout dropped 1.51%
+(runs/2026-12-27-clean-signoff.rst).
 
 2 Lane partition
 ================

@@ -80,9 +80,9 @@ The two levels are given below.
 =============== ========= ================== =============== ============= ================== ==================
 Level           Instances Die (um)           Die area (um2)  Signal layers Supply pins        Run
 =============== ========= ================== =============== ============= ================== ==================
-``alunite_rc``  1         279.072 x 419.040  116,942.3       M2 to M7      M9, under the      sign-off 9169875
+``alunite_rc``  1         279.072 x 419.040  116,942.3       M2 to M7      M9, under the      clean 6a2332b
                                                                            bumps
-``rc_lane``     8         109.296 x 72.900   7,967.7         M2 to M6      M6 straps          sign-off 9169875
+``rc_lane``     8         109.296 x 72.900   7,967.7         M2 to M6      M6 straps          clean 6a2332b
 =============== ========= ================== =============== ============= ================== ==================
 
 The six-window derivative's levels are given below, with the same layers
@@ -158,6 +158,14 @@ first pass lp      the low-power build's frozen layouts, both     runs/2026-12-2
                    levels' sign-off runs made with ``--record``
                    (SIGNOFF PASS, 27 and 29 checks passed), and
                    the project's own checks on them
+clean 6a2332b      ``make signoff`` with ``--release`` on a clean runs/2026-12-27-clean-signoff.rst
+                   checkout of commit 6a2332b, at 1.0 GHz
+                   SIGNOFF PASS with 28 checks passed in the
+                   partition and 30 in the top, on the layouts of
+                   flag clear 1.0, the project's own checks in it
+                   (lane pin timing with the fix of
+                   runs/2026-12-27-lane-pin-check.rst), and
+                   ``make handoff`` on the same checkout
 ================== ============================================== =====================================
 
 2 Hand-off files
@@ -257,7 +265,7 @@ Report             Content                                          Result      
 Gray bus report    spread and delay of every elastic buffer's Gray  spread 47.3 ps (limit 200),  flag clear 1.0,
                    write pointer, partition and flat top, SS and    delay 81.0 ps (limit 800),   runs/gray_report.rst
                    FF                                               flat top at SS
-20-reset report    latency after each of 20 core resets with        13 cycles at every reset,    sign-off 9169875,
+20-reset report    latency after each of 20 core resets with        13 cycles at every reset,    clean 6a2332b,
                    random lane phases and skews                     spread 0 (limit 1 cycle)     runs/reset_report.rst
 ================== ================================================ ============================ ==================
 
@@ -305,7 +313,7 @@ core_clk              the top's registers, which   mean 447.4                   
 laneK_clk, K = 0 to 3 lane K's registers           183.0 to 191.3               99.7 to 105.4                flag clear 1.0
 laneK_clk, K = 4 to 7 lane K's registers           214.7 to 232.5               119.8 to 129.4               flag clear 1.0
 cfg_clk               the top's cfg_clk registers  440.4 to 442.3, mean 441.5   254.1 to 257.1, mean 255.9   flag clear 1.0
-axi_aclk              its pin, from the core_clk   534.6 to 551.7               309.9 to 319.4               sign-off 9169875,
+axi_aclk              its pin, from the core_clk   534.2 to 551.6               311.2 to 320.3               clean 6a2332b,
                       pin, rising, 40 ps slew,                                                               top's timing views
                       11.5 fF
 scan_clk              the top's registers, shift   mean 1,107                   mean 584.6                   flag clear 1.0
@@ -368,9 +376,9 @@ The block's worst slacks in functional mode are given below.
 ======================================= ====================== ====================== ==================
 Check                                   Setup SS, FF (ps)      Hold SS, FF (ps)       Run
 ======================================= ====================== ====================== ==================
-top, partitions by their views          +104.4, +281.0         +25.6, +7.4            sign-off 9169875
-flat, top and eight partitions          +55.8, +250.2          +26.9, +9.9            sign-off 9169875
-lane pins, from the ``laneK_clk`` pin   +318.4, +412.0         +28.4, +10.2           sign-off 9169875
+top, partitions by their views          +58.9, +243.6          +24.2, +5.9            clean 6a2332b
+flat, top and eight partitions          +41.7, +256.0          +22.0, +10.0           clean 6a2332b
+lane pins, from the ``laneK_clk`` pin   +315.1, +407.9         +32.8, +10.6           clean 6a2332b
 ======================================= ====================== ====================== ==================
 
 The six-window derivative's worst slacks in functional mode are given
@@ -440,7 +448,7 @@ after reset, with the result below.
 ================================== ======================================== ==================
 Check                              Result                                   Run
 ================================== ======================================== ==================
-four-state reset simulation        passed on the RTL and on the top's       sign-off 9169875
+four-state reset simulation        passed on the RTL and on the top's       clean 6a2332b
                                    netlist, after a first and a second
                                    reset
 ================================== ======================================== ==================
@@ -461,12 +469,12 @@ The chains are listed below.
 ================================ ============ ================= ============ ============ ==================
 Chain                            Level        Clock in function Flops        Inversion    Run
 ================================ ============ ================= ============ ============ ==================
-2K, K = 0 to 7                   ``u_laneK``  laneK_clk         299          odd          sign-off 9169875
-2K + 1, K = 0 to 7               ``u_laneK``  core_clk          5,869        odd          sign-off 9169875
-16                               top          core_clk          1,080        even         sign-off 9169875
-17 to 19                         top          core_clk          1,081 each   odd          sign-off 9169875
-all 20 chains                    both                           53,667                    sign-off 9169875
-synchronizer stages, no chain    both                           100                       sign-off 9169875
+2K, K = 0 to 7                   ``u_laneK``  laneK_clk         299          odd          clean 6a2332b
+2K + 1, K = 0 to 7               ``u_laneK``  core_clk          5,869        odd          clean 6a2332b
+16 to 18                         top          core_clk          1,087 each   odd          clean 6a2332b
+19                               top          core_clk          1,088        even         clean 6a2332b
+all 20 chains                    both                           53,693                    clean 6a2332b
+synchronizer stages, no chain    both                           100                       clean 6a2332b
 ================================ ============ ================= ============ ============ ==================
 
 The SRAMs and the cfg_clk gate are on no chain. The test ports are used as
@@ -496,9 +504,9 @@ given below.
 ======================================= ============================================ ==================
 Check                                   Result                                       Run
 ======================================= ============================================ ==================
-flat setup slack, shift                 +425.6 ps at SS, +606.3 ps at FF             sign-off 9169875
-flat hold slack, shift                  +4.3 ps at SS, +3.1 ps at FF                 sign-off 9169875
-scan shift simulation                   passed on both final netlists, every chain   sign-off 9169875
+flat setup slack, shift                 +485.1 ps at SS, +636.4 ps at FF             clean 6a2332b
+flat hold slack, shift                  +22.0 ps at SS, +10.0 ps at FF               clean 6a2332b
+scan shift simulation                   passed on both final netlists, every chain   clean 6a2332b
 ======================================= ============================================ ==================
 
 In the six-window derivative flat timing in shift mode reads +344.2 ps of
@@ -534,9 +542,9 @@ testbench's workload.
 ====================== ================ ===================== ========== ==================
 Level                  Power            Static drop           Share      Run
 ====================== ================ ===================== ========== ==================
-``rc_lane``, each      20.9 mW          0.37% (2.6 mV)        1%         sign-off 9169875
-``alunite_rc``, whole  271.6 mW         1.51% (10.6 mV)       2%         sign-off 9169875
-bump to partition cell                  1.88%, the sum        3%         sign-off 9169875
+``rc_lane``, each      20.9 mW          0.37% (2.6 mV)        1%         clean 6a2332b
+``alunite_rc``, whole  271.6 mW         1.42% (10.0 mV)       2%         clean 6a2332b
+bump to partition cell                  1.79%, the sum        3%         clean 6a2332b
 ====================== ================ ===================== ========== ==================
 
 The top's power counts each partition at the figure of its own run
@@ -577,7 +585,7 @@ SRAM power                 the figures of section 7, which the top's power and d
 SRAM layout                none in the kit, and the SRAMs are empty cells in the GDS
 parasitics                 one set of RC rules for all corners, so the three SPEF
                            files of a package hold the same extraction
-DRC                        on the windows that sign-off draws, 36 of 88 in the          sign-off 9169875
+DRC                        on the windows that sign-off draws, 36 of 88 in the          clean 6a2332b
                            partition and 236 of 1,176 in the top
 antenna                    not checked, since the kit's technology LEF has no antenna
                            rule
