@@ -237,7 +237,8 @@ with the kit's libraries as shipped, and its worst slack must lie within 2%
 of the period of the slack of the build's sign-off run. The packages of
 every build were built again on the layouts of the flag clear pass and
 read back, every slack within 0.20 ps of sign-off's
-(runs/2026-12-27-signoff-pass.rst). The read-back of the low-power
+(runs/2026-12-27-signoff-pass.rst), and once more on the clean checkout
+of commit 6a2332b, with the same result (runs/2026-12-27-clean-signoff.rst). The read-back of the low-power
 packages is given below, with sign-off's slack in brackets
 (runs/2026-12-27-flag-clear.rst).
 The top's worst functional path is a lane input, ``lane5_data[23]`` into

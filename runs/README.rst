@@ -226,6 +226,12 @@ Record                         Level    Stage          WNS (ps) TNS (ps) Hold   
   (1.1 GHz)
 2026-12-27-signoff-pass        top      sign-off       +94.9    0        +6.7     0          pass    3,146.8    22,007
   (revision 0x02 base)
+2026-12-27-clean-signoff       rc_lane  sign-off       +52.7    0        +9.7     0          pass    4,916.3    31,620
+  (1.0 GHz, clean checkout)
+2026-12-27-clean-signoff       top      sign-off       +58.9    0        +5.9     0          pass    3,118.4    21,741
+  (1.0 GHz, clean checkout)
+2026-12-27-clean-signoff       top      flat timing    +41.7    0        +10.0    0          not run not read   not read
+  (1.0 GHz, clean checkout)
 ============================== ======== ============== ======== ======== ======== ========== ======= ========== =======
 
 2 Pictures
