@@ -81,10 +81,13 @@ export ROUTE_SEED FILL_CELLS IR_ACTIVITY TYPICAL_VOLTAGE SPARE_CELLS SPARE_GRID 
 # hash changes, so a newer date alone reruns nothing. Every stage hashes the
 # Liberty and LEF views that it reads, the partition's among them, so that a
 # new view reruns the stages that read it.
+# Each make writes its own copy of the new signature, so that two makes
+# that read one stamp at once cannot garble it and take it as changed.
 define signature
 	@mkdir -p $(@D)
-	@( $(foreach name,$(2),printf '%s=%s\n' '$(name)' '$(subst ','"'"',$($(name)))';) sha256sum $(1) ) > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(@F): inputs changed"; fi
+	@new=$@.new.$$$$; \
+	  ( $(foreach name,$(2),printf '%s=%s\n' '$(name)' '$(subst ','"'"',$($(name)))';) sha256sum $(1) ) > $$new; \
+	  if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; echo "$(@F): inputs changed"; fi
 endef
 
 # Runs a stage script with its log, and shows the end of the log on failure
